@@ -1,0 +1,643 @@
+==================================
+Ananke-RBS interface specification
+==================================
+
+1 Design
+========
+
+Ananke-RBS (module ``ananke_rbs``) is the read scheduler of one DRAM channel
+in a multi-stream video encoder. Eight encoder streams send tile fetches,
+tile-size updates and configuration writes as 64-bit packets on one
+valid/ready request channel. The block looks up the stored size of each
+tile, merges fetches of one tile from different streams, reorders the
+64-byte bursts of the pending tiles so that they hit open DRAM rows, reads
+them over an AXI4 read port on the memory controller's clock, and returns
+every 256-bit beat once, with a mask of the streams that receive it.
+
+The main figures are given in the following table.
+
+=======================  ===================================================
+Item                     Value
+=======================  ===================================================
+Core clock               clk_core, 900 MHz (1.111 ns)
+Memory clock             clk_mc, 1.0 GHz, asynchronous to clk_core
+Test clock               scan_clk, 100 MHz
+Request channel          one 64-bit packet per clk_core cycle
+Return channel           one 256-bit beat per clk_core cycle (28.8 GB/s)
+Scheduling rate          one 64-byte burst every two clk_core cycles
+Window                   WINDOW_DEPTH tile entries, 32 by default
+Streams                  8, each with a request queue of 16 FETCH packets
+=======================  ===================================================
+
+In this document an edge is a rising edge of the named clock. A packet is
+accepted at the edge where ``req_valid`` and ``req_ready`` are both high,
+and that edge is called t0. Cycle counts are clk_core cycles unless stated
+otherwise.
+
+2 Ports
+=======
+
+2.1 Port list
+-------------
+
+The ports are listed in the following table, in the order of the module
+header. Every output is driven from a register or is a constant, and no
+combinational path runs from an input port to an output port.
+
+==============  =====  =====  ==========  ==================================================
+Name            Dir    Width  Clock       Description
+==============  =====  =====  ==========  ==================================================
+clk_core        in     1                  core clock, 900 MHz
+clk_mc          in     1                  memory controller clock, 1.0 GHz
+scan_clk        in     1                  test clock, replaces both clocks in scan_mode
+rst_core_n      in     1      async       clk_core domain reset, active low
+rst_mc_n        in     1      async       clk_mc domain reset, active low
+scan_mode       in     1      static      test mode, 0 in functional operation
+scan_en         in     1      static      scan shift enable, 0 in functional operation
+scan_in         in     8      scan_clk    scan chain inputs
+scan_out        out    8      scan_clk    scan chain outputs, 0 in the RTL
+irq_error       out    1      clk_core    sticky error flag (section 6.3)
+req_valid       in     1      clk_core    request packet valid
+req_ready       out    1      clk_core    request packet ready, from a register
+req_data        in     64     clk_core    request packet (section 4)
+ret_valid       out    1      clk_core    return beat valid
+ret_ready       in     1      clk_core    return beat ready
+ret_data        out    256    clk_core    return beat data
+ret_streams     out    8      clk_core    streams that receive the beat, bit n for stream n
+ret_slot        out    10     clk_core    frame slot of the tile
+ret_tile        out    8      clk_core    tile number {y, x}
+ret_beat        out    9      clk_core    beat index in the tile, {burst[7:0], beat[0]}
+ret_last        out    1      clk_core    last beat of the tile
+ret_error       out    1      clk_core    beat is in error, ret_data is 0
+axi_rvalid      in     1      clk_mc      AXI read data valid
+axi_rready      out    1      clk_mc      AXI read data ready
+axi_rdata       in     256    clk_mc      AXI read data
+axi_rresp       in     2      clk_mc      AXI read response
+axi_rlast       in     1      clk_mc      AXI last beat of a burst
+axi_arvalid     out    1      clk_mc      AXI read address valid
+axi_arready     in     1      clk_mc      AXI read address ready
+axi_araddr      out    32     clk_mc      burst byte address, 64-byte aligned
+axi_arlen       out    8      clk_mc      constant 8'd1 (two beats)
+axi_arsize      out    3      clk_mc      constant 3'd5 (32 bytes per beat)
+axi_arburst     out    2      clk_mc      constant 2'b01 (INCR)
+==============  =====  =====  ==========  ==================================================
+
+The module has one parameter, ``WINDOW_DEPTH`` (default 32, legal values 16
+to 48), which sets the number of window entries. It changes no port and no
+rule in this document, only how many tiles can wait for scheduling and merge.
+
+2.2 Pin placement
+-----------------
+
+The four wide channels are placed on the long south edge, because the
+request router and the memory controller both abut the block there. The
+groups are placed from west to east in the order given by the following
+table. Control, clock, reset and scan pins are placed on the north edge,
+with the three clock pins adjacent near its middle.
+
+=====  ===========  =====  =============================================
+Order  Group        Pins   Ports
+=====  ===========  =====  =============================================
+1      req          66     req_valid, req_ready, req_data
+2      ret          295    ret_valid, ret_ready, ret_data, ret_streams,
+                           ret_slot, ret_tile, ret_beat, ret_last,
+                           ret_error
+3      axi R        261    axi_rvalid, axi_rready, axi_rdata, axi_rresp,
+                           axi_rlast
+4      axi AR       47     axi_arvalid, axi_arready, axi_araddr,
+                           axi_arlen, axi_arsize, axi_arburst
+=====  ===========  =====  =============================================
+
+The south edge carries 669 pins and the north edge 24.
+
+3 Request channel
+=================
+
+A packet is transferred at every clk_core edge where ``req_valid`` and
+``req_ready`` are both high. The sender must hold ``req_valid`` and
+``req_data`` stable until the transfer and must not wait for ``req_ready``
+before it asserts ``req_valid``.
+
+``req_ready`` is a register that follows ``req_valid`` with a delay, because
+the intake clock gate is opened by ``req_valid`` itself. It can be high
+after edge k only if ``req_valid`` was high at edge k-1 and the two-entry
+input buffer has room. From idle, the first packet is therefore accepted at
+the third edge at which ``req_valid`` is high, and a single-cycle gap in
+``req_valid`` costs one extra cycle. With ``req_valid`` held high and no
+stall, one packet is accepted per cycle.
+
+Packets are decoded strictly in arrival order, for all streams together.
+When the queue of the stream named by the FETCH at the head of the input
+is full, the input stalls and ``req_ready`` falls for every stream until
+that queue has room. This head-of-line blocking also holds SIZE and CONFIG
+packets behind the stalled FETCH. A queue holds 16 FETCH packets, and the
+queues drain when the window has free entries.
+
+4 Packet formats
+================
+
+Every packet is one 64-bit word. Its kind is given by ``req_data[63:62]``,
+as shown in the following table. Bits not named in a format are ignored.
+
+===========  ========  ===================================================
+req[63:62]   Kind      Effect
+===========  ========  ===================================================
+2'b00        FETCH     fetch up to 16 tiles of one (stream, reference)
+2'b01        SIZE      write the size codes of four adjacent tiles
+2'b10        CONFIG    write the slot register of one (stream, reference),
+                       clear irq_error
+2'b11        reserved  dropped, sets irq_error
+===========  ========  ===================================================
+
+4.1 FETCH
+---------
+
+The FETCH fields are given in the following table.
+
+=========  ========  ============================================
+Bits       Field     Meaning
+=========  ========  ============================================
+[63:62]    kind      2'b00
+[61:59]    stream    requesting stream, 0 to 7
+[58:57]    ref       reference frame, 0 to 3
+[55:52]    y         tile row of the footprint origin
+[51:48]    x         tile column of the footprint origin
+[15:0]     bitmap    4 x 4 footprint, bit i selects one tile
+=========  ========  ============================================
+
+Bit i of the bitmap selects the tile in row r = i[3:2] and column
+c = i[1:0] of the footprint, that is tile (x + c, y + r). A bit whose tile
+lies outside the 16 x 16 band (x + c > 15 or y + r > 15) is clipped and
+yields no tile. The selected tiles are expanded in ascending i, which is
+row order. A bitmap of 0, or one that clips to nothing, is accepted and
+yields no tile and no beat. For example, x = 14, y = 3 and bitmap 16'h0033
+select tiles (14, 3), (15, 3), (14, 4) and (15, 4), while bitmap 16'h0004
+at the same origin selects nothing.
+
+4.2 SIZE
+--------
+
+A SIZE packet writes the 8-bit size codes of an aligned group of four tiles
+in one row. Its fields are given in the following table.
+
+=========  ========  ===============================================
+Bits       Field     Meaning
+=========  ========  ===============================================
+[63:62]    kind      2'b01
+[61:59]    stream    stream, 0 to 7
+[58:57]    ref       reference frame, 0 to 3
+[55:52]    y         tile row
+[51:50]    xg        x[3:2] of the four tiles
+[31:0]     codes     code of tile x = {xg, k} in bits [8k+7:8k], k = 0..3
+=========  ========  ===============================================
+
+4.3 CONFIG
+----------
+
+A CONFIG packet writes the slot register of one (stream, reference) pair
+and clears ``irq_error``. Its fields are given in the following table.
+
+=========  ========  ===============================================
+Bits       Field     Meaning
+=========  ========  ===============================================
+[63:62]    kind      2'b10
+[61:59]    stream    stream, 0 to 7
+[58:57]    ref       reference frame, 0 to 3
+[9:0]      slot      frame slot of (stream, ref)
+=========  ========  ===============================================
+
+4.4 Reserved kind
+-----------------
+
+A packet of kind 2'b11 is accepted like any other, changes no state except
+``irq_error``, which it sets, and yields no beat.
+
+5 Tiles, sizes and addresses
+============================
+
+A tile is numbered tile = {y[3:0], x[3:0]}. A tile of size code s occupies
+s + 1 bursts of 64 bytes, so its range in 64-byte units is [start, end) with
+start = {slot, tile, 8'b0} and end = start + s + 1. Because s + 1 is at most
+256, the range of one tile never reaches the next tile, and two fetches
+overlap exactly when they name the same {slot, tile}. A tile is read as
+s + 1 AXI bursts of two beats each, so it returns 2 * (s + 1) beats.
+
+The byte address of burst b of a tile is given in the following table.
+
+===============  ===========  ======================================
+axi_araddr bits  Content      Note
+===============  ===========  ======================================
+[31:22]          slot[9:0]    from the slot register at decode
+[21:14]          tile[7:0]    {y[3:0], x[3:0]}
+[13:6]           b[7:0]       burst index, 0 to s
+[5:0]            6'b0         64-byte aligned
+===============  ===========  ======================================
+
+The picker assumes the memory controller's mapping, in which the row is
+``addr[31:15]`` and the bank is ``addr[14:11] ^ addr[18:15]``. For example,
+burst 0 of tile (x = 3, y = 2) in slot 5 has address 32'h0148_C000, row
+17'h0291 and bank 8 ^ 1 = 9. The mapping affects only the order of bursts
+and the row-hit rate, never which beats are returned.
+
+6 Configuration state
+=====================
+
+6.1 Slot table
+--------------
+
+The slot table holds one register per (stream, reference) pair, indexed by
+{stream, ref}. It is written only by CONFIG and cannot be read back. The
+register is described in the following table.
+
+============  ======  =====  ==========  ==============================
+Register      Index   Bits   Reset       Written by
+============  ======  =====  ==========  ==============================
+slot          0..31   10     0           CONFIG, at decode
+============  ======  =====  ==========  ==============================
+
+A FETCH takes the slot of its (stream, ref) when it is decoded, and the
+slot then travels with the FETCH and its tiles. A clk_core reset sets every
+slot register to 0. A clk_mc reset leaves the table unchanged.
+
+6.2 Size table
+--------------
+
+The size table holds one 8-bit code for each of 8 streams x 4 references x
+256 tiles, in four 256 x 64 RAMs. Reference r is held in RAM r at word
+{stream, y, x[3]}, and x[2:0] selects the byte. A SIZE packet therefore
+writes half of one RAM word and is applied by read-modify-write, so the
+other four codes of the word are kept. The table is summarised in the
+following table.
+
+============  ==============  =====  =====================  =============
+Content       Index           Bits   Reset                  Written by
+============  ==============  =====  =====================  =============
+size code     stream, ref,    8      undefined at power-up  SIZE
+              tile                   and kept over resets
+============  ==============  =====  =====================  =============
+
+Software must write the size of every tile before it fetches the tile. A
+FETCH of a tile whose code was never written reads between 1 and 256
+bursts inside the range of that tile and has no other effect.
+
+6.3 irq_error
+-------------
+
+``irq_error`` is a register on clk_core. It is set by a packet of the
+reserved kind and cleared by any CONFIG packet and by a clk_core reset. The
+flag changes when the packet is decoded, in packet order, which is at edge
+t0 + 1 when the input is not stalled. A clk_mc reset leaves it unchanged.
+AXI errors are reported on ``ret_error`` only, not on ``irq_error``.
+
+7 Return channel
+================
+
+A beat is transferred at every clk_core edge where ``ret_valid`` and
+``ret_ready`` are both high. While ``ret_valid`` is high and ``ret_ready``
+is low, every ``ret_`` output holds its value. ``ret_ready`` may be held
+low for any time, and the block then stops issuing bursts once its credits
+are used (section 10.2). A beat is sent once, with the mask of every stream
+that receives it, and the receiver delivers it to each of them.
+
+The return sideband is described in the following table.
+
+============  =====  ======================================================
+Signal        Bits   Value
+============  =====  ======================================================
+ret_data      256    AXI read data of the beat, or 0 when ret_error is 1
+ret_streams   8      stream mask of the window entry when its burst issued
+ret_slot      10     slot of the entry
+ret_tile      8      tile of the entry, {y, x}
+ret_beat      9      {burst[7:0], beat[0]}, 0 to 2 * (s + 1) - 1
+ret_last      1      1 on beat 2 * (s + 1) - 1 of the tile only
+ret_error     1      1 when the beat is in error (below)
+============  =====  ======================================================
+
+Since a tile merges into an entry only before the entry issues its first
+burst (section 9.1), every beat of one entry carries the same
+``ret_streams``. A merged entry covers the larger of the merged sizes, so a
+stream whose own code is smaller receives the beats of the larger range.
+
+``ret_error`` is 1 on a beat in each of these cases:
+
+- its ``axi_rresp`` was not 2'b00 (OKAY), and EXOKAY counts as an error
+- its ``axi_rlast`` did not match its position, which is 1 on the second
+  beat of each burst and 0 on the first
+- it was cut by a clk_mc reset (section 11.4).
+
+The error applies to that beat alone, and the other beats of the burst and
+the tile are returned normally. The block pairs R beats with bursts by
+count, two beats per burst in AR order, and does not use ``axi_rlast`` for
+that pairing.
+
+8 AXI read port
+===============
+
+The block uses the AXI4 read address and read data channels only, on
+clk_mc. There is no ID signal, and the controller must return the bursts in
+the order of their AR transfers, without interleaving. The other AXI read
+signals (cache, protection, lock, QoS, region, user) are not present and are
+tied by the integration.
+
+Each AR transfer is one burst of two 32-byte beats (``axi_arlen`` = 1,
+``axi_arsize`` = 5, INCR) at a 64-byte aligned address, so no burst crosses
+a 4 KB boundary. One AR is held in the output register, and
+``axi_arvalid`` stays high with ``axi_araddr`` stable until
+``axi_arready``. At most 32 bursts (64 beats) are outstanding, counted from
+issue in the window until the return unit takes the second beat from the
+read-data FIFO.
+
+``axi_rready`` is high in every cycle in which clk_mc is out of reset,
+because the credits guarantee room in the 64-beat read-data FIFO. The
+controller must not return more beats than the ARs it accepted ask for.
+
+9 Ordering and collisions
+=========================
+
+9.1 Merge rule
+--------------
+
+Each tile of a FETCH is compared with every valid window entry, and with
+the entry being written in the same cycle. It merges into the oldest
+entry with the same {slot, tile} that meets all of these conditions:
+
+- the entry has issued no burst
+- the entry is not held in the picker's select register
+- the entry's stream mask does not contain the requesting stream.
+
+A merge sets the stream's bit in the mask and raises the entry's end to the
+larger of the two, which is the larger size code. A tile that does not
+merge takes a free entry, and with no free entry the pipeline stalls. As a
+result, every accepted tile fetch of a stream returns one copy of the
+tile to that stream, with the stream's bit set on each of its
+2 * (s + 1) beats.
+
+9.2 Collision outcomes
+----------------------
+
+Where two requests can meet on one address or resource, the outcome is
+given in the following table. "Free" means that either order or either
+outcome is correct, and a testbench must accept all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - One tile fetched by two streams
+     - Merged into one entry when the conditions of section 9.1 hold at the
+       compare, and the tile is then read once with both stream bits. If
+       the first entry has already issued or is selected, the second fetch
+       takes its own entry and the tile is read twice, each copy with its
+       own mask. Which of the two happens is free. Each stream receives one
+       copy either way.
+   * - One tile fetched twice by one stream
+     - Two entries, and the tile is returned twice to that stream, once per
+       fetch. A tile never merges into an entry whose mask already holds
+       its stream. A third stream's fetch may merge into either entry.
+   * - Merge against a picker selection
+     - A tile does not merge into the entry held in the select register.
+       It merges into another eligible entry of the same {slot, tile} or
+       takes a new entry. A bit merged up to the edge at which the entry is
+       selected is carried on every beat of the entry, because a burst takes
+       the mask at issue.
+   * - SIZE against FETCH on one RAM word
+     - Every FETCH accepted after a SIZE uses the new codes. A FETCH
+       accepted before the SIZE may see the old or the new code, depending
+       on whether its tile was looked up before the write. Lookups are held
+       while any SIZE is pending, so SIZE packets cost FETCH bandwidth.
+   * - Two SIZE packets to one RAM word
+     - Applied one after the other in packet order. The second
+       read-modify-write reads the word after the first has written it, so
+       both groups of codes are kept.
+   * - CONFIG against FETCH
+     - The slot is read at decode. A FETCH accepted before the CONFIG uses
+       the old slot for all its tiles, including those already queued, and
+       a FETCH accepted after it uses the new slot.
+   * - Queue RAM read and write
+     - An entry is never read in the cycle in which it is written. The
+       rule is not visible at the ports, and the latency of section 10.1
+       includes it.
+   * - Read-data FIFO read and write
+     - Only beats whose write pointer has crossed into clk_core are read,
+       so a beat leaves no earlier than two clk_core edges after its write.
+   * - Different tile fetches
+     - The order of bursts and beats between different window entries is
+       free. Bursts of different entries can interleave at the ports, at
+       burst granularity.
+   * - Within one tile fetch
+     - Bursts are issued in ascending burst index, and beats are returned
+       in AR order. The two beats of a burst are consecutive in the return
+       order, and ``ret_beat`` of one entry counts up from 0 without a gap.
+
+Outside the resets of section 11, the return order follows the AR order.
+Each AR transfer yields two consecutive beats on the return channel, with ``ret_slot``, ``ret_tile``
+and ``ret_beat`` matching the AR address. A testbench can check every beat
+against the AR that caused it.
+
+9.3 Picker
+----------
+
+The picker selects among the entries with bursts left, except the one it
+holds, in this order of priority:
+
+1. the oldest entry that has been passed over 16 times
+2. the oldest entry whose next burst hits the open row of its bank
+3. the oldest entry.
+
+It selects only when there is credit for one burst and room in the AR
+crossing FIFO. The selected entry issues its next burst in the following
+cycle, so one burst is issued every two cycles. The picker sets the order
+between entries, which is free for verification. Its row-hit rate is
+reported by the workload run.
+
+10 Performance
+==============
+
+10.1 Latency
+------------
+
+Without contention, the first tile of a FETCH is in the window within 10
+cycles of acceptance, and each later tile of the same FETCH follows one
+cycle after the one before. A FETCH of 16 tiles therefore has its last tile
+in the window within 25 cycles. The bound also holds for a FETCH that
+finds the block idle.
+
+At the AXI port, the first AR of such a FETCH has ``axi_arvalid`` high no
+later than 13 clk_core cycles plus 5 clk_mc cycles after t0 (19.5 ns at the
+nominal clocks). This allows one cycle each for select, issue and the
+AR FIFO write, three clk_mc edges for the pointer synchronizer including a
+missed sample, and two for the axi clock gate to open from idle. Further
+ARs follow at the issue rate of one every two clk_core cycles, with a
+jitter of one clk_mc cycle from the synchronizer.
+
+10.2 Throughput
+---------------
+
+The block sustains one 64-byte burst every two clk_core cycles and one
+256-bit beat per clk_core cycle, which is 28.8 GB/s, under these
+conditions:
+
+- the window is kept supplied with tiles
+- ``ret_ready`` is high
+- the controller accepts an AR every two clk_core cycles on average and
+  returns the first beat of a burst within about 53 ns of the AR transfer.
+
+The credit loop allows 64 beats in flight, which covers 64 core cycles
+(71.1 ns) per round trip. The block's own part of the loop (crossings,
+registers and synchronizers in both directions) takes 15 to 18 ns, which
+leaves about 53 ns for the controller. With a longer controller latency L,
+the return rate falls to about 71.1 ns / (L + 18 ns) beats per cycle. For
+example, L = 100 ns gives about 0.60 beats per cycle, or 17.4 GB/s.
+
+When ``ret_ready`` is low, the return stops, the read-data FIFO fills and
+issue stops when the credits are used. The rate then equals the fraction
+of cycles with ``ret_ready`` high, once the loop has refilled.
+
+11 Resets
+=========
+
+11.1 Synchronization
+--------------------
+
+Both resets are asynchronous active-low inputs. Each is synchronized by two
+flops on the ungated clock of its own domain and also of the other domain,
+and the four synchronized resets drive synchronous resets. They are listed
+in the following table.
+
+============  ===========  =========  ==================================
+Name          Pin          Domain     Use
+============  ===========  =========  ==================================
+core_rst      rst_core_n   clk_core   resets the clk_core logic
+core_mc_rst   rst_mc_n     clk_core   takes the cut of section 11.4
+mc_rst        rst_mc_n     clk_mc     resets the clk_mc logic
+mc_core_rst   rst_core_n   clk_mc     starts the flush of section 11.3
+============  ===========  =========  ==================================
+
+Each synchronized reset turns on two or three edges of its clock after its
+pin falls and turns off two or three edges after it rises. In the
+description below, C1 is the first clk_core cycle in which core_rst is 1,
+and M1 the first clk_mc cycle in which mc_rst is 1. While any of these
+resets is active in a domain, and until the flush it starts has completed,
+every clock gate of that domain is held open. In scan_mode the synchronized
+resets are held inactive.
+
+A reset pulse must last at least 8 clk_core cycles (8.9 ns), with both
+clocks running, whether one reset or both are asserted. The Ananke-RBS
+design plan derives this length. At power-up, both resets must be asserted
+together for at least that long.
+
+11.2 Ports during reset
+-----------------------
+
+No port accepts a transfer while the logic behind it is in reset. The
+outputs in reset and in the first cycle after it are given in the
+following table.
+
+=============  ==================  =======================================
+Port           During reset        First cycle after release
+=============  ==================  =======================================
+req_ready      0 from C1 + 1       0, and can rise at the end of it if
+                                   req_valid was high at its first edge
+ret_valid      0 from C1 + 1       0
+irq_error      0 from C1 + 1       0
+axi_arvalid    0 from M1 + 1       0
+axi_rready     0 from M1 + 1       0, then 1 from the next cycle on
+=============  ==================  =======================================
+
+Registers take their reset values at the edge that ends C1 (or M1). A
+handshake that completes at that edge is the last one before the reset.
+A packet accepted at that edge is discarded with every packet accepted
+before it, and a beat taken at that edge is a normal beat. A sender that
+holds ``req_valid`` high across the release has its first packet accepted
+at the end of the second cycle after core_rst falls.
+
+11.3 clk_core reset alone
+-------------------------
+
+A clk_core reset clears the queues, the window, the slot table, the credits,
+the in-flight records, ``irq_error`` and the return output. It does not
+change the size RAMs. Both crossing FIFOs are emptied. The clk_core side
+holds the AR write pointer and the read-data read pointer at 0 while
+core_rst is active, and the clk_mc side holds the AR read pointer and the
+read-data write pointer at 0 while mc_core_rst is active.
+
+The clk_mc side flushes the reads that are still with the controller. In
+the first clk_mc cycle of mc_core_rst it loads a discard count D with the
+number of bursts that the controller has accepted and whose second beat
+has not yet arrived, plus one if ``axi_arvalid`` is high in that cycle. An
+AR that is presented then stays valid until ``axi_arready``, as AXI
+requires, and is not counted again. While mc_core_rst is active, nothing is
+read from the AR FIFO and every R beat is dropped. D counts down on the
+second beat of each burst from its first cycle on, and after mc_core_rst
+ends, R beats are dropped while D is above 0. ``axi_rready`` stays high
+throughout. The flush length is fixed by D when it starts and does not
+depend on ``axi_arready``.
+
+A SIZE packet accepted before a clk_core reset is applied wholly or not at
+all, and the other four codes of its RAM word keep their values. Software
+must treat such a group as unknown and write it again.
+
+11.4 clk_mc reset alone
+-----------------------
+
+A clk_mc reset is also applied to the controller's port, so the reads that
+the controller holds are lost. The clk_mc side resets the AR output
+register, the outstanding count, D and its FIFO pointers. The clk_core side
+holds the AR write pointer, the AR read-pointer synchronizer, the
+read-data read pointer and the read-data write-pointer synchronizer at 0
+while core_mc_rst is active, so both crossing FIFOs are emptied.
+
+The cut is taken in clk_core, in the first cycle in which core_mc_rst is 1.
+A beat already in the return output register (``ret_valid`` = 1) leaves
+unchanged. Every later beat of every burst that the window has issued,
+including bursts whose AR was still in the AR FIFO or the output register,
+leaves in issue order with ``ret_error`` = 1 and ``ret_data`` = 0, and with
+its normal ``ret_streams``, ``ret_slot``, ``ret_tile``, ``ret_beat`` and
+``ret_last``. Beats that were already in the read-data FIFO are replaced
+by such error beats as well. The credits return as these beats leave.
+
+The window issues nothing while core_mc_rst is active. Entries that have
+not issued a burst stay and issue after the release, and so do the
+remaining bursts of a partly issued entry. A tile can therefore return
+with error beats for its bursts issued before the cut and good beats for
+the rest. The request channel keeps working during a clk_mc reset, until
+the window and queues fill.
+
+11.5 Both resets
+----------------
+
+When both resets are asserted together, all state is cleared except the
+size RAMs, and no beat leaves after the edge that ends C1. If rst_mc_n falls first, error
+beats of section 11.4 can leave until C1. The order of the two releases is
+free. If clk_core leaves reset first, packets are accepted and fill the
+window, and issue starts when core_mc_rst ends. A clk_mc reset clears D,
+so no beat is discarded after it.
+
+The effect of each reset on the state is summarised in the following
+table.
+
+=======================  ===================  ======================  ===========
+State                    clk_core alone       clk_mc alone            Both
+=======================  ===================  ======================  ===========
+queues, window           cleared              kept, issue paused      cleared
+slot table, irq_error    cleared              kept                    cleared
+size RAMs                kept                 kept                    kept
+in-flight records        cleared, no beats    leave as error beats    cleared
+crossing FIFOs           emptied              emptied                 emptied
+AR output register       kept until accepted  cleared                 cleared
+discard count D          loaded, counts down  cleared                 cleared
+axi_rready               stays 1              0 during mc_rst         0
+=======================  ===================  ======================  ===========
+
+12 Clocks and test mode
+=======================
+
+clk_core and clk_mc are asynchronous, and every signal between them passes
+through a crossing FIFO with Gray pointers or a two-flop synchronizer. In
+functional operation ``scan_mode`` and ``scan_en`` are 0. With
+``scan_mode`` at 1, ``scan_clk`` drives both clock roots, every clock gate
+is forced open, and the synchronized resets are held inactive. The
+functional ports have no defined behaviour in scan mode. Scan use is
+described in the Ananke-RBS integration notes.
