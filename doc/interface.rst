@@ -465,7 +465,7 @@ in the window within 25 cycles. The bound also holds for a FETCH that
 finds the block idle.
 
 At the AXI port, the first AR of such a FETCH has ``axi_arvalid`` high no
-later than 13 clk_core cycles plus 5 clk_mc cycles after t0 (19.5 ns at the
+later than 13 clk_core cycles plus 5 clk_mc cycles after t0 (19.4 ns at the
 nominal clocks). This allows one cycle each for select, issue and the
 AR FIFO write, three clk_mc edges for the pointer synchronizer including a
 missed sample, and two for the axi clock gate to open from idle. Further
