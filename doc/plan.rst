@@ -1,0 +1,578 @@
+======================
+Ananke-RBS design plan
+======================
+
+1 Design
+========
+
+Ananke-RBS is the read scheduler of one DRAM channel in a multi-stream
+video encoder. It takes tile fetches from eight encoder streams on one
+64-bit request channel, looks up each tile's stored size, merges fetches of
+one tile from different streams, reorders the 64-byte bursts in a window so
+that they hit open DRAM rows, reads them over AXI4 on the memory
+controller's clock, and returns each 256-bit beat once with the mask of the
+streams that receive it. The ports, packets and ordering rules are given in
+the Ananke-RBS interface specification, and this plan does not repeat them.
+
+The block is one flat level, ``ananke_rbs``, in the ASAP7 PDK at 900 MHz.
+It has about 42,000 logic cells before repair and about 50,000 placed, and
+nine SRAM macros. The regions named below are both placement regions and
+clock-gate domains.
+
+2 Units and pipeline
+====================
+
+2.1 Units
+---------
+
+The units, their regions and their planned sizes are given in the
+following table. Cell counts are planning estimates for the first
+synthesis.
+
+===============  ==========  ===============================================  =======
+Unit             Region      Function                                         Cells
+===============  ==========  ===============================================  =======
+rbs_intake       intake      input buffer, decode, slot table, irq_error       3,000
+rbs_queue        intake      8 queues of 16 FETCH packets, round-robin         2,000
+rbs_footprint    intake      bitmap expansion, one tile per cycle                800
+rbs_size_table   size_table  lookup, SIZE read-modify-write, start and end     1,500
+rbs_window       window      entries, compare, merge, open rows, picker       22,000
+rbs_issue        window      AR crossing FIFO write side, credits              2,500
+rbs_axi          axi         AR output, R input, FIFO write, discard count     4,000
+rbs_return       return      32 in-flight records, FIFO read, output skid      6,500
+rbs_clocking     roots       root muxes, five gates, synchronizers               100
+===============  ==========  ===============================================  =======
+
+The total is about 42,000 cells. Repair and the clock tree bring it near
+50,000. ``WINDOW_DEPTH`` (16 to 48) moves the size most, at about 690
+cells per entry, and is set after the first synthesis to come nearest that
+figure. Throughput does not depend on it.
+
+2.2 Pipeline
+------------
+
+A FETCH moves through the clk_core pipeline as shown in the following
+table, with t0 the acceptance edge and no contention.
+
+=======  ==============  ==================================================
+Edge     Unit            Work
+=======  ==============  ==================================================
+t0       intake          packet into the input buffer
+t0 + 1   intake          decode, slot read, result registered
+t0 + 2   queue           queue RAM write
+t0 + 3   queue           round-robin arbitration
+t0 + 4   queue           queue RAM read data registered
+t0 + 5   footprint       first tile registered
+t0 + 6   size_table      size RAM read
+t0 + 7   size_table      byte select, start and end registered
+t0 + 8   window          compare with every entry and the one being written
+t0 + 9   window          entry written or merged
+t0 + 10  window          spare cycle of the latency bound
+=======  ==============  ==================================================
+
+The first tile is in the window after 9 cycles, one inside the bound of
+10. Later tiles of the same FETCH follow one per cycle. The picker then
+selects in one cycle and issues in the next, so it issues one burst every
+two cycles.
+
+A region that is asleep when its first input arrives starts one cycle
+late, because its gate follows an enable register. The intake region is
+already awake at t0. With the wake causes of section 6.3, a FETCH that
+finds both the size_table and the window regions asleep has its first
+tile written at t0 + 11, one cycle over the bound. This is an open point
+(section 11).
+
+2.3 Window and picker
+---------------------
+
+A window entry is one tile fetch. It holds the range [start, end) in
+64-byte units, the stream mask, slot and tile, the next burst, the bursts
+issued, a row-hit flag, a pass counter and its age in an age matrix. The
+compare stage checks the new tile against every valid entry and against
+the entry being written in the same cycle, and reduces the hits to the
+oldest candidate. The insert stage merges or writes a free entry in the
+next cycle, which fans out to every entry. The entries are placed as one
+compact block around a central insert bus to keep that fanout short.
+
+The picker selects from the entries with bursts left, in the priority
+given in the Ananke-RBS interface specification, section 9.3, and only
+when issue reports room (one AR FIFO slot, credit for one burst, the
+record push register free, and no clk_mc reset). At issue the entry
+advances its next burst, is freed after its last burst, writes its bank's
+open row, and updates the row-hit flag of every entry on that bank.
+
+3 Memories
+==========
+
+The nine macros are listed in the following table. Each stands behind a
+wrapper, and each has its own behavioural model with the pins of its LEF,
+because the kit's two-clock models have other ports.
+
+===================  ==================  ==============  ==============================  ==========
+Instance             Macro               Size (um)       Organization                    Region
+===================  ==================  ==============  ==============================  ==========
+queue RAM            fakeregfile_128x64  8.36 x 33.60    8 streams x 16 FETCH entries    intake
+size RAM 0 to 3      fakeram_256x64      16.72 x 42.00   RAM r = reference r, word       size_table
+                                                         {stream, y, x[3]}, byte x[2:0]
+FIFO RAM 0 to 3      fakeregfile_64x64   8.36 x 28.00    64 beats, RAM k = bits          axi (write),
+                                                         [64k+63:64k]                    return (read)
+===================  ==================  ==============  ==============================  ==========
+
+Each macro has a typical view only, so it is derated 10%, and its read
+data is registered 218 ps after the clock, which makes 240 ps with the
+derate. The queue RAM is written and read on the intake clock, the size
+RAMs on the size_table clock, and the FIFO RAMs are written on the axi
+clock and read on the return clock. All figures that depend on these views
+are estimates.
+
+4 Clocks and modes
+==================
+
+The block has three clocks, listed in the following table.
+
+==========  =========  ========  ==========================================
+Clock       Frequency  Period    Use
+==========  =========  ========  ==========================================
+clk_core    900 MHz    1.111 ns  requests, scheduling, return
+clk_mc      1.0 GHz    1.000 ns  AXI, asynchronous to clk_core
+scan_clk    100 MHz    10.0 ns   scan shift, replaces both at the roots
+==========  =========  ========  ==========================================
+
+In functional mode (func) ``scan_mode`` and ``scan_en`` are 0 and the
+roots pass clk_core and clk_mc. In shift mode both are 1, scan_clk drives
+both roots and every clock gate is forced open through its SE pin. Each
+mode has its own constraint file, constraints/func.sdc and
+constraints/shift.sdc, in ps and fF, with clocks named clk_core, clk_mc and
+scan_clk on their own ports. The design has full scan, with eight chains
+as described in the Ananke-RBS integration notes.
+
+Idle standard-cell power must stay at or below 15% of full load. With every
+gate closed, idle power comes from the roots, the short trunks above the
+gates, the ungated branches and leakage. At SS and 100 C an SLVT flop leaks
+about 128 nW and an LVT flop about 20 nW, so 7,000 flops cost about 0.9 mW
+in SLVT and 0.14 mW in LVT. Registers and clock cells are therefore LVT,
+logic is RVT and LVT, and SLVT is used for repair only, within the limit of
+32% of cells.
+
+5 Resets
+========
+
+5.1 Structure
+-------------
+
+Each reset pin is synchronized by two flops on the ungated clock of its
+own domain and of the other domain, which gives four synchronized resets
+(core_rst, core_mc_rst, mc_rst and mc_core_rst). They drive synchronous
+resets, because the ASAP7 scan flops have no asynchronous reset. In
+scan_mode they are forced inactive. Every gate of a domain is held open
+while any reset is active in that domain, and until the flush it starts has
+completed, so that every register sees the reset.
+
+5.2 Each reset alone and both
+-----------------------------
+
+A clk_core reset clears all clk_core state except the size RAMs, and the
+clk_mc side empties its end of both crossing FIFOs and discards the beats
+of the reads that the controller still holds. A clk_mc reset is shared with
+the controller's port, so those reads are lost. The clk_core side then
+completes every issued burst with error beats in issue order, while
+unissued window entries wait for the release. With both resets, all state
+except the size RAMs is cleared. The port-level rules, the cut and the
+discard count are specified in the Ananke-RBS interface specification,
+section 11.
+
+The cut of a clk_mc reset must be taken in the first cycle in which
+core_mc_rst is seen. The clk_mc side sets its FIFO pointers to 0 at the
+first edge of mc_rst with its gate open, and that jump is not a Gray step.
+It can reach the output of the clk_core pointer synchronizer from the cycle
+after the one in which core_mc_rst is first seen, so the return unit must
+ignore the synchronized write pointer from the first of these cycles on.
+
+5.3 Minimum reset length
+------------------------
+
+The minimum length covers the synchronizers in both domains, the enable
+latency of the gates, the forwarding into the other domain, and the flush
+of the crossing FIFO pointers, which must read 0 on both sides before
+either side leaves reset. The discard flush of a clk_core reset runs after
+the release with its gates held open, so it does not set the length. The
+clk_core reset alone is the longest case, and its steps are given in the
+following table, in worst case and measured from the fall of the pin.
+
+==  ==========================================================  ==========
+No  Event                                                       Time (ns)
+==  ==========================================================  ==========
+1   core_rst seen after three clk_core edges (one missed)       3.33
+2   clk_core gates open, enable register then gate (2 edges)    5.56
+3   AR write pointer held at 0 from that edge                   5.56
+4   clk_mc AR pointer synchronizer reads 0 (three clk_mc        8.56
+    edges after step 3)
+5   mc_core_rst released no earlier than two clk_mc edges       T + 1.00
+    after the pin rises
+==  ==========================================================  ==========
+
+Step 5 must come after step 4, so the pulse T must be at least 7.56 ns.
+The other direction is shorter. mc_core_rst is seen after 3.0 ns, the
+clk_mc gate opens after 5.0 ns, the read-data write pointer is 0 from
+there, the clk_core synchronizer reads 0 by 8.33 ns, and core_rst is
+released no earlier than T + 1.11 ns, which needs T of 7.22 ns. A clk_mc
+reset alone needs 4.6 ns, because the clk_core side holds its own pointer
+synchronizers at 0 directly. The minimum is therefore set at 8 clk_core
+cycles (8.89 ns), which leaves 1.3 ns for the pin edge and clock
+tolerance. Both clocks must run during the reset.
+
+6 Clock structure
+=================
+
+6.1 Roots and gates
+-------------------
+
+The three clock pins are adjacent near the middle of the north edge. Each
+domain has its root mux beside its pin (``u_clocking/u_core_root`` and
+``u_clocking/u_mc_root``). The mux is one LVT AO22 cell with an inverter on
+scan_mode, so that the root carries the functional clock when scan_mode is
+0 and scan_clk when it is 1. A short trunk leads to the regional gates, which sit beside the
+root. clk_core has four gates (intake, size_table, window, return) and
+clk_mc one (axi). Each gate is an LVT ICG cell with SE tied to
+``scan_en``. Below each gate a tree is built for its region, with the SRAM
+clock pins on that tree.
+
+Each domain also has one ungated branch, balanced to the insertion delay
+of the gated trees. It clocks the enable registers, the four reset
+synchronizers, the req_valid wake register (placed at the req pins) and,
+on clk_mc, the synchronizer of the AR write pointer. Its registers count in
+skew and in the port-register check like any other.
+
+6.2 Insertion and skew
+----------------------
+
+Insertion delay must be 350 ps or less from the pin to every sink, root mux
+and gate included, with the 5% late derate, and skew 80 ps or less in each
+domain. The allocation at the slow corner is given in the following table.
+
+=============================  ========
+Part                           Delay
+=============================  ========
+root mux (LVT AO22)            45 ps
+trunk to the gates             30 ps
+gate (LVT ICG)                 40 ps
+regional tree                  185 ps
+late derate (5%)               15 ps
+spare                          35 ps
+total                          350 ps
+=============================  ========
+
+The ungated branch is built to the same target, so its registers arrive
+within the 80 ps skew of the regional sinks. Registers on port paths must
+lie within 30 ps of the mean arrival of their domain.
+
+6.3 Gate enables
+----------------
+
+Each region has an enable register on the ungated branch, with reset value
+1, which is set from the region's busy signal, its wake causes and the
+reset hold. The gate follows the register one edge later. A region is busy
+while it holds any work, meaning valid bits, non-empty queues or FIFOs,
+valids it drives on a port or to another region, outstanding reads and
+outstanding credits. The wake causes are req_valid and its registered copy
+(intake), ft_valid, sz_valid and sz_pending (size_table), st_valid
+(window), pick_valid and rec_valid (return), and a non-empty AR FIFO as
+seen by the ungated synchronizer (axi). A ready driven to another region
+is ANDed with the region's own enable register, so nothing is transferred
+into a region that will not be clocked. An RTL assertion per region,
+clocked on the ungated root and disabled in scan_mode, checks that busy is
+never 1 while the enable register is 0.
+
+The enable register launches at about 350 ps, with the ungated branch,
+and is captured by the gate at the next edge near 1,111 + 75 = 1,186 ps,
+because the gate is clocked near the root. That leaves about 840 ps less
+clock-to-output and setup, or about 700 ps for the OR of a few registered
+bits.
+
+6.4 Trunk plan
+--------------
+
+From the roots, the gated nets run on M6 and M7 with double width and
+double spacing to the centre of each region, where the regional tree
+starts. The longest runs are to the axi region (about 140 um) and the
+intake region (about 130 um). At double width M7 has about 6.3 ohm/um, so a
+140 um run with about 23 fF adds about 10 ps of wire delay, which fits the
+regional tree's share. The 669 south pins pull the axi, return and window
+logic south, away from the roots, so the trunk runs south before the
+regional trees spread. Clock buffers, gates and clocked registers are LVT.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+Utilization is standard cells (taps included) and macros over the core
+area, measured on the scan-inserted synthesis netlist placed on the
+outline. The outline is derived from the first estimate in the following
+table.
+
+===================================================  ===========
+Item                                                 Area (um2)
+===================================================  ===========
+7,000 scan flops at 0.36 um2                         2,520
+35,000 other cells at 0.09 um2                       3,150
+taps and end caps (about 4,000 at 0.029 um2)         120
+4 x fakeram_256x64 (16.72 x 42.00)                   2,809
+1 x fakeregfile_128x64 (8.36 x 33.60)                281
+4 x fakeregfile_64x64 (8.36 x 28.00)                 936
+total                                                9,816
+core at 54%                                          18,180
+===================================================  ===========
+
+A 2:1 rectangle of about 18,300 um2 is 191 x 96 um (356 rows of 0.27 um),
+which gives 53.5% on the estimate. Repair and the clock tree raise the
+routed figure by about 8 points, which is reported and not bounded. The
+outline is re-derived from the measured netlist at RTL freeze and then
+fixed.
+
+7.2 Regions
+-----------
+
+Each region is sized as its cell area at one common density, plus its
+macros, plus 6 um pin channels (one per macro pin edge, shared where two
+edges face each other, and a strip along the region's span of the south
+edge). The cell area of a unit is its cell count at the average of
+0.136 um2 per cell, and the axi and intake regions add five hold buffers
+per input pin. The common density that fills the core is 50%. The result
+is given in the following table.
+
+==========  =========  ===========  ===========  ===========  =========  =====
+Region      Cells      Cells (um2)  Macro (um2)  Chan. (um2)  Area       Share
+==========  =========  ===========  ===========  ===========  =========  =====
+intake      5,800      806          281          315          2,220      12%
+size_table  1,500      204          2,809        504          3,720      20%
+window      24,600     3,339        0            0            6,730      37%
+return      6,500      882          936          1,177        3,890      21%
+axi         4,000      619          0            528          1,780      10%
+==========  =========  ===========  ===========  ===========  =========  =====
+
+The window region includes the clocking cells. The arrangement is
+sketched below, north up, with the approximate extent of each region.
+
+::
+
+    north: scan, resets ......... clk_core scan_clk clk_mc ......... scan_mode, scan_en, irq_error
+   +--------+--------------------------------+------------------------------------+
+   |        | size RAM 0..3, two facing      |                                    |
+   | intake | pairs        size_table        |               window               |
+   |  23 um | 79 x 47 um                     |      entries, picker, issue        |
+   |  wide  +--------------------------------+           89 x 76 um               |
+   |        |                                |                                    |
+   | queue  |           return               +------------------------------------+
+   |  RAM   |  records, skid    FIFO RAM 0..3|        axi  89 x 20 um             |
+   +--------+--------------------------------+------------------------------------+
+    south:  req (66)  |  ret (295)                  |  axi R (261)         | axi AR (47)
+
+7.3 Macros and pins
+-------------------
+
+Only R0 and MY are used, and every macro faces its pins toward the logic
+that uses them. The queue RAM abuts the west edge in the intake region,
+in MY so that its pins face east. The four size RAMs abut the north edge
+as two facing pairs (MY then R0), each pair sharing one pin channel, which
+takes 4 x 16.72 + 2 x 6 = 79 um. The FIFO RAMs stand in one row at the
+east end of the return region, on the 6 um pin strip of the south edge and
+over the boundary between the ret and axi R pins, as two back-to-back pairs
+(R0 then MY) with a channel on each pin edge. The 256-bit paths from the
+axi R pins to the FIFO RAMs and from the FIFO RAMs to the ret pins stay
+short this way.
+
+The pin groups take spans of the south edge in proportion to their pin
+counts (req 19 um, ret 84 um, axi R 75 um, axi AR 13 um). At two M5 tracks
+per pin the 669 pins need 64 um, so each group can be spread over its own
+span. The window sits between the size table, the AR pins and the return
+region, because its three interfaces are narrow and its internal fanout is
+wide.
+
+8 Power grid
+============
+
+8.1 Structure
+-------------
+
+The grid layers are given in the following table. Signals use M1 to M7.
+
+=========  ============================================================
+Layers     Use
+=========  ============================================================
+M1, M2     follow-pin rails, VDD and VSS on alternate row boundaries
+M5, M6     straps, 0.144 um (M5) and 0.576 um (M6), one VDD and VSS
+           pair every 10.8 um, M5 also reaching the macros' M4 pins
+M8, M9     mesh, one pair every 20 um
+M9         feed points at the chip's bump sites, 40 um pitch
+=========  ============================================================
+
+8.2 IR drop budget
+------------------
+
+Static IR drop must be 2.5% or less per rail (15.75 mV at 0.63 V) at the
+workload's power at the slow corner. The macros take 22 mW (3 mW for each
+of the four 256 x 64 RAMs and 2 mW for each of the five two-clock RAMs).
+The standard cells are taken at 30 mW, an estimate to be replaced by the
+workload's measured power. The 52 mW draw 83 mA at 0.63 V, or about
+4.5 uA/um2 on average and 8.7 uA/um2 over the macros.
+
+An estimate made at the typical corner with the same power reads low by
+(0.70/0.63)^2, about 1.23, because the current rises as 1/V and the limit
+is a fraction of V. The budget is therefore taken at 0.63 V directly. It is
+shared between the levels as shown in the following table, where the
+estimates use the extracted resistance of each layer and a uniform load.
+
+==================  ===========  ==========================================
+Level               Allocation   Estimate
+==================  ===========  ==========================================
+M1 and M2 rails     2.0 mV       1.0 mV over a 10.8 um span
+M5 straps           3.0 mV       2.3 mV over a 10.8 um span
+M6 straps           2.5 mV       1.6 mV over a 20 um span
+M8, M9 and vias     6.0 mV       set by the first grid run
+margin              2.25 mV
+total               15.75 mV
+==================  ===========  ==========================================
+
+The strap estimates roughly double over the macros. The drop from the
+chip's bumps to the feed points belongs to the chip level and adds to this
+budget (Ananke-RBS integration notes, section 6).
+
+9 Budgets
+=========
+
+9.1 Register paths
+------------------
+
+The timing budgets at the slow corner (SS, 0.63 V, 100 C) are derived in
+the following table, with 30 ps setup uncertainty, 5% derate on cells and
+nets, 10% on macros, about 80 ps clock-to-output and 30 ps setup for an
+LVT scan flop, and about 70 ps for clock derate and local skew.
+
+=====================================  ===============================  =========
+Path                                   Derivation                       Logic
+=====================================  ===============================  =========
+register to register, clk_core         1,111 - 30 - 80 - 30 - 70        900 ps
+register to register, clk_mc           1,000 - 30 - 80 - 30 - 60        800 ps
+SRAM read data to register             1,111 - 240 - 30 - 30 - 60       750 ps
+region register to enable register     as clk_core, both balanced       900 ps
+enable register to gate                1,186 - 350 - 80 - 30 - 30       700 ps
+=====================================  ===============================  =========
+
+The compare stage (a 26-bit range check against every entry and the
+reduction to the oldest hit) and the insert stage (fanout to every entry)
+are the tightest paths in the window and are the first to check after
+synthesis.
+
+9.2 Ports
+---------
+
+The request and return ports have 420 ps outside the block and the AXI
+ports 400 ps, both at clk_core or clk_mc from the pin. With an ideal clock,
+that leaves about 580 ps inside for the request and return ports (1,111 -
+420 - 30 - 80) and about 490 ps for the AXI ports (1,000 - 400 - 30 - 80).
+With the built tree, the port registers are clocked at the mean insertion
+(about 320 ps), which moves that time between inputs and outputs, as shown
+in the following table.
+
+===================  ==================================  ===========
+Path                 Derivation                          Inside
+===================  ==================================  ===========
+req, ret output      1,111 - 420 - 30 - 320 - 80         260 ps
+axi output           1,000 - 400 - 30 - 320 - 80         170 ps
+req, ret input       1,111 + 320 - 420 - 30 - 30         950 ps
+axi input            1,000 + 320 - 400 - 30 - 30         860 ps
+===================  ==================================  ===========
+
+Output registers must therefore be placed at their pins with at most a
+buffer between. Inputs have ample setup margin, but with a minimum input
+delay of 0 each input needs a hold delay close to the insertion delay at
+the fast corner, which is the reason for about five hold buffers per input
+pin.
+
+9.3 Crossings
+-------------
+
+Every signal between clk_core and clk_mc crosses as a Gray pointer through
+a two-flop synchronizer, or as a word held stable from its write until its
+pointer has crossed (the AR FIFO words and the per-beat error flags). These
+paths get a set_max_delay of one destination period (1,000 ps into clk_mc,
+1,111 ps into clk_core) and a false path for hold. A held word is read no
+earlier than two destination edges after its pointer changes, so one
+period bounds it with a cycle to spare. The reset pins are asynchronous
+and reach only the reset synchronizers.
+
+9.4 Latency
+-----------
+
+The first-tile latency is 9 cycles against a bound of 10 (section 2.2).
+At the AXI port the first AR appears after at most 13 clk_core cycles
+(window entry at t0 + 10, select, issue, AR FIFO write) plus 5 clk_mc
+cycles (three synchronizer edges, enable register, gate and AR register),
+which is 19.4 ns at the nominal clocks.
+
+9.5 Credit loop
+---------------
+
+The credits allow 64 beats (32 bursts) in flight from issue to the pop of
+the record. At one beat per core cycle that covers a round trip of 64
+cycles, 71.1 ns. The block's own part of the loop is given in the
+following table.
+
+================================================  ===========
+Step                                              Worst (ns)
+================================================  ===========
+issue to AR FIFO write (clk_core)                 1.1
+AR pointer synchronizer (clk_mc, 3 edges)         3.0
+AR output register (clk_mc)                       1.0
+second beat after the first (clk_mc)              1.0
+R input register and FIFO RAM write (clk_mc)      2.0
+write pointer synchronizer (clk_core, 3 edges)    3.3
+FIFO RAM read of two beats (clk_core)             2.2
+pop count register and credit update (clk_core)   2.2
+select before the next issue (clk_core)           2.2
+total                                             18.0
+================================================  ===========
+
+With 15 to 18 ns in the block, full rate holds while the controller
+returns the first beat within about 71.1 - 18 = 53 ns of the AR transfer.
+Beyond that, the rate falls to about 71.1 / (L + 18) beats per cycle for a
+controller latency L in ns.
+
+9.6 Throughput
+--------------
+
+The picker issues one burst every two core cycles, which is two beats, so
+the return runs at one 256-bit beat per core cycle, 32 bytes x 900 MHz =
+28.8 GB/s. On clk_mc the same rate is 0.9 beats per cycle, so the AXI side
+has 10% headroom. The workload run measures the rate as return beats per
+thousand core cycles over 8,192 beats from the 257th, with ret_ready high
+and the window supplied, and the goal is 1,000.
+
+10 Verification
+===============
+
+A transaction-level reference model predicts the beats that each stream
+receives and their data. The self-checking testbench drives only the
+ports and checks against the model. Its runs are workload, idle, merge,
+size_config, reset_core, reset_mc, reset_both, latency, axi_error,
+backpressure, long_latency and random_mix. The protocol and the window
+pipeline are model-checked in two small Murphi models before the window
+RTL is written. The project's own scripts measure insertion delay and skew
+per region, utilization, the idle ratio, the SLVT share, a scan shift
+through every chain, and a four-state check that no control output is
+unknown after reset.
+
+11 RTL freeze
+=============
+
+The RTL is not frozen yet. At freeze the outline is re-derived from the
+measured scan-inserted netlist and fixed, the die area joins the sign-off
+limits, ``WINDOW_DEPTH`` is fixed from the trial synthesis, and the pin
+order of the Ananke-RBS interface specification, section 2.2, is
+confirmed against the LEF. One point must be settled before freeze. The
+wake causes of the size_table and window regions, as listed in section
+6.3, make the first tile from full idle one cycle late (section 2.2).
+Waking each of these regions from the stage before its input would restore
+the spare cycle.
