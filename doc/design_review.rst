@@ -1,0 +1,183 @@
+==========================
+Ananke-RBS design review
+==========================
+
+1 Review of the plan
+====================
+
+Before design work, the plan was checked against the requirements by
+working concrete cases through it, and every fault below was shown with a
+failing case. The Ananke-RBS design plan carries the fixes. The findings
+are listed in the following table, with the testbench run (``+test=NAME``)
+or the layout run that covers each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Intake woke on req_valid only. A single FETCH from idle was accepted
+       at the third edge, the gate closed one edge later, and the queue
+       RAM write never happened, so the fetch stayed inside.
+     - high
+     - A region stays awake while it holds any work, and while its domain
+       is in reset.
+     - latency (single fetch after a long idle), and the gate assertion of
+       each region in the RTL
+   * - R2
+     - The enable registers, reset synchronizers and wake register sat at
+       the root, about 235 ps ahead of the region sinks, which broke the
+       80 ps skew and the 30 ps port-register window.
+     - high
+     - One ungated branch per domain, balanced to the gated trees, with
+       the wake register at the req pins.
+     - insertion and skew script of the first full layout pass, not run yet
+   * - R3
+     - Resets are synchronous and no enable named reset, so the gates
+       stayed closed during reset. req_ready and irq_error were unknown
+       after release, and a random start kept a stale slot table.
+     - high
+     - Each reset holds the gates of its domain open, and the minimum
+       reset length includes the enable latency.
+     - reset_both, and the four-state check after reset (a project script,
+       not written yet)
+   * - R4
+     - The axi gate could close while an AR waited for axi_arready, so the
+       AR was accepted twice and later beats were paired with the wrong
+       records.
+     - high
+     - Valids driven on a port count as work, and a read is outstanding
+       from the moment it leaves the AR FIFO.
+     - long_latency (axi_arready delayed on the first AR after idle), with
+       the gate assertion
+   * - R5
+     - An AND and an OR in series at the root took 61 to 80 ps against
+       25 ps, the late derate was left out, and scan_clk crossed 64 um
+       between the roots. An RVT root reached 381 ps.
+     - high
+     - One LVT AO22 root mux, LVT gates, the derate in the allocation,
+       185 ps per regional tree, and the three clock pins adjacent.
+     - insertion script at the slow corner in both modes, after the clock
+       tree of the first full layout pass, not run yet
+   * - R6
+     - IR drop was judged at the typical corner, about 1.23 times kinder
+       than at SS, and a throughput bar of 990 let one issue slot in 200
+       go.
+     - high
+     - Power and IR at SS, and a bar of 1,000 on a rounded figure over
+       8,192 steady beats. The cell ceiling stays at 100,000 because
+       synthesis settings alone move the count by half. Insertion and skew
+       stay out of the limits, because sign-off counts one level's
+       registers and omits macro clock pins, so the project's script
+       measures them.
+     - full sign-off run, not run yet
+   * - R7
+     - With the in-flight records in the window region, a two-burst tile
+       from idle let the window sleep before the first pop, so beats 2
+       and 3 repeated record 0 and ret_last never came.
+     - medium
+     - The records live in the return region, pushed by a register from
+       issue, and return wakes when the window selects. Credits come from
+       the issue count and a registered pop count.
+     - latency (two-burst tile after idle, with ret_beat and ret_last
+       checked)
+   * - R8
+     - A FETCH of 16 tiles expands at one tile per cycle, so its last tile
+       enters at cycle 24 and a bound on the whole fetch cannot hold.
+     - medium
+     - The bound applies to the first tile (10 cycles), with each later
+       tile one cycle after the one before.
+     - latency (every tile of full and partial footprints)
+   * - R9
+     - A two-word SIZE packet held across a clk_core reset had its payload
+       parsed as a header, so a size code could act as a CONFIG and
+       rewrite a slot.
+     - medium
+     - Every packet is one word. SIZE carries four codes of an aligned
+       group and is applied by read-modify-write, and a second SIZE to the
+       same RAM word waits for the first write.
+     - reset_core (SIZE in flight), and size_config (back-to-back SIZE to
+       one RAM word)
+   * - R10
+     - With ret_ready low on a good beat at a clk_mc reset, the beat had to
+       both stay unchanged and become an error beat, and the moment of the
+       cut was not defined.
+     - medium
+     - The cut is taken in the first clk_core cycle that sees the
+       forwarded reset. A beat in the output register leaves unchanged,
+       and every later beat of an issued burst leaves as an error beat.
+     - reset_mc (ret_ready low at the cut), and reset_both (a reset in each
+       cycle of a beat's crossing)
+   * - R11
+     - The window and issue hold about 61% of the logic but had about 26%
+       of the core, and the outline mixed the placed count with a
+       utilization defined on the synthesis netlist.
+     - medium
+     - Regions are sized from the unit estimates at one density, and the
+       54% is taken on the scan-inserted synthesis netlist with taps and
+       macros.
+     - density map of the trial placement and the utilization script of
+       the first full layout pass, not run yet
+   * - R12
+     - With the bank at addr[14:11], every tile of 32 bursts or fewer
+       started in bank 0 or 8, which left the picker no choice.
+     - medium
+     - The bank is addr[14:11] XOR addr[18:15], as the controller's
+       mapping.
+     - workload (row-hit rate reported beside the throughput)
+
+The runs for R2, R5, R6 and R11 belong to the first full layout pass and
+have not been made. This table names the coverage and reports no result.
+
+2 Second reading
+================
+
+A second reading of the plan found four more cases. They were found by
+reading, and no run lies behind them. The fixes are in the plan and in the
+Ananke-RBS interface specification. They are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - A reset of one domain left the other domain's gates closed, so its
+       FIFO pointers kept stale values after the reset.
+     - high, because the FIFOs then return beats that were never written
+     - Every gate of both domains is held open from either reset until its
+       flush completes.
+     - reset_core and reset_mc, each from idle with non-zero FIFO pointers
+   * - R14
+     - The flush after a clk_core reset depended on axi_arready, so an AR
+       held by the controller changed the count of beats to discard.
+     - high, because good beats of new reads could be dropped or stale
+       ones kept
+     - The AR presented at the start of the flush is added to the discard
+       count, so the flush has a fixed length.
+     - reset_core with an AR held by axi_arready low
+   * - R15
+     - Two fetches of one tile by one stream returned one or two copies,
+       depending on timing.
+     - medium, because the data are right and only the number of copies
+       varied
+     - No merge into an entry whose stream mask already holds the stream.
+     - merge
+   * - R16
+     - A FETCH accepted after a SIZE could use the old size, and nothing
+       showed it.
+     - high, because the tile is then read with the wrong length without
+       any error
+     - SIZE read-modify-writes have priority and hold the lookups, so
+       every FETCH accepted after a SIZE uses the new code.
+     - size_config
