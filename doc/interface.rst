@@ -482,7 +482,7 @@ conditions:
 - the window is kept supplied with tiles
 - ``ret_ready`` is high
 - the controller accepts an AR every two clk_core cycles on average and
-  returns the first beat of a burst within about 53 ns of the AR transfer.
+  returns the first beat of a burst within about 53 ns of the AR transfer
 
 The credit loop allows 64 beats in flight, which covers 64 core cycles
 (71.1 ns) per round trip. The block's own part of the loop (crossings,
