@@ -65,7 +65,7 @@ export PDN_FEED_PITCH = 40
 export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_R L
 export SCAN_CHAINS_CORE   = 7
 export SCAN_CHAINS_MC     = 1
-export PLACE_DENSITY      = 0.60
+export PLACE_DENSITY      = 0.50
 export GPL_TIMING_DRIVEN  = 1
 
 # ============================================================================
@@ -73,14 +73,23 @@ export GPL_TIMING_DRIVEN  = 1
 # ============================================================================
 
 # A stage runs again only when the content of its inputs changes: each
-# stamp holds the inputs' sums and is rewritten only when they differ.
+# stamp holds the sums of its files and the settings, and is rewritten only
+# when they differ.
+LAYOUT_SETTINGS = DESIGN_NAME NUM_CORES SYNTH_NETLIST_FILES SDC_FILE PLATFORM_DIR TECH_LEF SC_LEF \
+                  ADDITIONAL_LEFS LIB_FILES CORE_UTILIZATION CORE_ASPECT_RATIO CORE_GRID CORE_MARGIN \
+                  PLACE_SITE MAKE_TRACKS MACRO_PLACE_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
+                  MACRO_CHANNEL_DENSITY TAP_CELL_NAME TAP_DISTANCE IO_PLACER_H IO_PLACER_V \
+                  MIN_ROUTING_LAYER MAX_ROUTING_LAYER PDN_FEED_PITCH TIELO_CELL_AND_PORT \
+                  SCAN_CHAINS_CORE SCAN_CHAINS_MC PLACE_DENSITY GPL_TIMING_DRIVEN
+
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(PLATFORM_DIR) $(SDC_FILE)'; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); \
+	   printf '%s\n' $(foreach v,$(LAYOUT_SETTINGS),'$(v)=$($(v))'); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-LAYOUT_COMMON = flow/flow.mk flow/setup.tcl
+LAYOUT_COMMON = flow/setup.tcl
 
 $(BUILD)/2_floorplan.sha256: flow/floorplan.tcl $(LAYOUT_COMMON) $(SYNTH_NETLIST_FILES) FORCE
 	$(stamp)
@@ -103,17 +112,24 @@ $(BUILD)/4_scan.odb $(BUILD)/4_scan.def &: $(BUILD)/4_scan.sha256
 $(BUILD)/5_gpl.odb $(BUILD)/5_gpl.def $(BUILD)/6_place.odb $(BUILD)/6_place.def &: $(BUILD)/5_gpl.sha256
 	$(PNR) flow/place.tcl > $(BUILD)/6_place.log 2>&1 || { tail -n 30 $(BUILD)/6_place.log; exit 1; }
 
-$(BUILD)/placement.png: $(BUILD)/6_place.def scripts/layout_image.py
-	$(PYTHON) scripts/layout_image.py $(BUILD)/6_place.def $@
+# Pictures come from OpenROAD's viewer, which reads the DEF
+IMAGE_TOOL = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
+
+$(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
+	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=1000 $(IMAGE_TOOL) flow/image.tcl > $(BUILD)/$*_image.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$*_image.log; exit 1; }
 
 .PHONY: floorplan pdn scan_swap place layout_check placement_image FORCE
 floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
 scan_swap: $(BUILD)/4_scan.odb
 place:     $(BUILD)/6_place.odb
-placement_image: $(BUILD)/placement.png
+placement_image: $(BUILD)/6_place.png
 
-layout_check: $(BUILD)/6_place.def
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/6_place.def --settings flow/flow.mk
+LAYOUT_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/flow.mk \
+               --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+layout_check: $(BUILD)/4_scan.def $(BUILD)/6_place.def
+	$(LAYOUT_CHECK) --scan-def $(BUILD)/4_scan.def --placed-def $(BUILD)/6_place.def
 
 FORCE:

@@ -312,6 +312,7 @@ foreach net [$block getNets] {
 
 estimate_parasitics -placement
 puts "After global placement and stitching"
+report_worst_slack -max
 report_wns
 report_tns
 
@@ -342,6 +343,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 puts "After repair and detailed placement (SS, func, derated)"
+report_worst_slack -max
 report_wns
 report_tns
 report_checks -path_delay max -format full_clock_expanded -digits 1
