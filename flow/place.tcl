@@ -58,6 +58,83 @@ foreach group [$block getGroups] {
   odb::dbRegion_destroy $region
 }
 
+# ============================================================================
+# Clock roots and gates
+# ============================================================================
+
+# Nearest free legal spot to a point, clear of fixed cells
+proc place_near {inst x y} {
+  set block [ord::get_db_block]
+  set width [[$inst getMaster] getWidth]
+  set rows {}
+  foreach row [$block getRows] {
+    lappend rows [list [expr {abs([[$row getBBox] yMin] - $y)}] $row]
+  }
+  set best {}
+  foreach entry [lsort -integer -index 0 $rows] {
+    lassign $entry dy row
+    if {$best ne {} && $dy >= [lindex $best 0]} {
+      break
+    }
+    set box  [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set taken {}
+    foreach other [$block getInsts] {
+      set obox [$other getBBox]
+      if {[$other isFixed] && [$obox yMin] < [$box yMax] && [$obox yMax] > [$box yMin]} {
+        lappend taken [list [$obox xMin] [$obox xMax]]
+      }
+    }
+    set start [expr {[$box xMin] + $site * round(double($x - [$box xMin]) / $site)}]
+    for {set step 0} {$step < 2000} {incr step} {
+      if {$best ne {} && $dy + $step * $site >= [lindex $best 0]} {
+        break
+      }
+      foreach x0 [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+        if {$x0 < [$box xMin] || $x0 + $width > [$box xMax]} {
+          continue
+        }
+        set free 1
+        foreach span $taken {
+          if {$x0 < [lindex $span 1] && $x0 + $width > [lindex $span 0]} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set best [list [expr {$dy + abs($x0 - $x)}] $row $x0]
+          break
+        }
+      }
+      if {$best ne {} && [lindex $best 1] eq $row} {
+        break
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "no room for [$inst getName] near $x $y"
+  }
+  lassign $best cost row x0
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x0 [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+}
+
+# The roots sit beside the clock pins with the region gates next to them,
+# and the req_valid wake register at its pin.
+proc pin_x {name} {
+  return [[[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox] xCenter]
+}
+set clock_x [expr {([pin_x clk_core] + [pin_x scan_clk] + [pin_x clk_mc]) / 3}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_clocking\.(u_core_root|u_mc_root|u_[a-z_]+_gate)\.} $name]} {
+    place_near $inst $clock_x [$core yMax]
+  } elseif {[regexp {^u_clocking\.wake_q} $name]} {
+    place_near $inst [pin_x req_valid] [$core yMin]
+  }
+}
+
 set gpl_args [list -skip_initial_place -density $::env(PLACE_DENSITY)]
 if {$::env(GPL_TIMING_DRIVEN)} {
   lappend gpl_args -timing_driven
