@@ -113,23 +113,35 @@ $(BUILD)/5_gpl.odb $(BUILD)/5_gpl.def $(BUILD)/6_place.odb $(BUILD)/6_place.def 
 	$(PNR) flow/place.tcl > $(BUILD)/6_place.log 2>&1 || { tail -n 30 $(BUILD)/6_place.log; exit 1; }
 
 # Pictures come from OpenROAD's viewer, which reads the DEF
-IMAGE_TOOL = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
+IMAGE_TOOL       = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
+IMAGE_RESOLUTION = 0.3
 
 $(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
-	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=1000 $(IMAGE_TOOL) flow/image.tcl > $(BUILD)/$*_image.log 2>&1 \
+	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) $(IMAGE_TOOL) flow/image.tcl > $(BUILD)/$*_image.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$*_image.log; exit 1; }
 
-.PHONY: floorplan pdn scan_swap place layout_check placement_image FORCE
+.PHONY: floorplan pdn scan_swap place layout_check layout_check_cases placement_image FORCE
+
+# The picture of the documents is generated here and committed
+doc/images/placement.png: $(BUILD)/6_place.png
+	@mkdir -p $(@D)
+	cp $< $@
 floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
 scan_swap: $(BUILD)/4_scan.odb
 place:     $(BUILD)/6_place.odb
-placement_image: $(BUILD)/6_place.png
+placement_image: doc/images/placement.png
 
 LAYOUT_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/flow.mk \
                --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 layout_check: $(BUILD)/4_scan.def $(BUILD)/6_place.def
 	$(LAYOUT_CHECK) --scan-def $(BUILD)/4_scan.def --placed-def $(BUILD)/6_place.def
+
+# Faulty copies of the layout, each of which the check must reject
+layout_check_cases: $(BUILD)/4_scan.def $(BUILD)/6_place.def
+	$(PYTHON) tests/cases/layout_check_cases.py --scan-def $(BUILD)/4_scan.def \
+	  --placed-def $(BUILD)/6_place.def --settings flow/flow.mk \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --work $(BUILD)/layout_check_cases
 
 FORCE:
