@@ -11,10 +11,8 @@ read_def $::env(IMAGE_DEF)
 # The viewer's controls work only inside it, so the views run as its script.
 proc draw_views {} {
   gui::set_display_controls "*" visible false
-  gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_display_controls "Shape Types/Pins" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Blockages/*" visible true
 
