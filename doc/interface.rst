@@ -358,16 +358,21 @@ controller must not return more beats than the ARs it accepted ask for.
 --------------
 
 Each tile of a FETCH is compared with every valid window entry, and with
-the entry being written in the same cycle. It merges into the oldest
-entry with the same {slot, tile} that meets all of these conditions:
+the entry being written or merged in the same cycle, including the stream
+mask as that merge leaves it. It merges into the oldest entry with the
+same {slot, tile} that meets all of these conditions:
 
 - the entry has issued no burst
 - the entry is not held in the picker's select register
 - the entry's stream mask does not contain the requesting stream.
 
-A merge sets the stream's bit in the mask and raises the entry's end to the
-larger of the two, which is the larger size code. A tile that does not
-merge takes a free entry, and with no free entry the pipeline stalls. As a
+The conditions are checked again at the insert stage, one cycle after the
+compare, against the entry's valid bit and the select register of that
+cycle. A merge sets the stream's bit in the mask and raises the entry's
+end to the larger of the two, which is the larger size code. A tile that
+does not merge takes a free entry, and with no free entry the pipeline
+stalls. An entry freed by the issue of its last burst can take a new tile
+from the next cycle on, not in the cycle of that issue. As a
 result, every accepted tile fetch of a stream returns one copy of the
 tile to that stream, with the stream's bit set on each of its
 2 * (s + 1) beats.
@@ -395,11 +400,18 @@ outcome is correct, and a testbench must accept all of them.
    * - One tile fetched twice by one stream
      - Two entries, and the tile is returned twice to that stream, once per
        fetch. A tile never merges into an entry whose mask already holds
-       its stream. A third stream's fetch may merge into either entry.
+       its stream, even when that entry took the stream's bit by a merge in
+       the cycle before. For example, with stream 0 fetching tile T and
+       stream 1 fetching T twice, all before the first burst issues, stream
+       1 receives every beat of T twice and stream 0 once. A third stream's
+       fetch may merge into either entry.
    * - Merge against a picker selection
-     - A tile does not merge into the entry held in the select register.
-       It merges into another eligible entry of the same {slot, tile} or
-       takes a new entry. A bit merged up to the edge at which the entry is
+     - A tile does not merge into the entry held in the select register,
+       nor into an entry that was selected or freed between its compare
+       and its insert. It merges into another eligible entry of the same
+       {slot, tile} or takes a new entry. Whatever the phase of a fetch
+       against the issue of a one-burst tile T, a second stream that
+       fetches T receives every beat of T exactly once. A bit merged up to the edge at which the entry is
        selected is carried on every beat of the entry, because a burst takes
        the mask at issue.
    * - SIZE against FETCH on one RAM word
@@ -520,8 +532,15 @@ pin falls and turns off two or three edges after it rises. In the
 description below, C1 is the first clk_core cycle in which core_rst is 1,
 and M1 the first clk_mc cycle in which mc_rst is 1. While any of these
 resets is active in a domain, and until the flush it starts has completed,
-every clock gate of that domain is held open. In scan_mode the synchronized
-resets are held inactive.
+every clock gate of that domain is held open. Each domain sees both
+resets, so a reset of either domain holds the gates of both. In scan_mode
+the synchronized resets are held inactive.
+
+Every Gray pointer synchronizer has two flops, as many as the reset
+synchronizers. A forwarded reset is therefore seen in a domain no later
+than the pointer values that the reset clears on the other side, so a
+domain never acts on a pointer cleared by a reset that it has not yet
+seen.
 
 A reset pulse must last at least 8 clk_core cycles (8.9 ns), with both
 clocks running, whether one reset or both are asserted. The Ananke-RBS
@@ -579,6 +598,11 @@ A SIZE packet accepted before a clk_core reset is applied wholly or not at
 all, and the other four codes of its RAM word keep their values. Software
 must treat such a group as unknown and write it again.
 
+For example, if ``axi_arready`` is held low on a presented AR while
+``rst_core_n`` is asserted, and the controller accepts that AR and returns
+its two beats after the reset, both beats are dropped and no beat leaves
+on the return channel.
+
 11.4 clk_mc reset alone
 -----------------------
 
@@ -597,6 +621,8 @@ leaves in issue order with ``ret_error`` = 1 and ``ret_data`` = 0, and with
 its normal ``ret_streams``, ``ret_slot``, ``ret_tile``, ``ret_beat`` and
 ``ret_last``. Beats that were already in the read-data FIFO are replaced
 by such error beats as well. The credits return as these beats leave.
+Every error beat of the cut leaves before the first beat of any burst
+issued after the release.
 
 The window issues nothing while core_mc_rst is active. Entries that have
 not issued a burst stay and issue after the release, and so do the
@@ -631,6 +657,16 @@ discard count D          loaded, counts down  cleared                 cleared
 axi_rready               stays 1              0 during mc_rst         0
 =======================  ===================  ======================  ===========
 
+11.6 Resets during a crossing
+-----------------------------
+
+A reset of either domain, asserted in any clk_core or clk_mc cycle of an
+AR or beat crossing, never presents an AR that the window did not issue
+and never returns a beat that no fetch asked for. A reset of either domain
+while the block is idle, with non-zero FIFO pointers left by earlier
+traffic, presents no AR and returns no beat. Fetches accepted after the
+release return complete and good.
+
 12 Clocks and test mode
 =======================
 
@@ -641,3 +677,66 @@ functional operation ``scan_mode`` and ``scan_en`` are 0. With
 is forced open, and the synchronized resets are held inactive. The
 functional ports have no defined behaviour in scan mode. Scan use is
 described in the Ananke-RBS integration notes.
+
+13 Model-checked rules
+======================
+
+The message flow with merges and both resets, and the window pipeline
+cycle by cycle, are checked in two Murphi models at the smallest size at
+which requests collide. Each rule that the models showed to be needed is
+stated in the sections above. The rules are listed in the following table,
+each with the port-level sequence that reproduces its counterexample in
+the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 60
+
+   * - No
+     - Rule
+     - Port-level sequence and check
+   * - M1
+     - A forwarded reset is seen no later than the pointers it clears
+       (section 11.1).
+     - Assert ``rst_core_n``, and separately ``rst_mc_n``, in each clk_core
+       and clk_mc cycle of an AR crossing for a one-burst tile. No AR
+       appears beyond those issued and no beat leaves without a fetch.
+   * - M2
+     - A reset of one domain holds the gates of both domains open until
+       its flush completes (section 11.1).
+     - Let one fetch return in full and the block go idle, then pulse
+       ``rst_mc_n``. ``axi_arvalid`` and ``ret_valid`` stay 0. Repeat with
+       ``rst_core_n``.
+   * - M3
+     - An AR presented but not accepted at a clk_core reset is added to
+       the discard count (section 11.3).
+     - Hold ``axi_arready`` low after ``axi_arvalid`` rises on a one-burst
+       tile, assert ``rst_core_n``, then accept the AR and return both
+       beats. No beat leaves after the release.
+   * - M4
+     - The compare includes a merge written in the same cycle with its new
+       mask (section 9.1).
+     - FETCH of tile T by stream 0, then two by stream 1, reaching the
+       window in consecutive cycles with ``axi_arready`` low. Stream 1
+       receives every beat of T twice and stream 0 once.
+   * - M5
+     - The insert stage checks the entry's valid bit and the select
+       register again (section 9.1).
+     - FETCH of a one-burst tile T by stream 0, then T by stream 1, with
+       the second acceptance swept over about 12 cycles. Stream 1
+       receives every beat of T exactly once at every phase.
+
+Two points were decided while the models were written. The discard count
+counts down on the second beat of each dropped burst while mc_core_rst is
+still active (section 11.3), which a clk_core reset with two bursts at the
+controller checks, with the controller returning beats during the reset
+and new fetches returning complete and good after it. A window entry freed
+by the issue of its last burst takes no insert in that cycle (section
+9.1), and the error beats of a clk_mc reset cut leave before any later
+beat (section 11.4).
+
+The models leave out the ordering of SIZE and CONFIG against FETCH, the
+row and bank policy and the 16-pass rule, AXI response and rlast errors,
+``ret_ready`` backpressure and the output register during the cut, the
+size change of a merged entry, and scan mode. These are covered by the
+testbench only.
