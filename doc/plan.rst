@@ -335,60 +335,61 @@ fixed.
 -----------
 
 Each region is sized as its cell area at one common density, plus its
-macros, plus 6 um pin channels (one per macro pin edge, shared where two
-edges face each other, and a strip along the region's span of the south
-edge). The cell area of a unit is its cell count at the average of
-0.136 um2 per cell, and the axi and intake regions add five hold buffers
-per input pin. The common density that fills the core is 50%. The result
-is given in the following table.
+macros, plus their pin channels. Every macro pin edge keeps a channel of
+6 um, so two facing edges share 12 um, and each region also gets a 6 um
+strip along its span of the south edge. The cell area of a unit is its
+cell count at the average of 0.136 um2 per cell, and the axi and intake
+regions add five hold buffers per input pin. The common density that fills
+the core is then 52%. The result is given in the following table.
 
 ==========  =========  ===========  ===========  ===========  =========  =====
 Region      Cells      Cells (um2)  Macro (um2)  Chan. (um2)  Area       Share
 ==========  =========  ===========  ===========  ===========  =========  =====
-intake      5,800      806          281          315          2,220      12%
-size_table  1,500      204          2,809        504          3,720      20%
-window      24,600     3,339        0            0            6,730      37%
-return      6,500      882          936          1,177        3,890      21%
-axi         4,000      619          0            528          1,780      10%
+intake      5,800      806          281          315          2,150      12%
+size_table  1,500      204          2,809        1,008        4,210      23%
+window      24,600     3,339        0            0            6,440      35%
+return      6,500      882          468          841          3,010      16%
+axi         4,000      619          468          864          2,530      14%
 ==========  =========  ===========  ===========  ===========  =========  =====
 
-The window region includes the clocking cells. The arrangement is
-sketched below, north up, with the approximate extent of each region.
+The window region includes the clocking cells. The floorplan script draws
+the region guides from the measured cell areas in the same way, so these
+shares move with the netlist. The arrangement is sketched below, north up.
 
 ::
 
     north: scan, resets ......... clk_core scan_clk clk_mc ......... scan_mode, scan_en, irq_error
-   +--------+--------------------------------+------------------------------------+
-   |        | size RAM 0..3, two facing      |                                    |
-   | intake | pairs        size_table        |               window               |
-   |  23 um | 79 x 47 um                     |      entries, picker, issue        |
-   |  wide  +--------------------------------+           89 x 76 um               |
-   |        |                                |                                    |
-   | queue  |           return               +------------------------------------+
-   |  RAM   |  records, skid    FIFO RAM 0..3|        axi  89 x 20 um             |
-   +--------+--------------------------------+------------------------------------+
-    south:  req (66)  |  ret (295)                  |  axi R (261)         | axi AR (47)
+   +--------+------------------------------------+--------------------------------+
+   |        | size RAM 0..3 (91 x 42 um)         |                                |
+   | intake |   MY | 12 | R0   MY | 12 | R0      |            window              |
+   |        +------------------------------------+     entries, picker, issue     |
+   |        |                                    |                                |
+   | queue  |              return                +------------+-------------------+
+   |  RAM   |   records, skid, output   FIFO 0 1 | FIFO 2 3   |        axi        |
+   +--------+------------------------------------+------------+-------------------+
+    south:  req (66) |  ret (295)                | axi R (261)                | axi AR (47)
 
 7.3 Macros and pins
 -------------------
 
 Only R0 and MY are used, and every macro faces its pins toward the logic
-that uses them. The queue RAM abuts the west edge in the intake region,
-in MY so that its pins face east. The four size RAMs abut the north edge
-as two facing pairs (MY then R0), each pair sharing one pin channel, which
-takes 4 x 16.72 + 2 x 6 = 79 um. The FIFO RAMs stand in one row at the
-east end of the return region, on the 6 um pin strip of the south edge and
-over the boundary between the ret and axi R pins, as two back-to-back pairs
-(R0 then MY) with a channel on each pin edge. The 256-bit paths from the
-axi R pins to the FIFO RAMs and from the FIFO RAMs to the ret pins stay
-short this way.
+that uses them. All signal pins of these macros lie on one long edge. The
+queue RAM abuts the west edge in the intake region, in MY so that its pins
+face east. The four size RAMs abut the north edge as two facing pairs
+(MY then R0, with a shared 12 um channel), which takes 4 x 16.72 + 2 x 12
+= 91 um. The FIFO RAMs abut the south edge in one row, between the ret and
+axi R pins, as two back-to-back pairs (R0 then MY). RAMs 0 and 1 lie in the
+return region and RAMs 2 and 3 in the axi region, and the axi region is at
+least 34 um tall (28 um of RAM and its channel). The 256-bit paths from
+the axi R pins to the FIFO RAMs and from the FIFO RAMs to the ret pins
+stay short this way.
 
 The pin groups take spans of the south edge in proportion to their pin
-counts (req 19 um, ret 84 um, axi R 75 um, axi AR 13 um). At two M5 tracks
-per pin the 669 pins need 64 um, so each group can be spread over its own
-span. The window sits between the size table, the AR pins and the return
-region, because its three interfaces are narrow and its internal fanout is
-wide.
+counts, except that the FIFO RAM row and its channels lie between the ret
+and axi R groups. At two M5 tracks per pin the 669 pins need 64 um of the
+edge, so the groups can be spread evenly over what the RAM row leaves. The
+window sits between the size table, the AR pins and the return region,
+because its three interfaces are narrow and its internal fanout is wide.
 
 8 Power grid
 ============
