@@ -1,0 +1,28 @@
+// ----------------------------------------------------------------------------
+// fakeram_256x64.v  Behavioral model of the 256x64 single-port SRAM
+// ----------------------------------------------------------------------------
+
+module fakeram_256x64 (
+  input  wire        clk,
+  input  wire        ce_in,
+  input  wire        we_in,
+  input  wire [7:0]  addr_in,
+  input  wire [63:0] wd_in,
+  output reg  [63:0] rd_out
+);
+
+  reg [63:0] memory [0:255];
+
+  // A write cycle leaves rd_out holding the word of the last read, not the
+  // written word and not the old contents of the written address.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule
