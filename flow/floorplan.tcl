@@ -201,7 +201,7 @@ lassign [macro_size fakeregfile_128x64] queue_w queue_h
 lassign [macro_size fakeram_256x64]     size_w  size_h
 lassign [macro_size fakeregfile_64x64]  fifo_w  fifo_h
 
-# Macro origins snap to the M4 track pitch, so that their pins sit on tracks.
+# Down to a multiple of step
 proc snap {value step} {
   return [expr {$step * floor($value / $step + 1e-9)}]
 }
@@ -263,6 +263,7 @@ if {[llength $queue_rams] != 1 || [llength $size_rams] != 4 || [llength $fifo_ra
   error "expected 1 queue RAM, 4 size RAMs and 4 FIFO RAMs"
 }
 
+# Macro origins lie on the M4 track pitch, so that their pins sit on tracks.
 set pitch_y 0.048
 place_macro -macro_name [lindex $queue_rams 0] -orientation MY -exact \
   -location [list $core_x0 [snap [expr {$core_y0 + ($core_height - $queue_h) / 2}] $pitch_y]]
@@ -370,7 +371,6 @@ foreach inst [$block getInsts] {
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-set tap_real 0.0
 set taps 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME)} {
