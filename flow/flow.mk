@@ -19,7 +19,7 @@ export SDC_FILE            ?= constraints/func.sdc
 export PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 export TECH_LEF       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF         = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-MACROS                = fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+MACROS               ?= fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
 export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 
 LIB_DIR  = $(PLATFORM_DIR)/lib/NLDM
