@@ -35,6 +35,8 @@ export LIB_FILES = $(SS_LIBS) $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 # Floorplan
 # ============================================================================
 
+# The core height steps by eight rows (2.16 um), which keeps the macros on
+# the north edge with their pins on M4 tracks.
 export CORE_UTILIZATION      = 54
 export CORE_ASPECT_RATIO     = 0.5
 export CORE_GRID             = 2.16
@@ -63,10 +65,10 @@ export PDN_FEED_PITCH = 40
 # ============================================================================
 
 export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_R L
-export SCAN_CHAINS_CORE   = 7
-export SCAN_CHAINS_MC     = 1
-export PLACE_DENSITY      = 0.50
-export GPL_TIMING_DRIVEN  = 1
+export SCAN_CHAINS_CORE    = 7
+export SCAN_CHAINS_MC      = 1
+export PLACE_DENSITY       = 0.50
+export GPL_TIMING_DRIVEN   = 1
 
 # ============================================================================
 # Rules
