@@ -88,8 +88,11 @@ module rbs_axi (
     end
   end
 
+  // Reset so that axi_araddr is never unknown after a reset
   always @(posedge clk) begin
-    if (ar_load) begin
+    if (mc_rst) begin
+      ar_word <= 26'd0;
+    end else if (ar_load) begin
       ar_word <= ar_words[26*read_pointer[2:0] +: 26];
     end
   end

@@ -251,10 +251,15 @@ module rbs_return (
     end
   end
 
-  // Data is zeroed on every error beat
+  // Reset as well, so that no output is unknown after a reset. Data is
+  // zeroed on every error beat.
   always @(posedge clk) begin
-    if (out_load) begin
-      ret_data <= source_error ? 256'd0 : source_data;
+    if (core_rst) begin
+      ret_data  <= 256'd0;
+      ret_error <= 1'b0;
+      {ret_streams, ret_slot, ret_tile, ret_beat, ret_last} <= {INFO{1'b0}};
+    end else if (out_load) begin
+      ret_data  <= source_error ? 256'd0 : source_data;
       ret_error <= source_error;
       {ret_streams, ret_slot, ret_tile, ret_beat, ret_last} <= source_info;
     end
