@@ -111,8 +111,8 @@ module rbs_axi (
   reg [1:0]   beat_resp;
   reg         beat_last;
 
-  // Ungated, so that it falls in the first cycle after mc_rst even when the
-  // region is asleep, with no read outstanding, as the reset arrives
+  // On the ungated clock, so that it falls one cycle into mc_rst even when
+  // the region is asleep
   always @(posedge clk_ungated) begin
     axi_rready <= ~mc_rst;
   end
