@@ -19,46 +19,6 @@ read_sdc $::env(SDC_FILE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # ============================================================================
-# Global placement
-# ============================================================================
-
-# The placer takes every region as a fence, closed to buffers and clock
-# cells, so the guides only seed it: each unit's cells start spread over
-# their guide, the others at the core centre, and the guides are dropped.
-expr {srand(1)}
-set core [$block getCoreArea]
-set centre [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "NONE"} {
-    $inst setLocation {*}$centre
-    $inst setPlacementStatus PLACED
-  }
-}
-foreach group [$block getGroups] {
-  set region [$group getRegion]
-  set boxes {}
-  set total 0.0
-  foreach box [$region getBoundaries] {
-    set area [expr {double([$box getDX]) * [$box getDY]}]
-    set total [expr {$total + $area}]
-    lappend boxes [list $total [$box xMin] [$box yMin] [$box getDX] [$box getDY]]
-  }
-  foreach inst [$group getInsts] {
-    set pick [expr {rand() * $total}]
-    foreach box $boxes {
-      lassign $box upto x0 y0 dx dy
-      if {$pick <= $upto} {
-        break
-      }
-    }
-    $inst setLocation [expr {$x0 + int(rand() * $dx)}] [expr {$y0 + int(rand() * $dy)}]
-    $group removeInst $inst
-  }
-  odb::dbGroup_destroy $group
-  odb::dbRegion_destroy $region
-}
-
-# ============================================================================
 # Clock roots and gates
 # ============================================================================
 
@@ -133,6 +93,46 @@ foreach inst [$block getInsts] {
   } elseif {[regexp {^u_clocking\.wake_q} $name]} {
     place_near $inst [pin_x req_valid] [$core yMin]
   }
+}
+
+# ============================================================================
+# Global placement
+# ============================================================================
+
+# The placer takes every region as a fence, closed to buffers and clock
+# cells, so the guides only seed it: each unit's cells start spread over
+# their guide, the others at the core centre, and the guides are dropped.
+expr {srand(1)}
+set core [$block getCoreArea]
+set centre [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    $inst setLocation {*}$centre
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  set boxes {}
+  set total 0.0
+  foreach box [$region getBoundaries] {
+    set area [expr {double([$box getDX]) * [$box getDY]}]
+    set total [expr {$total + $area}]
+    lappend boxes [list $total [$box xMin] [$box yMin] [$box getDX] [$box getDY]]
+  }
+  foreach inst [$group getInsts] {
+    set pick [expr {rand() * $total}]
+    foreach box $boxes {
+      lassign $box upto x0 y0 dx dy
+      if {$pick <= $upto} {
+        break
+      }
+    }
+    $inst setLocation [expr {$x0 + int(rand() * $dx)}] [expr {$y0 + int(rand() * $dy)}]
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
 }
 
 set gpl_args [list -skip_initial_place -density $::env(PLACE_DENSITY)]
