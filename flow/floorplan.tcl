@@ -139,7 +139,8 @@ set units {
   u_axi        axi
 }
 # Registers carry their unit's name; synthesis names other cells freely, so
-# they join the unit that most of their neighbours belong to.
+# they join the unit that most of their neighbours belong to. Cells of the
+# clocking unit join none.
 set unit_of {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && [regexp {^(u_[a-z_]+)[./]} [$inst getName] -> unit]
@@ -150,7 +151,8 @@ foreach inst [$block getInsts] {
 for {set round 0} {$round < 4} {incr round} {
   set joined {}
   foreach inst [$block getInsts] {
-    if {[dict exists $unit_of $inst] || [[$inst getMaster] isBlock]} {
+    if {[dict exists $unit_of $inst] || [[$inst getMaster] isBlock]
+        || [regexp {^u_[a-z_]+[./]} [$inst getName]]} {
       continue
     }
     set votes {}

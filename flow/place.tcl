@@ -85,6 +85,7 @@ proc place_near {inst x y} {
 proc pin_x {name} {
   return [[[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox] xCenter]
 }
+set core    [$block getCoreArea]
 set clock_x [expr {([pin_x clk_core] + [pin_x scan_clk] + [pin_x clk_mc]) / 3}]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -103,7 +104,6 @@ foreach inst [$block getInsts] {
 # cells, so the guides only seed it: each unit's cells start spread over
 # their guide, the others at the core centre, and the guides are dropped.
 expr {srand(1)}
-set core [$block getCoreArea]
 set centre [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "NONE"} {
@@ -121,6 +121,10 @@ foreach group [$block getGroups] {
     lappend boxes [list $total [$box xMin] [$box yMin] [$box getDX] [$box getDY]]
   }
   foreach inst [$group getInsts] {
+    $group removeInst $inst
+    if {[$inst isFixed]} {
+      continue
+    }
     set pick [expr {rand() * $total}]
     foreach box $boxes {
       lassign $box upto x0 y0 dx dy
@@ -129,7 +133,6 @@ foreach group [$block getGroups] {
       }
     }
     $inst setLocation [expr {$x0 + int(rand() * $dx)}] [expr {$y0 + int(rand() * $dy)}]
-    $group removeInst $inst
   }
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $region
