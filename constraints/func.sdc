@@ -73,32 +73,36 @@ set_output_delay {*}$outside -min 0   $outputs
 # Scan ports
 # ============================================================================
 
-# scan_en = 0 holds every scan mux on its functional input, so scan_in and
-# scan_out carry no data here: a bound of one clk_mc period keeps them timed.
+# The scan ports carry no data in this mode, because scan_en = 0 holds every
+# scan mux on its functional input. One clk_mc period bounds them in place of
+# a tester budget.
+
+# scan_in is held still outside test
 set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
-# Static in this mode, so no hold check
+# Held still, so no hold check
 set_false_path -hold -from [get_ports scan_in*]
 
-# scan_out follows the last flop of a chain, which nothing reads in this mode.
+# scan_out follows a chain's last flop, but nothing samples it
 set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
-# Not sampled in this mode, so no hold check
+# Not sampled, so no hold check
 set_false_path -hold -to [get_ports scan_out*]
 
 # ============================================================================
 # Asynchronous resets
 # ============================================================================
 
-set sync u_clocking
+# Each raw reset reaches only the first stage of its two synchronizers, one in
+# each domain. The bound is one period of the synchronizing clock.
 
-# rst_core_n is asynchronous: one clk_core period to its own synchronizer
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_cells $sync.u_core_rst_sync.first_stage*]
-# rst_core_n is asynchronous: one clk_mc period to the forwarding synchronizer
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_cells $sync.u_mc_core_rst_sync.first_stage*]
-# rst_mc_n is asynchronous: one clk_mc period to its own synchronizer
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_mc_n] -to [get_cells $sync.u_mc_rst_sync.first_stage*]
-# rst_mc_n is asynchronous: one clk_core period to the forwarding synchronizer
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_mc_n] -to [get_cells $sync.u_core_mc_rst_sync.first_stage*]
-# The first synchronizer stage resolves any arrival, so hold has no meaning
+# rst_core_n into its own domain, asynchronous
+set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_cells u_clocking.u_core_rst_sync.first_stage*]
+# rst_core_n forwarded into clk_mc, asynchronous
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_cells u_clocking.u_mc_core_rst_sync.first_stage*]
+# rst_mc_n into its own domain, asynchronous
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_mc_n] -to [get_cells u_clocking.u_mc_rst_sync.first_stage*]
+# rst_mc_n forwarded into clk_core, asynchronous
+set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_mc_n] -to [get_cells u_clocking.u_core_mc_rst_sync.first_stage*]
+# The first stage resolves any arrival, so hold has no meaning
 set_false_path -hold -from [get_ports {rst_core_n rst_mc_n}]
 
 # ============================================================================

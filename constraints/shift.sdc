@@ -81,8 +81,10 @@ set_false_path -hold -to $outputs
 # Asynchronous resets
 # ============================================================================
 
-# rst_core_n and rst_mc_n are asynchronous and scan_mode masks them behind
-# their synchronizers: one scan period bounds them
+# The raw resets stay asynchronous, and scan_mode masks them behind their
+# synchronizers.
+
+# Asynchronous, bounded by one scan period
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_core_n rst_mc_n}]
 # The first synchronizer stage resolves any arrival, so hold has no meaning
 set_false_path -hold -from [get_ports {rst_core_n rst_mc_n}]
