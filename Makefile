@@ -42,6 +42,10 @@ synth: $(SYNTH_NETLIST)
 
 equiv: $(EQUIV_RESULT)
 
+# The placement stage writes its netlist together with its DEF.
+$(GPL_NETLIST): $(GPL_DEF)
+	@test -f $@
+
 model:
 	$(MAKE) -C model
 
