@@ -53,8 +53,10 @@ model:
 # Checks
 # ============================================================================
 
+BENCH_CHECKS = lock,design,bench,mutants
+
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench
 
 early: $(GPL_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(GPL_DEF) --out build/signoff/early
