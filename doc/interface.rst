@@ -560,7 +560,7 @@ Port           During reset        First cycle after release
 req_ready      0 from C1 + 1       0, and can rise at the end of it if
                                    req_valid was high at its first edge
 ret_valid      0 from C1 + 1       0
-irq_error      0 from C1 + 1       0
+irq_error      0 from C1 + 2       0
 axi_arvalid    0 from M1 + 1       0
 axi_rready     0 from M1 + 1       0, then 1 from the next cycle on
 =============  ==================  =======================================

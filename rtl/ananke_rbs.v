@@ -175,6 +175,7 @@ module ananke_rbs #(
     .issue_busy       (issue_busy),
     .return_busy      (return_busy),
     .axi_busy         (axi_busy),
+    .qf_valid         (qf_valid),
     .ft_valid         (ft_valid),
     .sz_valid         (sz_valid),
     .sz_pending       (sz_pending),

@@ -35,6 +35,7 @@ module rbs_clocking (
   input  wire return_busy,
   input  wire axi_busy,
 
+  input  wire qf_valid,
   input  wire ft_valid,
   input  wire sz_valid,
   input  wire sz_pending,
@@ -125,11 +126,14 @@ module rbs_clocking (
   wire intake_region_busy = intake_busy | queue_busy | footprint_busy;
   wire window_region_busy = window_busy | issue_busy;
 
-  // A reset holds the enable at one, which is also its reset value
+  // A reset holds the enable at one, which is also its reset value. The
+  // size table and the window also wake on the stage ahead of their input,
+  // because a gate opens two edges after its cause and a tile from idle
+  // would otherwise reach the window one cycle past the latency bound.
   always @(posedge clk_core_root) begin
     intake_enable     <= intake_region_busy | wake_q | req_valid | core_hold;
-    size_table_enable <= size_table_busy | ft_valid | sz_valid | sz_pending | core_hold;
-    window_enable     <= window_region_busy | st_valid | core_hold;
+    size_table_enable <= size_table_busy | qf_valid | ft_valid | sz_valid | sz_pending | core_hold;
+    window_enable     <= window_region_busy | ft_valid | size_table_busy | st_valid | core_hold;
     return_enable     <= return_busy | pick_valid | rec_valid | core_hold;
   end
 
