@@ -67,7 +67,7 @@ export PDN_FEED_PITCH = 40
 export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_R L
 export SCAN_CHAINS_CORE    = 7
 export SCAN_CHAINS_MC      = 1
-export PLACE_DENSITY       = 0.50
+export PLACE_DENSITY       = 0.45
 export GPL_TIMING_DRIVEN   = 1
 
 # ============================================================================
