@@ -9,7 +9,7 @@ SHELL := /bin/bash
 # ============================================================================
 
 DESIGN        = ananke_rbs
-WINDOW_DEPTH  = 32
+WINDOW_DEPTH  = 48
 THREADS       = 4
 BUILD         = build/$(DESIGN)
 
@@ -53,7 +53,7 @@ model:
 # Checks
 # ============================================================================
 
-BENCH_CHECKS = lock,design,bench,mutants
+BENCH_CHECKS = lock,design,bench,coverage,mutants
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench

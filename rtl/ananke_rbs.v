@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module ananke_rbs #(
-  parameter WINDOW_DEPTH = 32
+  parameter WINDOW_DEPTH = 48
 ) (
   input  wire         clk_core,
   input  wire         clk_mc,
