@@ -25,7 +25,7 @@ Test clock               scan_clk, 100 MHz
 Request channel          one 64-bit packet per clk_core cycle
 Return channel           one 256-bit beat per clk_core cycle (28.8 GB/s)
 Scheduling rate          one 64-byte burst every two clk_core cycles
-Window                   WINDOW_DEPTH tile entries, 32 by default
+Window                   WINDOW_DEPTH tile entries, 48 as built
 Streams                  8, each with a request queue of 16 FETCH packets
 =======================  ===================================================
 
@@ -82,7 +82,7 @@ axi_arsize      out    3      clk_mc      constant 3'd5 (32 bytes per beat)
 axi_arburst     out    2      clk_mc      constant 2'b01 (INCR)
 ==============  =====  =====  ==========  ==================================================
 
-The module has one parameter, ``WINDOW_DEPTH`` (default 32, legal values 16
+The module has one parameter, ``WINDOW_DEPTH`` (default 48, legal values 16
 to 48), which sets the number of window entries. It changes no port and no
 rule in this document, only how many tiles can wait for scheduling and merge.
 

@@ -46,7 +46,8 @@ rbs_clocking     roots       root muxes, five gates, synchronizers              
 The total is about 42,000 cells. Repair and the clock tree bring it near
 50,000. ``WINDOW_DEPTH`` (16 to 48) moves the size most, at about 690
 cells per entry, and is set after the first synthesis to come nearest that
-figure. Throughput does not depend on it.
+figure. Throughput does not depend on it. The measured counts, far below
+this estimate, are given in section 11.
 
 2.2 Pipeline
 ------------
@@ -75,12 +76,11 @@ The first tile is in the window after 9 cycles, one inside the bound of
 selects in one cycle and issues in the next, so it issues one burst every
 two cycles.
 
-A region that is asleep when its first input arrives starts one cycle
-late, because its gate follows an enable register. The intake region is
-already awake at t0. With the wake causes of section 6.3, a FETCH that
-finds both the size_table and the window regions asleep has its first
-tile written at t0 + 11, one cycle over the bound. This is an open point
-(section 11).
+A region that is asleep when its first input arrives would start one
+cycle late, because its gate follows an enable register. The intake region
+is already awake at t0. The size_table and window regions therefore wake
+on the stage ahead of their input (section 6.3), so a FETCH that finds
+both asleep still has its first tile written at t0 + 9.
 
 2.3 Window and picker
 ---------------------
@@ -275,8 +275,8 @@ reset hold. The gate follows the register one edge later. A region is busy
 while it holds any work, meaning valid bits, non-empty queues or FIFOs,
 valids it drives on a port or to another region, outstanding reads and
 outstanding credits. The wake causes are req_valid and its registered copy
-(intake), ft_valid, sz_valid and sz_pending (size_table), st_valid
-(window), pick_valid and rec_valid (return), and a non-empty AR FIFO as
+(intake), qf_valid, ft_valid, sz_valid and sz_pending (size_table),
+ft_valid, size_table busy and st_valid (window), pick_valid and rec_valid (return), and a non-empty AR FIFO as
 seen by the ungated synchronizer (axi). A ready driven to another region
 is ANDed with the region's own enable register, so nothing is transferred
 into a region that will not be clocked. An RTL assertion per region,
@@ -570,10 +570,8 @@ unknown after reset.
 
 The RTL is not frozen yet. At freeze the outline is re-derived from the
 measured scan-inserted netlist and fixed, the die area joins the sign-off
-limits, ``WINDOW_DEPTH`` is fixed from the trial synthesis, and the pin
-order of the Ananke-RBS interface specification, section 2.2, is
-confirmed against the LEF. One point must be settled before freeze. The
-wake causes of the size_table and window regions, as listed in section
-6.3, make the first tile from full idle one cycle late (section 2.2).
-Waking each of these regions from the stage before its input would restore
-the spare cycle.
+limits, and the pin order of the Ananke-RBS interface specification,
+section 2.2, is confirmed against the LEF. ``WINDOW_DEPTH`` was set to 48
+after the first synthesis: at 32 entries the block synthesized to 24,938
+cells (27,183 placed), and at 48 to 32,647 cells (35,743 placed), the
+nearest to the planned 50,000 within the accepted range (run record 001).
