@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------------------
+# own_checks.mk  Scan, reset, area and power checks of the block
+# ----------------------------------------------------------------------------
+
+OWN_BUILD ?= build/own
+PYTHON    ?= python3
+
+# The final layout once it exists, else the placed one
+NETLIST ?= $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/6_place.v)
+DEF     ?= $(firstword $(wildcard $(BUILD)/final.def) $(BUILD)/6_place.def)
+SPEF    ?= $(wildcard $(BUILD)/final.spef)
+
+# ============================================================================
+# Inputs and limits
+# ============================================================================
+
+CELL_LIBERTY    = $(SS_LIBS)
+CELL_LEFS       = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+MACRO_MODELS    = $(foreach macro,$(MACROS),rtl/sram_models/$(macro).v)
+KIT_CELL_MODELS = tb/cells/ICGx1_ASAP7_75t_L.v tb/cells/AO22x1_ASAP7_75t_L.v tb/cells/INVx1_ASAP7_75t_L.v
+BENCH_FILES    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+SLVT_LIMIT         = 32
+IDLE_LIMIT         = 15
+UTILIZATION_TARGET = $(CORE_UTILIZATION)
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+.PHONY: own_checks own_checks_cases scan_shift four_state slvt_share utilization idle_ratio
+
+scan_shift:
+	$(PYTHON) scripts/scan_shift.py --netlist $(NETLIST) --liberty $(CELL_LIBERTY) \
+	  --macro-models $(MACRO_MODELS) --sim '$(SIM)' --work $(OWN_BUILD)/scan_shift
+
+four_state:
+	$(PYTHON) scripts/four_state.py --rtl $(RTL_FILES) --kit-cell-models $(KIT_CELL_MODELS) \
+	  --macro-models $(MACRO_MODELS) --netlist $(NETLIST) --liberty $(CELL_LIBERTY) \
+	  --sim '$(SIM)' --work $(OWN_BUILD)/four_state
+
+slvt_share:
+	$(PYTHON) scripts/slvt_share.py --def $(DEF) --lef $(CELL_LEFS) --limit $(SLVT_LIMIT)
+
+utilization:
+	$(PYTHON) scripts/utilization.py --def $(DEF) --lef $(CELL_LEFS) --target $(UTILIZATION_TARGET)
+
+idle_ratio:
+	$(PYTHON) scripts/idle_ratio.py --netlist $(NETLIST) --def $(DEF) $(if $(SPEF),--spef $(SPEF)) \
+	  --liberty $(CELL_LIBERTY) --macro-models $(MACRO_MODELS) --bench $(BENCH_FILES) \
+	  --sim '$(SIM)' --pnr '$(PNR)' --work $(OWN_BUILD)/idle_ratio --limit $(IDLE_LIMIT)
+
+# Every check runs, whatever failed before it
+OWN_CHECKS = scan_shift four_state slvt_share utilization idle_ratio
+
+own_checks:
+	@echo "netlist $(NETLIST), layout $(DEF)"; failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "==== $$check"; \
+	  $(MAKE) --no-print-directory $$check NETLIST=$(NETLIST) DEF=$(DEF) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+# ============================================================================
+# Faulty inputs
+# ============================================================================
+
+# Each check must fail on its faulty input in tests/cases, and print its
+# figure all the same.
+CASES = $(OWN_BUILD)/cases
+
+own_checks_cases:
+	@mkdir -p $(CASES); failed=""; \
+	expect_fail() { name=$$1; shift; echo "==== $$name"; \
+	  if "$$@" > $(CASES)/$$name.log 2>&1; then failed="$$failed $$name"; echo "passed, a miss was expected"; \
+	  elif ! grep -q '^FIGURE ' $(CASES)/$$name.log; then failed="$$failed $$name"; echo "no figure"; \
+	  else grep '^FIGURE ' $(CASES)/$$name.log; fi; }; \
+	expect_fail scan_shift $(PYTHON) scripts/scan_shift.py --netlist tests/cases/scan_shift_clock_bypass.v \
+	  --liberty $(CELL_LIBERTY) --macro-models $(MACRO_MODELS) --sim '$(SIM)' --work $(CASES)/scan_shift; \
+	expect_fail four_state $(PYTHON) scripts/four_state.py --rtl tests/cases/four_state_unreset_output.v \
+	  --kit-cell-models $(KIT_CELL_MODELS) --macro-models $(MACRO_MODELS) --sim '$(SIM)' --work $(CASES)/four_state; \
+	expect_fail slvt_share $(PYTHON) scripts/slvt_share.py --def tests/cases/slvt_share_heavy.def \
+	  --lef $(CELL_LEFS) --limit $(SLVT_LIMIT); \
+	expect_fail utilization $(PYTHON) scripts/utilization.py --def tests/cases/utilization_sparse.def \
+	  --lef $(CELL_LEFS) --target $(UTILIZATION_TARGET); \
+	$(PYTHON) tests/cases/open_clock_gates.py $(NETLIST) $(CASES)/open_gates.v || failed="$$failed idle_ratio"; \
+	expect_fail idle_ratio $(PYTHON) scripts/idle_ratio.py --netlist $(CASES)/open_gates.v --def $(DEF) \
+	  --liberty $(CELL_LIBERTY) --macro-models $(MACRO_MODELS) --bench $(BENCH_FILES) \
+	  --sim '$(SIM)' --pnr '$(PNR)' --work $(CASES)/idle_ratio --limit $(IDLE_LIMIT); \
+	if [ -n "$$failed" ]; then echo "faulty inputs not caught:$$failed"; exit 1; fi; \
+	echo "every faulty input caught"
