@@ -10,10 +10,10 @@ plan's estimate. Both runs were made at commit e755a00 with
 (6_place). Timing is at the SS corner in func mode with ideal clocks, 5%
 derates and 30 ps of setup uncertainty.
 
-The synthesis summary of the first run reads::
-
-    [FLOW-040] 24938 cells, 6022 of them registers, area 7593.6; the clock
-    of 1000 ps is met with 3 ps to spare
+Synthesis of the first run reported 24,938 cells, 6,022 of them
+registers, and 7,593.6 um2, with both clocks met by its own layout
+estimate. The tool's summary lines are kept with the tools (log excerpts
+of runs 001 and 002).
 
 The plan expected about 42,000 cells after synthesis and about 50,000 once
 placed. The window, planned at 22,000 cells, synthesized to about 12,400 at
