@@ -5,10 +5,12 @@
 OWN_BUILD ?= build/own
 PYTHON    ?= python3
 
-# The final layout once it exists, else the placed one
-NETLIST ?= $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/6_place.v)
-DEF     ?= $(firstword $(wildcard $(BUILD)/final.def) $(BUILD)/6_place.def)
-SPEF    ?= $(wildcard $(BUILD)/final.spef)
+# The final layout once it exists, else the placed one. Utilization is
+# planned on the placed design, before the clock tree and hold repair.
+NETLIST    ?= $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/6_place.v)
+DEF        ?= $(firstword $(wildcard $(BUILD)/final.def) $(BUILD)/6_place.def)
+SPEF       ?= $(wildcard $(BUILD)/final.spef)
+PLACED_DEF ?= $(BUILD)/6_place.def
 
 # ============================================================================
 # Inputs and limits
@@ -43,7 +45,7 @@ slvt_share:
 	$(PYTHON) scripts/slvt_share.py --def $(DEF) --lef $(CELL_LEFS) --limit $(SLVT_LIMIT)
 
 utilization:
-	$(PYTHON) scripts/utilization.py --def $(DEF) --lef $(CELL_LEFS) --target $(UTILIZATION_TARGET)
+	$(PYTHON) scripts/utilization.py --def $(PLACED_DEF) --lef $(CELL_LEFS) --target $(UTILIZATION_TARGET)
 
 idle_ratio:
 	$(PYTHON) scripts/idle_ratio.py --netlist $(NETLIST) --def $(DEF) $(if $(SPEF),--spef $(SPEF)) \
@@ -54,10 +56,11 @@ idle_ratio:
 OWN_CHECKS = scan_shift four_state slvt_share utilization idle_ratio
 
 own_checks:
-	@echo "netlist $(NETLIST), layout $(DEF)"; failed=""; \
+	@echo "netlist $(NETLIST), layout $(DEF), placed layout $(PLACED_DEF)"; failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  echo "==== $$check"; \
-	  $(MAKE) --no-print-directory $$check NETLIST=$(NETLIST) DEF=$(DEF) || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check NETLIST=$(NETLIST) DEF=$(DEF) SPEF=$(SPEF) PLACED_DEF=$(PLACED_DEF) \
+	    || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"

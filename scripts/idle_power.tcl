@@ -28,4 +28,4 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
 
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
 report_activity_annotation > $::env(POWER_REPORT).annotation
-report_power -format json > $::env(POWER_REPORT)
+report_power -format json -digits 6 > $::env(POWER_REPORT)

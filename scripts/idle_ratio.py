@@ -231,8 +231,8 @@ def main():
             cells, macro_power, pins = power(args, name, window_trace)
             results[name] = sum(cells.values())
             print(f"{name:<9} {window[0]:>8.0f} to {window[1]:>8.0f} ns  "
-                  + "  ".join(f"{group.lower()} {value * 1e3:.3f}" for group, value in cells.items())
-                  + f"  standard cells {results[name] * 1e3:.3f} mW  (macros {macro_power * 1e3:.3f} mW,"
+                  + "  ".join(f"{group.lower()} {value * 1e3:.4f}" for group, value in cells.items())
+                  + f"  standard cells {results[name] * 1e3:.4f} mW  (macros {macro_power * 1e3:.3f} mW,"
                   f" {pins[0]} pins annotated)")
         if results["workload"] <= 0:
             raise Unreadable("no workload power")
