@@ -22,6 +22,7 @@ MACRO_MODELS    = $(foreach macro,$(MACROS),rtl/sram_models/$(macro).v)
 KIT_CELL_MODELS = tb/cells/ICGx1_ASAP7_75t_L.v tb/cells/AO22x1_ASAP7_75t_L.v tb/cells/INVx1_ASAP7_75t_L.v
 BENCH_FILES    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
+# Targets of the specification
 SLVT_LIMIT         = 32
 IDLE_LIMIT         = 15
 UTILIZATION_TARGET = $(CORE_UTILIZATION)
