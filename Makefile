@@ -31,6 +31,7 @@ SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 # one folder.
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/signoff.mk
 include flow/own_checks.mk
 
 .PHONY: synth equiv model bench early check

@@ -12,9 +12,10 @@ PNR    ?= $(error PNR is not set: the top Makefile includes it from tools/)
 
 export DESIGN_NAME         = ananke_rbs
 export RESULTS_DIR         = $(BUILD)
-export NUM_CORES           = 6
+export NUM_CORES           = 8
 export SYNTH_NETLIST_FILES ?= $(BUILD)/1_synth.v
 export SDC_FILE            ?= constraints/func.sdc
+export SHIFT_SDC_FILE      ?= constraints/shift.sdc
 
 export PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 export TECH_LEF       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -29,7 +30,14 @@ SS_LIBS  = $(foreach vt,RVT LVT SLVT, \
              $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
-export LIB_FILES = $(SS_LIBS) $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+FF_LIBS  = $(foreach vt,RVT LVT SLVT, \
+             $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+export LIB_FILES      = $(SS_LIBS) $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+export FAST_LIB_FILES = $(FF_LIBS) $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 
 # ============================================================================
 # Floorplan
@@ -71,6 +79,47 @@ export PLACE_DENSITY       = 0.45
 export GPL_TIMING_DRIVEN   = 1
 
 # ============================================================================
+# Clock trees and repair
+# ============================================================================
+
+# Times in ps. Trunks and branches above the leaves route on M6 and M7.
+export PORT_BUFFER          = BUFx2_ASAP7_75t_R
+export CLOCK_WIRE_LAYER     = M5
+export CLOCK_TRUNK_LAYERS   = M6-M7
+export CTS_ROOT_BUF         = BUFx24_ASAP7_75t_L
+export CTS_BUF_LIST         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE     = 40
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_MAX_SKEW         = 40
+export CLOCK_SLEW_AIM       = 55
+export CLOCK_NDR_WIDTH      = M6:M7 0.16
+export CLOCK_NDR_SPACING    = M2:M7 *1
+export SETUP_SLACK_MARGIN   = 0
+export HOLD_SLACK_MARGIN    = 10
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export ROUTE_LAYER_ADJUSTMENT      = 0.25
+export ROUTE_CONGESTION_ITERATIONS = 100
+export ANTENNA_RATIO_MARGIN        = 10
+export ROUTE_END_ITERATION         = 64
+
+# ============================================================================
+# Fill and GDS
+# ============================================================================
+
+# Plain fillers only: decap cells placed after routing can break spacing to
+# the wires.
+export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+KLAYOUT_TECH     = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS         = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY  = fakeram.*|fakeregfile.*
+
+# ============================================================================
 # Rules
 # ============================================================================
 
@@ -88,6 +137,20 @@ define stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); \
 	   printf '%s\n' $(foreach v,$(LAYOUT_SETTINGS),'$(v)=$($(v))'); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Stages from the clock trees on also stamp their own settings.
+LATE_SETTINGS = $(LAYOUT_SETTINGS) SHIFT_SDC_FILE FAST_LIB_FILES PORT_BUFFER CLOCK_WIRE_LAYER CLOCK_TRUNK_LAYERS CTS_ROOT_BUF \
+                CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CLOCK_SLEW_AIM CLOCK_NDR_WIDTH \
+                CLOCK_NDR_SPACING SETUP_SLACK_MARGIN \
+                HOLD_SLACK_MARGIN ROUTE_LAYER_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS ANTENNA_RATIO_MARGIN \
+                ROUTE_END_ITERATION FILL_CELLS
+
+define late_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); \
+	   printf '%s\n' $(foreach v,$(LATE_SETTINGS),'$(v)=$($(v))'); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -114,6 +177,34 @@ $(BUILD)/4_scan.odb $(BUILD)/4_scan.def &: $(BUILD)/4_scan.sha256
 $(BUILD)/5_gpl.odb $(BUILD)/5_gpl.def $(BUILD)/6_place.odb $(BUILD)/6_place.def &: $(BUILD)/5_gpl.sha256
 	$(PNR) flow/place.tcl > $(BUILD)/6_place.log 2>&1 || { tail -n 30 $(BUILD)/6_place.log; exit 1; }
 
+LATE_COMMON = flow/corners.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+
+$(BUILD)/7_cts.sha256: flow/cts.tcl $(LATE_COMMON) $(BUILD)/6_place.odb FORCE
+	$(late_stamp)
+
+$(BUILD)/7_cts.odb $(BUILD)/7_cts.def $(BUILD)/7_cts.v &: $(BUILD)/7_cts.sha256
+	$(PNR) flow/cts.tcl > $(BUILD)/7_cts.log 2>&1 || { tail -n 30 $(BUILD)/7_cts.log; exit 1; }
+
+$(BUILD)/9_route.sha256: flow/route.tcl $(LATE_COMMON) $(BUILD)/7_cts.odb FORCE
+	$(late_stamp)
+
+$(BUILD)/8_groute.odb $(BUILD)/9_route.odb $(BUILD)/9_route.def &: $(BUILD)/9_route.sha256
+	$(PNR) flow/route.tcl > $(BUILD)/9_route.log 2>&1 || { tail -n 30 $(BUILD)/9_route.log; exit 1; }
+
+$(BUILD)/final.sha256: flow/final.tcl $(LATE_COMMON) $(BUILD)/9_route.odb FORCE
+	$(late_stamp)
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/final.sha256
+	$(PNR) flow/final.tcl > $(BUILD)/10_final.log 2>&1 || { tail -n 30 $(BUILD)/10_final.log; exit 1; }
+
+# The macros have no layout: they stay as their LEF abstracts.
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds_merge.py
+	$(KLAYOUT_PYTHON) flow/gds_merge.py --def $< --lyt $(KLAYOUT_TECH) --top $(DESIGN_NAME) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --cells $(CELL_GDS) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(BUILD)/11_gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/11_gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(BUILD)/11_gds.log
+
 # Pictures come from OpenROAD's viewer, which reads the DEF
 IMAGE_TOOL       = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
 IMAGE_RESOLUTION = 0.3
@@ -122,7 +213,7 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) $(IMAGE_TOOL) flow/image.tcl > $(BUILD)/$*_image.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$*_image.log; exit 1; }
 
-.PHONY: floorplan pdn scan_swap place layout_check layout_check_cases placement_image FORCE
+.PHONY: floorplan pdn scan_swap place cts route final gds layout_check layout_check_cases placement_image FORCE
 
 # The picture of the documents is generated here and committed
 doc/images/placement.png: $(BUILD)/6_place.png
@@ -132,6 +223,10 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
 scan_swap: $(BUILD)/4_scan.odb
 place:     $(BUILD)/6_place.odb
+cts:       $(BUILD)/7_cts.odb
+route:     $(BUILD)/9_route.odb
+final:     $(BUILD)/final.def
+gds:       $(BUILD)/final.gds
 placement_image: doc/images/placement.png
 
 LAYOUT_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/flow.mk \

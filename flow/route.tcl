@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------------------
+# route.tcl  Global routing, repair, antennas, detailed routing
+# ----------------------------------------------------------------------------
+
+read_db $::env(RESULTS_DIR)/7_cts.odb
+source flow/corners.tcl
+
+set ::clock_tree_built 1
+read_mode shift $::env(SHIFT_SDC_FILE)
+read_mode func  $::env(SDC_FILE)
+set_dont_use [get_lib_cells {*/SDF*_ASAP7_75t_R */SDF*_ASAP7_75t_SL}]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                   -clock  $::env(CLOCK_TRUNK_LAYERS)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTE_LAYER_ADJUSTMENT)
+
+# ============================================================================
+# Global routing
+# ============================================================================
+
+# Overflow stops the stage here, ahead of detailed routing.
+global_route \
+  -congestion_report_file $::env(RESULTS_DIR)/8_congestion.rpt \
+  -congestion_iterations  $::env(ROUTE_CONGESTION_ITERATIONS) \
+  -verbose
+
+estimate_parasitics -global_routing
+puts "After global routing"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ============================================================================
+# Repair on global routes
+# ============================================================================
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/8_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+puts "After repair on global routes"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -format full_clock_expanded -digits 1
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/8_groute.odb
+
+# ============================================================================
+# Detailed routing
+# ============================================================================
+
+set route_args [list \
+  -output_drc            $::env(RESULTS_DIR)/9_route_drc.rpt \
+  -bottom_routing_layer  $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer     $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter       $::env(ROUTE_END_ITERATION)]
+detailed_route {*}$route_args
+
+# The wide clock rule can leave a marker or two after the last round. A
+# second call starts from the first one's wires and closes them.
+detailed_route {*}$route_args
+
+check_antennas
+check_placement -verbose
+
+write_db  $::env(RESULTS_DIR)/9_route.odb
+write_def $::env(RESULTS_DIR)/9_route.def

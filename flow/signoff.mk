@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------------------
+# signoff.mk  Clock report, layout picture and sign-off runs
+# ----------------------------------------------------------------------------
+
+SIGNOFF_JOBS = 8
+SIGNOFF_OUT  = build/signoff
+
+OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+
+# ============================================================================
+# Clock report
+# ============================================================================
+
+# Insertion and skew are judged at SS, where the budgets are set. Slew is
+# judged at every corner: 60 ps at TT, as sign-off's clocks check, and the
+# macros' Liberty limit of 227 ps, the tightest on the tree, at SS and FF.
+CLOCK_INSERTION_PS = 350
+CLOCK_SKEW_PS      = 80
+CLOCK_SLEW_PS_SS   = 227
+CLOCK_SLEW_PS_TT   = 60
+CLOCK_SLEW_PS_FF   = 227
+CLOCK_MODES        = func shift
+CLOCK_CORNERS      = SS TT FF
+
+MACRO_LIBS    = $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+CLOCK_LIBS_SS = $(LIB_FILES)
+CLOCK_LIBS_TT = $(subst _SS_,_TT_,$(SS_LIBS)) $(MACRO_LIBS)
+CLOCK_LIBS_FF = $(FAST_LIB_FILES)
+
+CLOCK_REPORT_DIR = $(BUILD)/clock_report
+CLOCK_REPORTS    = $(foreach m,$(CLOCK_MODES),$(foreach c,$(CLOCK_CORNERS),$(CLOCK_REPORT_DIR)/$(m)_$(c).log))
+
+$(CLOCK_REPORT_DIR)/%.log: $(BUILD)/final.def $(BUILD)/final.spef scripts/clock_report.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(@D)
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(BUILD)/final.spef \
+	CLOCK_SDC=constraints/$$mode.sdc CLOCK_LIBS='$(CLOCK_LIBS_$(word 2,$(subst _, ,$*)))' \
+	CLOCK_INSERTION_PS=$(CLOCK_INSERTION_PS) CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) \
+	CLOCK_SLEW_PS=$(CLOCK_SLEW_PS_$(word 2,$(subst _, ,$*))) \
+	CLOCK_JUDGE_LATENCY=$(if $(filter SS,$(word 2,$(subst _, ,$*))),1,0) \
+	$(OPENROAD) scripts/clock_report.tcl > $@.tmp 2>&1; status=$$?; \
+	sed -n '/^Clock arrivals/,$$p' $@.tmp; \
+	if [ $$status -eq 0 ]; then mv $@.tmp $@; else echo "clock report failed: $@.tmp"; exit 1; fi
+
+.PHONY: clock_report clock_report_cases signoff signoff_timing layout_image
+
+clock_report: $(CLOCK_REPORTS)
+
+# Bad limits and a doctored constraint, each of which the report must fail
+clock_report_cases: $(BUILD)/final.def $(BUILD)/final.spef scripts/clock_report.tcl
+	CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(BUILD)/final.spef CLOCK_LIBS='$(CLOCK_LIBS_SS)' \
+	$(PYTHON) tests/cases/clock_report_cases.py --openroad '$(OPENROAD)' \
+	  --work $(BUILD)/clock_report_cases --record tests/cases/clock_report_cases.txt
+
+# ============================================================================
+# Layout picture
+# ============================================================================
+
+LAYOUT_IMAGE_RESOLUTION = 0.25
+
+doc/images/layout.png: $(BUILD)/final.def flow/layout_image.tcl
+	@mkdir -p $(@D)
+	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(LAYOUT_IMAGE_RESOLUTION) $(IMAGE_TOOL) flow/layout_image.tcl \
+	  > $(BUILD)/layout_image.log 2>&1 || { tail -n 20 $(BUILD)/layout_image.log; exit 1; }
+
+layout_image: doc/images/layout.png
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# A whole run takes 10 to 25 minutes and much memory: one at a time.
+signoff: $(BUILD)/final.def $(BUILD)/final.gds
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1; \
+	  status=$$?; tail -n 1 $(SIGNOFF_OUT)/full.log; exit $$status
+
+signoff_timing: $(BUILD)/final.def
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/timing \
+	  > $(SIGNOFF_OUT)/timing.log 2>&1; status=$$?; tail -n 1 $(SIGNOFF_OUT)/timing.log; exit $$status
