@@ -32,3 +32,18 @@ proc read_mode {mode sdc} {
     set_propagated_clock [all_clocks]
   }
 }
+
+# scan_en is held by case analysis in both modes, which hides its buffer tree
+# from repair and lets timing repair shrink it. The hold is lifted for one
+# repair of slew and load.
+proc repair_design_with_scan_enable {} {
+  foreach mode {shift func} {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+  }
+  repair_design
+  foreach {mode value} {shift 1 func 0} {
+    set_mode $mode
+    set_case_analysis $value [get_ports scan_en]
+  }
+}

@@ -32,8 +32,11 @@ set_dont_use [get_lib_cells {*/SDF*_ASAP7_75t_R */SDF*_ASAP7_75t_SL}]
 # Port buffers
 # ============================================================================
 
-# Clock ports and ports held by case analysis get none.
+# Clock ports and ports held by case analysis get none, so scan_clk gets its
+# buffer by hand.
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+insert_buffer -net scan_clk -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] \
+  -buffer_name scan_clk_buffer -net_name scan_clk_buffered
 
 # ============================================================================
 # Clock trees
@@ -75,6 +78,7 @@ report_tns
 # ============================================================================
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_design_with_scan_enable
 repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN)
 
 detailed_placement

@@ -95,7 +95,7 @@ export CLOCK_SLEW_AIM       = 55
 export CLOCK_NDR_WIDTH      = M6:M7 0.16
 export CLOCK_NDR_SPACING    = M2:M7 *1
 export SETUP_SLACK_MARGIN   = 0
-export HOLD_SLACK_MARGIN    = 10
+export HOLD_SLACK_MARGIN    = 20
 
 # ============================================================================
 # Routing

@@ -56,7 +56,7 @@ clock_report_cases: $(BUILD)/final.def $(BUILD)/final.spef scripts/clock_report.
 # Layout picture
 # ============================================================================
 
-LAYOUT_IMAGE_RESOLUTION = 0.25
+LAYOUT_IMAGE_RESOLUTION = 0.4
 
 doc/images/layout.png: $(BUILD)/final.def flow/layout_image.tcl
 	@mkdir -p $(@D)
