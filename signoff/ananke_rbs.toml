@@ -53,3 +53,57 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan"
+
+# ---- Power feed ---------------------------------------------------------------
+# The supply enters at the bump sites, on a 40 um grid for each rail. Each bump
+# is taken as one feed point on its rail's M9 strap, the two rails' grids offset
+# by half a pitch in both directions.
+[power]
+sources.VDD = [["M9", 9.76, 8.6], ["M9", 9.76, 48.6], ["M9", 9.76, 88.6],
+               ["M9", 49.76, 8.6], ["M9", 49.76, 48.6], ["M9", 49.76, 88.6],
+               ["M9", 89.76, 8.6], ["M9", 89.76, 48.6], ["M9", 89.76, 88.6],
+               ["M9", 129.76, 8.6], ["M9", 129.76, 48.6], ["M9", 129.76, 88.6],
+               ["M9", 169.76, 8.6], ["M9", 169.76, 48.6], ["M9", 169.76, 88.6]]
+sources.VSS = [["M9", 26.16, 28.6], ["M9", 26.16, 68.6],
+               ["M9", 66.16, 28.6], ["M9", 66.16, 68.6],
+               ["M9", 106.16, 28.6], ["M9", 106.16, 68.6],
+               ["M9", 146.16, 28.6], ["M9", 146.16, 68.6],
+               ["M9", 186.16, 28.6], ["M9", 186.16, 68.6]]
+
+# ---- Clock domain crossings -------------------------------------------------
+# Gray-coded FIFO pointers change one bit per write or read, so each bit has
+# its own two-flop synchronizer in the reading domain.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_issue.ar_wptr_gray", "u_axi.ar_rptr_gray", "u_axi.r_wptr_gray"]
+reason = "Gray-coded AR and read-data FIFO pointers, each bit into a two-flop synchronizer"
+
+# Each raw reset enters a two-flop synchronizer in each domain, which drives
+# the synchronous resets of that domain.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_clocking.u_core_rst_sync.first_stage", "u_clocking.u_mc_core_rst_sync.first_stage"]
+modes  = ["func"]
+reason = "asynchronous clk_core reset, synchronized in both domains"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_mc_n"]
+to     = ["u_clocking.u_mc_rst_sync.first_stage", "u_clocking.u_core_mc_rst_sync.first_stage"]
+modes  = ["func"]
+reason = "asynchronous clk_mc reset, synchronized in both domains"
+
+# FIFO words and beat error flags stay still from their write until the write
+# pointer that releases them has crossed.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_issue.ar_words"]
+to     = ["u_axi.ar_word"]
+reason = "AR FIFO words, read only behind the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_axi.r_err"]
+to     = ["u_return.pending_error"]
+reason = "per-beat error flags, read only behind the synchronized Gray write pointer"
