@@ -107,3 +107,18 @@ scheme = "qualified"
 from   = ["u_axi.r_err"]
 to     = ["u_return.pending_error"]
 reason = "per-beat error flags, read only behind the synchronized Gray write pointer"
+
+# ---- Structure ----------------------------------------------------------------
+# The AR channel carries one fixed burst form, 64-byte aligned (Ananke-RBS
+# interface specification, section 2.1).
+[[allow]]
+what   = "constant_output"
+names  = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]"]
+reason = "fixed burst length, size and type, and address bits below the 64-byte burst alignment"
+
+# No packet kind uses these request bits (Ananke-RBS interface specification,
+# section 4).
+[[allow]]
+what   = "unread_input"
+names  = ["req_data[32]", "req_data[33]", "req_data[34]", "req_data[35]", "req_data[36]", "req_data[37]", "req_data[38]", "req_data[39]", "req_data[40]", "req_data[41]", "req_data[42]", "req_data[43]", "req_data[44]", "req_data[45]", "req_data[46]", "req_data[47]", "req_data[56]"]
+reason = "request bits that no packet format names, which the specification says are ignored"
