@@ -197,7 +197,7 @@ $(BUILD)/final.sha256: flow/final.tcl $(LATE_COMMON) $(BUILD)/9_route.odb FORCE
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/final.sha256
 	$(PNR) flow/final.tcl > $(BUILD)/10_final.log 2>&1 || { tail -n 30 $(BUILD)/10_final.log; exit 1; }
 
-# The macros have no layout: they stay as their LEF abstracts.
+# The macros have no layout, so their cells stay empty.
 $(BUILD)/final.gds: $(BUILD)/final.def flow/gds_merge.py
 	$(KLAYOUT_PYTHON) flow/gds_merge.py --def $< --lyt $(KLAYOUT_TECH) --top $(DESIGN_NAME) \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --cells $(CELL_GDS) \

@@ -43,7 +43,7 @@ for instance in top.each_inst():
 
 allow_empty = re.compile(args.allow_empty) if args.allow_empty else None
 replaced = 0
-abstract = []
+empty = []
 missing = []
 for name in sorted(placed):
     cell = layout.cell(name)
@@ -55,7 +55,7 @@ for name in sorted(placed):
     elif name.startswith("VIA") or "_VIA" in name:
         continue
     elif allow_empty and allow_empty.fullmatch(name):
-        abstract.append(name)
+        empty.append(name)
     else:
         missing.append(name)
 
@@ -68,5 +68,5 @@ for cell_index in list(layout.each_top_cell()):
         layout.delete_cell_rec(cell_index)
 
 layout.write(args.out)
-print(f"{args.out}: {replaced} cells from their layouts, {len(abstract)} kept as LEF abstracts "
-      f"({' '.join(abstract)})")
+print(f"{args.out}: {replaced} cells from their layouts, {len(empty)} left empty "
+      f"({' '.join(empty)})")
