@@ -1,3 +1,10 @@
 run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
-001_window_depth_32,2026-12-25,e755a00,6_place,0.000,0.000,,,,7593.6,WINDOW_DEPTH 32: 24938 synthesized and 27183 placed cells; setup slack +0.094 ns at SS with ideal clocks
-002_window_depth_48,2026-12-25,e755a00,6_place,0.000,0.000,,,,8654.1,WINDOW_DEPTH 48: 32647 synthesized and 35743 placed cells; setup slack +0.025 ns at SS with ideal clocks
+001,2026-12-25,e755a00+work,cts,0.086,0,0.009,,,9680,first trees; 26 clock pins over 60 ps at TT (95.7 ps; estimate)
+001,2026-12-25,e755a00+work,cts,0.070,0,0.006,,,9695,clock slew aim 55 ps; 2 pins over at TT (68.5 ps; estimate)
+002,2026-12-25,e755a00+work,route,0.050,0,0.010,17,1,9695,clock rule 0.16 um and 2x spacing; 1 M6 spacing marker left
+002,2026-12-25,e755a00+work,final,0.076,0,0.009,17,0,9726,clock rule 0.16 um and 1x spacing; route clean; functional mode only
+003,2026-12-25,e755a00+work,signoff_timing,0.076,0,-0.0586,17,0,9726,272 ports unbuffered; shift hold scan_in -58.6 ps
+003,2026-12-25,e755a00+work,signoff_timing,0.104,0,-0.0058,13,0,9765,port buffers and scenes; 27 pins over slew (scan_en); scan_clk unbuffered
+004,2026-12-25,14dec0a,final,0.1051,0,0.0077,16,0,10023,scan_en repair; scan_clk buffer; hold margin 20 ps
+004,2026-12-25,14dec0a,signoff_timing,0.1084,0,0.0066,16,0,10023,slack electrical clocks pass
+005,2026-12-25,7597b63,final,0.1106,0,0.0178,15,0,9922,clusters of 64 sinks in 60 um; insertion 335.0 ps; skew 28.0/11.9 ps
