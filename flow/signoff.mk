@@ -69,10 +69,12 @@ layout_image: doc/images/layout.png
 # Sign-off
 # ============================================================================
 
-# A whole run takes 10 to 25 minutes and much memory: one at a time.
+# A whole run takes 10 to 25 minutes and much memory: one at a time. It
+# renews the figures of runs/signoff.csv, which the record check holds later
+# runs to.
 signoff: $(BUILD)/final.def $(BUILD)/final.gds
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1; \
 	  status=$$?; tail -n 1 $(SIGNOFF_OUT)/full.log; exit $$status
 
 signoff_timing: $(BUILD)/final.def
