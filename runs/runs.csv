@@ -8,3 +8,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 004,2026-12-25,14dec0a,final,0.1051,0,0.0077,16,0,10023,scan_en repair; scan_clk buffer; hold margin 20 ps
 004,2026-12-25,14dec0a,signoff_timing,0.1084,0,0.0066,16,0,10023,slack electrical clocks pass
 005,2026-12-25,7597b63,final,0.1106,0,0.0178,15,0,9922,clusters of 64 sinks in 60 um; insertion 335.0 ps; skew 28.0/11.9 ps
+006,2026-12-25,8c18703,signoff_decks,0.1106,0,0.0178,15,576,9922,grid via stacks: M7.W.2 45 and V6.S.1-2-3 531 markers; lvs pass
+006,2026-12-25,8c18703+trial,signoff_decks,0.1160,0,0.0163,13,0,9929,trial grid with M7 straps: drc and grid pass (not in the flow)
