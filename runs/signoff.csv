@@ -1,0 +1,22 @@
+name,figure,value
+ananke_rbs,bench_cycles,12270
+ananke_rbs,bench_idle_end_ns,2368
+ananke_rbs,bench_idle_start_ns,146
+ananke_rbs,bench_long_latency_beats_per_kcycle,351
+ananke_rbs,bench_return_beats_per_kcycle,1000
+ananke_rbs,bench_row_hit_pct,78
+ananke_rbs,bench_workload_end_ns,10675
+ananke_rbs,bench_workload_start_ns,1575
+ananke_rbs,cell_area_um2,5813.44
+ananke_rbs,core_area_um2,17253.4
+ananke_rbs,die_area_um2,18475.8
+ananke_rbs,excepted_endpoints,3376
+ananke_rbs,exceptions,29
+ananke_rbs,hold_slack_ns,0.016377
+ananke_rbs,max_delays_ns,12.111
+ananke_rbs,period_ns,1.111
+ananke_rbs,power_mw,67.963
+ananke_rbs,setup_slack_ns,0.120788
+ananke_rbs,synth_cells,32638
+ananke_rbs,timed_endpoints,31957
+ananke_rbs,wire_length_um,378266
