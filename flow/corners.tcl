@@ -33,17 +33,18 @@ proc read_mode {mode sdc} {
   }
 }
 
-# scan_en is held by case analysis in both modes, which hides its buffer tree
-# from repair and lets timing repair shrink it. The hold is lifted for one
-# repair of slew and load.
-proc repair_design_with_scan_enable {} {
+# The scan controls are held by case analysis in both modes, which hides
+# their buffer trees from repair and lets timing repair shrink them. The hold
+# is lifted for one repair of slew and load.
+proc repair_design_with_scan_controls {} {
+  set controls [get_ports {scan_en scan_mode}]
   foreach mode {shift func} {
     set_mode $mode
-    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis $controls
   }
   repair_design
   foreach {mode value} {shift 1 func 0} {
     set_mode $mode
-    set_case_analysis $value [get_ports scan_en]
+    set_case_analysis $value $controls
   }
 }

@@ -78,7 +78,7 @@ report_tns
 # ============================================================================
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_design_with_scan_enable
+repair_design_with_scan_controls
 repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN)
 
 detailed_placement

@@ -37,7 +37,7 @@ report_tns
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_design_with_scan_enable
+repair_design_with_scan_controls
 repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/8_congestion_repair.rpt
