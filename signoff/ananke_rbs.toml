@@ -55,20 +55,20 @@ stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan"
 
 # ---- Power feed ---------------------------------------------------------------
-# The supply enters at the bump sites, on a 40 um grid for each rail. Each bump
-# is taken as one feed point on its rail's M9 strap, the two rails' grids offset
-# by half a pitch in both directions.
+# The supply enters at the bump sites. Each rail takes 15 bumps on a 40 um grid,
+# the two rails alternating along each row, and each bump is one feed point on
+# its rail's M9 strap.
 [power]
 sources.VDD = [["M9", 9.76, 8.6], ["M9", 9.76, 48.6], ["M9", 9.76, 88.6],
                ["M9", 49.76, 8.6], ["M9", 49.76, 48.6], ["M9", 49.76, 88.6],
                ["M9", 89.76, 8.6], ["M9", 89.76, 48.6], ["M9", 89.76, 88.6],
                ["M9", 129.76, 8.6], ["M9", 129.76, 48.6], ["M9", 129.76, 88.6],
                ["M9", 169.76, 8.6], ["M9", 169.76, 48.6], ["M9", 169.76, 88.6]]
-sources.VSS = [["M9", 26.16, 28.6], ["M9", 26.16, 68.6],
-               ["M9", 66.16, 28.6], ["M9", 66.16, 68.6],
-               ["M9", 106.16, 28.6], ["M9", 106.16, 68.6],
-               ["M9", 146.16, 28.6], ["M9", 146.16, 68.6],
-               ["M9", 186.16, 28.6], ["M9", 186.16, 68.6]]
+sources.VSS = [["M9", 26.16, 8.6], ["M9", 26.16, 48.6], ["M9", 26.16, 88.6],
+               ["M9", 66.16, 8.6], ["M9", 66.16, 48.6], ["M9", 66.16, 88.6],
+               ["M9", 106.16, 8.6], ["M9", 106.16, 48.6], ["M9", 106.16, 88.6],
+               ["M9", 146.16, 8.6], ["M9", 146.16, 48.6], ["M9", 146.16, 88.6],
+               ["M9", 186.16, 8.6], ["M9", 186.16, 48.6], ["M9", 186.16, 88.6]]
 
 # ---- Clock domain crossings -------------------------------------------------
 # Gray-coded FIFO pointers change one bit per write or read, so each bit has
