@@ -12,6 +12,14 @@ SIM   = poppy sim
 EQUIV = eqcheck
 
 # ============================================================================
+# Layout
+# ============================================================================
+
+# Options of the router's own beyond OpenROAD's. Its tree builder spends skew
+# on timing unless a bound is given.
+export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
+
+# ============================================================================
 # Synthesis
 # ============================================================================
 
