@@ -57,8 +57,8 @@ clock_tree_synthesis \
   -buf_list                     $::env(CTS_BUF_LIST) \
   -sink_clustering_size         $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -max_skew                     $::env(CTS_MAX_SKEW) \
-  -apply_ndr                    none
+  -apply_ndr                    none \
+  {*}$::env(CTS_TOOL_ARGS)
 
 # Port budgets follow the tree once it is built, so the constraints are read
 # again before repair. Shift mode joins for hold on the scan paths.
