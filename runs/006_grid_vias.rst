@@ -34,5 +34,6 @@ Report lines::
   fail rule/V6.S.1-2-3: 531 of 'Min. spacing between V6 : 45nm' at (126.00, 62.17) in ananke_rbs ...
 
 The change belongs to the power grid stage and is not in the flow yet, so the
-whole sign-off run (007) was made on the grid as it is. IR drop with the added
-M7 straps was not checked.
+whole sign-off run (007) was made on the grid as it is. With the bump map of
+run 008, the trial grid dropped 5.39% on VDD and 12.94% on VSS, against 5.81%
+and 8.92% for the grid as it is: the added straps mend the deck, not the drop.
