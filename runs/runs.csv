@@ -12,6 +12,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 006,2026-12-25,8c18703+trial,signoff_decks,0.1160,0,0.0163,13,0,9929,trial grid with M7 straps: drc and grid pass (not in the flow)
 007,2026-12-25,8c18703,signoff_full,0.1208,0,0.0164,15,576,9922,FAIL: electrical (scan_mode tree 587 ps) drc (grid vias 576) ir (VDD 5.81% VSS 12.05%); 25 passed
 008,2026-12-25,62e2a55,final,0.1099,0,0.0154,15,0,9922,scan_mode tree repaired; insertion 335.3 ps; skew 28.0/12.1 ps
-008,2026-12-25,62e2a55,signoff_timing,0.1204,0,0.0144,15,0,9922,slack electrical clocks pass
+008,2026-12-25,666e6e8,signoff_timing,0.1204,0,0.0144,15,0,9922,slack electrical clocks pass on build/ananke_rbs (same layout as 62e2a55)
 008,2026-12-25,fd1326c,signoff_ir,0.1208,0,0.0164,15,,9922,15 bumps per rail in the same rows: VDD 5.81% VSS 8.92% (layout of 007)
 006,2026-12-25,fd1326c+trial,signoff_ir,0.1160,0,0.0163,13,0,9929,trial grid with M7 straps and the 15-bump map: VDD 5.39% VSS 12.94%
