@@ -574,4 +574,4 @@ limits, and the pin order of the Ananke-RBS interface specification,
 section 2.2, is confirmed against the LEF. ``WINDOW_DEPTH`` was set to 48
 after the first synthesis: at 32 entries the block synthesized to 24,938
 cells (27,183 placed), and at 48 to 32,647 cells (35,743 placed), the
-nearest to the planned 50,000 within the accepted range (run record 001).
+nearest to the planned 50,000 within the accepted range (run 000).

@@ -1,10 +1,10 @@
-=====================================
-Run 001 and 002: setting WINDOW_DEPTH
-=====================================
+===============================
+Run 000: setting WINDOW_DEPTH
+===============================
 
 The first synthesis of the full design, with all nine macros and
 WINDOW_DEPTH at its planned value of 32, gave far fewer cells than the
-plan's estimate. Both runs were made at commit e755a00 with
+plan's estimate. Both builds of this run were made at commit e755a00 with
 ``make BUILD=build/d32 WINDOW_DEPTH=32 place`` and
 ``make BUILD=build/d48 place`` and stopped after placement repair
 (6_place). Timing is at the SS corner in func mode with ideal clocks, 5%
@@ -13,7 +13,7 @@ derates and 30 ps of setup uncertainty.
 Synthesis of the first run reported 24,938 cells, 6,022 of them
 registers, and 7,593.6 um2, with both clocks met by its own layout
 estimate. The tool's summary lines are kept with the tools (log excerpts
-of runs 001 and 002).
+of run 000).
 
 The plan expected about 42,000 cells after synthesis and about 50,000 once
 placed. The window, planned at 22,000 cells, synthesized to about 12,400 at

@@ -1,4 +1,6 @@
 run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+000,2026-12-25,e755a00,place,0.094,0,,,,7593.6,WINDOW_DEPTH 32: 24938 synthesized and 27183 placed cells; ideal clocks
+000,2026-12-25,e755a00,place,0.025,0,,,,8654.1,WINDOW_DEPTH 48: 32647 synthesized and 35743 placed cells; ideal clocks
 001,2026-12-25,e755a00+work,cts,0.086,0,0.009,,,9680,first trees; 26 clock pins over 60 ps at TT (95.7 ps; estimate)
 001,2026-12-25,e755a00+work,cts,0.070,0,0.006,,,9695,clock slew aim 55 ps; 2 pins over at TT (68.5 ps; estimate)
 002,2026-12-25,e755a00+work,route,0.050,0,0.010,17,1,9695,clock rule 0.16 um and 2x spacing; 1 M6 spacing marker left
