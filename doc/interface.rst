@@ -110,6 +110,43 @@ Order  Group        Pins   Ports
 
 The south edge carries 669 pins and the north edge 24.
 
+The pin order was fixed at RTL freeze (commit e755a00) and is given, west
+to east, in the following table, with each bus in ascending bit order on a
+0.192 um pitch. The x positions are pin centres in um from the die's west
+edge (die 190.08 um wide), read from the final layout of run 008.
+
+=============  =====  ===============
+Ports          Bits   x (um)
+=============  =====  ===============
+req_valid      1      2.748
+req_ready      1      2.940
+req_data       0-63   3.132-15.132
+ret_valid      1      15.324
+ret_ready      1      15.516
+ret_data       0-255  15.708-64.188
+ret_streams    0-7    64.380-65.724
+ret_slot       0-9    65.916-67.596
+ret_tile       0-7    67.788-69.132
+ret_beat       0-8    69.324-70.860
+ret_last       1      71.052
+ret_error      1      71.244
+axi_rvalid     1      128.844
+axi_rready     1      129.036
+axi_rdata      0-255  129.228-177.804
+axi_rresp      0-1    177.996-178.188
+axi_rlast      1      178.380
+axi_arvalid    1      178.572
+axi_arready    1      178.764
+axi_araddr     0-31   178.956-184.860
+axi_arlen      0-7    185.052-186.396
+axi_arsize     0-2    186.540-186.924
+axi_arburst    0-1    187.116-187.308
+=============  =====  ===============
+
+On the north edge the order from west to east is scan_in[0:7],
+scan_out[0:7], rst_core_n, rst_mc_n, then clk_core, scan_clk and clk_mc
+adjacent at x = 110.6 to 111.6 um, then scan_mode, scan_en and irq_error.
+
 3 Request channel
 =================
 

@@ -328,8 +328,8 @@ core at 54%                                          18,180
 A 2:1 rectangle of about 18,300 um2 is 191 x 96 um (356 rows of 0.27 um),
 which gives 53.5% on the estimate. Repair and the clock tree raise the
 routed figure by about 8 points, which is reported and not bounded. The
-outline is re-derived from the measured netlist at RTL freeze and then
-fixed.
+outline was re-derived from the measured netlist at RTL freeze and fixed
+at 185.76 x 92.88 um of core (section 11).
 
 7.2 Regions
 -----------
@@ -568,10 +568,30 @@ unknown after reset.
 11 RTL freeze
 =============
 
-The RTL is not frozen yet. At freeze the outline is re-derived from the
-measured scan-inserted netlist and fixed, the die area joins the sign-off
-limits, and the pin order of the Ananke-RBS interface specification,
-section 2.2, is confirmed against the LEF. ``WINDOW_DEPTH`` was set to 48
-after the first synthesis: at 32 entries the block synthesized to 24,938
-cells (27,183 placed), and at 48 to 32,647 cells (35,743 placed), the
-nearest to the planned 50,000 within the accepted range (run 000).
+The RTL is frozen at commit e755a00. Later changes to the block go through
+ECO scripts on the routed database, with any RTL change as a patch.
+``WINDOW_DEPTH`` was set to 48 after the first synthesis: at 32 entries
+the block synthesized to 24,938 cells (27,183 placed), and at 48 to 32,647
+cells (35,743 placed), the nearest to the planned 50,000 within the
+accepted range (run 000).
+
+The outline is derived from the frozen netlist in the following table, as
+printed by the floorplan stage of run 000 (WINDOW_DEPTH 48).
+
+===================================================  ===========
+Item                                                 Value
+===================================================  ===========
+Standard cells, 7,486 flops at scan-flop area        5,255.4 um2
+Taps (2,814 placed)                                  82.1 um2
+Macros (nine)                                        4,026.2 um2
+Core needed at 54%                                   17,336.7 um2
+Core, 2:1 on a 2.16 um height grid                   185.76 x 92.88 um
+Core area                                            17,253.4 um2
+Utilization on the plan's basis                      54.3%
+Die, with a 2.16 um margin                           190.08 x 97.20 um
+Die area                                             18,475.8 um2
+===================================================  ===========
+
+The die area is held by a goal of the sign-off configuration
+(``die_area_um2`` at most 18,475.8). The south pin order is given, pin by
+pin, in the Ananke-RBS interface specification, section 2.2.
