@@ -36,7 +36,9 @@ or the layout run that covers each one.
      - high
      - One ungated branch per domain, balanced to the gated trees, with
        the wake register at the req pins.
-     - insertion and skew script of the first full layout pass, not run yet
+     - clock report of run 008: ungated branches within 1 ps of their
+       domains, skew 28.0 ps (clk_core) and 12.1 ps (clk_mc), and the
+       sign-off clocks check (port registers) passed in run 007
    * - R3
      - Resets are synchronous and no enable named reset, so the gates
        stayed closed during reset. req_ready and irq_error were unknown
@@ -45,7 +47,7 @@ or the layout run that covers each one.
      - Each reset holds the gates of its domain open, and the minimum
        reset length includes the enable latency.
      - reset_both, and the four-state check after reset (a project script,
-       not written yet)
+       make four_state, which passed on the RTL and the routed netlist)
    * - R4
      - The axi gate could close while an AR waited for axi_arready, so the
        AR was accepted twice and later beats were paired with the wrong
@@ -62,8 +64,9 @@ or the layout run that covers each one.
      - high
      - One LVT AO22 root mux, LVT gates, the derate in the allocation,
        185 ps per regional tree, and the three clock pins adjacent.
-     - insertion script at the slow corner in both modes, after the clock
-       tree of the first full layout pass, not run yet
+     - clock report of run 008 at SS with the late derate: insertion
+       335.3 ps (clk_core) and 269.0 ps (clk_mc) in func, 324.1 ps in
+       shift
    * - R6
      - IR drop was judged at the typical corner, about 1.23 times kinder
        than at SS, and a throughput bar of 990 let one issue slot in 200
@@ -75,7 +78,9 @@ or the layout run that covers each one.
        stay out of the limits, because sign-off counts one level's
        registers and omits macro clock pins, so the project's script
        measures them.
-     - full sign-off run, not run yet
+     - whole sign-off run 007: throughput 1,000 passed, power and IR were
+       taken at SS, and IR failed (VDD 5.81%, VSS 12.05% against 2.5%),
+       which stays open
    * - R7
      - With the in-flight records in the window region, a two-burst tile
        from idle let the window sleep before the first pop, so beats 2
@@ -121,8 +126,8 @@ or the layout run that covers each one.
      - Regions are sized from the unit estimates at one density, and the
        54% is taken on the scan-inserted synthesis netlist with taps and
        macros.
-     - density map of the trial placement and the utilization script of
-       the first full layout pass, not run yet
+     - placement picture of run 000 and make utilization (55.3% on the
+       placed scan-inserted design)
    * - R12
      - With the bank at addr[14:11], every tile of 32 bursts or fewer
        started in bank 0 or 8, which left the picker no choice.
@@ -131,8 +136,8 @@ or the layout run that covers each one.
        mapping.
      - workload (row-hit rate reported beside the throughput)
 
-The runs for R2, R5, R6 and R11 belong to the first full layout pass and
-have not been made. This table names the coverage and reports no result.
+The figures of R2, R5, R6 and R11 come from the first full layout pass
+(runs 000 to 008). R6's IR drop target is not met yet.
 
 2 Second reading
 ================
