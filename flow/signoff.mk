@@ -42,7 +42,7 @@ $(CLOCK_REPORT_DIR)/%.log: $(BUILD)/final.def $(BUILD)/final.spef scripts/clock_
 	sed -n '/^Clock arrivals/,$$p' $@.tmp; \
 	if [ $$status -eq 0 ]; then mv $@.tmp $@; else echo "clock report failed: $@.tmp"; exit 1; fi
 
-.PHONY: clock_report clock_report_cases signoff signoff_timing layout_image
+.PHONY: clock_report clock_report_cases signoff signoff_record signoff_timing layout_image
 
 clock_report: $(CLOCK_REPORTS)
 
@@ -69,13 +69,24 @@ layout_image: doc/images/layout.png
 # Sign-off
 # ============================================================================
 
-# A whole run takes 10 to 25 minutes and much memory: one at a time. It
-# renews the figures of runs/signoff.csv, which the record check holds later
-# runs to.
+# A whole run takes 10 to 25 minutes and much memory: one at a time. The
+# project's own checks follow it, and every step runs whatever failed before.
 signoff: $(BUILD)/final.def $(BUILD)/final.gds
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1; \
-	  status=$$?; tail -n 1 $(SIGNOFF_OUT)/full.log; exit $$status
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 \
+	  || failed=$$((failed + 1)); tail -n 1 $(SIGNOFF_OUT)/full.log; \
+	for step in clock_report own_checks; do \
+	  $(MAKE) --no-print-directory $$step || { echo "$$step failed"; failed=$$((failed + 1)); }; \
+	done; \
+	test $$failed -eq 0
+
+# Renews the figures of runs/signoff.csv, which the record check holds later
+# runs to. Run it after a change that moves them, and commit the file.
+signoff_record: $(BUILD)/final.def $(BUILD)/final.gds
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/record > $(SIGNOFF_OUT)/record.log 2>&1; \
+	  status=$$?; tail -n 1 $(SIGNOFF_OUT)/record.log; exit $$status
 
 signoff_timing: $(BUILD)/final.def
 	@mkdir -p $(SIGNOFF_OUT)
