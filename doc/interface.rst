@@ -497,9 +497,13 @@ holds, in this order of priority:
 
 It selects only when there is credit for one burst and room in the AR
 crossing FIFO. The selected entry issues its next burst in the following
-cycle, so one burst is issued every two cycles. The picker sets the order
-between entries, which is free for verification. Its row-hit rate is
-reported by the workload run.
+cycle, so one burst is issued every two cycles. An entry is passed over
+when it could have been selected and a younger entry was. Which entries
+are in the window when the picker selects depends on the timing of the
+pipeline, so a checker of general traffic must accept any order between
+entries. The order above can be checked exactly once the window holds a
+known set of entries, for example while ``axi_arready`` holds the AR
+channel full. The row-hit rate is reported by the workload run.
 
 10 Performance
 ==============
