@@ -20,6 +20,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.056 -pitch [expr {$::env(PDN_FEED_PITCH) / 2.0}] \
+  -offset 4.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch [expr {$::env(PDN_FEED_PITCH) / 2.0}] \
   -offset 4.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch [expr {$::env(PDN_FEED_PITCH) / 2.0}] \
@@ -29,8 +31,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The stock via arrays above M6 break the cut spacing rules: pitches widened.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+# M7 takes at most 0.64 um across and V6 cuts 45 nm apart, so the straps
+# step down through narrow M7 straps under the M9 straps instead of a stack
+# from M6 straight to M9.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ============================================================================
