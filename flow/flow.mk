@@ -66,7 +66,11 @@ export MAX_ROUTING_LAYER     = M7
 # Power grid
 # ============================================================================
 
-export PDN_FEED_PITCH = 40
+# Bumps stand 40 um apart on each rail. The mesh pitch divides it, so that
+# every bump lands on a crossing of its own rail's M8 and M9 straps.
+export PDN_FEED_PITCH  = 40
+export PDN_MESH_PITCH  = 5
+export PDN_STRAP_PITCH = 2.7
 
 # ============================================================================
 # Scan and placement
@@ -130,7 +134,8 @@ LAYOUT_SETTINGS = DESIGN_NAME NUM_CORES SYNTH_NETLIST_FILES SDC_FILE PLATFORM_DI
                   ADDITIONAL_LEFS LIB_FILES CORE_UTILIZATION CORE_ASPECT_RATIO CORE_GRID CORE_MARGIN \
                   PLACE_SITE MAKE_TRACKS MACRO_PLACE_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
                   MACRO_CHANNEL_DENSITY TAP_CELL_NAME TAP_DISTANCE IO_PLACER_H IO_PLACER_V \
-                  MIN_ROUTING_LAYER MAX_ROUTING_LAYER PDN_FEED_PITCH TIELO_CELL_AND_PORT \
+                  MIN_ROUTING_LAYER MAX_ROUTING_LAYER PDN_FEED_PITCH PDN_MESH_PITCH PDN_STRAP_PITCH \
+                  TIELO_CELL_AND_PORT \
                   SCAN_CHAINS_CORE SCAN_CHAINS_MC PLACE_DENSITY GPL_TIMING_DRIVEN
 
 define stamp
