@@ -17,3 +17,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 008,2026-12-25,666e6e8,signoff_timing,0.1204,0,0.0144,15,0,9922,slack electrical clocks pass on build/ananke_rbs (same layout as 62e2a55)
 008,2026-12-25,fd1326c,signoff_ir,0.1208,0,0.0164,15,,9922,15 bumps per rail in the same rows: VDD 5.81% VSS 8.92% (layout of 007)
 006,2026-12-25,fd1326c+trial,signoff_ir,0.1160,0,0.0163,13,0,9929,trial grid with M7 straps and the 15-bump map: VDD 5.39% VSS 12.94%
+009,2026-12-25,e3d1427,signoff_decks,,,,,0,,grid steps down through M7 straps under the M9 straps: drc grid lvs routing pass
+009,2026-12-25,e17f107,signoff_ir,0.0963,0,0.0136,,0,9924,M5/M6 every 2.7 um and M7-M9 every 5 um; bumps on own-rail crossings: VDD 1.67% VSS 1.67% (10.5 mV)
+009,2026-12-25,e17f107,signoff_timing,0.0963,0,0.0136,,0,9924,slack electrical clocks pass on build/ananke_rbs; global route overflow 97 tracks (36 before)
