@@ -403,11 +403,21 @@ The grid layers are given in the following table. Signals use M1 to M7.
 Layers     Use
 =========  ============================================================
 M1, M2     follow-pin rails, VDD and VSS on alternate row boundaries
-M5, M6     straps, 0.144 um (M5) and 0.576 um (M6), one VDD and VSS
-           pair every 10.8 um, M5 also reaching the macros' M4 pins
-M8, M9     mesh, one pair every 20 um
-M9         feed points at the chip's bump sites, 40 um pitch
+M5, M6     straps, 0.216 um (M5) and 0.288 um (M6), one VDD and VSS
+           pair every 2.7 um, M5 also crossing the macros' M4 pins
+           (three straps of each rail over every FIFO RAM)
+M7         straps of 0.544 um under the M9 straps, so that the grid
+           steps down one layer at a time (M6 to M7 at a cut pitch of
+           0.078 um, no stacked via from M6 to M9)
+M8, M9     mesh of 1.5 um straps, one pair every 5 um
+M9         feed points at the chip's bump sites on a 40 um grid, 15 per
+           rail, each on a crossing of its own rail's M8 and M9 straps
 =========  ============================================================
+
+The first grid, with M5 and M6 pairs every 10.8 um and an M8 and M9 mesh
+every 20 um joined to M6 by stacked vias, read 5.8% (VDD) and 12.1% (VSS)
+in the whole sign-off run 007 and broke the via spacing rule of V6. The
+grid above reads 1.67% on each rail (run 009).
 
 8.2 IR drop budget
 ------------------
