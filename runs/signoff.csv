@@ -12,11 +12,11 @@ ananke_rbs,core_area_um2,17253.4
 ananke_rbs,die_area_um2,18475.8
 ananke_rbs,excepted_endpoints,3376
 ananke_rbs,exceptions,29
-ananke_rbs,hold_slack_ns,0.016377
+ananke_rbs,hold_slack_ns,0.013561
 ananke_rbs,max_delays_ns,12.111
 ananke_rbs,period_ns,1.111
 ananke_rbs,power_mw,67.963
-ananke_rbs,setup_slack_ns,0.120788
+ananke_rbs,setup_slack_ns,0.096287
 ananke_rbs,synth_cells,32638
 ananke_rbs,timed_endpoints,31957
 ananke_rbs,wire_length_um,378266
