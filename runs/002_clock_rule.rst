@@ -25,10 +25,9 @@ Router markers left               0           1 (M6 spacing)   0
 Gcell edges over derated cap.     26          17               17
 ================================  ==========  ===============  ================
 
-Report lines::
-
-  [WARNING DRT-9973] Wires of wide rules on M2 M3 M4 M5 M6 M7 keep the least width and are written as taper
-  Violations left: 1 Metal Spacing on M6.
-  [INFO DRT-9922] 11 um of the wire of nets with a non-default rule are written as TAPER.
+The router reported that wide-rule wires keep the least width and are
+written as taper, 11 um of them in the last build, and left one M6 spacing
+marker with double spacing (its lines are kept with the tools' log
+excerpts of run 002).
 
 Sign-off's routing check holds rule nets to the LEF's spacing, not the rule's.
