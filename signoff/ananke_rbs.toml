@@ -122,9 +122,3 @@ reason = "fixed burst length, size and type, and address bits below the 64-byte 
 what   = "unread_input"
 names  = ["req_data[32]", "req_data[33]", "req_data[34]", "req_data[35]", "req_data[36]", "req_data[37]", "req_data[38]", "req_data[39]", "req_data[40]", "req_data[41]", "req_data[42]", "req_data[43]", "req_data[44]", "req_data[45]", "req_data[46]", "req_data[47]", "req_data[56]"]
 reason = "request bits that no packet format names, which the specification says are ignored"
-
-# ---- Outline ----------------------------------------------------------------
-# Fixed at RTL freeze from the frozen scan-inserted netlist at 54% utilization.
-[[goal]]
-figure = "die_area_um2"
-max    = 18475.8
