@@ -602,6 +602,6 @@ Die, with a 2.16 um margin                           190.08 x 97.20 um
 Die area                                             18,475.8 um2
 ===================================================  ===========
 
-The die area is held by a goal of the sign-off configuration
-(``die_area_um2`` at most 18,475.8). The south pin order is given, pin by
+The die area is held by a goal of the locked limits
+(``die_area_um2`` from 18,470 to 18,480 um2). The south pin order is given, pin by
 pin, in the Ananke-RBS interface specification, section 2.2.
