@@ -42,9 +42,16 @@ $(CLOCK_REPORT_DIR)/%.log: $(BUILD)/final.def $(BUILD)/final.spef scripts/clock_
 	sed -n '/^Clock arrivals/,$$p' $@.tmp; \
 	if [ $$status -eq 0 ]; then mv $@.tmp $@; else echo "clock report failed: $@.tmp"; exit 1; fi
 
-.PHONY: clock_report clock_report_cases signoff signoff_record signoff_timing layout_image
+.PHONY: clock_report clock_record clock_report_cases signoff signoff_record signoff_timing layout_image
 
 clock_report: $(CLOCK_REPORTS)
+
+# Tables per region from the SS and FF reports of both modes, for a run
+# record. It reads the reports as they stand, a failed one from its .tmp log,
+# so run clock_report first. A report older than the layout fails it.
+clock_record:
+	$(PYTHON) scripts/clock_record.py --reports $(CLOCK_REPORT_DIR) --layout $(BUILD)/final.def $(BUILD)/final.spef \
+	  --out $(CLOCK_REPORT_DIR)/record.rst
 
 # Bad limits and a doctored constraint, each of which the report must fail
 clock_report_cases: $(BUILD)/final.def $(BUILD)/final.spef scripts/clock_report.tcl

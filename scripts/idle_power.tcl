@@ -29,3 +29,18 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
 report_activity_annotation > $::env(POWER_REPORT).annotation
 report_power -format json -digits 6 > $::env(POWER_REPORT)
+
+# ============================================================================
+# Clock gates
+# ============================================================================
+
+# Toggle density (per second), duty and origin of each gate's pins, as the
+# trace annotated them
+set gate_report [open $::env(POWER_REPORT).gates w]
+foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
+  foreach pin_name {ENA SE CLK GCLK} {
+    set pin [get_pins [get_full_name $cell]/$pin_name]
+    puts $gate_report "[get_full_name $cell] $pin_name [get_property $pin activity]"
+  }
+}
+close $gate_report
