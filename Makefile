@@ -32,7 +32,9 @@ SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/signoff.mk
+-include flow/views.mk
 include flow/own_checks.mk
+include flow/gate_check.mk
 
 .PHONY: synth equiv model bench early check
 

@@ -54,7 +54,7 @@ idle_ratio:
 	  --sim '$(SIM)' --pnr '$(PNR)' --work $(OWN_BUILD)/idle_ratio --limit $(IDLE_LIMIT)
 
 # Every check runs, whatever failed before it
-OWN_CHECKS = scan_shift four_state slvt_share utilization idle_ratio
+OWN_CHECKS = scan_shift four_state slvt_share utilization idle_ratio gate_idle
 
 own_checks:
 	@echo "netlist $(NETLIST), layout $(DEF), placed layout $(PLACED_DEF)"; failed=""; \
