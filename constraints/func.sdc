@@ -109,9 +109,12 @@ set_false_path -hold -from [get_ports {rst_core_n rst_mc_n}]
 # Crossings between clk_core and clk_mc
 # ============================================================================
 
-# Every bound below is one period of the capturing clock, counted without the
-# clock trees, so that a Gray pointer changes one bit per capture and a held
-# word settles before the pointer that releases it.
+# Every bound below is 1000 ps, the clk_mc period and the shorter of the two,
+# counted without the clock trees. A Gray pointer changes at most once per
+# launching period and is sampled once per capturing period, so a skew
+# between its bits under both periods lets no capture see two changes at
+# once. A held word settles within the same bound, before the pointer that
+# releases it.
 
 # AR FIFO write pointer, Gray coded, into its synchronizer on clk_mc
 set_max_delay 1000 -ignore_clock_latency -from [get_cells u_issue.ar_wptr_gray*] -to [get_cells u_axi.u_write_pointer_sync.first_stage*]
@@ -124,16 +127,16 @@ set_max_delay 1000 -ignore_clock_latency -from [get_cells u_issue.ar_words*] -to
 set_false_path -hold -from [get_cells u_issue.ar_words*] -to [get_cells u_axi.ar_word*]
 
 # AR FIFO read pointer, Gray coded, into its synchronizer on clk_core
-set_max_delay 1111 -ignore_clock_latency -from [get_cells u_axi.ar_rptr_gray*] -to [get_cells u_issue.u_read_pointer_sync.first_stage*]
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_axi.ar_rptr_gray*] -to [get_cells u_issue.u_read_pointer_sync.first_stage*]
 # Asynchronous clocks: the synchronizer takes either edge, so no hold check
 set_false_path -hold -from [get_cells u_axi.ar_rptr_gray*] -to [get_cells u_issue.u_read_pointer_sync.first_stage*]
 
 # Read-data FIFO write pointer, Gray coded, into its synchronizer on clk_core
-set_max_delay 1111 -ignore_clock_latency -from [get_cells u_axi.r_wptr_gray*] -to [get_cells u_return.u_write_pointer_sync.first_stage*]
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_axi.r_wptr_gray*] -to [get_cells u_return.u_write_pointer_sync.first_stage*]
 # Asynchronous clocks: the synchronizer takes either edge, so no hold check
 set_false_path -hold -from [get_cells u_axi.r_wptr_gray*] -to [get_cells u_return.u_write_pointer_sync.first_stage*]
 
 # Beat error flags, held from the write until the pointer has crossed
-set_max_delay 1111 -ignore_clock_latency -from [get_cells u_axi.r_err*] -to [get_cells u_return.pending_error*]
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_axi.r_err*] -to [get_cells u_return.pending_error*]
 # Held flags: hold cannot fail while the pointer lags the write
 set_false_path -hold -from [get_cells u_axi.r_err*] -to [get_cells u_return.pending_error*]

@@ -17,9 +17,10 @@ set_clock_uncertainty -hold  8  [get_clocks scan_clk]
 # Mode
 # ============================================================================
 
-# Shift mode: the root muxes pass scan_clk, every scan mux takes its scan
-# input and every clock gate is held open.
-set_case_analysis 1 [get_ports {scan_mode scan_en}]
+# Test mode: the root muxes pass scan_clk. scan_en is the tester's, high
+# while the chains shift and low for the capture edge, so it is timed as a
+# port below instead of being held.
+set_case_analysis 1 [get_ports scan_mode]
 
 # The functional clocks are stopped during shift, and the root muxes
 # deselect them.
@@ -49,11 +50,12 @@ source /opt/signoff/sdc.tcl
 # scan_clk: scan ports
 # ============================================================================
 
-# The tester takes 40% of the scan period on each side.
+# The tester takes 40% of the scan period on each side, and drives scan_en
+# like a scan input. Its tree to every scan mux and clock gate is timed so.
 set outside [at_mean_arrival scan_clk]
 
-set_input_delay  {*}$outside -max 4000 [get_ports scan_in*]
-set_input_delay  {*}$outside -min 0    [get_ports scan_in*]
+set_input_delay  {*}$outside -max 4000 [get_ports {scan_in* scan_en}]
+set_input_delay  {*}$outside -min 0    [get_ports {scan_in* scan_en}]
 set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0    [get_ports scan_out*]
 

@@ -33,18 +33,18 @@ proc read_mode {mode sdc} {
   }
 }
 
-# The scan controls are held by case analysis in both modes, which hides
-# their buffer trees from repair and lets timing repair shrink them. The hold
-# is lifted for one repair of slew and load.
+# Case analysis holds scan_mode in both modes and scan_en in func, which
+# hides their buffer trees from repair and lets timing repair shrink them.
+# The hold is lifted for one repair of slew and load.
 proc repair_design_with_scan_controls {} {
-  set controls [get_ports {scan_en scan_mode}]
-  foreach mode {shift func} {
+  set held {shift {scan_mode} func {scan_en scan_mode}}
+  dict for {mode ports} $held {
     set_mode $mode
-    unset_case_analysis $controls
+    unset_case_analysis [get_ports $ports]
   }
   repair_design
   foreach {mode value} {shift 1 func 0} {
     set_mode $mode
-    set_case_analysis $value $controls
+    set_case_analysis $value [get_ports [dict get $held $mode]]
   }
 }

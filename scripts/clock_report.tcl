@@ -20,12 +20,6 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
-# The timer passes no clock edge through a gate whose enable is held at 1,
-# so in shift mode scan_en is freed here. scan_mode still selects scan_clk.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
 # Before routing, clock wires are taken at M5, where the tree is built.
 set parasitics "placement estimate"
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {

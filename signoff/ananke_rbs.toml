@@ -94,6 +94,30 @@ to     = ["u_clocking.u_mc_rst_sync.first_stage", "u_clocking.u_core_mc_rst_sync
 modes  = ["func"]
 reason = "asynchronous clk_mc reset, synchronized in both domains"
 
+# In shift mode scan_en is the tester's, so the functional inputs reach
+# registers clocked by scan_clk. The tester sets them before a capture edge
+# and holds them through the shift, and the test-mode constraints bound them
+# by one scan period.
+[[crossing]]
+scheme = "static"
+from   = ["req_valid", "req_data", "ret_ready", "axi_arready", "axi_rvalid", "axi_rdata", "axi_rresp", "axi_rlast"]
+modes  = ["shift"]
+reason = "functional inputs, held still by the tester around each capture edge of scan_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_clocking.u_core_rst_sync.first_stage", "u_clocking.u_mc_core_rst_sync.first_stage"]
+modes  = ["shift"]
+reason = "asynchronous clk_core reset, synchronized on scan_clk in both domains"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_mc_n"]
+to     = ["u_clocking.u_mc_rst_sync.first_stage", "u_clocking.u_core_mc_rst_sync.first_stage"]
+modes  = ["shift"]
+reason = "asynchronous clk_mc reset, synchronized on scan_clk in both domains"
+
 # FIFO words and beat error flags stay still from their write until the write
 # pointer that releases them has crossed.
 [[crossing]]
