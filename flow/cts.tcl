@@ -60,6 +60,14 @@ clock_tree_synthesis \
   -apply_ndr                    none \
   {*}$::env(CTS_TOOL_ARGS)
 
+# The tree builder's root buffer on a clock port drives one root mux input a
+# few microns away, so it is sized for that load instead.
+foreach port {clk_core clk_mc} {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    replace_cell [[$iterm getInst] getName] $::env(CLOCK_PORT_BUF)
+  }
+}
+
 # Port budgets follow the tree once it is built, so the constraints are read
 # again before repair. Shift mode joins for hold on the scan paths.
 set ::clock_tree_built 1

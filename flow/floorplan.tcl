@@ -363,12 +363,32 @@ foreach inst [$block getInsts] {
   set x1 [expr {double([$box xMax]) / $dbu}]
   set y0 [expr {double([$box yMin]) / $dbu}]
   set y1 [expr {double([$box yMax]) / $dbu}]
+  # The channel's pin wires turn out at its mouths, so the blockage runs on
+  # past the macro's ends.
+  set y0 [expr {max($core_y0, $y0 - $::env(MACRO_CHANNEL_MOUTH))}]
+  set y1 [expr {min($core_y1, $y1 + $::env(MACRO_CHANNEL_MOUTH))}]
   if {[$inst getOrient] eq "R0"} {
     set region [list [expr {$x0 - $channel}] $y0 $x0 $y1]
   } else {
     set region [list $x1 $y0 [expr {$x1 + $channel}] $y1]
   }
   create_blockage -region $region -max_density $::env(MACRO_CHANNEL_DENSITY)
+
+  # Buses that cross a row of macros on the edge bend round its inner end,
+  # so a strip there, channel included, is kept as sparse as the channels.
+  set x0 [expr {min([lindex $region 0], double([$box xMin]) / $dbu)}]
+  set x1 [expr {max([lindex $region 2], double([$box xMax]) / $dbu)}]
+  set strip $::env(MACRO_END_STRIP)
+  if {$strip <= 0} {
+    continue
+  }
+  if {abs(double([$box yMin]) / $dbu - $core_y0) < 0.01} {
+    set top [expr {double([$box yMax]) / $dbu}]
+    create_blockage -region [list $x0 $top $x1 [expr {$top + $strip}]] -max_density $::env(MACRO_CHANNEL_DENSITY)
+  } elseif {abs(double([$box yMax]) / $dbu - $core_y1) < 0.01} {
+    set bottom [expr {double([$box yMin]) / $dbu}]
+    create_blockage -region [list $x0 [expr {$bottom - $strip}] $x1 $bottom] -max_density $::env(MACRO_CHANNEL_DENSITY)
+  }
 }
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -51,10 +51,15 @@ export CORE_GRID             = 2.16
 export CORE_MARGIN           = 2.16
 export PLACE_SITE            = asap7sc7p5t
 export MAKE_TRACKS           = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Pin channels and the strips at the macros' inner ends hold cells to 30%,
+# since buses turn there. Both run 12 um on past each macro.
 export MACRO_PLACE_HALO      = 6 6
 export MACRO_ROWS_HALO_X     = 1
 export MACRO_ROWS_HALO_Y     = 1
-export MACRO_CHANNEL_DENSITY = 50
+export MACRO_CHANNEL_DENSITY = 30
+export MACRO_CHANNEL_MOUTH   = 12
+export MACRO_END_STRIP       = 12
 export TAP_CELL_NAME         = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE          = 25
 export IO_PLACER_H           = M4
@@ -72,25 +77,34 @@ export PDN_FEED_PITCH  = 40
 export PDN_MESH_PITCH  = 5
 export PDN_STRAP_PITCH = 2.7
 
+# Every other M6 strap pair is left out, which gives horizontal tracks back
+# to the clock trunks and the buses round the macros. The drop stays under 2%.
+export PDN_M6_PITCH    = 5.4
+
 # ============================================================================
 # Scan and placement
 # ============================================================================
 
-export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_R L
-export SCAN_CHAINS_CORE    = 7
-export SCAN_CHAINS_MC      = 1
-export PLACE_DENSITY       = 0.45
-export GPL_TIMING_DRIVEN   = 1
+export TIELO_CELL_AND_PORT    = TIELOx1_ASAP7_75t_R L
+export SCAN_CHAINS_CORE       = 7
+export SCAN_CHAINS_MC         = 1
+export PLACE_DENSITY          = 0.45
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
 
 # ============================================================================
 # Clock trees and repair
 # ============================================================================
 
-# Times in ps. Trunks and branches above the leaves route on M6 and M7.
+# Times in ps. Trunks and branches above the leaves route on M6 and M7. A
+# clock port's buffer drives one root-mux input beside it, and the root mux
+# drives the gates' buffers, so both are sized for those loads.
 export PORT_BUFFER          = BUFx2_ASAP7_75t_R
 export CLOCK_WIRE_LAYER     = M5
 export CLOCK_TRUNK_LAYERS   = M6-M7
 export CTS_ROOT_BUF         = BUFx24_ASAP7_75t_L
+export CLOCK_PORT_BUF       = BUFx6f_ASAP7_75t_L
+export CLOCK_ROOT_MUX       = AO22x2_ASAP7_75t_L
 export CTS_BUF_LIST         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE     = 64
 export CTS_CLUSTER_DIAMETER = 60
@@ -133,10 +147,10 @@ GDS_ALLOW_EMPTY  = fakeram.*|fakeregfile.*
 LAYOUT_SETTINGS = DESIGN_NAME NUM_CORES SYNTH_NETLIST_FILES SDC_FILE PLATFORM_DIR TECH_LEF SC_LEF \
                   ADDITIONAL_LEFS LIB_FILES CORE_UTILIZATION CORE_ASPECT_RATIO CORE_GRID CORE_MARGIN \
                   PLACE_SITE MAKE_TRACKS MACRO_PLACE_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
-                  MACRO_CHANNEL_DENSITY TAP_CELL_NAME TAP_DISTANCE IO_PLACER_H IO_PLACER_V \
-                  MIN_ROUTING_LAYER MAX_ROUTING_LAYER PDN_FEED_PITCH PDN_MESH_PITCH PDN_STRAP_PITCH \
+                  MACRO_CHANNEL_DENSITY MACRO_CHANNEL_MOUTH MACRO_END_STRIP TAP_CELL_NAME TAP_DISTANCE IO_PLACER_H IO_PLACER_V \
+                  MIN_ROUTING_LAYER MAX_ROUTING_LAYER PDN_FEED_PITCH PDN_MESH_PITCH PDN_STRAP_PITCH PDN_M6_PITCH \
                   TIELO_CELL_AND_PORT \
-                  SCAN_CHAINS_CORE SCAN_CHAINS_MC PLACE_DENSITY GPL_TIMING_DRIVEN
+                  SCAN_CHAINS_CORE SCAN_CHAINS_MC PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CLOCK_ROOT_MUX
 
 define stamp
 	@mkdir -p $(@D)
@@ -146,7 +160,7 @@ define stamp
 endef
 
 # Stages from the clock trees on also stamp their own settings.
-LATE_SETTINGS = $(LAYOUT_SETTINGS) SHIFT_SDC_FILE FAST_LIB_FILES PORT_BUFFER CLOCK_WIRE_LAYER CLOCK_TRUNK_LAYERS CTS_ROOT_BUF \
+LATE_SETTINGS = $(LAYOUT_SETTINGS) SHIFT_SDC_FILE FAST_LIB_FILES PORT_BUFFER CLOCK_WIRE_LAYER CLOCK_TRUNK_LAYERS CTS_ROOT_BUF CLOCK_PORT_BUF \
                 CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_TOOL_ARGS CLOCK_SLEW_AIM CLOCK_NDR_WIDTH \
                 CLOCK_NDR_SPACING SETUP_SLACK_MARGIN \
                 HOLD_SLACK_MARGIN ROUTE_LAYER_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS ANTENNA_RATIO_MARGIN \
@@ -218,12 +232,22 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) $(IMAGE_TOOL) flow/image.tcl > $(BUILD)/$*_image.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$*_image.log; exit 1; }
 
-.PHONY: floorplan pdn scan_swap place cts route final gds layout_check layout_check_cases placement_image FORCE
+.PHONY: floorplan pdn scan_swap place cts route final gds layout_check layout_check_cases placement_image congestion_image FORCE
 
 # The picture of the documents is generated here and committed
 doc/images/placement.png: $(BUILD)/6_place.png
 	@mkdir -p $(@D)
 	cp $< $@
+# Overflow of the first global route, drawn over the placed units
+CONGESTION_IMAGE_RESOLUTION = 0.2
+
+doc/images/congestion.png: $(BUILD)/7_cts.def $(BUILD)/9_route.odb flow/congestion_image.tcl
+	@mkdir -p $(@D)
+	IMAGE_DEF=$< IMAGE_MARKERS=$(BUILD)/8_congestion.rpt IMAGE_FILE=$@ IMAGE_RESOLUTION=$(CONGESTION_IMAGE_RESOLUTION) \
+	  $(IMAGE_TOOL) flow/congestion_image.tcl > $(BUILD)/congestion_image.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/congestion_image.log; exit 1; }
+	@grep -E '^(overflow markers|no overflow report)' $(BUILD)/congestion_image.log
+
 floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
 scan_swap: $(BUILD)/4_scan.odb
@@ -233,6 +257,7 @@ route:     $(BUILD)/9_route.odb
 final:     $(BUILD)/final.def
 gds:       $(BUILD)/final.gds
 placement_image: doc/images/placement.png
+congestion_image: doc/images/congestion.png
 
 LAYOUT_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/flow.mk \
                --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)

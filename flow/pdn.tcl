@@ -22,7 +22,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # Lower straps
 set strap_pitch $::env(PDN_STRAP_PITCH)
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch $strap_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) -offset 0.5
 
 # Upper mesh
 # The straps of each rail on M7, M8 and M9 share one pitch and line up, so

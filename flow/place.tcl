@@ -80,6 +80,11 @@ proc place_near {inst x y} {
   $inst setPlacementStatus FIRM
 }
 
+# Each root mux drives the leaf buffers of its gates at double strength.
+foreach root {u_clocking.u_core_root.u_mux u_clocking.u_mc_root.u_mux} {
+  replace_cell $root $::env(CLOCK_ROOT_MUX)
+}
+
 # The roots sit beside the clock pins with the region gates next to them,
 # and the req_valid wake register at its pin.
 proc pin_x {name} {
@@ -141,6 +146,9 @@ foreach group [$block getGroups] {
 set gpl_args [list -skip_initial_place -density $::env(PLACE_DENSITY)]
 if {$::env(GPL_TIMING_DRIVEN)} {
   lappend gpl_args -timing_driven
+}
+if {$::env(GPL_ROUTABILITY_DRIVEN)} {
+  lappend gpl_args -routability_driven
 }
 global_placement {*}$gpl_args
 

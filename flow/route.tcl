@@ -19,7 +19,9 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # Global routing
 # ============================================================================
 
-# Overflow stops the stage here, ahead of detailed routing.
+# The router writes no report when nothing overflows, so old ones go first.
+file delete $::env(RESULTS_DIR)/8_congestion.rpt $::env(RESULTS_DIR)/8_congestion_repair.rpt
+
 global_route \
   -congestion_report_file $::env(RESULTS_DIR)/8_congestion.rpt \
   -congestion_iterations  $::env(ROUTE_CONGESTION_ITERATIONS) \
@@ -41,6 +43,11 @@ repair_design_with_scan_controls
 repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/8_congestion_repair.rpt
+
+# Detailed routing starts only from a global route without overflow.
+if {[file exists $::env(RESULTS_DIR)/8_congestion_repair.rpt]} {
+  error "global route overflows after repair: $::env(RESULTS_DIR)/8_congestion_repair.rpt"
+}
 
 estimate_parasitics -global_routing
 puts "After repair on global routes"
