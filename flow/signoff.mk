@@ -42,7 +42,7 @@ $(CLOCK_REPORT_DIR)/%.log: $(BUILD)/final.def $(BUILD)/final.spef scripts/clock_
 	sed -n '/^Clock arrivals/,$$p' $@.tmp; \
 	if [ $$status -eq 0 ]; then mv $@.tmp $@; else echo "clock report failed: $@.tmp"; exit 1; fi
 
-.PHONY: clock_report clock_record clock_report_cases signoff signoff_record signoff_timing layout_image
+.PHONY: clock_report clock_record clock_report_cases scan_controls signoff signoff_record signoff_timing layout_image
 
 clock_report: $(CLOCK_REPORTS)
 
@@ -58,6 +58,17 @@ clock_report_cases: $(BUILD)/final.def $(BUILD)/final.spef scripts/clock_report.
 	CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(BUILD)/final.spef CLOCK_LIBS='$(CLOCK_LIBS_SS)' \
 	$(PYTHON) tests/cases/clock_report_cases.py --openroad '$(OPENROAD)' \
 	  --work $(BUILD)/clock_report_cases --record tests/cases/clock_report_cases.txt
+
+# ============================================================================
+# Scan controls
+# ============================================================================
+
+# Arrival of the scan_en and scan_mode trees at their loads in shift mode at
+# SS, and the worst scan_en paths, for the run record
+scan_controls: $(BUILD)/final.def $(BUILD)/final.spef scripts/scan_controls.tcl constraints/shift.sdc
+	SCAN_CORNER=SS SCAN_DEF=$(BUILD)/final.def SCAN_SPEF=$(BUILD)/final.spef SCAN_SDC=constraints/shift.sdc \
+	SCAN_LIBS='$(CLOCK_LIBS_SS)' $(OPENROAD) scripts/scan_controls.tcl > $(BUILD)/scan_controls.log 2>&1; status=$$?; \
+	sed -n '/^Scan control trees/,$$p' $(BUILD)/scan_controls.log; exit $$status
 
 # ============================================================================
 # Layout picture
