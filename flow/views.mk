@@ -1,0 +1,124 @@
+# ----------------------------------------------------------------------------
+# views.mk  Hand-off views of the block and their read-back
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR       = $(BUILD)/views
+VIEWS_WORK      = $(BUILD)/views_work
+VIEWS_CHECK_DIR = $(BUILD)/views_check
+VIEW            = $(VIEWS_DIR)/$(DESIGN_NAME)
+
+# ============================================================================
+# Corners and modes
+# ============================================================================
+
+# The macros have a typical view only, which every corner takes.
+VIEWS_MACRO_LIBS     = $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+export VIEWS_LIBS_SS = $(SS_LIBS) $(VIEWS_MACRO_LIBS)
+export VIEWS_LIBS_TT = $(subst _SS_,_TT_,$(SS_LIBS)) $(VIEWS_MACRO_LIBS)
+export VIEWS_LIBS_FF = $(FF_LIBS) $(VIEWS_MACRO_LIBS)
+
+VIEWS_CORNERS       = SS TT FF
+VIEWS_MODEL_CORNERS = SS FF
+VIEWS_SDC_CORNER    = SS
+VIEWS_MODES         = func shift
+VIEWS_SDC_func      = $(SDC_FILE)
+VIEWS_SDC_shift     = $(SHIFT_SDC_FILE)
+
+# Signals route up to M7 and M8 carries the mesh's cross straps. M9 holds
+# only the supply straps, which the abstract gives as the supply pins.
+export VIEWS_OBS_LAYERS = M1 M2 M3 M4 M5 M6 M7 M8
+
+VIEWS_RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# The abstract is read back in a top with this margin around it. It is a
+# multiple of every track pitch (36, 48, 64, 80 and 270 nm), so the pins
+# stay on the top's tracks.
+export VIEWS_TOP_MARGIN = 8.64
+
+VIEWS = $(VIEW).gds $(VIEW).lef $(VIEW).v \
+        $(foreach c,$(VIEWS_MODEL_CORNERS),$(VIEW)_$(c).lib) \
+        $(foreach c,$(VIEWS_CORNERS),$(VIEW)_$(c).spef) \
+        $(foreach m,$(VIEWS_MODES),$(VIEW)_$(m).sdc)
+
+.PHONY: views views_check
+
+views: $(VIEWS)
+
+# ============================================================================
+# Views
+# ============================================================================
+
+$(VIEW).gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW).lef $(VIEW).v &: $(BUILD)/final.odb flow/views_layout.tcl
+	@mkdir -p $(@D) $(VIEWS_WORK)
+	VIEWS_ODB=$< VIEWS_LEF_OUT=$(VIEW).lef VIEWS_NETLIST_OUT=$(VIEW).v \
+	  $(PNR) flow/views_layout.tcl > $(VIEWS_WORK)/layout.log 2>&1 \
+	  || { tail -n 30 $(VIEWS_WORK)/layout.log; rm -f $(VIEW).lef $(VIEW).v; exit 1; }
+	@grep -E '^(Left out|Obstructions)' $(VIEWS_WORK)/layout.log
+
+$(VIEW)_%.sdc: $(BUILD)/final.odb $(BUILD)/final.spef flow/views_sdc.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+	@mkdir -p $(@D) $(VIEWS_WORK)
+	@test -n '$(VIEWS_SDC_$*)' || { echo "no constraints for mode $*"; exit 1; }
+	VIEWS_MODE=$* VIEWS_MODE_SDC=$(VIEWS_SDC_$*) VIEWS_CORNER=$(VIEWS_SDC_CORNER) \
+	VIEWS_ODB=$(BUILD)/final.odb VIEWS_SPEF=$(BUILD)/final.spef VIEWS_SDC_OUT=$@ \
+	  $(PNR) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 \
+	  || { tail -n 30 $(VIEWS_WORK)/sdc_$*.log; rm -f $@; exit 1; }
+
+# The model is timed without the driving cells of the ports.
+$(VIEWS_WORK)/model.sdc: $(VIEW)_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell ' $< > $@
+	@if grep -q 'set_driving_cell' $@; then echo "driving cells left in $@"; rm -f $@; exit 1; fi
+
+$(VIEW)_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef $(VIEWS_WORK)/model.sdc flow/views_model.tcl
+	@test -n '$(VIEWS_LIBS_$*)' || { echo "no libraries for corner $*"; exit 1; }
+	VIEWS_CORNER=$* VIEWS_ODB=$(BUILD)/final.odb VIEWS_SPEF=$(BUILD)/final.spef \
+	VIEWS_MODEL_SDC=$(VIEWS_WORK)/model.sdc VIEWS_LIB_OUT=$@ \
+	  $(PNR) flow/views_model.tcl > $(VIEWS_WORK)/model_$*.log 2>&1 \
+	  || { tail -n 30 $(VIEWS_WORK)/model_$*.log; rm -f $@; exit 1; }
+	@grep -E '^worst slack' $(VIEWS_WORK)/model_$*.log | sed 's/^/$* /'
+
+# The kit's extraction rules hold a single model, so the one extraction of
+# the flow serves every corner. A second model would need its own.
+$(VIEW)_%.spef: $(BUILD)/final.spef $(VIEWS_RC_RULES)
+	@mkdir -p $(@D)
+	@models=$$(grep -c '^DensityModel' $(VIEWS_RC_RULES)); \
+	  test "$$models" -eq 1 || { echo "$(VIEWS_RC_RULES) holds $$models extraction models, not one"; exit 1; }
+	cp $< $@
+
+# ============================================================================
+# Read-back
+# ============================================================================
+
+# Each view goes into the tool that uses it, one corner a session, and every
+# session runs whatever failed before it. The summary holds the worst slacks
+# to the sign-off record, within the band of its record check.
+VIEWS_SIGNOFF_RECORD = runs/signoff.csv
+VIEWS_SLACK_BAND_PCT = 2
+
+views_check: $(VIEWS)
+	@rm -rf $(VIEWS_CHECK_DIR); mkdir -p $(VIEWS_CHECK_DIR); failed=0; \
+	session() { \
+	  name=$$1; shift; \
+	  if ! env VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) "$$@" > $(VIEWS_CHECK_DIR)/$$name.log 2>&1; then \
+	    echo "$$name failed:"; tail -n 5 $(VIEWS_CHECK_DIR)/$$name.log; failed=$$((failed + 1)); \
+	  fi; \
+	}; \
+	session lef VIEWS_LEF=$(VIEW).lef VIEWS_NETLIST=$(VIEW).v $(PNR) flow/views_check_lef.tcl; \
+	for corner in $(VIEWS_MODEL_CORNERS); do \
+	  session lib_$$corner VIEWS_CORNER=$$corner VIEWS_LEF=$(VIEW).lef VIEWS_LIB=$(VIEW)_$$corner.lib \
+	    VIEWS_SDC=$(VIEW)_func.sdc $(PNR) flow/views_check_lib.tcl; \
+	done; \
+	for mode in $(VIEWS_MODES); do \
+	  for corner in $(VIEWS_CORNERS); do \
+	    session timing_$${mode}_$$corner VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_NETLIST=$(VIEW).v \
+	      VIEWS_SPEF=$(VIEW)_$$corner.spef VIEWS_SDC=$(VIEW)_$$mode.sdc $(PNR) flow/views_check_timing.tcl; \
+	  done; \
+	done; \
+	VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_MODEL_CORNERS='$(VIEWS_MODEL_CORNERS)' VIEWS_CORNERS='$(VIEWS_CORNERS)' \
+	VIEWS_MODES='$(VIEWS_MODES)' VIEWS_SIGNOFF_RECORD=$(VIEWS_SIGNOFF_RECORD) VIEWS_SLACK_BAND_PCT=$(VIEWS_SLACK_BAND_PCT) \
+	  tclsh flow/views_check_summary.tcl || failed=$$((failed + 1)); \
+	test $$failed -eq 0
