@@ -508,11 +508,16 @@ pin.
 Every signal between clk_core and clk_mc crosses as a Gray pointer through
 a two-flop synchronizer, or as a word held stable from its write until its
 pointer has crossed (the AR FIFO words and the per-beat error flags). These
-paths get a set_max_delay of one destination period (1,000 ps into clk_mc,
-1,111 ps into clk_core) and a false path for hold. A held word is read no
-earlier than two destination edges after its pointer changes, so one
-period bounds it with a cycle to spare. The reset pins are asynchronous
-and reach only the reset synchronizers.
+paths get a set_max_delay of 1,000 ps in both directions, the clk_mc
+period and the shorter of the two, and a false path for hold. A Gray
+pointer changes at most once per period of its launching clock and is
+sampled once per period of its capturing clock. With the skew between its
+bits below both periods, no capture edge can see two successive changes
+at once, so the synchronized value is always the old or the new pointer.
+A held word is read no earlier than two destination edges after its
+pointer changes, so the same bound leaves it more than a cycle to spare.
+The reset pins are asynchronous and reach only the reset synchronizers,
+bounded by one period of the synchronizing clock.
 
 9.4 Latency
 -----------
