@@ -53,7 +53,7 @@ scan_clk        in     1                  test clock, replaces both clocks in sc
 rst_core_n      in     1      async       clk_core domain reset, active low
 rst_mc_n        in     1      async       clk_mc domain reset, active low
 scan_mode       in     1      static      test mode, 0 in functional operation
-scan_en         in     1      static      scan shift enable, 0 in functional operation
+scan_en         in     1      scan_clk    scan shift enable, 0 in functional operation
 scan_in         in     8      scan_clk    scan chain inputs
 scan_out        out    8      scan_clk    scan chain outputs, 0 in the RTL
 irq_error       out    1      clk_core    sticky error flag (section 6.3)

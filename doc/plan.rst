@@ -139,8 +139,12 @@ scan_clk    100 MHz    10.0 ns   scan shift, replaces both at the roots
 ==========  =========  ========  ==========================================
 
 In functional mode (func) ``scan_mode`` and ``scan_en`` are 0 and the
-roots pass clk_core and clk_mc. In shift mode both are 1, scan_clk drives
-both roots and every clock gate is forced open through its SE pin. Each
+roots pass clk_core and clk_mc. In shift mode ``scan_mode`` is 1 and
+scan_clk drives both roots. ``scan_en`` then belongs to the tester, which
+drives it on scan_clk within 40% of the period like a scan input: at 1 the
+chains shift and every clock gate is forced open through its SE pin, and
+at 0 a capture edge clocks the functional paths. The shift constraints
+time it so, and hold the functional inputs still around each capture. Each
 mode has its own constraint file, constraints/func.sdc and
 constraints/shift.sdc, in ps and fF, with clocks named clk_core, clk_mc and
 scan_clk on their own ports. The design has full scan, with eight chains
