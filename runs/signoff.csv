@@ -7,16 +7,16 @@ ananke_rbs,bench_return_beats_per_kcycle,1000
 ananke_rbs,bench_row_hit_pct,78
 ananke_rbs,bench_workload_end_ns,10675
 ananke_rbs,bench_workload_start_ns,1575
-ananke_rbs,cell_area_um2,5813.44
+ananke_rbs,cell_area_um2,5859.66
 ananke_rbs,core_area_um2,17253.4
 ananke_rbs,die_area_um2,18475.8
 ananke_rbs,excepted_endpoints,3376
 ananke_rbs,exceptions,29
-ananke_rbs,hold_slack_ns,0.013561
+ananke_rbs,hold_slack_ns,0.007281
 ananke_rbs,max_delays_ns,12.111
 ananke_rbs,period_ns,1.111
-ananke_rbs,power_mw,67.963
-ananke_rbs,setup_slack_ns,0.096287
-ananke_rbs,synth_cells,32638
-ananke_rbs,timed_endpoints,31957
-ananke_rbs,wire_length_um,378266
+ananke_rbs,power_mw,67.9264
+ananke_rbs,setup_slack_ns,0.130578
+ananke_rbs,synth_cells,32624
+ananke_rbs,timed_endpoints,39448
+ananke_rbs,wire_length_um,365300
