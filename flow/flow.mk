@@ -239,7 +239,7 @@ doc/images/placement.png: $(BUILD)/6_place.png
 	@mkdir -p $(@D)
 	cp $< $@
 # Overflow of the first global route, drawn over the placed units
-CONGESTION_IMAGE_RESOLUTION = 0.2
+CONGESTION_IMAGE_RESOLUTION = 0.3
 
 doc/images/congestion.png: $(BUILD)/7_cts.def $(BUILD)/9_route.odb flow/congestion_image.tcl
 	@mkdir -p $(@D)

@@ -42,7 +42,7 @@ $(CLOCK_REPORT_DIR)/%.log: $(BUILD)/final.def $(BUILD)/final.spef scripts/clock_
 	sed -n '/^Clock arrivals/,$$p' $@.tmp; \
 	if [ $$status -eq 0 ]; then mv $@.tmp $@; else echo "clock report failed: $@.tmp"; exit 1; fi
 
-.PHONY: clock_report clock_record clock_report_cases scan_controls signoff signoff_record signoff_timing layout_image
+.PHONY: clock_report clock_record clock_report_cases scan_controls signoff signoff_record signoff_timing layout_image regions_image
 
 clock_report: $(CLOCK_REPORTS)
 
@@ -82,6 +82,16 @@ doc/images/layout.png: $(BUILD)/final.def flow/layout_image.tcl
 	  > $(BUILD)/layout_image.log 2>&1 || { tail -n 20 $(BUILD)/layout_image.log; exit 1; }
 
 layout_image: doc/images/layout.png
+
+# Regions, macros and clock gates of the final layout, for the README
+REGIONS_IMAGE_RESOLUTION = 0.3
+
+doc/images/regions.png: $(BUILD)/final.def flow/readme_image.tcl
+	@mkdir -p $(@D)
+	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(REGIONS_IMAGE_RESOLUTION) $(IMAGE_TOOL) flow/readme_image.tcl \
+	  > $(BUILD)/regions_image.log 2>&1 || { tail -n 20 $(BUILD)/regions_image.log; exit 1; }
+
+regions_image: doc/images/regions.png
 
 # ============================================================================
 # Sign-off
