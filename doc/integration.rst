@@ -13,32 +13,126 @@ Ananke-RBS interface specification, and its outline, clocks and power grid
 in the Ananke-RBS design plan. These notes cover what the neighbours and
 the chip level must provide.
 
-2 Pins and neighbours
+The main figures of the block are given in the following table.
+
+=======================  ==================================================
+Item                     Value
+=======================  ==================================================
+Die                      190.08 x 97.20 um (18,475.8 um2)
+Core                     185.76 x 92.88 um, 2.16 um margin on every side
+Macros                   nine SRAM macros, typical timing view only
+Signal routing           M2 to M7
+Power grid               M1, M2, M5 to M9, supply pins on M9
+Clocks                   clk_core 900 MHz, clk_mc 1.0 GHz, scan_clk 100 MHz
+Supply                   0.63 V at the slow corner (SS, 100 C)
+=======================  ==================================================
+
+Unless another run is named, every measured figure in these notes comes
+from the routed layout of run 011. That layout passes the whole sign-off
+(28 checks), the clock report in both modes at every corner, and the scan
+shift through all eight chains.
+
+2 Hand-off views
+================
+
+The views of the routed block are written into build/ananke_rbs/views by
+``make views`` and read back by ``make views_check``, which loads each view
+into the tool that uses it. They are listed with their use in the following
+table.
+
+===========================  ===============================  ================
+File                         Content                          Chip-level use
+===========================  ===============================  ================
+ananke_rbs.lef               abstract, signal pins on M5,     floorplan,
+                             M1 to M8 covered                 routing
+ananke_rbs.gds               layout, macro cells empty        stream-out merge
+ananke_rbs.v                 netlist without fill and taps    timing, test
+                                                              patterns
+ananke_rbs_{SS,TT,FF}.spef   parasitics, one extraction for   timing with the
+                             all corners                      netlist
+ananke_rbs_{func,shift}.sdc  constraints, times in ps and     timing with the
+                             loads in fF                      netlist
+ananke_rbs_{SS,FF}.lib       timing model of functional mode  timing as one
+                                                              cell
+===========================  ===============================  ================
+
+VDD and VSS are pins on the block's M9 straps, which carry no obstruction,
+so the chip's own M9 wiring must keep clear of them. The signal pins
+straddle the south and north edges by 42 nm, and an origin on a multiple of
+8.64 um keeps them on the kit's routing tracks.
+
+The Liberty models hold the clock trees and the block's derates of 5% (10%
+on the macros), so the chip does not derate the block again. They have no
+driving cells, and the scan ports have no arcs. Shift mode is therefore
+timed only with the netlist, its SPEF and the shift SDC. Each SDC ties its
+port budgets to a register clock pin inside the block (section 7), so it is
+used with the netlist and SPEF and not with the models.
+
+The read-back compares the worst slacks of the netlist, timed with the
+views' SPEF and SDC, with sign-off's, within 2% of the clock period
+(22.2 ps). On the views of run 011 the abstract and both models read back,
+and every mode and corner meets setup and hold. The worst hold slack is
+6.4 ps against sign-off's 7.3 ps, but the worst setup slack is 100.4 ps at
+func SS against sign-off's 130.6 ps, 30.2 ps lower and outside the band, so
+the read-back of run 011 does not pass. The views are pessimistic on
+setup, which is the safe side. On run 010 the read-back passed.
+
+3 Pins and neighbours
 =====================
+
+3.1 South edge
+--------------
 
 The router is the south-west neighbour and the memory controller the
 south-east one. Both present their ports on the block's south edge, so the
-four wide channels are placed there, from west to east, in the order given
-in the following table.
+four wide channels are placed there. Every signal pin is an M5 rectangle of
+0.024 x 0.084 um centred on the die edge. The groups are placed from west
+to east in the order given in the following table, with the x spans of the
+pin centres read from the final DEF of run 011.
 
-=====  ===========  =====  ===========  ===================================
-Order  Group        Pins   Neighbour    Clock
-=====  ===========  =====  ===========  ===================================
-1      req          66     router       clk_core
-2      ret          295    router       clk_core
-3      axi R        261    controller   clk_mc
-4      axi AR       47     controller   clk_mc
-=====  ===========  =====  ===========  ===================================
+=====  ======  =====  ===============  ==========  ========
+Order  Group   Pins   x (um)           Neighbour   Clock
+=====  ======  =====  ===============  ==========  ========
+1      req     66     2.748-15.132     router      clk_core
+2      ret     295    15.324-71.244    router      clk_core
+3      axi R   261    128.844-178.380  controller  clk_mc
+4      axi AR  47     178.572-187.308  controller  clk_mc
+=====  ======  =====  ===============  ==========  ========
 
-The 24 control pins are placed on the north edge. The three clock pins
-(clk_core, scan_clk, clk_mc) are adjacent near its middle, with the resets,
-scan chain pins, ``scan_mode``, ``scan_en`` and ``irq_error`` on either
-side. Each group's bit order along the edge is given by the block's LEF.
+Each bus runs in ascending bit order from west to east, on a 0.192 um pitch
+with an occasional step of 0.144 um. The centre of every pin is given in the
+Ananke-RBS interface specification, section 2.2, and the DEF of run 011
+matches that table pin for pin. The 57.6 um between the ret and axi R
+groups hold the row of FIFO RAMs and no pins.
 
-3 Memory controller
+3.2 North edge
+--------------
+
+The 24 control pins are placed on the north edge, with the three clock pins
+adjacent near its middle. Their positions in run 011 are given, west to
+east, in the following table.
+
+=============  =====  ===============  ==========================
+Pins           Bits   x (um)           Clock
+=============  =====  ===============  ==========================
+scan_in        0-7    3.084-9.036      scan_clk
+scan_out       0-7    9.900-15.852     scan_clk
+rst_core_n     1      16.716           asynchronous
+rst_mc_n       1      17.532           asynchronous
+clk_core       1      110.604
+scan_clk       1      111.084
+clk_mc         1      111.612
+scan_mode      1      114.012          static
+scan_en        1      115.356          scan_clk
+irq_error      1      116.700          clk_core
+=============  =====  ===============  ==========================
+
+The scan buses step by 0.816 or 0.864 um.
+
+4 Memory controller
 ===================
 
-3.1 AXI use
+4.1 AXI use
 -----------
 
 The block uses only the AXI4 read address and read data channels. The
@@ -54,7 +148,8 @@ ARLOCK, ARCACHE, ARPROT, ARQOS,    not present, tie to the controller's
 ARREGION, ARUSER                   defaults for normal reads
 burst                              two 32-byte beats, INCR, 64-byte aligned
 RLAST                              on the second beat of each burst
-RREADY                             high whenever clk_mc is out of reset
+RREADY                             driven high by the block whenever clk_mc
+                                   is out of reset
 reset                              the port is reset by rst_mc_n with the
                                    block, and returns no beat for an AR
                                    accepted before its reset
@@ -65,7 +160,7 @@ return beats as fast as the Ananke-RBS interface specification, section
 10.2, requires. A slower controller lowers the rate but never the
 correctness of the data.
 
-3.2 Bank mapping
+4.2 Bank mapping
 ----------------
 
 The picker assumes the controller's address mapping, in which the row is
@@ -74,10 +169,213 @@ spreads tiles that start on a page boundary over all 16 banks. A controller
 with another mapping still returns correct data, but the row-hit rate of
 the picker falls.
 
-4 Resets
+5 Clocks
 ========
 
-4.1 Sequencing
+5.1 Sources
+-----------
+
+The block takes three clocks, each on its own north pin. They are listed in
+the following table.
+
+==========  ============================  =========  ========  ===============
+Pin         Source                        Frequency  Period    Held at 0
+==========  ============================  =========  ========  ===============
+clk_core    chip's core clock             900 MHz    1.111 ns  in test
+clk_mc      memory controller's clock,    1.0 GHz    1.000 ns  in test
+            asynchronous to clk_core
+scan_clk    tester                        100 MHz    10.0 ns   in functional
+                                                               operation
+==========  ============================  =========  ========  ===============
+
+Each clock pin drives a port buffer beside it. The buffers of clk_core and
+clk_mc feed the root mux of their own domain, and the buffer of scan_clk
+feeds both. With ``scan_mode`` at 1 both root muxes take scan_clk, so the
+whole block shifts on the one test clock. The constraints of each mode set
+the unused clocks to 0, and the block is timed only so. Every clock carries
+an uncertainty of 30 ps for setup and 8 ps for hold in the block's
+constraints. The clk_mc that reaches the block must be the clock of the
+controller's AXI port, since the two exchange data on it without a
+synchronizer.
+
+5.2 Insertion delay
+-------------------
+
+The chip's clock trees must balance their own sinks against the block's
+insertion delay. The delays from each clock pin to the block's register and
+macro clock pins are given in the following table, in ps, as measured by
+the clock report on the layout of run 011. They are late arrivals of the
+rising edge, with the 5% late derate of the constraints.
+
+========  =====  ======  ======  ========  =====  ======  ====
+Clock     Mode   Domain  Corner  Earliest  Mean   Latest  Skew
+========  =====  ======  ======  ========  =====  ======  ====
+clk_core  func   core    SS      288.3     305.0  318.9   30.6
+clk_core  func   core    FF      159.8     171.1  179.3   19.5
+clk_mc    func   mc      SS      241.5     245.7  264.3   22.8
+clk_mc    func   mc      FF      137.8     140.6  144.5   6.7
+scan_clk  shift  core    SS      291.3     308.0  321.9   30.6
+scan_clk  shift  core    FF      161.8     173.1  181.3   19.5
+scan_clk  shift  mc      SS      243.3     247.5  266.1   22.8
+scan_clk  shift  mc      FF      139.3     142.1  146.0   6.7
+========  =====  ======  ======  ========  =====  ======  ====
+
+The core domain has 7,096 sinks and the mc domain 404, the macros' clock
+pins included. The limits are 350 ps of insertion and 80 ps of skew per
+domain at SS (Ananke-RBS design plan, section 6.2), and both domains meet
+them in both modes. The latest sinks of the core domain lie in the window
+region, and those of the mc domain on its ungated branch. In shift mode
+scan_clk reaches both domains, so across the whole block its sinks arrive
+from 243.3 to 321.9 ps at SS (78.6 ps apart) and from 139.3 to 181.3 ps at
+FF (42.0 ps apart).
+
+The worst clock slew at TT is 54.6 ps on the tree's buffers (clock report)
+and 36.0 ps at the register clock pins (sign-off), against 60 ps. Early
+arrivals, with the 0.95 derate, were not reported.
+
+6 Power
+=======
+
+6.1 Feed points
+---------------
+
+The block's supply enters at the chip's bumps. Each rail takes 15 bumps on
+a 40 um grid in three rows, the two rails alternating along each row, and
+each bump lands on a crossing of its own rail's M8 and M9 straps, which is
+the block's feed point. The M9 straps are 1.5 um wide and run north to
+south, one VDD and one VSS strap in every 5 um. The bump sites are given in
+block coordinates in the following table, and every pairing of an x with a
+y of the same rail is one bump.
+
+=====  ========================================  ===================
+Rail   x (um)                                    y (um)
+=====  ========================================  ===================
+VDD    8.66, 48.66, 88.66, 128.66, 168.66        8.66, 48.66, 88.66
+VSS    26.16, 66.16, 106.16, 146.16, 186.16      6.16, 46.16, 86.16
+=====  ========================================  ===================
+
+6.2 IR drop
+-----------
+
+The static IR drop is analysed at SS (0.63 V) with the workload's power,
+and every feed point is held at the ideal supply. The limit is 2.5% per
+rail, which is 15.75 mV. Any drop ahead of the feed points, in the bumps,
+the package and the chip's grid, adds to the block's own, so the chip level
+must keep it within what the block leaves. The drops of run 011 and the
+remainder for the chip are given in the following table.
+
+=====  ==========  ==========  ==============================  ================
+Rail   Block drop  Of 0.63 V   Worst point                     Left for chip
+=====  ==========  ==========  ==============================  ================
+VDD    12.2 mV     1.93%       FIFO RAM 2, (110.2, 16.1) um    3.6 mV (0.57%)
+VSS    12.4 mV     1.96%       FIFO RAM 1, (89.9, 16.1) um     3.4 mV (0.54%)
+=====  ==========  ==========  ==============================  ================
+
+The worst points lie over the FIFO RAMs near the south edge. Held to one
+figure for both rails, the chip's share from its supply to the bumps is
+3.4 mV.
+
+6.3 Power figures
+-----------------
+
+The power figures for the macros, which the IR drop and power analyses
+use, are taken from the locked limits and given in the following table.
+
+==================  =====  ==========  ==========
+Macro               Count  Each        Total
+==================  =====  ==========  ==========
+fakeram_256x64      4      3 mW        12 mW
+fakeregfile_128x64  1      2 mW        2 mW
+fakeregfile_64x64   4      2 mW        8 mW
+total               9                  22 mW
+==================  =====  ==========  ==========
+
+The sign-off power check of run 011 gives 67.9 mW at SS on the workload
+run. Of that, the macros take 55.8 mW, which is their Liberty power
+(33.8 mW) with the 22 mW above added, and the standard cells 12.2 mW. At
+0.63 V the block draws about 108 mA, or 7.2 mA per bump on average. The
+current of each bump was not reported. Idle standard-cell power, with
+clocks running and no requests, must be at most 15% of the full-load
+figure.
+
+7 Port budgets
+==============
+
+Each port budget is the time outside the block, counted from the clock edge
+at a reference register inside it, so the chip's tree must clock the
+neighbour's registers at the block's own arrival for the budget to hold as
+written. The budgets are given in the following table, in ps.
+
+=================  =====  ========  ============  ============
+Ports              Mode   Clock     Input (min,   Output (min,
+                                    max)          max)
+=================  =====  ========  ============  ============
+req_*, ret_*       func   clk_core  0, 420        0, 420
+irq_error          func   clk_core                0, 420
+axi_*              func   clk_mc    0, 400        0, 400
+scan_in, scan_en   shift  scan_clk  0, 4,000
+scan_out           shift  scan_clk                0, 4,000
+=================  =====  ========  ============  ============
+
+The budgets of the req, ret and axi ports are locked limits, and those of
+irq_error and the scan ports are added by the sign-off configuration. Every
+input is timed as driven by a BUFx2_ASAP7_75t_R and every output as loaded
+with 4 fF. The constraint files constraints/func.sdc and
+constraints/shift.sdc bound the remaining pins as given in the following
+table.
+
+==============================  =====  ======================================
+Pins                            Mode   Constraint
+==============================  =====  ======================================
+rst_core_n, rst_mc_n            func   1,111 ps (clk_core) or 1,000 ps
+                                       (clk_mc) to the first stage of each
+                                       synchronizer, no hold
+scan_in, scan_out               func   1,000 ps, no hold, not used
+req_*, ret_*, axi_*, irq_error  shift  10,000 ps, no hold, held still by
+                                       the tester
+rst_core_n, rst_mc_n            shift  10,000 ps, no hold
+scan_mode                       both   static, 0 in func and 1 in shift
+==============================  =====  ======================================
+
+The reference register of each clock is the one nearest the mean arrival
+of its domain at each corner. The references of the sign-off of run 011
+are given in the following table with their arrivals in ps, taken midway
+between early and late arrival with sign-off's own extraction. The FF
+figure belongs to the register nearest the mean at FF.
+
+========  =====  ================================================  =====  =====
+Clock     Mode   Reference register (clock pin) at SS              SS     FF
+========  =====  ================================================  =====  =====
+clk_core  func   ``u_window.entry[17].mask[0]$_DFFE_PP_``          257.0  151.2
+clk_mc    func   ``u_axi.beat_data[247]$_DFFE_PP_``                212.4  127.6
+scan_clk  shift  ``u_return.records[27][18]$_DFFE_PP_``            258.5  152.1
+========  =====  ================================================  =====  =====
+
+The slack that the block leaves inside each budget is given in the
+following table, in ps, from the whole sign-off of run 011, with setup at
+SS and hold at FF.
+
+===========  =====  ===========  ==========  ============  ===========
+Ports        Mode   Input setup  Input hold  Output setup  Output hold
+===========  =====  ===========  ==========  ============  ===========
+req_*        func   240.1        18.9        476.6         69.7
+ret_*        func   146.2        18.0        421.4         55.4
+irq_error    func                            371.0         117.1
+axi_*        func   138.4        15.4        315.3         55.7
+scan_in      shift  5,711.1      7.3
+scan_en      shift  4,923.6      21.3
+scan_out     shift                           5,578.5       114.5
+===========  =====  ===========  ==========  ============  ===========
+
+With a minimum input delay of 0, an input may change no earlier than the
+clock edge at the reference register. The block leaves 15.4 to 18.9 ps of
+hold slack on its functional inputs at FF, which is all the margin there
+is for a neighbour whose clock runs early against the block's.
+
+8 Resets
+========
+
+8.1 Sequencing
 --------------
 
 ``rst_core_n`` and ``rst_mc_n`` are asynchronous and active low, and each
@@ -87,17 +385,30 @@ chip's reset controller are given in the following table.
 =========================  ================================================
 Rule                       Value
 =========================  ================================================
-minimum length             8 clk_core cycles (8.9 ns) for each reset
+minimum length             8 clk_core cycles (8.89 ns) for each reset
 clocks                     both clocks running during every reset
-power-up                   both resets together, released in any order
+power-up                   both resets asserted together for at least the
+                           minimum length, released in any order
 controller port            reset by rst_mc_n, at the same time
+scan_mode                  0, since 1 holds the synchronized resets
+                           inactive
 =========================  ================================================
+
+The minimum length covers the synchronizers in both domains, the opening of
+the clock gates and the flush of the crossing FIFO pointers. The longest
+case is a clk_core reset alone, which needs 7.56 ns. The other direction
+needs 7.22 ns and a clk_mc reset alone 4.6 ns. Eight clk_core cycles leave
+1.3 ns for the pin edge and clock tolerance (Ananke-RBS design plan,
+section 5.3). The reset pins reach only the first stages of their
+synchronizers, within one period of the synchronizing clock, which the
+sign-off of run 011 meets with 864.8 ps to spare on ``rst_core_n`` and
+772.2 ps on ``rst_mc_n`` at SS.
 
 The size RAMs are undefined at power-up and keep their contents over
 every reset. After power-up, software writes the slot registers (CONFIG)
 and the size of every tile it will fetch (SIZE) before the first FETCH.
 
-4.2 clk_core reset alone
+8.2 clk_core reset alone
 ------------------------
 
 The router sees ``req_ready`` and ``ret_valid`` low during the reset. Every
@@ -110,7 +421,7 @@ until it is accepted. ``axi_rready`` stays high, and the beats of every
 read accepted before the reset are taken and discarded. No new AR is
 presented until the reset ends.
 
-4.3 clk_mc reset alone
+8.3 clk_mc reset alone
 ----------------------
 
 The controller's port is reset at the same time, so its outstanding reads
@@ -121,55 +432,118 @@ data, and then normal beats for the bursts issued after the release. A
 tile can therefore arrive with some error beats and some good beats, and
 the router must treat the whole tile as failed and fetch it again.
 
-5 Scan
+9 Scan
 ======
 
-The design has full scan, with eight chains. Chains 0 to 6 hold the
-clk_core flops and chain 7 the clk_mc flops, with lengths balanced within
-each domain at scan insertion. The scan pins and their use are given in
-the following table.
+9.1 Pins
+--------
+
+The design has full scan, with eight chains. The scan pins and their use
+are given in the following table.
 
 ============  =====  =====================================================
 Pin           Width  Use
 ============  =====  =====================================================
-scan_mode     1      1 in test, selects scan_clk at both roots and holds
-                     the synchronized resets inactive
-scan_en       1      1 during shift, forces every clock gate open
-scan_clk      1      test clock, 100 MHz in shift
+scan_mode     1      1 throughout test, selects scan_clk at both roots and
+                     holds the synchronized resets inactive
+scan_en       1      driven by the tester on scan_clk, 1 during shift,
+                     when it forces every clock gate open, and 0 for
+                     each capture edge
+scan_clk      1      test clock, 100 MHz
 scan_in       8      chain inputs, bit n for chain n
 scan_out      8      chain outputs, bit n for chain n
 ============  =====  =====================================================
 
-scan_clk is muxed in at both clock roots, so the two domains shift on one
-clock. The ASAP7 scan flop has only an inverted output (QN), and each
-flop's QN drives the next flop's scan input, so the data are inverted at
-every stage of a chain. A chain with an odd number of flops returns its
-input inverted at ``scan_out``, and the pattern generator takes the
-polarity of each flop from the scan-inserted netlist. The chains are
-stitched during layout, and ``scan_out`` is tied to 0 in the RTL. Timing
-is signed off in functional mode and in shift mode.
+9.2 Chains
+----------
 
-6 Power
-=======
+The chains are stitched during layout, after global placement, and
+``scan_out`` is tied to 0 in the RTL. Chains 0 to 6 hold the clk_core flops
+and chain 7 the clk_mc flops. Each domain's flops are cut into stripes of
+equal count from west to east, one stripe per chain, and each chain runs
+through its stripe in a snake of four-row bands. No chain ends on the first
+stage of a synchronizer. The chains of run 011 are given in the following
+table, as traced from the routed netlist.
 
-The block's supply is fed from the chip's bumps at feed points on the M9
-straps at a 40 um pitch. The static IR drop limit of 2.5% per rail at the
-slow corner applies to the block's own grid, from those feed points down.
-The drop from the bumps to the feed points belongs to the chip's grid and
-adds to it, so the chip level must keep its own share.
+=====  ========  =====  ==================
+Chain  Domain    Flops  scan_out polarity
+=====  ========  =====  ==================
+0      clk_core  1,012  true
+1      clk_core  1,012  true
+2      clk_core  1,012  true
+3      clk_core  1,013  inverted
+4      clk_core  1,012  true
+5      clk_core  1,012  true
+6      clk_core  1,013  inverted
+7      clk_mc    400    true
+=====  ========  =====  ==================
 
-The power figures for the macros, which the IR drop and power analyses use,
-are given in the following table.
+The 7,486 flops are all in chains, each once. The ASAP7 scan flop has only
+an inverted output (QN), and each flop's QN drives the next flop's scan
+input, so the data are inverted at every stage of a chain. A chain with an
+odd number of flops therefore returns its input inverted at ``scan_out``,
+and the pattern generator takes the order and polarity of every flop from
+the netlist of the views. The longest chain takes 1,013 shift cycles, which
+is 10.13 us at 100 MHz. The scan shift check shifted patterns through all
+eight chains of run 011 in the simulator, 576 bits each, without a miss.
 
-==================  =====  ==========  ==========
-Macro               Count  Each        Total
-==================  =====  ==========  ==========
-fakeram_256x64      4      3 mW        12 mW
-fakeregfile_128x64  1      2 mW        2 mW
-fakeregfile_64x64   4      2 mW        8 mW
-total               9                  22 mW
-==================  =====  ==========  ==========
+9.3 Test sequence
+-----------------
 
-The standard-cell power at full load comes from the sign-off power check
-on the workload run. Idle standard-cell power, with clocks running and no
-requests, is at most 15% of that figure.
+``scan_mode`` is held at 1 through the whole test. Because it selects the
+clock at both root muxes, it should change only while all three clocks are
+at 0. The tester drives ``scan_en`` and ``scan_in`` on scan_clk within 40%
+of the 10 ns period (4.0 ns) after an edge, and needs ``scan_out`` no later
+than 4.0 ns before the next edge, as the shift constraints time them. The
+functional inputs must be held still around each capture edge, because the
+shift constraints bound them only by one scan period and check no hold on
+them. clk_core and clk_mc are held at 0.
+
+The arrivals of the scan_en and scan_mode trees at their loads are given
+in the following table, in ps, as measured in shift mode at SS on the
+layout of run 011 (late, derated). scan_mode was given a zero input delay
+on scan_clk for the measurement, so its figures are the tree's own delay.
+The arrival of scan_en at its port buffer includes the 4,000 ps input
+delay, counted from the clock arrival at the reference register.
+
+=========  ============  ==============  ===========  ==========
+Port       Loads         At port buffer  Latest load  Tree delay
+=========  ============  ==============  ===========  ==========
+scan_en    5,591         4,338.8         5,280.0      941.2
+scan_mode  8             16.9            213.7        196.8
+=========  ============  ==============  ===========  ==========
+
+Both trees were measured at SS only. In the sign-off of run 011 the
+scan_en paths leave 4,923.6 ps of setup slack at SS and 21.3 ps of hold
+slack at FF (section 7). scan_mode is static in both modes, so sign-off
+does not time it.
+
+10 Estimates from the macro views
+=================================
+
+The nine macros have only a typical Liberty view, which every corner uses.
+The figures that rest on it are estimates, and are given in the following
+table with their basis.
+
+=================================  =======================================
+Figure                             Basis
+=================================  =======================================
+macro timing, all corners          typical view derated by 10% (early
+                                   0.90, late 1.10) against 5% on cells
+                                   and nets, read data 218 ps after the
+                                   clock, 240 ps derated
+macro path slack (run 011)         setup 180.4 ps at SS (size RAM 1,
+                                   ``ce_in``), hold 17.5 ps at FF (FIFO
+                                   RAM 0, ``wdata_in[58]``)
+power and IR drop                  the macros' Liberty power (33.8 mW in
+                                   run 011) with the locked limits' 22 mW
+                                   added
+block timing models                the same typical macro view in the SS
+                                   and FF models
+=================================  =======================================
+
+At SS a real macro would be slower than its typical view, and at FF faster,
+so the derate covers setup at SS and hold at FF only as far as 10% reaches.
+The chip level should keep its own margin on the paths that cross a macro
+and on the supply figures of section 6 until the macros have views for
+every corner.

@@ -21,6 +21,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 009,2026-12-25,e17f107,signoff_ir,0.0963,0,0.0136,,0,9924,M5/M6 every 2.7 um and M7-M9 every 5 um; bumps on own-rail crossings: VDD 1.67% VSS 1.67% (10.5 mV)
 009,2026-12-25,e17f107,signoff_timing,0.0963,0,0.0136,,0,9924,slack electrical clocks pass on build/ananke_rbs; global route overflow 97 tracks (36 before)
 010,2026-12-25,b99ddfa,signoff_full,0.0963,0,0.0136,97,0,9924,SIGNOFF PASS (29 checks); own clock report fails clk_core insertion 351.2 ps (limit 350)
-011,2026-12-25,6d0d4a6,final,0.1004,0,0.0089,0,0,9924,port buffer BUFx6f and root mux AO22x2; M6 straps every 5.4 um; channels and macro-end strips at 30%; routability-driven placement: clk_core insertion 318.9 ps
-011,2026-12-25,8610bf9,signoff_full,0.1306,0,0.0073,0,0,9924,SIGNOFF PASS (28 checks) with --record; IR VDD 1.93% VSS 1.96%; scan_en timed in shift mode; pointer crossings bounded by 1000 ps
+011,2026-12-25,6d0d4a6,final,0.1004,0,0.0089,0,0,9968,port buffer BUFx6f and root mux AO22x2; M6 straps every 5.4 um; channels and macro-end strips at 30%; routability-driven placement: clk_core insertion 318.9 ps
+011,2026-12-25,8610bf9,signoff_full,0.1306,0,0.0073,0,0,9968,SIGNOFF PASS (28 checks) with --record; IR VDD 1.93% VSS 1.96%; scan_en timed in shift mode; pointer crossings bounded by 1000 ps
 012,2026-12-25,2c84fd0,bench,,,,,,,mutants 29 of 30 and control 20 of 20 caught; coverage 100%; survivor rbs_issue ar_empty read_pointer[1] stuck at 0 only holds the window gate open at idle: make gate_idle passes 12 of 12 runs on the RTL and fails 11 of 12 on the mutant
