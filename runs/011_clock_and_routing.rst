@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 011 Clock insertion, routing resources and test timing
-=====================================================
+======================================================
 
 Run 010 missed the clk_core insertion limit by 1.2 ps and ended global
 routing with 97 gcell edges over the reserved capacity. Its constraints
