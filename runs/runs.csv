@@ -24,3 +24,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 011,2026-12-25,6d0d4a6,final,0.1004,0,0.0089,0,0,9968,port buffer BUFx6f and root mux AO22x2; M6 straps every 5.4 um; channels and macro-end strips at 30%; routability-driven placement: clk_core insertion 318.9 ps
 011,2026-12-25,8610bf9,signoff_full,0.1306,0,0.0073,0,0,9968,SIGNOFF PASS (28 checks) with --record; IR VDD 1.93% VSS 1.96%; scan_en timed in shift mode; pointer crossings bounded by 1000 ps
 012,2026-12-25,2c84fd0,bench,,,,,,,mutants 29 of 30 and control 20 of 20 caught; coverage 100%; survivor rbs_issue ar_empty read_pointer[1] stuck at 0 only holds the window gate open at idle: make gate_idle passes 12 of 12 runs on the RTL and fails 11 of 12 on the mutant
+013,2026-12-25,591e34e,clock_record,,,,,,,insertion and skew by region at SS and FF in func and shift from make clock_record; clk_core 288.3 to 318.9 ps and clk_mc 241.5 to 264.3 ps at func SS
+014,2026-12-25,591e34e,idle_ratio,,,,,,,idle standard-cell power 0.575 mW against 13.19 mW full load: 4.36%; all five gates closed in the idle window
+015,2026-12-25,c08110a,views,0.1004,,0.0064,,,,make views and make views_check on run 011: 6 of 7 items pass; worst setup 30.2 ps below sign-off, outside the 22.2 ps band
