@@ -305,6 +305,57 @@ regional tree's share. The 669 south pins pull the axi, return and window
 logic south, away from the roots, so the trunk runs south before the
 regional trees spread. Clock buffers, gates and clocked registers are LVT.
 
+6.5 Trunk as built
+------------------
+
+The layout of run 011 keeps the structure of section 6.1. The clock pins
+lie at x = 110.6 to 111.6 um on the north edge. Each port drives a BUFx6f
+beside it, which drives the AO22x2 root mux of its domain at (111.1, 94.5)
+um for clk_core and (111.6, 94.5) um for clk_mc. The five gates sit in the
+rows directly below and beside the muxes, between (111.1, 93.7) and
+(112.1, 94.8) um, so the roots drive them without a buffer. Only the
+size_table gate is reached through two BUFx4, which the tree builder added
+to balance its short tree against the others.
+
+Each gate drives a BUFx24 beside it, and the trunk of the region runs from
+there on M6 and M7, 0.16 um wide at single spacing, to the first branch of
+the region's tree. The runs are given in the following table.
+
+==========  ===========  ===========  =====================
+Region      Trunk (um)   M6/M7 (um)   First branch at (um)
+==========  ===========  ===========  =====================
+intake      119.0        118.0        (11.7, 67.5)
+size_table  40.5         40.0         (82.3, 83.7)
+window      64.9         64.6         (139.5, 53.5)
+return      118.0        117.1        (60.7, 24.0)
+axi         95.7         93.7         (129.5, 16.2)
+==========  ===========  ===========  =====================
+
+The stage delays on the path to the latest sink of each region, at SS in
+func mode with the 5% late derate, are given in ps in the following table
+beside the allocation of section 6.2. The regional tree includes the
+region's trunk. The pin and the port buffer had no allocation.
+
+=========================  ==========  ======  ==========  ======  ======  ======
+Stage                      Allocation  intake  size_table  window  return  axi
+=========================  ==========  ======  ==========  ======  ======  ======
+Pin and port buffer        none        30.3    30.3        30.3    30.3    31.6
+Root mux                   45          42.9    42.9        42.9    42.9    30.3
+Trunk to the gate          30          0.4     45.5        0.4     0.4     0.2
+Gate                       40          44.8    32.0        37.0    36.4    27.9
+Regional tree              185 + 15    182.3   148.8       208.3   189.9   159.3
+Latest sink                350         300.7   299.6       318.9   299.9   249.3
+=========================  ==========  ======  ==========  ======  ======  ======
+
+The window's tree is 8 ps over its share. Its clock wires carry 16% more
+capacitance per micron than in run 008, from the M5 straps below and the M7
+straps beside them, and the margin was found at the root instead, where
+the smaller port buffer and the mux driving the gates directly took 38 ps
+off the arrival at the gates, of which the gates gave back 11. Skew is
+30.6 ps on clk_core and 22.8 ps on clk_mc. The ungated branches arrive at
+292.1 to 300.6 ps and 258.5 to 264.3 ps, within the skew of their domains.
+Run 011 gives the measurement in full.
+
 7 Floorplan
 ===========
 
