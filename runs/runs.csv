@@ -28,3 +28,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 014,2026-12-25,591e34e,idle_ratio,,,,,,,idle standard-cell power 0.575 mW against 13.19 mW full load: 4.36%; all five gates closed in the idle window
 015,2026-12-25,c08110a,views,0.1004,,0.0064,,,,make views and make views_check on run 011: 6 of 7 items pass; worst setup 30.2 ps below sign-off, outside the 22.2 ps band
 016,2026-12-25,da15a51,signoff_full,0.1306,0,0.0073,0,0,9968,make signoff from a clean checkout: SIGNOFF PASS (28 checks; lock not applicable outside the project folder); clock report and every own check pass; 19 min 19 s
+017,2026-12-25,7785f27,signoff_release,0.1306,0,0.0073,0,0,9968,signoff run --release on the build of run 016: SIGNOFF PASS (29 checks) with nothing open; release 1.0
