@@ -35,6 +35,7 @@ include tools/tools.mk
 -include flow/views.mk
 include flow/own_checks.mk
 include flow/gate_check.mk
+include flow/irq_cases.mk
 
 .PHONY: synth equiv model bench early check
 

@@ -186,3 +186,32 @@ table.
      - SIZE read-modify-writes have priority and hold the lookups, so
        every FETCH accepted after a SIZE uses the new code.
      - size_config
+
+3 Release 1.1
+=============
+
+From release 1.1 every return beat with ``ret_error`` = 1 also sets
+``irq_error`` (Ananke-RBS interface specification, section 6.3). Placing
+the register for that rule gave one more case, which was shown with a
+failing case on a copy of the RTL. It is listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - With ``irq_error`` left on the intake region's gated clock, an error
+       beat that left while no request was pending found the intake gate
+       closed and did not set the flag. The copy with that clock failed
+       irq_beat, irq_beat_asleep and irq_config_clear on the flag, and
+       irq_reset_core on the reset timing.
+     - high, because a read error is then lost without any sign
+     - The register is clocked by the ungated branch of clk_core, ahead of
+       the intake gate, so no gate needs a new enable term.
+     - axi_error (part irq_beat_asleep), with the intake gate enable read
+       at the error beat by ``make irq_cases``

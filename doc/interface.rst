@@ -232,7 +232,8 @@ Bits       Field     Meaning
 ----------
 
 A CONFIG packet writes the slot register of one (stream, reference) pair
-and clears ``irq_error``. Its fields are given in the following table.
+and clears ``irq_error``, unless an error beat sets the flag at the same
+edge (section 6.3). Its fields are given in the following table.
 
 =========  ========  ===============================================
 Bits       Field     Meaning
@@ -320,11 +321,33 @@ bursts inside the range of that tile and has no other effect.
 6.3 irq_error
 -------------
 
-``irq_error`` is a register on clk_core. It is set by a packet of the
-reserved kind and cleared by any CONFIG packet and by a clk_core reset. The
-flag changes when the packet is decoded, in packet order, which is at edge
-t0 + 1 when the input is not stalled. A clk_mc reset leaves it unchanged.
-AXI errors are reported on ``ret_error`` only, not on ``irq_error``.
+``irq_error`` is a sticky error flag, held in a register on clk_core. The
+events that set and clear it are given in the following table, each with
+the clk_core edge at which the flag changes.
+
+=====================================  ======  ===================================
+Event                                  Effect  Edge
+=====================================  ======  ===================================
+return beat with ``ret_error`` = 1     set     the edge of the transfer
+packet of the reserved kind            set     its decode edge
+CONFIG packet                          clear   its decode edge
+clk_core reset                         clear   every edge while core_rst is 1
+=====================================  ======  ===================================
+
+A beat sets the flag at every edge where ``ret_valid``, ``ret_ready`` and
+``ret_error`` are all high, whatever the cause of the error (section 7).
+Packets are decoded in packet order, at edge t0 + 1 when the input is not
+stalled. When a set and a clear by CONFIG fall on the same edge, the flag
+is set, so that no error is lost. A clk_core reset takes precedence over
+every set, so an error beat taken at the edge that ends C1 leaves the flag
+at 0 (section 11.2). A clk_mc reset sets the flag through the error beats
+of its cut (section 11.4), and leaves it unchanged when the cut has no beat
+to send.
+
+Error beats set the flag from release 1.1 on. In release 1.0 only a
+reserved packet set it, AXI errors were reported on ``ret_error`` alone,
+and a clk_core reset that found the intake region asleep cleared the flag
+one cycle later than the other outputs.
 
 7 Return channel
 ================
@@ -363,9 +386,10 @@ stream whose own code is smaller receives the beats of the larger range.
 - it was cut by a clk_mc reset (section 11.4).
 
 The error applies to that beat alone, and the other beats of the burst and
-the tile are returned normally. The block pairs R beats with bursts by
-count, two beats per burst in AR order, and does not use ``axi_rlast`` for
-that pairing.
+the tile are returned normally. Every beat that transfers with
+``ret_error`` = 1 also sets ``irq_error`` (section 6.3). The block pairs R
+beats with bursts by count, two beats per burst in AR order, and does not
+use ``axi_rlast`` for that pairing.
 
 8 AXI read port
 ===============
@@ -601,7 +625,7 @@ Port           During reset        First cycle after release
 req_ready      0 from C1 + 1       0, and can rise at the end of it if
                                    req_valid was high at its first edge
 ret_valid      0 from C1 + 1       0
-irq_error      0 from C1 + 2       0
+irq_error      0 from C1 + 1       0
 axi_arvalid    0 from M1 + 1       0
 axi_rready     0 from M1 + 1       0, then 1 from the next cycle on
 =============  ==================  =======================================
@@ -661,9 +685,10 @@ including bursts whose AR was still in the AR FIFO or the output register,
 leaves in issue order with ``ret_error`` = 1 and ``ret_data`` = 0, and with
 its normal ``ret_streams``, ``ret_slot``, ``ret_tile``, ``ret_beat`` and
 ``ret_last``. Beats that were already in the read-data FIFO are replaced
-by such error beats as well. The credits return as these beats leave.
-Every error beat of the cut leaves before the first beat of any burst
-issued after the release.
+by such error beats as well. The credits return as these beats leave, and
+each of them sets ``irq_error`` at its transfer (section 6.3). Every error
+beat of the cut leaves before the first beat of any burst issued after the
+release.
 
 The window issues nothing while core_mc_rst is active. Entries that have
 not issued a burst stay and issue after the release, and so do the
@@ -689,7 +714,8 @@ table.
 State                    clk_core alone       clk_mc alone            Both
 =======================  ===================  ======================  ===========
 queues, window           cleared              kept, issue paused      cleared
-slot table, irq_error    cleared              kept                    cleared
+slot table               cleared              kept                    cleared
+irq_error                cleared              set by the cut's beats  cleared
 size RAMs                kept                 kept                    kept
 in-flight records        cleared, no beats    leave as error beats    cleared
 crossing FIFOs           emptied              emptied                 emptied

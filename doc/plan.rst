@@ -49,6 +49,11 @@ cells per entry, and is set after the first synthesis to come nearest that
 figure. Throughput does not depend on it. The measured counts, far below
 this estimate, are given in section 11.
 
+The ``irq_error`` register of rbs_intake is clocked by the ungated branch
+of clk_core from release 1.1 on, because error beats of the return region
+set it too (section 6.1). The other registers of the unit stay on the
+intake gate.
+
 2.2 Pipeline
 ------------
 
@@ -243,9 +248,21 @@ clock pins on that tree.
 
 Each domain also has one ungated branch, balanced to the insertion delay
 of the gated trees. It clocks the enable registers, the four reset
-synchronizers, the req_valid wake register (placed at the req pins) and,
-on clk_mc, the synchronizer of the AR write pointer. Its registers count in
-skew and in the port-register check like any other.
+synchronizers and, on clk_core, the req_valid wake register (placed at
+the req pins) and from release 1.1 the ``irq_error`` register. On clk_mc it
+also clocks the synchronizer of the AR write pointer. Its registers count
+in skew and in the port-register check like any other.
+
+From release 1.1, ``irq_error`` is set by a reserved packet and also by
+every return beat that transfers with ``ret_error`` = 1, and a set wins
+over the clear of a CONFIG at the same edge (Ananke-RBS interface
+specification, section 6.3). Release 1.0 clocked it by the intake gate.
+Its set sources now lie in the intake region (reserved packets) and the
+return region (error beats), whose gates are independent, and an error
+beat can leave while the intake gate is closed because no request is
+pending. On the ungated branch no gate needs a new enable term, the five
+regional gates and their closing at idle are unchanged, and the one added
+register costs no measurable idle power.
 
 6.2 Insertion and skew
 ----------------------
