@@ -36,6 +36,7 @@ include tools/tools.mk
 include flow/own_checks.mk
 include flow/gate_check.mk
 include flow/irq_cases.mk
+include flow/release.mk
 
 .PHONY: synth equiv model bench early check
 
