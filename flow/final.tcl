@@ -21,7 +21,7 @@ check_placement -verbose
 # Final views
 # ============================================================================
 
-# Extraction drops the router's patches, so the layout is written first.
+# The layout is written ahead of the extraction.
 write_db      $::env(RESULTS_DIR)/final.odb
 write_def     $::env(RESULTS_DIR)/final.def
 write_verilog $::env(RESULTS_DIR)/final.v
@@ -30,9 +30,8 @@ write_verilog $::env(RESULTS_DIR)/final.v
 # Extraction and timing
 # ============================================================================
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/final.spef
-read_spef $::env(RESULTS_DIR)/final.spef
+source flow/extract.tcl
+extract_layout $::env(RESULTS_DIR)/final.spef
 
 puts "Final layout, extracted (both modes and corners, derated)"
 report_clock_skew

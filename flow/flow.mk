@@ -210,7 +210,7 @@ $(BUILD)/9_route.sha256: flow/route.tcl $(LATE_COMMON) $(BUILD)/7_cts.odb FORCE
 $(BUILD)/8_groute.odb $(BUILD)/9_route.odb $(BUILD)/9_route.def &: $(BUILD)/9_route.sha256
 	$(PNR) flow/route.tcl > $(BUILD)/9_route.log 2>&1 || { tail -n 30 $(BUILD)/9_route.log; exit 1; }
 
-$(BUILD)/final.sha256: flow/final.tcl $(LATE_COMMON) $(BUILD)/9_route.odb FORCE
+$(BUILD)/final.sha256: flow/final.tcl flow/extract.tcl $(LATE_COMMON) $(BUILD)/9_route.odb FORCE
 	$(late_stamp)
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/final.sha256
