@@ -13,6 +13,10 @@ WINDOW_DEPTH  = 48
 THREADS       = 4
 BUILD         = build/$(DESIGN)
 
+# The layout that the checks, views and sign-off read: from release 1.1 on,
+# the ECO on the routed database of release 1.0 (flow/eco.mk).
+FINAL_DIR    ?= $(BUILD)/eco
+
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
 MACROS        = fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
@@ -37,6 +41,7 @@ include flow/own_checks.mk
 include flow/gate_check.mk
 include flow/irq_cases.mk
 include flow/release.mk
+include flow/eco.mk
 
 .PHONY: synth equiv model bench early check
 

@@ -6,11 +6,13 @@ OWN_BUILD ?= build/own
 PYTHON    ?= python3
 
 # The final layout once it exists, else the placed one. Utilization is
-# planned on the placed design, before the clock tree and hold repair.
-NETLIST    ?= $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/6_place.v)
-DEF        ?= $(firstword $(wildcard $(BUILD)/final.def) $(BUILD)/6_place.def)
-SPEF       ?= $(wildcard $(BUILD)/final.spef)
-PLACED_DEF ?= $(BUILD)/6_place.def
+# planned on the placed design, before the clock tree and hold repair. The
+# ECO of release 1.1 keeps the placement of release 1.0, so that release's
+# placed stage stands for both.
+NETLIST    ?= $(firstword $(wildcard $(FINAL_DIR)/final.v) $(BUILD)/6_place.v)
+DEF        ?= $(firstword $(wildcard $(FINAL_DIR)/final.def) $(BUILD)/6_place.def)
+SPEF       ?= $(wildcard $(FINAL_DIR)/final.spef)
+PLACED_DEF ?= $(firstword $(wildcard $(RELEASE_1_0_BUILD)/6_place.def) $(BUILD)/6_place.def)
 
 # ============================================================================
 # Inputs and limits

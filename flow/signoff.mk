@@ -30,10 +30,10 @@ CLOCK_LIBS_FF = $(FAST_LIB_FILES)
 CLOCK_REPORT_DIR = $(BUILD)/clock_report
 CLOCK_REPORTS    = $(foreach m,$(CLOCK_MODES),$(foreach c,$(CLOCK_CORNERS),$(CLOCK_REPORT_DIR)/$(m)_$(c).log))
 
-$(CLOCK_REPORT_DIR)/%.log: $(BUILD)/final.def $(BUILD)/final.spef scripts/clock_report.tcl constraints/func.sdc constraints/shift.sdc
+$(CLOCK_REPORT_DIR)/%.log: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.spef scripts/clock_report.tcl constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(@D)
 	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(BUILD)/final.spef \
+	CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DEF=$(FINAL_DIR)/final.def CLOCK_SPEF=$(FINAL_DIR)/final.spef \
 	CLOCK_SDC=constraints/$$mode.sdc CLOCK_LIBS='$(CLOCK_LIBS_$(word 2,$(subst _, ,$*)))' \
 	CLOCK_INSERTION_PS=$(CLOCK_INSERTION_PS) CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) \
 	CLOCK_SLEW_PS=$(CLOCK_SLEW_PS_$(word 2,$(subst _, ,$*))) \
@@ -50,12 +50,12 @@ clock_report: $(CLOCK_REPORTS)
 # record. It reads the reports as they stand, a failed one from its .tmp log,
 # so run clock_report first. A report older than the layout fails it.
 clock_record:
-	$(PYTHON) scripts/clock_record.py --reports $(CLOCK_REPORT_DIR) --layout $(BUILD)/final.def $(BUILD)/final.spef \
+	$(PYTHON) scripts/clock_record.py --reports $(CLOCK_REPORT_DIR) --layout $(FINAL_DIR)/final.def $(FINAL_DIR)/final.spef \
 	  --out $(CLOCK_REPORT_DIR)/record.rst
 
 # Bad limits and a doctored constraint, each of which the report must fail
-clock_report_cases: $(BUILD)/final.def $(BUILD)/final.spef scripts/clock_report.tcl
-	CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(BUILD)/final.spef CLOCK_LIBS='$(CLOCK_LIBS_SS)' \
+clock_report_cases: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.spef scripts/clock_report.tcl
+	CLOCK_DEF=$(FINAL_DIR)/final.def CLOCK_SPEF=$(FINAL_DIR)/final.spef CLOCK_LIBS='$(CLOCK_LIBS_SS)' \
 	$(PYTHON) tests/cases/clock_report_cases.py --openroad '$(OPENROAD)' \
 	  --work $(BUILD)/clock_report_cases --record tests/cases/clock_report_cases.txt
 
@@ -65,8 +65,8 @@ clock_report_cases: $(BUILD)/final.def $(BUILD)/final.spef scripts/clock_report.
 
 # Arrival of the scan_en and scan_mode trees at their loads in shift mode at
 # SS, and the worst scan_en paths, for the run record
-scan_controls: $(BUILD)/final.def $(BUILD)/final.spef scripts/scan_controls.tcl constraints/shift.sdc
-	SCAN_CORNER=SS SCAN_DEF=$(BUILD)/final.def SCAN_SPEF=$(BUILD)/final.spef SCAN_SDC=constraints/shift.sdc \
+scan_controls: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.spef scripts/scan_controls.tcl constraints/shift.sdc
+	SCAN_CORNER=SS SCAN_DEF=$(FINAL_DIR)/final.def SCAN_SPEF=$(FINAL_DIR)/final.spef SCAN_SDC=constraints/shift.sdc \
 	SCAN_LIBS='$(CLOCK_LIBS_SS)' $(OPENROAD) scripts/scan_controls.tcl > $(BUILD)/scan_controls.log 2>&1; status=$$?; \
 	sed -n '/^Scan control trees/,$$p' $(BUILD)/scan_controls.log; exit $$status
 
@@ -76,7 +76,7 @@ scan_controls: $(BUILD)/final.def $(BUILD)/final.spef scripts/scan_controls.tcl 
 
 LAYOUT_IMAGE_RESOLUTION = 0.4
 
-doc/images/layout.png: $(BUILD)/final.def flow/layout_image.tcl
+doc/images/layout.png: $(FINAL_DIR)/final.def flow/layout_image.tcl
 	@mkdir -p $(@D)
 	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(LAYOUT_IMAGE_RESOLUTION) $(IMAGE_TOOL) flow/layout_image.tcl \
 	  > $(BUILD)/layout_image.log 2>&1 || { tail -n 20 $(BUILD)/layout_image.log; exit 1; }
@@ -86,7 +86,7 @@ layout_image: doc/images/layout.png
 # Regions, macros and clock gates of the final layout, for the README
 REGIONS_IMAGE_RESOLUTION = 0.3
 
-doc/images/regions.png: $(BUILD)/final.def flow/readme_image.tcl
+doc/images/regions.png: $(FINAL_DIR)/final.def flow/readme_image.tcl
 	@mkdir -p $(@D)
 	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(REGIONS_IMAGE_RESOLUTION) $(IMAGE_TOOL) flow/readme_image.tcl \
 	  > $(BUILD)/regions_image.log 2>&1 || { tail -n 20 $(BUILD)/regions_image.log; exit 1; }
@@ -99,7 +99,7 @@ regions_image: doc/images/regions.png
 
 # A whole run takes 10 to 25 minutes and much memory: one at a time. The
 # project's own checks follow it, and every step runs whatever failed before.
-signoff: $(BUILD)/final.def $(BUILD)/final.gds
+signoff: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 \
@@ -111,12 +111,12 @@ signoff: $(BUILD)/final.def $(BUILD)/final.gds
 
 # Renews the figures of runs/signoff.csv, which the record check holds later
 # runs to. Run it after a change that moves them, and commit the file.
-signoff_record: $(BUILD)/final.def $(BUILD)/final.gds
+signoff_record: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/record > $(SIGNOFF_OUT)/record.log 2>&1; \
 	  status=$$?; tail -n 1 $(SIGNOFF_OUT)/record.log; exit $$status
 
-signoff_timing: $(BUILD)/final.def
+signoff_timing: $(FINAL_DIR)/final.def
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/timing \
 	  > $(SIGNOFF_OUT)/timing.log 2>&1; status=$$?; tail -n 1 $(SIGNOFF_OUT)/timing.log; exit $$status

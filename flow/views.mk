@@ -48,22 +48,22 @@ views: $(VIEWS)
 # Views
 # ============================================================================
 
-$(VIEW).gds: $(BUILD)/final.gds
+$(VIEW).gds: $(FINAL_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW).lef $(VIEW).v &: $(BUILD)/final.odb flow/views_layout.tcl
+$(VIEW).lef $(VIEW).v &: $(FINAL_DIR)/final.odb flow/views_layout.tcl
 	@mkdir -p $(@D) $(VIEWS_WORK)
 	VIEWS_ODB=$< VIEWS_LEF_OUT=$(VIEW).lef VIEWS_NETLIST_OUT=$(VIEW).v \
 	  $(PNR) flow/views_layout.tcl > $(VIEWS_WORK)/layout.log 2>&1 \
 	  || { tail -n 30 $(VIEWS_WORK)/layout.log; rm -f $(VIEW).lef $(VIEW).v; exit 1; }
 	@grep -E '^(Left out|Obstructions)' $(VIEWS_WORK)/layout.log
 
-$(VIEW)_%.sdc: $(BUILD)/final.odb $(BUILD)/final.spef flow/views_sdc.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+$(VIEW)_%.sdc: $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.spef flow/views_sdc.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 	@mkdir -p $(@D) $(VIEWS_WORK)
 	@test -n '$(VIEWS_SDC_$*)' || { echo "no constraints for mode $*"; exit 1; }
 	VIEWS_MODE=$* VIEWS_MODE_SDC=$(VIEWS_SDC_$*) VIEWS_CORNER=$(VIEWS_SDC_CORNER) \
-	VIEWS_ODB=$(BUILD)/final.odb VIEWS_SPEF=$(BUILD)/final.spef VIEWS_SDC_OUT=$@ \
+	VIEWS_ODB=$(FINAL_DIR)/final.odb VIEWS_SPEF=$(FINAL_DIR)/final.spef VIEWS_SDC_OUT=$@ \
 	  $(PNR) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 \
 	  || { tail -n 30 $(VIEWS_WORK)/sdc_$*.log; rm -f $@; exit 1; }
 
@@ -73,9 +73,9 @@ $(VIEWS_WORK)/model.sdc: $(VIEW)_func.sdc
 	grep -v '^set_driving_cell ' $< > $@
 	@if grep -q 'set_driving_cell' $@; then echo "driving cells left in $@"; rm -f $@; exit 1; fi
 
-$(VIEW)_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef $(VIEWS_WORK)/model.sdc flow/views_model.tcl
+$(VIEW)_%.lib: $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.spef $(VIEWS_WORK)/model.sdc flow/views_model.tcl
 	@test -n '$(VIEWS_LIBS_$*)' || { echo "no libraries for corner $*"; exit 1; }
-	VIEWS_CORNER=$* VIEWS_ODB=$(BUILD)/final.odb VIEWS_SPEF=$(BUILD)/final.spef \
+	VIEWS_CORNER=$* VIEWS_ODB=$(FINAL_DIR)/final.odb VIEWS_SPEF=$(FINAL_DIR)/final.spef \
 	VIEWS_MODEL_SDC=$(VIEWS_WORK)/model.sdc VIEWS_LIB_OUT=$@ \
 	  $(PNR) flow/views_model.tcl > $(VIEWS_WORK)/model_$*.log 2>&1 \
 	  || { tail -n 30 $(VIEWS_WORK)/model_$*.log; rm -f $@; exit 1; }
@@ -83,7 +83,7 @@ $(VIEW)_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef $(VIEWS_WORK)/model.sdc fl
 
 # The kit's extraction rules hold a single model, so the one extraction of
 # the flow serves every corner. A second model would need its own.
-$(VIEW)_%.spef: $(BUILD)/final.spef $(VIEWS_RC_RULES)
+$(VIEW)_%.spef: $(FINAL_DIR)/final.spef $(VIEWS_RC_RULES)
 	@mkdir -p $(@D)
 	@models=$$(grep -c '^DensityModel' $(VIEWS_RC_RULES)); \
 	  test "$$models" -eq 1 || { echo "$(VIEWS_RC_RULES) holds $$models extraction models, not one"; exit 1; }

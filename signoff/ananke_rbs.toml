@@ -7,8 +7,23 @@ design  = "design.json"
 # ---- Built files ------------------------------------------------------------
 [files]
 synth = "build/ananke_rbs/1_synth.v"
-def   = "build/ananke_rbs/final.def"
-gds   = "build/ananke_rbs/final.gds"
+def   = "build/ananke_rbs/eco/final.def"
+gds   = "build/ananke_rbs/eco/final.gds"
+
+# ---- ECO of release 1.1 -------------------------------------------------------
+# Release 1.1 is an ECO on the routed layout of release 1.0, rebuilt from its
+# commit by make release_1_0. Only the new cells, the swept cells and the
+# register that changes clock branch may differ.
+[frozen]
+start  = "build/release_1_0/build/ananke_rbs/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "functional ECO of release 1.1 on the routed layout of release 1.0"
+
+# _58143_ and _58144_ drove only the old next state of irq_error and were
+# swept. Every spare flop is a new register with its clock pin tied low.
+# irq_error moves from the intake region's gated clock to the free branch of
+# clk_core, so that an error beat sets it while that gate is closed.
+except = ["_58143_", "_58144_", "spare_*", "u_intake.irq_error*"]
 
 # ---- Macros -----------------------------------------------------------------
 [[macro]]
