@@ -35,47 +35,96 @@ shift through all eight chains.
 2 Hand-off views
 ================
 
+2.1 Views
+---------
+
 The views of the routed block are written into build/ananke_rbs/views by
 ``make views`` and read back by ``make views_check``, which loads each view
 into the tool that uses it. They are listed with their use in the following
 table.
 
-===========================  ===============================  ================
-File                         Content                          Chip-level use
-===========================  ===============================  ================
-ananke_rbs.lef               abstract, signal pins on M5,     floorplan,
-                             M1 to M8 covered                 routing
-ananke_rbs.gds               layout, macro cells empty        stream-out merge
-ananke_rbs.v                 netlist without fill and taps    timing, test
-                                                              patterns
-ananke_rbs_{SS,TT,FF}.spef   parasitics, one extraction for   timing with the
-                             all corners                      netlist
-ananke_rbs_{func,shift}.sdc  constraints, times in ps and     timing with the
-                             loads in fF                      netlist
-ananke_rbs_{SS,FF}.lib       timing model of functional mode  timing as one
-                                                              cell
-===========================  ===============================  ================
+============================  ===============================  ================
+File                          Content                          Chip-level use
+============================  ===============================  ================
+ananke_rbs.lef                abstract, signal pins on M5,     floorplan,
+                              M1 to M8 covered                 routing
+ananke_rbs.gds                layout, macro cells empty        stream-out merge
+ananke_rbs.v                  netlist without fill and taps    timing, test
+                                                               patterns
+ananke_rbs_{SS,TT,FF}.spef    parasitics, one extraction for   timing with the
+                              all corners                      netlist
+ananke_rbs_{func,shift}.sdc   constraints, times in ps and     timing with the
+                              loads in fF                      netlist
+ananke_rbs_func_{SS,FF}.lib   timing model of functional mode  timing as one
+                                                               cell
+ananke_rbs_shift_{SS,FF}.lib  timing model of scan shift mode  scan timing as
+                                                               one cell
+============================  ===============================  ================
 
 VDD and VSS are pins on the block's M9 straps, which carry no obstruction,
 so the chip's own M9 wiring must keep clear of them. The signal pins
 straddle the south and north edges by 42 nm, and an origin on a multiple of
 8.64 um keeps them on the kit's routing tracks.
 
-The Liberty models hold the clock trees and the block's derates of 5% (10%
-on the macros), so the chip does not derate the block again. They have no
-driving cells, and the scan ports have no arcs. Shift mode is therefore
-timed only with the netlist, its SPEF and the shift SDC. Each SDC ties its
-port budgets to a register clock pin inside the block (section 7), so it is
-used with the netlist and SPEF and not with the models.
+The parasitics are extracted from the final database by OpenROAD with the
+kit's extraction rules and via resistances, as sign-off extracts them, so
+the SPEF equals sign-off's own. The rules hold one model, so the three SPEF
+files are the same extraction. Each SDC ties its port budgets to a register
+clock pin inside the block (section 7), so it is used with the netlist and
+SPEF and not with the models.
 
-The read-back compares the worst slacks of the netlist, timed with the
-views' SPEF and SDC, with sign-off's, within 2% of the clock period
-(22.2 ps). On the views of run 011 the abstract and both models read back,
-and every mode and corner meets setup and hold. The worst hold slack is
-6.4 ps against sign-off's 7.3 ps, but the worst setup slack is 100.4 ps at
-func SS against sign-off's 130.6 ps, 30.2 ps lower and outside the band, so
-the read-back of run 011 does not pass. The views are pessimistic on
-setup, which is the safe side. On run 010 the read-back passed.
+2.2 Timing models
+-----------------
+
+Each model is one cell, ``ananke_rbs``, in a library named after its mode
+and corner (``ananke_rbs_shift_SS``, for example). The chip reads the model
+of the mode that it times, one library per corner. The models hold the
+clock trees and the block's derates of 5% (10% on the macros), so the chip
+does not derate the block again. They have no driving cells, so the chip's
+own drivers of the block's inputs count in full. Their arcs are given in
+the following table.
+
+=====  ==========================  ===========================================
+Mode   Pins                        Arcs
+=====  ==========================  ===========================================
+func   req_*, ret_* inputs         setup and hold to clk_core
+func   axi_* inputs                setup and hold to clk_mc
+func   outputs                     clock to output from clk_core or clk_mc
+func   scan_in, scan_out           one clk_mc period, setup or clock to
+                                   output only
+func   scan_clk, scan_en,          none, held at 0 by the constraints
+       scan_mode
+shift  scan_in[7:0], scan_en       setup and hold to scan_clk
+shift  scan_out[7:0]               clock to output from scan_clk
+shift  functional inputs, resets   one scan period, setup only
+shift  functional outputs          one scan period, clock to output
+shift  scan_mode, clk_core,        none, held at 1, 0 and 0 by the
+       clk_mc                      constraints
+=====  ==========================  ===========================================
+
+The 17 request data bits that the block does not read and the constant AR
+outputs (axi_araddr[5:0], axi_arburst, axi_arlen and axi_arsize) have no
+arc in either mode.
+
+A chip times its scan paths through the block with the shift models, with
+scan_mode held at 1 and clk_core and clk_mc held at 0 as in the shift SDC.
+The arcs start and end at the block's pins, so the chip's own drivers,
+wiring and tester budgets (section 9.3) come on top of them. Hold at
+scan_in relies on the chip's driver. Timed without one, scan_in[6] misses
+hold by 18.7 ps at SS and 13.1 ps at FF, where sign-off, with a
+BUFx2_ASAP7_75t_R driver, leaves 23.4 and 7.3 ps.
+
+2.3 Read-back
+-------------
+
+The read-back checks the abstract in the router, reads each model back at
+its corner and checks that every scan port has its arcs in the shift
+models, and times the netlist with the views' SPEF and SDC in each mode
+and corner. The worst slacks are compared with sign-off's, within 2% of the
+clock period (22.2 ps). On the layout of release 1.0 every item passes. The
+worst setup slack is 118.0 ps at func SS against sign-off's 130.6 ps, and
+the worst hold slack 4.6 ps at shift FF against 7.3 ps. In each mode and
+corner the views' slacks lie within 12.6 ps of sign-off's own (run 019).
 
 3 Pins and neighbours
 =====================

@@ -21,8 +21,14 @@ VIEWS_CORNERS       = SS TT FF
 VIEWS_MODEL_CORNERS = SS FF
 VIEWS_SDC_CORNER    = SS
 VIEWS_MODES         = func shift
+VIEWS_MODEL_MODES   = func shift
+VIEWS_SCAN_MODES    = shift
 VIEWS_SDC_func      = $(SDC_FILE)
 VIEWS_SDC_shift     = $(SHIFT_SDC_FILE)
+
+# Mode and corner of a model's stem, such as shift_SS
+views_mode   = $(word 1,$(subst _, ,$(1)))
+views_corner = $(word 2,$(subst _, ,$(1)))
 
 # Signals route up to M7 and M8 carries the mesh's cross straps. M9 holds
 # only the supply straps, which the abstract gives as the supply pins.
@@ -35,12 +41,13 @@ VIEWS_RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 # stay on the top's tracks.
 export VIEWS_TOP_MARGIN = 8.64
 
-VIEWS = $(VIEW).gds $(VIEW).lef $(VIEW).v \
-        $(foreach c,$(VIEWS_MODEL_CORNERS),$(VIEW)_$(c).lib) \
+VIEWS_MODELS = $(foreach m,$(VIEWS_MODEL_MODES),$(foreach c,$(VIEWS_MODEL_CORNERS),$(VIEW)_$(m)_$(c).lib))
+
+VIEWS = $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEWS_MODELS) \
         $(foreach c,$(VIEWS_CORNERS),$(VIEW)_$(c).spef) \
         $(foreach m,$(VIEWS_MODES),$(VIEW)_$(m).sdc)
 
-.PHONY: views views_check
+.PHONY: views views_check views_check_cases
 
 views: $(VIEWS)
 
@@ -59,31 +66,47 @@ $(VIEW).lef $(VIEW).v &: $(FINAL_DIR)/final.odb flow/views_layout.tcl
 	  || { tail -n 30 $(VIEWS_WORK)/layout.log; rm -f $(VIEW).lef $(VIEW).v; exit 1; }
 	@grep -E '^(Left out|Obstructions)' $(VIEWS_WORK)/layout.log
 
-$(VIEW)_%.sdc: $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.spef flow/views_sdc.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+# The views take an extraction of their own from the final database, so
+# that they carry the flow's extraction as it stands, whichever stage wrote
+# the layout's SPEF.
+VIEWS_LAYOUT_SPEF = $(VIEWS_WORK)/layout.spef
+
+$(VIEWS_LAYOUT_SPEF): $(FINAL_DIR)/final.odb flow/extract.tcl flow/views_extract.tcl
+	@mkdir -p $(@D)
+	VIEWS_ODB=$< VIEWS_SPEF_OUT=$@ $(PNR) flow/views_extract.tcl > $(VIEWS_WORK)/extract.log 2>&1 \
+	  || { tail -n 30 $(VIEWS_WORK)/extract.log; rm -f $@; exit 1; }
+	@grep -E '^\[INFO RCX-0045\]' $(VIEWS_WORK)/extract.log
+
+$(VIEW)_%.sdc: $(FINAL_DIR)/final.odb $(VIEWS_LAYOUT_SPEF) flow/views_sdc.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 	@mkdir -p $(@D) $(VIEWS_WORK)
 	@test -n '$(VIEWS_SDC_$*)' || { echo "no constraints for mode $*"; exit 1; }
 	VIEWS_MODE=$* VIEWS_MODE_SDC=$(VIEWS_SDC_$*) VIEWS_CORNER=$(VIEWS_SDC_CORNER) \
-	VIEWS_ODB=$(FINAL_DIR)/final.odb VIEWS_SPEF=$(FINAL_DIR)/final.spef VIEWS_SDC_OUT=$@ \
+	VIEWS_ODB=$(FINAL_DIR)/final.odb VIEWS_SPEF=$(VIEWS_LAYOUT_SPEF) VIEWS_SDC_OUT=$@ \
 	  $(PNR) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 \
 	  || { tail -n 30 $(VIEWS_WORK)/sdc_$*.log; rm -f $@; exit 1; }
 
-# The model is timed without the driving cells of the ports.
-$(VIEWS_WORK)/model.sdc: $(VIEW)_func.sdc
+# The models are timed without the driving cells of the ports.
+$(VIEWS_WORK)/model_%.sdc: $(VIEW)_%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell ' $< > $@
 	@if grep -q 'set_driving_cell' $@; then echo "driving cells left in $@"; rm -f $@; exit 1; fi
 
-$(VIEW)_%.lib: $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.spef $(VIEWS_WORK)/model.sdc flow/views_model.tcl
-	@test -n '$(VIEWS_LIBS_$*)' || { echo "no libraries for corner $*"; exit 1; }
-	VIEWS_CORNER=$* VIEWS_ODB=$(FINAL_DIR)/final.odb VIEWS_SPEF=$(FINAL_DIR)/final.spef \
-	VIEWS_MODEL_SDC=$(VIEWS_WORK)/model.sdc VIEWS_LIB_OUT=$@ \
+# One model a mode and corner, such as ananke_rbs_shift_SS.lib
+VIEWS_MODEL_SDCS = $(foreach m,$(VIEWS_MODEL_MODES),$(VIEWS_WORK)/model_$(m).sdc)
+
+$(VIEW)_%.lib: $(FINAL_DIR)/final.odb $(VIEWS_LAYOUT_SPEF) $(VIEWS_MODEL_SDCS) flow/views_model.tcl
+	@test -n '$(filter $(call views_mode,$*),$(VIEWS_MODEL_MODES))' || { echo "no model mode in $*"; exit 1; }
+	@test -n '$(VIEWS_LIBS_$(call views_corner,$*))' || { echo "no libraries for corner $(call views_corner,$*)"; exit 1; }
+	VIEWS_MODE=$(call views_mode,$*) VIEWS_CORNER=$(call views_corner,$*) \
+	VIEWS_ODB=$(FINAL_DIR)/final.odb VIEWS_SPEF=$(VIEWS_LAYOUT_SPEF) \
+	VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_$(call views_mode,$*).sdc VIEWS_LIB_OUT=$@ \
 	  $(PNR) flow/views_model.tcl > $(VIEWS_WORK)/model_$*.log 2>&1 \
 	  || { tail -n 30 $(VIEWS_WORK)/model_$*.log; rm -f $@; exit 1; }
 	@grep -E '^worst slack' $(VIEWS_WORK)/model_$*.log | sed 's/^/$* /'
 
 # The kit's extraction rules hold a single model, so the one extraction of
-# the flow serves every corner. A second model would need its own.
-$(VIEW)_%.spef: $(FINAL_DIR)/final.spef $(VIEWS_RC_RULES)
+# the layout serves every corner. A second model would need its own.
+$(VIEW)_%.spef: $(VIEWS_LAYOUT_SPEF) $(VIEWS_RC_RULES)
 	@mkdir -p $(@D)
 	@models=$$(grep -c '^DensityModel' $(VIEWS_RC_RULES)); \
 	  test "$$models" -eq 1 || { echo "$(VIEWS_RC_RULES) holds $$models extraction models, not one"; exit 1; }
@@ -108,9 +131,12 @@ views_check: $(VIEWS)
 	  fi; \
 	}; \
 	session lef VIEWS_LEF=$(VIEW).lef VIEWS_NETLIST=$(VIEW).v $(PNR) flow/views_check_lef.tcl; \
-	for corner in $(VIEWS_MODEL_CORNERS); do \
-	  session lib_$$corner VIEWS_CORNER=$$corner VIEWS_LEF=$(VIEW).lef VIEWS_LIB=$(VIEW)_$$corner.lib \
-	    VIEWS_SDC=$(VIEW)_func.sdc $(PNR) flow/views_check_lib.tcl; \
+	for mode in $(VIEWS_MODEL_MODES); do \
+	  for corner in $(VIEWS_MODEL_CORNERS); do \
+	    session lib_$${mode}_$$corner VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_LEF=$(VIEW).lef \
+	      VIEWS_LIB=$(VIEW)_$${mode}_$$corner.lib VIEWS_SDC=$(VIEW)_$$mode.sdc VIEWS_SCAN_MODES='$(VIEWS_SCAN_MODES)' \
+	      $(PNR) flow/views_check_lib.tcl; \
+	  done; \
 	done; \
 	for mode in $(VIEWS_MODES); do \
 	  for corner in $(VIEWS_CORNERS); do \
@@ -118,7 +144,13 @@ views_check: $(VIEWS)
 	      VIEWS_SPEF=$(VIEW)_$$corner.spef VIEWS_SDC=$(VIEW)_$$mode.sdc $(PNR) flow/views_check_timing.tcl; \
 	  done; \
 	done; \
-	VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_MODEL_CORNERS='$(VIEWS_MODEL_CORNERS)' VIEWS_CORNERS='$(VIEWS_CORNERS)' \
-	VIEWS_MODES='$(VIEWS_MODES)' VIEWS_SIGNOFF_RECORD=$(VIEWS_SIGNOFF_RECORD) VIEWS_SLACK_BAND_PCT=$(VIEWS_SLACK_BAND_PCT) \
+	VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_MODEL_MODES='$(VIEWS_MODEL_MODES)' VIEWS_MODEL_CORNERS='$(VIEWS_MODEL_CORNERS)' \
+	VIEWS_SCAN_MODES='$(VIEWS_SCAN_MODES)' VIEWS_CORNERS='$(VIEWS_CORNERS)' VIEWS_MODES='$(VIEWS_MODES)' \
+	VIEWS_SIGNOFF_RECORD=$(VIEWS_SIGNOFF_RECORD) VIEWS_SLACK_BAND_PCT=$(VIEWS_SLACK_BAND_PCT) \
 	  tclsh flow/views_check_summary.tcl || failed=$$((failed + 1)); \
 	test $$failed -eq 0
+
+# Doctored copies of the built models, each of which the check must reject
+views_check_cases: $(VIEWS)
+	$(PYTHON) tests/cases/views_check_cases.py --make '$(MAKE)' --views $(VIEWS_DIR) \
+	  --work $(BUILD)/views_check_cases --record tests/cases/views_check_cases.txt

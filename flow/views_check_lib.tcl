@@ -1,9 +1,11 @@
 # ----------------------------------------------------------------------------
-# views_check_lib.tcl  Liberty model of one corner read back into the timer
+# views_check_lib.tcl  Liberty model of one mode and corner read back
 # ----------------------------------------------------------------------------
 
 set top    $::env(DESIGN_NAME)
+set mode   $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
+set prefix "views-lib $mode $corner"
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(VIEWS_LEF)
@@ -14,7 +16,7 @@ if {[llength $cell] != 1} {
   error "$::env(VIEWS_LIB) holds no single cell $top"
 }
 set library [get_name [get_property $cell library]]
-puts "views-lib $corner library $library, cell $top"
+puts "$prefix library $library, cell $top"
 
 set failures {}
 
@@ -23,7 +25,7 @@ set failures {}
 # ============================================================================
 
 # Listing of the cell
-set listing $::env(VIEWS_CHECK_DIR)/lib_$corner.rpt
+set listing $::env(VIEWS_CHECK_DIR)/lib_${mode}_$corner.rpt
 report_lib_cell $library/$top > $listing
 
 set input [open $listing]
@@ -33,6 +35,7 @@ close $input
 set directions {}
 set arcs {}
 set pins_with_arcs {}
+set kinds_of {}
 for {set i 0} {$i < [llength $lines]} {incr i} {
   set line [lindex $lines $i]
   if {[regexp {^ (\S+) (input|output|inout|power|ground)\M} $line -> name direction]} {
@@ -42,6 +45,7 @@ for {set i 0} {$i < [llength $lines]} {incr i} {
     dict incr arcs $kind
     dict set pins_with_arcs $from 1
     dict set pins_with_arcs $to 1
+    dict lappend kinds_of "$from $to" $kind
   }
 }
 
@@ -49,9 +53,9 @@ set counts {}
 dict for {name direction} $directions {
   dict incr counts $direction
 }
-puts "views-lib $corner pins: [join [lmap {direction count} $counts {list $count $direction}] {, }]"
+puts "$prefix pins: [join [lmap {direction count} $counts {list $count $direction}] {, }]"
 dict for {kind count} $arcs {
-  puts [format "views-lib %s arcs %5d %s" $corner $count $kind]
+  puts [format "%s arcs %5d %s" $prefix $count $kind]
 }
 
 # Pins that no arc reaches
@@ -61,7 +65,7 @@ dict for {name direction} $directions {
     lappend idle $name
   }
 }
-puts "views-lib $corner pins without arcs ([llength $idle]): [join $idle { }]"
+puts "$prefix pins without arcs ([llength $idle]): [join $idle { }]"
 
 # Every kind of arc that the block needs
 foreach kind {setup hold {Reg Clk to Q} {max clock tree path} {min clock tree path}} {
@@ -95,7 +99,7 @@ dict for {name direction} $directions {
 
 # The model stands alone in a top, with clocks on its clock pins. They are
 # propagated, so the arrivals at its outputs hold its clock trees too.
-set wrapper $::env(VIEWS_CHECK_DIR)/lib_top_$corner.v
+set wrapper $::env(VIEWS_CHECK_DIR)/lib_top_${mode}_$corner.v
 set output [open $wrapper w]
 puts $output "module views_top ();\n  $top u_block ();\nendmodule"
 close $output
@@ -135,14 +139,63 @@ foreach pin [get_pins -filter "direction == output" u_block/*] {
 if {$early eq ""} {
   lappend failures "no output has an arrival from the clocks $clocks"
 } else {
-  puts [format "views-lib %s clock-to-output early %.2f (%s) late %.2f (%s)" \
-    $corner $early $early_pin $late $late_pin]
+  puts [format "%s clock-to-output early %.2f (%s) late %.2f (%s)" \
+    $prefix $early $early_pin $late $late_pin]
 }
 
-if {[llength $failures]} {
-  foreach failure $failures {
-    puts "views-lib FAIL $failure"
+# ============================================================================
+# Scan ports
+# ============================================================================
+
+# In shift mode a chip times its chains through the block: scan_in and
+# scan_en against the test clock, and scan_out from it. scan_mode is held by
+# case analysis, so it has no arc.
+set scan_failures {}
+set scan_checked [expr {$mode in $::env(VIEWS_SCAN_MODES)}]
+if {$scan_checked} {
+  set needed {scan_in* {setup hold} scan_en {setup hold} scan_out* {{Reg Clk to Q}}}
+  set found {}
+  foreach {pattern kinds} $needed {
+    set ports [lsort -dictionary [lsearch -all -inline -glob [dict keys $directions] $pattern]]
+    if {![llength $ports]} {
+      lappend scan_failures "no port $pattern"
+      continue
+    }
+    set complete 0
+    foreach port $ports {
+      set missing {}
+      foreach kind $kinds {
+        set seen 0
+        foreach clock $clocks {
+          if {[dict exists $kinds_of "$clock $port"] && $kind in [dict get $kinds_of "$clock $port"]} {
+            set seen 1
+          }
+        }
+        if {!$seen} {
+          lappend missing $kind
+          lappend scan_failures "$port has no $kind arc from [join $clocks {, }]"
+        }
+      }
+      incr complete [expr {![llength $missing]}]
+    }
+    lappend found "$complete of [llength $ports] $pattern with [join $kinds { and }]"
   }
-  error "[llength $failures] faults in the $corner model"
+  puts "$prefix scan ports: [join $found {, }]"
 }
-puts "views-lib $corner PASS"
+
+foreach failure $failures {
+  puts "$prefix FAIL $failure"
+}
+foreach failure $scan_failures {
+  puts "$prefix scan FAIL $failure"
+}
+if {![llength $failures]} {
+  puts "$prefix PASS"
+}
+if {$scan_checked && ![llength $scan_failures]} {
+  puts "$prefix scan PASS"
+}
+set faults [expr {[llength $failures] + [llength $scan_failures]}]
+if {$faults} {
+  error "$faults faults in the $mode $corner model"
+}

@@ -38,30 +38,39 @@ foreach line [log_lines lef {^views-lef (?!PASS).*$}] {
 }
 judge [llength [log_lines lef {^views-lef PASS$}]] "abstract read into the router"
 
+# Each mode's fast model must be faster at both ends, or it holds slow
+# delays. The shift models must also time the scan ports.
 set corners $::env(VIEWS_MODEL_CORNERS)
-foreach corner $corners {
-  puts "Model $corner"
-  foreach line [log_lines lib_$corner "^views-lib $corner (?!PASS).*$"] {
-    puts "      [string range $line [string length "views-lib $corner "] end]"
-  }
-  judge [llength [log_lines lib_$corner "^views-lib $corner PASS$"]] "$corner model read into the timer"
-  set line [log_lines lib_$corner "^views-lib $corner clock-to-output .*$"]
-  if {[regexp {early (\S+) .* late (\S+) } [lindex $line 0] -> early late]} {
-    dict set output_times $corner [list $early $late]
-  }
-}
-
-# The fast model must be faster at both ends, or it holds slow delays.
 set slow [lindex $corners 0]
 set fast [lindex $corners end]
-if {[info exists output_times] && [dict exists $output_times $slow] && [dict exists $output_times $fast]} {
-  lassign [dict get $output_times $slow] slow_early slow_late
-  lassign [dict get $output_times $fast] fast_early fast_late
-  judge [expr {$fast_early < $slow_early && $fast_late < $slow_late}] \
-    [format "clock to output %s %.1f to %.1f ps, %s %.1f to %.1f ps" \
-      $fast $fast_early $fast_late $slow $slow_early $slow_late]
-} else {
-  judge 0 "clock-to-output times of $slow and $fast"
+foreach mode $::env(VIEWS_MODEL_MODES) {
+  set output_times {}
+  foreach corner $corners {
+    set name lib_${mode}_$corner
+    set prefix "views-lib $mode $corner"
+    puts "Model $mode $corner"
+    foreach line [log_lines $name "^$prefix (?!PASS|scan PASS).*$"] {
+      puts "      [string range $line [string length "$prefix "] end]"
+    }
+    judge [llength [log_lines $name "^$prefix PASS$"]] "$mode $corner model read into the timer"
+    if {$mode in $::env(VIEWS_SCAN_MODES)} {
+      judge [llength [log_lines $name "^$prefix scan PASS$"]] "$mode $corner model times the scan ports"
+    }
+    set line [log_lines $name "^$prefix clock-to-output .*$"]
+    if {[regexp {early (\S+) .* late (\S+) } [lindex $line 0] -> early late]} {
+      dict set output_times $corner [list $early $late]
+    }
+  }
+
+  if {[dict exists $output_times $slow] && [dict exists $output_times $fast]} {
+    lassign [dict get $output_times $slow] slow_early slow_late
+    lassign [dict get $output_times $fast] fast_early fast_late
+    judge [expr {$fast_early < $slow_early && $fast_late < $slow_late}] \
+      [format "%s clock to output %s %.1f to %.1f ps, %s %.1f to %.1f ps" \
+        $mode $fast $fast_early $fast_late $slow $slow_early $slow_late]
+  } else {
+    judge 0 "$mode clock-to-output times of $slow and $fast"
+  }
 }
 
 # ============================================================================
