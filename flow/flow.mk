@@ -224,9 +224,12 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/gds_merge.py
 	  || { tail -n 20 $(BUILD)/11_gds.log; rm -f $@; exit 1; }
 	@tail -n 1 $(BUILD)/11_gds.log
 
-# Pictures come from OpenROAD's viewer, which reads the DEF
-IMAGE_TOOL       = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
-IMAGE_RESOLUTION = 0.3
+# Pictures come from OpenROAD's viewer, which reads the DEF. At 0.1 um per
+# pixel the die is about 1,900 pixels wide. The committed pictures are
+# written into IMAGE_DIR.
+IMAGE_TOOL       = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 4
+IMAGE_RESOLUTION = 0.1
+IMAGE_DIR       ?= doc/images
 
 $(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) $(IMAGE_TOOL) flow/image.tcl > $(BUILD)/$*_image.log 2>&1 \
@@ -235,13 +238,13 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
 .PHONY: floorplan pdn scan_swap place cts route final gds layout_check layout_check_cases placement_image congestion_image FORCE
 
 # The picture of the documents is generated here and committed
-doc/images/placement.png: $(BUILD)/6_place.png
+$(IMAGE_DIR)/placement.png: $(BUILD)/6_place.png
 	@mkdir -p $(@D)
 	cp $< $@
 # Overflow of the first global route, drawn over the placed units
-CONGESTION_IMAGE_RESOLUTION = 0.3
+CONGESTION_IMAGE_RESOLUTION = 0.1
 
-doc/images/congestion.png: $(BUILD)/7_cts.def $(BUILD)/9_route.odb flow/congestion_image.tcl
+$(IMAGE_DIR)/congestion.png: $(BUILD)/7_cts.def $(BUILD)/9_route.odb flow/congestion_image.tcl
 	@mkdir -p $(@D)
 	IMAGE_DEF=$< IMAGE_MARKERS=$(BUILD)/8_congestion.rpt IMAGE_FILE=$@ IMAGE_RESOLUTION=$(CONGESTION_IMAGE_RESOLUTION) \
 	  $(IMAGE_TOOL) flow/congestion_image.tcl > $(BUILD)/congestion_image.log 2>&1 \
@@ -256,8 +259,8 @@ cts:       $(BUILD)/7_cts.odb
 route:     $(BUILD)/9_route.odb
 final:     $(BUILD)/final.def
 gds:       $(BUILD)/final.gds
-placement_image: doc/images/placement.png
-congestion_image: doc/images/congestion.png
+placement_image: $(IMAGE_DIR)/placement.png
+congestion_image: $(IMAGE_DIR)/congestion.png
 
 LAYOUT_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/flow.mk \
                --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# readme_image.tcl  Small picture of regions, macros and clock gates
+# readme_image.tcl  Picture of regions, macros, clock gates and spares
 # ----------------------------------------------------------------------------
 
 read_lef $::env(TECH_LEF)
@@ -10,6 +10,11 @@ read_def $::env(IMAGE_DEF)
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
+set resolution $::env(IMAGE_RESOLUTION)
+
+# Labels keep their size in the layout at any resolution: size 28 at 0.1 um
+# per pixel.
+set text_size [expr {max(8, round(2.8 / $resolution))}]
 
 # Units of each clock region
 set regions {
@@ -43,20 +48,60 @@ proc region_centre {prefixes} {
   return [list [expr {$xs / $count}] [expr {$ys / $count}]]
 }
 
-# Box round the root muxes and the clock gates
+# Boxes of the root muxes and the clock gates, and one box round each spare
+# cluster. A spare is named spare_<region>_<cluster>_<kind>, and region
+# names hold underscores, so the cluster is read after a known region name.
+proc grow {boxes key box} {
+  upvar $boxes all
+  if {[dict exists $all $key]} {
+    lassign [dict get $all $key] x0 y0 x1 y1
+    dict set all $key [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                            [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  } else {
+    dict set all $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 set gates {}
+set spares {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_clocking\.(u_core_root|u_mc_root|u_[a-z_]+_gate)\.} [$inst getName]]} {
+  set name [$inst getName]
+  if {[regexp {^u_clocking\.(u_core_root|u_mc_root|u_[a-z_]+_gate)\.} $name]} {
     lappend gates [$inst getBBox]
+  } elseif {[string match "spare_*" $name]} {
+    set cluster [regsub {_[^_]*$} $name {}]
+    foreach region [dict keys $regions] {
+      if {[string match "spare_${region}_*" $name]} {
+        set rest [string range $name [string length "spare_${region}_"] end]
+        set cluster "$region [lindex [split $rest _] 0]"
+        break
+      }
+    }
+    grow spares $cluster [$inst getBBox]
   }
 }
 if {$gates eq {}} {
   error "no root mux or clock gate in the layout"
 }
+puts "spare clusters: [dict size $spares]"
+
+# Spare clusters are drawn as marker boxes, 1.5 um out from their cells and
+# doubled a pixel apart, so that they stay visible when scaled down.
+set markers [odb::dbMarkerCategory_createOrReplace $block "Spare cells"]
+foreach margin [list 1.5 [expr {1.5 + $resolution}]] {
+  set margin [expr {round($margin * $units)}]
+  dict for {cluster box} $spares {
+    lassign $box x0 y0 x1 y1
+    set marker [odb::dbMarker_create $markers]
+    set shape [odb::Cuboid]
+    $shape init [expr {$x0 - $margin}] [expr {$y0 - $margin}] 0 [expr {$x1 + $margin}] [expr {$y1 + $margin}] 0
+    $marker addShape $shape
+  }
+}
 
 # The viewer's controls work only inside it, so the view runs as its script.
 proc draw_regions {} {
-  global regions gates units
+  global regions gates units resolution text_size markers
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
@@ -69,23 +114,32 @@ proc draw_regions {} {
       select -type Inst -name "$prefix.*" -highlight $highlight
     }
     lassign [region_centre $prefixes] x y
-    gui::add_label [expr {$x / $units}] [expr {$y / $units}] $region
+    gui::add_label [expr {$x / $units}] [expr {$y / $units}] $region "center" "white" $text_size
     incr highlight
   }
+  gui::select_marker_category $markers
 
   # The roots and gates are a micron or two across each, so they get a
-  # highlight of their own and a label beside them.
+  # highlight of their own, a ring and a label beside them.
   select -type Inst -name "u_clocking.u_*_root.u_mux" -highlight 7
   select -type Inst -name "u_clocking.u_*_gate.u_cell" -highlight 7
-  set x0 1e9
-  set y0 1e9
+  set ring {}
   foreach box $gates {
-    set x0 [expr {min($x0, [$box xMin])}]
-    set y0 [expr {min($y0, [$box yMin])}]
+    grow ring gates $box
   }
-  gui::add_label [expr {$x0 / $units + 2}] [expr {$y0 / $units - 5}] "roots and gates"
+  lassign [dict get $ring gates] x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2.0 / $units}]
+  set y [expr {($y0 + $y1) / 2.0 / $units}]
+  set die [[ord::get_db_block] getDieArea]
+  gui::add_label $x $y "\u25cb" "center" "orange" [expr {3 * $text_size}]
+  if {$x < ([$die xMin] + [$die xMax]) / 2.0 / $units} {
+    gui::add_label [expr {$x + 4}] $y "roots and gates" "left center" "orange" $text_size
+  } else {
+    gui::add_label [expr {$x - 4}] $y "roots and gates" "right center" "orange" $text_size
+  }
+
   gui::fit
-  save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_FILE)
+  save_image -resolution $resolution $::env(IMAGE_FILE)
 }
 
 gui::show draw_regions false

@@ -74,24 +74,27 @@ scan_controls: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.spef scripts/scan_contr
 # Layout picture
 # ============================================================================
 
-LAYOUT_IMAGE_RESOLUTION = 0.4
+LAYOUT_IMAGE_RESOLUTION = 0.1
 
-doc/images/layout.png: $(FINAL_DIR)/final.def flow/layout_image.tcl
-	@mkdir -p $(@D)
+$(IMAGE_DIR)/layout.png: $(FINAL_DIR)/final.def flow/layout_image.tcl
+	@mkdir -p $(@D) $(BUILD)
 	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(LAYOUT_IMAGE_RESOLUTION) $(IMAGE_TOOL) flow/layout_image.tcl \
 	  > $(BUILD)/layout_image.log 2>&1 || { tail -n 20 $(BUILD)/layout_image.log; exit 1; }
+	@grep -E '^(macros|spare cells|  [a-z_]+: [0-9]+ clusters)' $(BUILD)/layout_image.log
 
-layout_image: doc/images/layout.png
+layout_image: $(IMAGE_DIR)/layout.png
 
-# Regions, macros and clock gates of the final layout, for the README
-REGIONS_IMAGE_RESOLUTION = 0.3
+# Regions, macros, clock gates and spare cells of the final layout, for the
+# README
+REGIONS_IMAGE_RESOLUTION = 0.1
 
-doc/images/regions.png: $(FINAL_DIR)/final.def flow/readme_image.tcl
-	@mkdir -p $(@D)
+$(IMAGE_DIR)/regions.png: $(FINAL_DIR)/final.def flow/readme_image.tcl
+	@mkdir -p $(@D) $(BUILD)
 	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(REGIONS_IMAGE_RESOLUTION) $(IMAGE_TOOL) flow/readme_image.tcl \
 	  > $(BUILD)/regions_image.log 2>&1 || { tail -n 20 $(BUILD)/regions_image.log; exit 1; }
+	@grep -E '^spare clusters' $(BUILD)/regions_image.log
 
-regions_image: doc/images/regions.png
+regions_image: $(IMAGE_DIR)/regions.png
 
 # ============================================================================
 # Sign-off
