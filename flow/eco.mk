@@ -10,6 +10,9 @@ export ECO_DIR  = $(BUILD)/eco
 
 ECO_CONE_FILE   = $(ECO_DIR)/cone.tcl
 
+# Every spare cell's name matches this pattern (flow/eco_spares.tcl).
+SPARE_CELLS     = spare_*
+
 .PHONY: eco eco_gds equiv_eco
 
 $(ECO_CONE_FILE): $(SYNTH_NETLIST) flow/eco_cone.tcl

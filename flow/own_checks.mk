@@ -35,9 +35,11 @@ UTILIZATION_TARGET = $(CORE_UTILIZATION)
 
 .PHONY: own_checks own_checks_cases scan_shift four_state slvt_share utilization idle_ratio
 
+# Spare flops wait outside the chains, with open outputs, until a metal fix
+# takes one.
 scan_shift:
 	$(PYTHON) scripts/scan_shift.py --netlist $(NETLIST) --liberty $(CELL_LIBERTY) \
-	  --macro-models $(MACRO_MODELS) --sim '$(SIM)' --work $(OWN_BUILD)/scan_shift
+	  --macro-models $(MACRO_MODELS) --sim '$(SIM)' --work $(OWN_BUILD)/scan_shift --outside '$(SPARE_CELLS)'
 
 four_state:
 	$(PYTHON) scripts/four_state.py --rtl $(RTL_FILES) --kit-cell-models $(KIT_CELL_MODELS) \
@@ -84,6 +86,13 @@ own_checks_cases:
 	  else grep '^FIGURE ' $(CASES)/$$name.log; fi; }; \
 	expect_fail scan_shift $(PYTHON) scripts/scan_shift.py --netlist tests/cases/scan_shift_clock_bypass.v \
 	  --liberty $(CELL_LIBERTY) --macro-models $(MACRO_MODELS) --sim '$(SIM)' --work $(CASES)/scan_shift; \
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text, count = re.subn(r"(SDF\w+ spare_\w+ \(.*?)\);", r"\1, .QN(spare_cell_in_use));", text, count=1, flags=re.S); \
+	  sys.exit(count != 1) if count != 1 else open(sys.argv[2], "w").write(text)' $(NETLIST) $(CASES)/spare_in_use.v \
+	  || failed="$$failed scan_shift_spare"; \
+	expect_fail scan_shift_spare $(PYTHON) scripts/scan_shift.py --netlist $(CASES)/spare_in_use.v \
+	  --liberty $(CELL_LIBERTY) --macro-models $(MACRO_MODELS) --sim '$(SIM)' --work $(CASES)/scan_shift_spare \
+	  --outside '$(SPARE_CELLS)'; \
 	expect_fail four_state $(PYTHON) scripts/four_state.py --rtl tests/cases/four_state_unreset_output.v \
 	  --kit-cell-models $(KIT_CELL_MODELS) --macro-models $(MACRO_MODELS) --sim '$(SIM)' --work $(CASES)/four_state; \
 	expect_fail slvt_share $(PYTHON) scripts/slvt_share.py --def tests/cases/slvt_share_heavy.def \

@@ -5,10 +5,13 @@
 """Traces every scan chain of a netlist and shifts patterns through it.
 
 Exit status 0 only if every chain is traced from its scan input to its scan
-output, holds every scan flop once, and passes the shift simulation.
+output, holds every scan flop once, and passes the shift simulation. Scan
+flops that --outside names (spare cells) stand outside the chains, and only
+while their outputs are open.
 """
 
 import argparse
+import fnmatch
 import os
 import re
 import shlex
@@ -164,6 +167,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1200, help="seconds")
+    parser.add_argument("--outside", nargs="*", default=[],
+                        help="name patterns of scan flops that stand outside the chains")
     args = parser.parse_args()
 
     passed = 0
@@ -178,6 +183,15 @@ def main():
         chains = trace_chains(instances, pins)
 
         scan_flops = {n for n, (cell, _) in instances.items() if is_scan_flop(cell)}
+        outside = {n for n in scan_flops if any(fnmatch.fnmatchcase(n, p) for p in args.outside)}
+        for name in sorted(outside):
+            driven = [pin for pin, net in instances[name][1].items()
+                      if pin in pins[instances[name][0]][1] and net]
+            if driven:
+                raise Unreadable(f"{name} stands outside the chains but drives {driven[0]}")
+        if outside:
+            print(f"left outside the chains: {len(outside)} scan flops named {' '.join(args.outside)}")
+        scan_flops -= outside
         plain_flops = [n for n, (cell, _) in instances.items() if cell.startswith("DFF")]
         chained = [flop for chain in chains for flop in chain["flops"]]
         for index, chain in enumerate(chains):
