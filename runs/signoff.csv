@@ -7,16 +7,16 @@ ananke_rbs,bench_return_beats_per_kcycle,1000
 ananke_rbs,bench_row_hit_pct,78
 ananke_rbs,bench_workload_end_ns,10675
 ananke_rbs,bench_workload_start_ns,1575
-ananke_rbs,cell_area_um2,5859.66
+ananke_rbs,cell_area_um2,5907.55
 ananke_rbs,core_area_um2,17253.4
 ananke_rbs,die_area_um2,18475.8
-ananke_rbs,excepted_endpoints,3376
+ananke_rbs,excepted_endpoints,3378
 ananke_rbs,exceptions,29
-ananke_rbs,hold_slack_ns,0.007281
+ananke_rbs,hold_slack_ns,0.007276
 ananke_rbs,max_delays_ns,12.111
 ananke_rbs,period_ns,1.111
-ananke_rbs,power_mw,67.9264
-ananke_rbs,setup_slack_ns,0.130578
-ananke_rbs,synth_cells,32624
+ananke_rbs,power_mw,67.9319
+ananke_rbs,setup_slack_ns,0.130575
+ananke_rbs,synth_cells,32897
 ananke_rbs,timed_endpoints,39448
-ananke_rbs,wire_length_um,365300
+ananke_rbs,wire_length_um,365918
