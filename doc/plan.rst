@@ -463,6 +463,17 @@ edge, so the groups can be spread evenly over what the RAM row leaves. The
 window sits between the size table, the AR pins and the return region,
 because its three interfaces are narrow and its internal fanout is wide.
 
+7.4 Spare cells
+---------------
+
+From release 1.1 the block holds about 1% of its standard cells as spares
+for metal-only fixes, in clusters among the registers of each clock region,
+so that a fix finds cells of the right clock region within a few um. A
+cluster holds two each of INVx2, BUFx2, NAND2x1 and NOR2x1, one AO22x1, one
+SDFHx1 and a tie cell that holds every input low. Outputs stay open, and the
+flops stand outside the scan chains. Every name starts with ``spare_``
+followed by the region. The counts per region are given in run 020.
+
 8 Power grid
 ============
 
@@ -655,8 +666,13 @@ unknown after reset.
 11 RTL freeze
 =============
 
-The RTL is frozen at commit e755a00. Later changes to the block go through
-ECO scripts on the routed database, with any RTL change as a patch.
+The RTL of release 1.0 is frozen at commit e755a00. Later changes to the
+block go through ECO scripts on the routed database. Release 1.1 changes the
+``irq_error`` rule at commit 2ea6288 and is built as an ECO on the routed
+layout of release 1.0, which ``make release_1_0`` rebuilds from its commit
+(run 020). The ECO copies the fan-in cone of each changed register from the
+new netlist, sweeps the gates that fed only the old cone, and routes only
+the nets whose pins changed, with every cell of release 1.0 in place.
 ``WINDOW_DEPTH`` was set to 48 after the first synthesis: at 32 entries
 the block synthesized to 24,938 cells (27,183 placed), and at 48 to 32,647
 cells (35,743 placed), the nearest to the planned 50,000 within the
