@@ -371,7 +371,10 @@ the smaller port buffer and the mux driving the gates directly took 38 ps
 off the arrival at the gates, of which the gates gave back 11. Skew is
 30.6 ps on clk_core and 22.8 ps on clk_mc. The ungated branches arrive at
 292.1 to 300.6 ps and 258.5 to 264.3 ps, within the skew of their domains.
-Run 011 gives the measurement in full.
+Run 011 gives the measurement in full. These figures come from the router's
+own extraction. With OpenROAD's, which sign-off uses and the flow uses from
+release 1.1 on, the same tree gives 186.6 ps for the window's regional tree,
+inside its share, and 289.3 ps for the latest clk_core sink (run 020).
 
 7 Floorplan
 ===========
