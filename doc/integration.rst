@@ -27,10 +27,23 @@ Clocks                   clk_core 900 MHz, clk_mc 1.0 GHz, scan_clk 100 MHz
 Supply                   0.63 V at the slow corner (SS, 100 C)
 =======================  ==================================================
 
-Unless another run is named, every measured figure in these notes comes
-from the routed layout of run 011. That layout passes the whole sign-off
-(28 checks), the clock report in both modes at every corner, and the scan
-shift through all eight chains.
+These notes describe release 1.1. Its layout is an ECO on the routed layout
+of release 1.0 (run 011). The ECO adds ten cells and removes two for the
+new ``irq_error`` rule (section 8), moves the ``irq_error`` register to the
+ungated branch of clk_core, and adds 41 clusters of spare cells (section
+12). Ports, pins, pin order, outline, clock tree and the placement of every
+cell of release 1.0 are unchanged, as sign-off's frozen check against the
+DEF of release 1.0 confirms.
+
+Unless another run is named, every sign-off figure in these notes comes
+from run 020, the sign-off record run of the layout of release 1.1, which
+gave SIGNOFF PASS with 29 checks. The clock report and the hand-off views
+were made on the same layout. The clock report passes in both modes at
+every corner, and the scan shift passes through all eight chains of its
+netlist. A figure that the ECO leaves unchanged is marked as holding for
+release 1.1 and keeps the run that measured it. The flow now extracts the
+layout with OpenROAD's extractor, as sign-off does (run 019), so the clock
+figures of the flow are lower than those given for release 1.0.
 
 2 Hand-off views
 ================
@@ -109,10 +122,12 @@ arc in either mode.
 A chip times its scan paths through the block with the shift models, with
 scan_mode held at 1 and clk_core and clk_mc held at 0 as in the shift SDC.
 The arcs start and end at the block's pins, so the chip's own drivers,
-wiring and tester budgets (section 9.3) come on top of them. Hold at
-scan_in relies on the chip's driver. Timed without one, scan_in[6] misses
-hold by 18.7 ps at SS and 13.1 ps at FF, where sign-off, with a
-BUFx2_ASAP7_75t_R driver, leaves 23.4 and 7.3 ps.
+wiring and tester budgets (section 10.3) come on top of them. Hold at
+scan_in relies on the chip's driver. Timed without one, the model sessions
+of release 1.1 read the worst scan input hold as 18.7 ps short at SS and
+13.1 ps short at FF, the figures of scan_in[6] in release 1.0 (run 019).
+Sign-off, with a BUFx2_ASAP7_75t_R driver, leaves 24.5 and 7.3 ps on
+scan_in[6].
 
 2.3 Read-back
 -------------
@@ -121,10 +136,39 @@ The read-back checks the abstract in the router, reads each model back at
 its corner and checks that every scan port has its arcs in the shift
 models, and times the netlist with the views' SPEF and SDC in each mode
 and corner. The worst slacks are compared with sign-off's, within 2% of the
-clock period (22.2 ps). On the layout of release 1.0 every item passes. The
-worst setup slack is 118.0 ps at func SS against sign-off's 130.6 ps, and
-the worst hold slack 4.6 ps at shift FF against 7.3 ps. In each mode and
-corner the views' slacks lie within 12.6 ps of sign-off's own (run 019).
+clock period (22.2 ps). On the layout of release 1.1 all 12 items pass.
+
+The clock-to-output times of the models are given in the following table,
+in ps. In every model the earliest output is axi_araddr[8] and the latest
+scan_out[5].
+
+=====  ======  ========  ======
+Mode   Corner  Earliest  Latest
+=====  ======  ========  ======
+func   SS      295.2     588.7
+func   FF      168.9     344.3
+shift  SS      303.1     597.1
+shift  FF      173.1     348.5
+=====  ======  ========  ======
+
+The worst slacks of the netlist timed with the SPEF and SDC views are
+given in the following table, in ps, against those of sign-off in run 020.
+
+=====  ======  ========  ========  =====  ========
+Mode   Corner  Setup     Sign-off  Hold   Sign-off
+=====  ======  ========  ========  =====  ========
+func   SS      118.0     130.6     27.5   27.3
+func   TT      261.7     265.2     20.8   20.8
+func   FF      327.1     329.9     10.0   9.8
+shift  SS      4,924.9   4,924.5   24.7   24.5
+shift  TT      5,255.9   5,254.0   14.2   16.5
+shift  FF      5,431.5   5,428.2   4.6    7.3
+=====  ======  ========  ========  =====  ========
+
+In each mode and corner the views' slacks lie within 12.6 ps of sign-off's.
+The largest gap, 12.6 ps of setup at func SS, comes from the router's
+timer and not from the parasitics (run 019), so the views are pessimistic
+there.
 
 3 Pins and neighbours
 =====================
@@ -177,6 +221,11 @@ irq_error      1      116.700          clk_core
 =============  =====  ===============  ==========================
 
 The scan buses step by 0.816 or 0.864 um.
+
+The pin positions of sections 3.1 and 3.2 hold for release 1.1. The ECO
+kept every pin, the DEF of release 1.1 has the same pins as that of run
+011, and the frozen check of run 020 finds no change to the ports, pins or
+pin order.
 
 4 Memory controller
 ===================
@@ -253,32 +302,41 @@ synchronizer.
 The chip's clock trees must balance their own sinks against the block's
 insertion delay. The delays from each clock pin to the block's register and
 macro clock pins are given in the following table, in ps, as measured by
-the clock report on the layout of run 011. They are late arrivals of the
-rising edge, with the 5% late derate of the constraints.
+the clock report on the layout of release 1.1. They are late arrivals of
+the rising edge, with the 5% late derate of the constraints.
 
 ========  =====  ======  ======  ========  =====  ======  ====
 Clock     Mode   Domain  Corner  Earliest  Mean   Latest  Skew
 ========  =====  ======  ======  ========  =====  ======  ====
-clk_core  func   core    SS      288.3     305.0  318.9   30.6
-clk_core  func   core    FF      159.8     171.1  179.3   19.5
-clk_mc    func   mc      SS      241.5     245.7  264.3   22.8
-clk_mc    func   mc      FF      137.8     140.6  144.5   6.7
-scan_clk  shift  core    SS      291.3     308.0  321.9   30.6
-scan_clk  shift  core    FF      161.8     173.1  181.3   19.5
-scan_clk  shift  mc      SS      243.3     247.5  266.1   22.8
-scan_clk  shift  mc      FF      139.3     142.1  146.0   6.7
+clk_core  func   core    SS      265.6     281.2  289.3   23.7
+clk_core  func   core    FF      150.0     164.0  169.9   19.9
+clk_mc    func   mc      SS      229.3     231.4  234.7   5.4
+clk_mc    func   mc      FF      132.2     137.9  140.0   7.8
+scan_clk  shift  core    SS      269.4     285.0  293.1   23.7
+scan_clk  shift  core    FF      152.2     166.2  172.1   19.9
+scan_clk  shift  mc      SS      232.6     234.7  238.0   5.4
+scan_clk  shift  mc      FF      134.2     139.9  142.0   7.8
 ========  =====  ======  ======  ========  =====  ======  ====
 
 The core domain has 7,096 sinks and the mc domain 404, the macros' clock
-pins included. The limits are 350 ps of insertion and 80 ps of skew per
-domain at SS (Ananke-RBS design plan, section 6.2), and both domains meet
-them in both modes. The latest sinks of the core domain lie in the window
-region, and those of the mc domain on its ungated branch. In shift mode
-scan_clk reaches both domains, so across the whole block its sinks arrive
-from 243.3 to 321.9 ps at SS (78.6 ps apart) and from 139.3 to 181.3 ps at
-FF (42.0 ps apart).
+pins included. The spare flops of section 12 are not clock sinks. The
+limits are 350 ps of insertion and 80 ps of skew per domain at SS
+(Ananke-RBS design plan, section 6.2), and both domains meet them in both
+modes. The latest sinks of the core domain lie in the window region, and
+those of the mc domain on its ungated branch. The ungated branch of
+clk_core now also clocks the ``irq_error`` register, and its 10 sinks
+arrive from 265.6 to 274.5 ps at func SS. In shift mode scan_clk reaches
+both domains, so across the whole block its sinks arrive from 232.6 to
+293.1 ps at SS (60.5 ps apart) and from 134.2 to 172.1 ps at FF (37.9 ps
+apart).
 
-The worst clock slew at TT is 54.6 ps on the tree's buffers (clock report)
+These delays are up to 30 ps shorter than those given for release 1.0
+(288.3 to 318.9 ps for the core domain at func SS), although the clock tree
+is unchanged. The flow's former extraction counted about 10% more wire
+capacitance than OpenROAD's, which sign-off runs (run 019). A chip-level
+tree balanced to the figures of release 1.0 should be balanced to these.
+
+The worst clock slew at TT is 43.0 ps on the tree's buffers (clock report)
 and 36.0 ps at the register clock pins (sign-off), against 60 ps. Early
 arrivals, with the 0.95 derate, were not reported.
 
@@ -310,8 +368,9 @@ The static IR drop is analysed at SS (0.63 V) with the workload's power,
 and every feed point is held at the ideal supply. The limit is 2.5% per
 rail, which is 15.75 mV. Any drop ahead of the feed points, in the bumps,
 the package and the chip's grid, adds to the block's own, so the chip level
-must keep it within what the block leaves. The drops of run 011 and the
-remainder for the chip are given in the following table.
+must keep it within what the block leaves. The drops of run 020 and the
+remainder for the chip are given in the following table. They hold for
+release 1.1, since the drops of run 011 were the same to 0.1 mV.
 
 =====  ==========  ==========  ==============================  ================
 Rail   Block drop  Of 0.63 V   Worst point                     Left for chip
@@ -339,13 +398,13 @@ fakeregfile_64x64   4      2 mW        8 mW
 total               9                  22 mW
 ==================  =====  ==========  ==========
 
-The sign-off power check of run 011 gives 67.9 mW at SS on the workload
-run. Of that, the macros take 55.8 mW, which is their Liberty power
-(33.8 mW) with the 22 mW above added, and the standard cells 12.2 mW. At
-0.63 V the block draws about 108 mA, or 7.2 mA per bump on average. The
-current of each bump was not reported. Idle standard-cell power, with
-clocks running and no requests, must be at most 15% of the full-load
-figure.
+The sign-off power check of run 020 gives 67.9 mW at SS on the workload
+run, as run 011 did, so the following figures hold for release 1.1. The
+macros take 55.8 mW, which is their Liberty power (33.8 mW) with the 22 mW
+above added, and the standard cells 12.2 mW. At 0.63 V the block draws
+about 108 mA, or 7.2 mA per bump on average. The current of each bump was
+not reported. Idle standard-cell power, with clocks running and no
+requests, must be at most 15% of the full-load figure.
 
 7 Port budgets
 ==============
@@ -387,7 +446,7 @@ scan_mode                       both   static, 0 in func and 1 in shift
 ==============================  =====  ======================================
 
 The reference register of each clock is the one nearest the mean arrival
-of its domain at each corner. The references of the sign-off of run 011
+of its domain at each corner. The references of the sign-off of run 020
 are given in the following table with their arrivals in ps, taken midway
 between early and late arrival with sign-off's own extraction. The FF
 figure belongs to the register nearest the mean at FF.
@@ -395,36 +454,115 @@ figure belongs to the register nearest the mean at FF.
 ========  =====  ================================================  =====  =====
 Clock     Mode   Reference register (clock pin) at SS              SS     FF
 ========  =====  ================================================  =====  =====
-clk_core  func   ``u_window.entry[17].mask[0]$_DFFE_PP_``          257.0  151.2
-clk_mc    func   ``u_axi.beat_data[247]$_DFFE_PP_``                212.4  127.6
-scan_clk  shift  ``u_return.records[27][18]$_DFFE_PP_``            258.5  152.1
+clk_core  func   ``u_size_table.hold_codes[14]$_DFFE_PP_``         257.0  151.2
+clk_mc    func   ``u_axi.beat_data[128]$_DFFE_PP_``                212.4  127.6
+scan_clk  shift  ``u_return.pop_count[2]$_DFFE_PP_``               258.5  152.1
 ========  =====  ================================================  =====  =====
 
+The registers differ from those named for release 1.0, but their arrivals
+equal those of run 011 to 0.1 ps, so the budgets stand where they stood.
+The SDC views anchor the budgets at registers whose SS arrival in run 020
+lies within 0.1 ps of these (``u_window.open_row[12][6]$_DFFE_PP_``,
+``u_axi.beat_data[128]$_DFFE_PP_`` and
+``u_window.open_row[1][14]$_DFFE_PP_``).
+
 The slack that the block leaves inside each budget is given in the
-following table, in ps, from the whole sign-off of run 011, with setup at
-SS and hold at FF.
+following table, in ps, from the sign-off of run 020, with setup at SS and
+hold at FF.
 
 ===========  =====  ===========  ==========  ============  ===========
 Ports        Mode   Input setup  Input hold  Output setup  Output hold
 ===========  =====  ===========  ==========  ============  ===========
-req_*        func   240.1        18.9        476.6         69.7
-ret_*        func   146.2        18.0        421.4         55.4
-irq_error    func                            371.0         117.1
-axi_*        func   138.4        15.4        315.3         55.7
-scan_in      shift  5,711.1      7.3
-scan_en      shift  4,923.6      21.3
-scan_out     shift                           5,578.5       114.5
+req_*        func   239.0        18.4        476.7         70.4
+ret_*        func   138.3        20.2        400.7         55.9
+irq_error    func                            369.8         113.7
+axi_*        func   138.4        15.3        315.1         55.7
+scan_in      shift  5,712.1      7.3
+scan_en      shift  4,924.5      21.3
+scan_out     shift                           5,577.5       114.5
 ===========  =====  ===========  ==========  ============  ===========
 
+Against release 1.0 (run 011), the ret setup slacks fell by 7.9 ps at the
+inputs and 20.7 ps at the outputs, because ``ret_ready`` and the
+``ret_error`` register now also drive the ``irq_error`` logic. The output
+hold of ``irq_error`` fell by 3.4 ps, because its register moved to the
+ungated branch, and the ret input hold rose by 2.2 ps. Every other slack
+moved by 1.2 ps or less.
+
 With a minimum input delay of 0, an input may change no earlier than the
-clock edge at the reference register. The block leaves 15.4 to 18.9 ps of
+clock edge at the reference register. The block leaves 15.3 to 20.2 ps of
 hold slack on its functional inputs at FF, which is all the margin there
 is for a neighbour whose clock runs early against the block's.
 
-8 Resets
+8 Error flag
+============
+
+8.1 Rule
+--------
+
+``irq_error`` is the block's sticky error flag for the chip's interrupt
+controller. It is driven by one register on clk_core and is a level,
+which stays high from the clk_core edge that sets it to the edge that
+clears it. From release 1.1 on, the events of the following table change
+it, each at the clk_core edge given (Ananke-RBS interface specification,
+section 6.3).
+
+===================================  ======  ===============================
+Event                                Effect  Edge
+===================================  ======  ===============================
+return beat with ``ret_error`` = 1   set     the edge at which the beat
+                                             transfers
+packet of the reserved kind          set     its decode edge
+CONFIG packet                        clear   its decode edge
+clk_core reset                       clear   every edge while the
+                                             synchronized reset is active
+===================================  ======  ===============================
+
+A return beat transfers at an edge where ``ret_valid`` and ``ret_ready``
+are both high. Every beat that the router takes with ``ret_error`` = 1 sets
+the flag, whatever the cause of the error: an AXI response other than
+OKAY, an RLAST out of place, or the cut of a clk_mc reset (section 9.3).
+When a set and the clear of a CONFIG fall on the same edge, the flag is
+set, so that no error is lost. A clk_core reset takes precedence over
+every set. The flag is cleared at the end of C1, the first clk_core cycle
+in which the synchronized reset is active, and the pin is 0 from the next
+cycle on (Ananke-RBS interface specification, section 11.2).
+
+The pin takes the new value within the output budget of section 7 after
+that edge, so the flag reads 1 in the cycle after an error beat. The
+register is clocked by the ungated branch of clk_core, so an error beat
+sets the flag even while the intake region's gate is closed because no
+request is pending. The flag stays a level on clk_core, and a receiver on
+another clock must synchronize it.
+
+Software clears the flag with a CONFIG packet. A flag that reads 1 after
+the CONFIG's decode edge reports a reserved packet decoded after it or an
+error beat that transferred at that edge or later. The router sees each
+error beat itself, with its ``ret_slot`` and ``ret_tile``. The flag tells
+software only that an error occurred since the last CONFIG, and not
+which.
+
+8.2 Release 1.0
+---------------
+
+In release 1.0 only a reserved packet set the flag. AXI errors and the
+error beats of a clk_mc reset were reported on ``ret_error`` alone and left
+the flag at 0. The register was clocked by the intake gate, so a clk_core
+reset that found the intake region asleep cleared the flag one cycle later
+than the other outputs. Software that reads the flag as a sign of a
+reserved packet alone must, from release 1.1 on, also read it as a sign of
+failed reads.
+
+Release 1.1 changed the layout of release 1.0 by an ECO for this rule. It
+added ten cells and removed two in the fan-in of the register, and moved
+the register's clock pin from a leaf of the intake tree to the nearest leaf
+of the ungated branch. The output budget of ``irq_error`` is unchanged
+(section 7).
+
+9 Resets
 ========
 
-8.1 Sequencing
+9.1 Sequencing
 --------------
 
 ``rst_core_n`` and ``rst_mc_n`` are asynchronous and active low, and each
@@ -450,27 +588,27 @@ needs 7.22 ns and a clk_mc reset alone 4.6 ns. Eight clk_core cycles leave
 1.3 ns for the pin edge and clock tolerance (Ananke-RBS design plan,
 section 5.3). The reset pins reach only the first stages of their
 synchronizers, within one period of the synchronizing clock, which the
-sign-off of run 011 meets with 864.8 ps to spare on ``rst_core_n`` and
-772.2 ps on ``rst_mc_n`` at SS.
+sign-off of run 020 meets with 864.8 ps to spare on ``rst_core_n`` and
+772.2 ps on ``rst_mc_n`` at SS, as run 011 did.
 
 The size RAMs are undefined at power-up and keep their contents over
 every reset. After power-up, software writes the slot registers (CONFIG)
 and the size of every tile it will fetch (SIZE) before the first FETCH.
 
-8.2 clk_core reset alone
+9.2 clk_core reset alone
 ------------------------
 
 The router sees ``req_ready`` and ``ret_valid`` low during the reset. Every
 fetch accepted before it is lost, with no beat returned, and the slot
-registers and ``irq_error`` are cleared. Software must write the slot
-registers again, and must write again any size group whose SIZE packet was
-accepted shortly before the reset, because it may or may not have been
-applied. The controller sees an AR that was already presented stay valid
-until it is accepted. ``axi_rready`` stays high, and the beats of every
-read accepted before the reset are taken and discarded. No new AR is
-presented until the reset ends.
+registers and ``irq_error`` are cleared (section 8.1). Software must write
+the slot registers again, and must write again any size group whose SIZE
+packet was accepted shortly before the reset, because it may or may not
+have been applied. The controller sees an AR that was already presented
+stay valid until it is accepted. ``axi_rready`` stays high, and the beats
+of every read accepted before the reset are taken and discarded. No new AR
+is presented until the reset ends.
 
-8.3 clk_mc reset alone
+9.3 clk_mc reset alone
 ----------------------
 
 The controller's port is reset at the same time, so its outstanding reads
@@ -479,13 +617,16 @@ queues and window fill. It receives every beat of every burst that was
 issued before the reset, in issue order, with ``ret_error`` set and zero
 data, and then normal beats for the bursts issued after the release. A
 tile can therefore arrive with some error beats and some good beats, and
-the router must treat the whole tile as failed and fetch it again.
+the router must treat the whole tile as failed and fetch it again. From
+release 1.1 on, each error beat also sets ``irq_error`` as it transfers
+(section 8.1). A clk_mc reset whose cut holds no beat leaves the flag as it
+was.
 
-9 Scan
-======
+10 Scan
+=======
 
-9.1 Pins
---------
+10.1 Pins
+---------
 
 The design has full scan, with eight chains. The scan pins and their use
 are given in the following table.
@@ -503,8 +644,8 @@ scan_in       8      chain inputs, bit n for chain n
 scan_out      8      chain outputs, bit n for chain n
 ============  =====  =====================================================
 
-9.2 Chains
-----------
+10.2 Chains
+-----------
 
 The chains are stitched during layout, after global placement, and
 ``scan_out`` is tied to 0 in the RTL. Chains 0 to 6 hold the clk_core flops
@@ -512,7 +653,9 @@ and chain 7 the clk_mc flops. Each domain's flops are cut into stripes of
 equal count from west to east, one stripe per chain, and each chain runs
 through its stripe in a snake of four-row bands. No chain ends on the first
 stage of a synchronizer. The chains of run 011 are given in the following
-table, as traced from the routed netlist.
+table, as traced from the routed netlist. They hold for release 1.1, whose
+netlist traces to the same lengths and polarities, because the ECO added no
+flop to a chain and moved none.
 
 =====  ========  =====  ==================
 Chain  Domain    Flops  scan_out polarity
@@ -527,17 +670,18 @@ Chain  Domain    Flops  scan_out polarity
 7      clk_mc    400    true
 =====  ========  =====  ==================
 
-The 7,486 flops are all in chains, each once. The ASAP7 scan flop has only
-an inverted output (QN), and each flop's QN drives the next flop's scan
-input, so the data are inverted at every stage of a chain. A chain with an
-odd number of flops therefore returns its input inverted at ``scan_out``,
-and the pattern generator takes the order and polarity of every flop from
-the netlist of the views. The longest chain takes 1,013 shift cycles, which
-is 10.13 us at 100 MHz. The scan shift check shifted patterns through all
-eight chains of run 011 in the simulator, 576 bits each, without a miss.
+The 7,486 functional flops are all in chains, each once. The 41 spare flops
+of section 12 are in no chain. The ASAP7 scan flop has only an inverted
+output (QN), and each flop's QN drives the next flop's scan input, so the
+data are inverted at every stage of a chain. A chain with an odd number of
+flops therefore returns its input inverted at ``scan_out``, and the pattern
+generator takes the order and polarity of every flop from the netlist of
+the views. The longest chain takes 1,013 shift cycles, which is 10.13 us at
+100 MHz. The scan shift check shifted patterns through all eight chains of
+run 011 and of release 1.1 in the simulator, 576 bits each, without a miss.
 
-9.3 Test sequence
------------------
+10.3 Test sequence
+------------------
 
 ``scan_mode`` is held at 1 through the whole test. Because it selects the
 clock at both root muxes, it should change only while all three clocks are
@@ -548,26 +692,29 @@ functional inputs must be held still around each capture edge, because the
 shift constraints bound them only by one scan period and check no hold on
 them. clk_core and clk_mc are held at 0.
 
-The arrivals of the scan_en and scan_mode trees at their loads are given
-in the following table, in ps, as measured in shift mode at SS on the
-layout of run 011 (late, derated). scan_mode was given a zero input delay
-on scan_clk for the measurement, so its figures are the tree's own delay.
-The arrival of scan_en at its port buffer includes the 4,000 ps input
-delay, counted from the clock arrival at the reference register.
+The arrivals of the scan_en and scan_mode trees at their loads are given in
+the following table, in ps, as measured in shift mode at SS on the layout
+of release 1.1 (late, derated). scan_mode was given a zero input delay on
+scan_clk for the measurement, so its figures are the tree's own delay. The
+arrival of scan_en at its port buffer includes the 4,000 ps input delay,
+counted from the clock arrival at the reference register.
 
 =========  ============  ==============  ===========  ==========
 Port       Loads         At port buffer  Latest load  Tree delay
 =========  ============  ==============  ===========  ==========
-scan_en    5,591         4,338.8         5,280.0      941.2
-scan_mode  8             16.9            213.7        196.8
+scan_en    5,591         4,312.7         5,240.0      927.3
+scan_mode  9             20.7            208.6        187.9
 =========  ============  ==============  ===========  ==========
 
-Both trees were measured at SS only. In the sign-off of run 011 the
-scan_en paths leave 4,923.6 ps of setup slack at SS and 21.3 ps of hold
-slack at FF (section 7). scan_mode is static in both modes, so sign-off
-does not time it.
+The ninth load of scan_mode, added by release 1.1, is a gate of the
+``irq_error`` logic. The tree delays are shorter than those given for
+release 1.0, which came from the flow's former extraction (section 5.2).
+Both trees were measured at SS only. In the sign-off of run 020 the scan_en
+paths leave 4,924.5 ps of setup slack at SS and 21.3 ps of hold slack at FF
+(section 7). scan_mode is static in both modes, so sign-off does not time
+it.
 
-10 Estimates from the macro views
+11 Estimates from the macro views
 =================================
 
 The nine macros have only a typical Liberty view, which every corner uses.
@@ -581,11 +728,11 @@ macro timing, all corners          typical view derated by 10% (early
                                    0.90, late 1.10) against 5% on cells
                                    and nets, read data 218 ps after the
                                    clock, 240 ps derated
-macro path slack (run 011)         setup 180.4 ps at SS (size RAM 1,
+macro path slack (run 020)         setup 180.3 ps at SS (size RAM 1,
                                    ``ce_in``), hold 17.5 ps at FF (FIFO
                                    RAM 0, ``wdata_in[58]``)
 power and IR drop                  the macros' Liberty power (33.8 mW in
-                                   run 011) with the locked limits' 22 mW
+                                   run 020) with the locked limits' 22 mW
                                    added
 block timing models                the same typical macro view in the SS
                                    and FF models
@@ -596,3 +743,68 @@ so the derate covers setup at SS and hold at FF only as far as 10% reaches.
 The chip level should keep its own margin on the paths that cross a macro
 and on the supply figures of section 6 until the macros have views for
 every corner.
+
+12 Spare cells
+==============
+
+12.1 Clusters
+-------------
+
+The ECO of release 1.1 placed 41 clusters of spare cells, 451 cells in
+all, for later fixes that change only metal and via layers. Each cluster
+holds the eleven cells of the following table, all of the kit's LVT
+flavour. A spare cell is named ``spare_<region>_<cluster>_<cell>``, with
+the clusters of each region numbered from 0 (``spare_window_7_nand0``, for
+example).
+
+==============  ===================  ===========
+Cell            Kit cell             In cluster
+==============  ===================  ===========
+inv0, inv1      INVx2_ASAP7_75t_L    2
+buf0, buf1      BUFx2_ASAP7_75t_L    2
+nand0, nand1    NAND2x1_ASAP7_75t_L  2
+nor0, nor1      NOR2x1_ASAP7_75t_L   2
+ao0             AO22x1_ASAP7_75t_L   1
+flop0           SDFHx1_ASAP7_75t_L   1
+tie             TIELOx1_ASAP7_75t_L  1
+==============  ===================  ===========
+
+Every input of a cluster, the flop's clock, data, scan enable and scan
+input included, is tied to the net ``spare_<region>_<cluster>_low``, which
+the cluster's own TIELOx1 drives. Every output is left open. The spare
+flops are in no scan chain and on no clock tree, so the chains keep their
+7,486 flops (section 10.2) and the clock domains their sinks (section 5.2).
+A fix that uses a spare flop must also connect its clock, and the flop
+stays outside the chains unless the fix stitches it in.
+
+The spare cells are in the netlist of the views, with their tie nets, and
+in the GDS. A chip-level test flow sees the spare flops as flops outside
+the chains with constant inputs.
+
+12.2 Placement
+--------------
+
+The clusters were divided among the clock regions by register count, with
+at least three per region. Each cluster was placed at a centre of its
+region's registers, and the cell origins of one cluster span at most
+3.3 um in x and 4.3 um in y. The clusters are listed by region in the
+following table, with the span of their cell origins in block coordinates.
+
+==========  ========  =====  ============  ===========
+Region      Clusters  Cells  x (um)        y (um)
+==========  ========  =====  ============  ===========
+intake      3         33     5.9-24.9      17.6-81.8
+size_table  3         33     15.0-110.8    57.8-93.7
+window      21        231    87.0-183.9    13.2-88.3
+return      11        121    15.7-102.1    7.6-41.6
+axi         3         33     134.7-177.8   5.4-8.9
+total       41        451
+==========  ========  =====  ============  ===========
+
+The window's clusters cover the east half of the core and the return's the
+south-west, with one between the FIFO RAMs. The intake's stand along the
+west edge around the queue RAM, the size_table's between and beside the
+size RAMs, and the axi's along the south edge east of the FIFO RAMs. The
+picture of the routed layout (doc/images/layout.png) outlines every cluster
+in white. The exact place of every spare cell is in the final DEF of
+release 1.1.
