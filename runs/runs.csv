@@ -32,3 +32,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 018,2026-12-25,4b3c1ea,bench,,,,,,,irq_error rule of release 1.1: six parts in axi_error pass; the four that expect the flag set fail on the RTL of release 1.0; bench 17/17, coverage 100%, mutants 29/30 and 20/20; gates closed at idle 12/12
 019,2026-12-25,895a1c6,views,0.1180,,0.0046,,,,make views_check on the layout of release 1.0 with OpenROAD's extraction: 12 of 12 items; every mode and corner within 12.6 ps of sign-off; shift-mode models added
 020,2026-12-25,8894f85,eco_signoff_record,0.1306,0,0.0073,0,0,10016,ECO of release 1.1 on release 1.0: 10 cone cells added, 2 swept, irq_error on the free clk_core branch, 41 spare clusters (451 cells); SIGNOFF PASS (29 checks) with frozen 7/7; figures renewed
+021,2026-12-25,8894f85,signoff_full,0.1306,0,0.0073,0,0,10016,make signoff from a clean checkout: release 1.0 rebuilt and ECO repeated (same final DEF as run 020); SIGNOFF PASS (29 checks; lock not applicable outside the project folder); clock report and every own check pass; 25 min 29 s
+022,2026-12-25,1a39798,signoff_release,0.1306,0,0.0073,0,0,10016,signoff run --release on the ECO layout: SIGNOFF PASS (30 checks; lock and frozen applicable) with nothing open; release 1.1
