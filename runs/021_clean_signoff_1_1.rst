@@ -15,7 +15,7 @@ d1467653d3e50650bc6f062f8b79fbec15153a53c6a134b380c6c435170b2b39), so the
 release rebuild and the ECO stage repeat exactly. The sign-off run ended::
 
   PASS  frozen       7 of 7 items passed, 167 s
-  PASS  ir           2 of 2 items passed
+  PASS  ir           2 of 2 items passed, 763 s
   PASS  record       23 of 23 items passed, 0 s
   SIGNOFF PASS ananke_rbs: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
