@@ -48,7 +48,6 @@ module ananke_rbs #(
   // Nets
   // ==========================================================================
 
-  wire clk_core_ungated;
   wire clk_mc_root;
   wire clk_intake;
   wire clk_size;
@@ -156,7 +155,6 @@ module ananke_rbs #(
     .rst_mc_n         (rst_mc_n),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
-    .clk_core_ungated (clk_core_ungated),
     .clk_mc_root      (clk_mc_root),
     .clk_intake       (clk_intake),
     .clk_size         (clk_size),
@@ -195,34 +193,28 @@ module ananke_rbs #(
   // Intake region
   // ==========================================================================
 
-  // A return beat that leaves with its error flag set raises irq_error, also
-  // while the intake region's gate is closed.
-  wire ret_error_beat = ret_valid & ret_ready & ret_error;
-
   rbs_intake u_intake (
-    .clk         (clk_intake),
-    .clk_ungated (clk_core_ungated),
-    .error_beat  (ret_error_beat),
-    .rst         (core_rst),
-    .awake       (intake_awake),
-    .busy        (intake_busy),
-    .wake_q      (wake_q),
-    .req_valid   (req_valid),
-    .req_ready   (req_ready),
-    .req_data    (req_data),
-    .irq_error   (irq_error),
-    .fq_valid    (fq_valid),
-    .fq_ready    (fq_ready),
-    .fq_stream   (fq_stream),
-    .fq_data     (fq_data),
-    .sz_valid    (sz_valid),
-    .sz_ready    (sz_ready),
-    .sz_stream   (sz_stream),
-    .sz_ref      (sz_ref),
-    .sz_y        (sz_y),
-    .sz_xg       (sz_xg),
-    .sz_codes    (sz_codes),
-    .sz_pending  (sz_pending)
+    .clk        (clk_intake),
+    .rst        (core_rst),
+    .awake      (intake_awake),
+    .busy       (intake_busy),
+    .wake_q     (wake_q),
+    .req_valid  (req_valid),
+    .req_ready  (req_ready),
+    .req_data   (req_data),
+    .irq_error  (irq_error),
+    .fq_valid   (fq_valid),
+    .fq_ready   (fq_ready),
+    .fq_stream  (fq_stream),
+    .fq_data    (fq_data),
+    .sz_valid   (sz_valid),
+    .sz_ready   (sz_ready),
+    .sz_stream  (sz_stream),
+    .sz_ref     (sz_ref),
+    .sz_y       (sz_y),
+    .sz_xg      (sz_xg),
+    .sz_codes   (sz_codes),
+    .sz_pending (sz_pending)
   );
 
   rbs_queue u_queue (

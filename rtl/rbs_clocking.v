@@ -11,7 +11,6 @@ module rbs_clocking (
   input  wire scan_mode,
   input  wire scan_en,
 
-  output wire clk_core_ungated,
   output wire clk_mc_root,
   output wire clk_intake,
   output wire clk_size,
@@ -63,9 +62,6 @@ module rbs_clocking (
     .scan_mode (scan_mode),
     .clk_out   (clk_core_root)
   );
-
-  // The free branch of clk_core, for the registers that must see every edge
-  assign clk_core_ungated = clk_core_root;
 
   rbs_clock_mux u_mc_root (
     .clk       (clk_mc),

@@ -4,8 +4,6 @@
 
 module rbs_intake (
   input  wire        clk,
-  // clk_core ahead of the region's gate, for irq_error
-  input  wire        clk_ungated,
   input  wire        rst,
   // awake is not needed here: req_ready is a register of this region, and
   // busy keeps the gate open while it is set
@@ -22,8 +20,6 @@ module rbs_intake (
   input  wire [63:0] req_data,
   // verilator lint_on UNUSEDSIGNAL
   output reg         irq_error,
-  // A return beat transfers with ret_error set
-  input  wire        error_beat,
 
   // FETCH to queue
   output reg         fq_valid,
@@ -128,19 +124,13 @@ module rbs_intake (
     end
   endgenerate
 
-  // irq_error is set by a reserved packet and, from release 1.1, by every
-  // return beat that transfers with ret_error set. Error beats leave while
-  // this region's gate may be closed, so the flag is clocked ahead of the
-  // gate. A set wins over a clear by CONFIG on the same edge, so that no
-  // error is lost. A decoded packet needs head_valid, which holds the gate
-  // open, so no packet is missed on the ungated clock.
-  always @(posedge clk_ungated) begin
+  always @(posedge clk) begin
     if (rst) begin
       irq_error <= 1'b0;
-    end else if (is_reserved | error_beat) begin
-      irq_error <= 1'b1;
     end else if (is_config) begin
       irq_error <= 1'b0;
+    end else if (is_reserved) begin
+      irq_error <= 1'b1;
     end
   end
 

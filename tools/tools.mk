@@ -26,9 +26,10 @@ export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_VT     = L R
 SYNTH_EFFORT = high
-SYNTH_STAGES = $(BUILD)/1_synth_stages
-SYNTH_LOG    = $(BUILD)/1_synth.log
-SYNTH_RECORD = $(BUILD)/1_synth.run.json
+SYNTH_DIR   ?= $(BUILD)
+SYNTH_STAGES = $(SYNTH_DIR)/1_synth_stages
+SYNTH_LOG    = $(SYNTH_DIR)/1_synth.log
+SYNTH_RECORD = $(SYNTH_DIR)/1_synth.run.json
 
 # The constraints source the sign-off helper for port budgets.
 SIGNOFF_SDC_DIR = /opt/signoff
@@ -37,7 +38,7 @@ SIGNOFF_SDC_DIR = /opt/signoff
 # delay (SDC-006) or an unclocked register (SDC-003) fails the step.
 SYNTH_FAILS  = SDC-002|SDC-003|SDC-006
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) design.json
+$(SYNTH_NETLIST): $(SYNTH_SOURCES) $(FUNC_SDC) $(SYNTH_SCRIPT)
 	@mkdir -p $(@D)
 	rm -f $@ $(SYNTH_RECORD)
 	DESIGN_TOP='$(DESIGN)' RTL_FILES='$(RTL_FILES)' WINDOW_DEPTH='$(WINDOW_DEPTH)' \
@@ -70,7 +71,7 @@ space := $(empty) $(empty)
 
 # The reference and the netlist copy lose scan_out, which only the stitched
 # chains drive.
-$(EQUIV_RESULT): $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/eqcheck.job
+$(EQUIV_RESULT): $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(SYNTH_SOURCES) tools/eqcheck.job
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
