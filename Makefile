@@ -13,23 +13,55 @@ WINDOW_DEPTH  = 48
 THREADS       = 4
 BUILD         = build/$(DESIGN)
 
-# The layout that the checks, views and sign-off read: from release 1.1 on,
-# the ECO on the routed database of release 1.0 (flow/eco.mk).
-FINAL_DIR    ?= $(BUILD)/eco
-
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
 MACROS        = fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
 
-RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FUNC_SDC      = constraints/func.sdc
-SHIFT_SDC     = constraints/shift.sdc
+BASE_RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BASE_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+FUNC_SDC          = constraints/func.sdc
+SHIFT_SDC         = constraints/shift.sdc
 
-SYNTH_NETLIST = $(BUILD)/1_synth.v
 GPL_NETLIST   = $(BUILD)/5_gpl.v
 GPL_DEF       = $(BUILD)/5_gpl.def
 
+# ============================================================================
+# Releases
+# ============================================================================
+
+# Release 1.0 is the base design of this checkout, built by the layout
+# stages. Each later release is an ECO on the layout of the one before it:
+# its sources are a copy of the base with the patches of eco/ applied, and
+# its layout is the ECO stage's (flow/eco.mk). RELEASE selects the level
+# that synthesis, checks and sign-off work on, empty for the base.
+RELEASES        = 1_1 1_2
+NEWEST_RELEASE  = 1_1
+RELEASE        ?=
+
+ifeq ($(RELEASE),)
+SOURCES        = .
+RTL_FILES      = $(BASE_RTL_FILES)
+BENCH_FILES    = $(BASE_BENCH_FILES)
+SYNTH_SOURCES  = $(RTL_FILES) design.json
+FINAL_DIR     ?= $(BUILD)
+SYNTH_DIR      = $(BUILD)
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+LEVEL_BUILD    = build
+else
+SOURCES        = $(BUILD)/release_$(RELEASE)/src
+RTL_FILES      = $(addprefix $(SOURCES)/,$(BASE_RTL_FILES))
+BENCH_FILES    = $(addprefix $(SOURCES)/,$(BASE_BENCH_FILES))
+SYNTH_SOURCES  = $(SOURCES)/sources.ok
+FINAL_DIR     ?= $(BUILD)/release_$(RELEASE)
+SYNTH_DIR      = $(BUILD)/release_$(RELEASE)
+SIGNOFF_CONFIG = signoff/$(DESIGN)_$(RELEASE).toml
+LEVEL_BUILD    = build/release_$(RELEASE)
+endif
+
+SYNTH_NETLIST = $(SYNTH_DIR)/1_synth.v
+
+# Views and pictures are of the newest release.
+RELEASED_DIR  = $(BUILD)/release_$(NEWEST_RELEASE)
 
 # Tool commands and rules are kept apart, so that a change of tools stays in
 # one folder.
@@ -40,10 +72,9 @@ include tools/tools.mk
 include flow/own_checks.mk
 include flow/gate_check.mk
 include flow/irq_cases.mk
-include flow/release.mk
 include flow/eco.mk
 
-.PHONY: synth equiv model bench early check
+.PHONY: synth equiv model bench bench_newest early check
 
 # ============================================================================
 # Build
@@ -66,15 +97,19 @@ model:
 
 BENCH_CHECKS = lock,design,bench,coverage,mutants
 
-bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench
+bench: $(SYNTH_SOURCES)
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(LEVEL_BUILD)/signoff/bench
+
+# The bench of the newest release runs on its patched sources.
+bench_newest:
+	$(MAKE) --no-print-directory RELEASE=$(NEWEST_RELEASE) bench
 
 early: $(GPL_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(GPL_DEF) --out build/signoff/early
 
 # Every step runs, whatever failed before it, and the summary is the last
 # line of the output.
-CHECKS = bench synth place equiv early layout_check
+CHECKS = bench bench_newest synth place equiv early layout_check
 
 check:
 	@passed=0; failed=0; begin=$$(date +%s); \

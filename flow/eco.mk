@@ -1,48 +1,134 @@
 # ----------------------------------------------------------------------------
-# eco.mk  Release 1.1: functional ECO and spare cells on release 1.0
+# eco.mk  Release sources, ECO stages and their checks
 # ----------------------------------------------------------------------------
 
-# The change of release 1.1 reaches these registers of the new netlist. Their
-# fan-in cones are copied into the routed database of release 1.0.
-ECO_REGISTERS   = u_intake.irq_error
-ECO_START       = $(RELEASE_1_0_BUILD)/final.odb
-export ECO_DIR  = $(BUILD)/eco
-
-ECO_CONE_FILE   = $(ECO_DIR)/cone.tcl
-
 # Every spare cell's name matches this pattern (flow/eco_spares.tcl).
-SPARE_CELLS     = spare_*
+SPARE_CELLS = spare_*
+
+# ============================================================================
+# Release sources
+# ============================================================================
+
+# A release's sources are the base RTL and testbench with the patches of
+# every release up to it applied in order. A patch that does not apply
+# exactly fails the copy.
+PATCHES_1_1 = $(sort $(wildcard eco/release_1_1/*.patch))
+PATCHES_1_2 = $(PATCHES_1_1) $(sort $(wildcard eco/release_1_2/*.patch))
+
+# The copy's design description names the copied files.
+define release_design_json
+import json, sys
+design = json.load(open("design.json"))
+prefix = sys.argv[1] + "/"
+design["files"] = [prefix + name for name in design["files"]]
+design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]
+design["model"] = prefix + design["model"]
+json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=2)
+endef
+export release_design_json
+
+define release_sources
+$(BUILD)/release_$(1)/src/sources.ok: design.json $(BASE_RTL_FILES) $(wildcard tb/*.sv tb/cells/*.v) $(PATCHES_$(1))
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	cp -r rtl tb $$(@D)
+	for patch in $(PATCHES_$(1)); do \
+	  patch -p1 --fuzz=0 --forward --no-backup-if-mismatch --quiet -d $$(@D) < $$$$patch \
+	    || { echo "$$$$patch does not apply to the sources of release $(1)"; exit 1; }; \
+	done
+	python3 -c "$$$$release_design_json" $$(@D)
+	@echo "release $(1): $$(words $(PATCHES_$(1))) patches applied in $$(@D)"
+	touch $$@
+endef
+$(foreach release,$(RELEASES),$(eval $(call release_sources,$(release))))
+
+# A release's synthesis runs at its own level, unless that is this one,
+# whose netlist rule comes from tools.mk.
+define release_synth
+$(BUILD)/release_$(1)/1_synth.v: $(BUILD)/release_$(1)/src/sources.ok $(FUNC_SDC) $(SYNTH_SCRIPT)
+	$(MAKE) --no-print-directory RELEASE=$(1) synth
+endef
+$(foreach release,$(filter-out $(RELEASE),$(RELEASES)),$(eval $(call release_synth,$(release))))
+
+.PHONY: sources
+
+sources: $(SYNTH_SOURCES)
+
+# ============================================================================
+# Release 1.1: functional ECO on the routed layout of release 1.0
+# ============================================================================
+
+# The change of release 1.1 reaches these registers of its netlist. Their
+# fan-in cones are copied into the routed database of release 1.0.
+ECO_1_1_DIR       = $(BUILD)/release_1_1
+ECO_REGISTERS_1_1 = u_intake.irq_error
+BASE_DEF_SHA256   = f4d6f2c8c912e7311851a1bcf19fd86a163c5d9804cb72d1bfc1d18816e4b42e
+
+# The ECO starts only from the released layout of 1.0, checked by its DEF.
+$(BUILD)/final.released: $(BUILD)/final.def
+	@echo '$(BASE_DEF_SHA256)  $<' | sha256sum --check --quiet \
+	  || { echo "$< is not the final DEF of release 1.0: the ECO of release 1.1 does not start"; exit 1; }
+	touch $@
+
+$(ECO_1_1_DIR)/eco.sha256: flow/eco.tcl flow/eco_spares.tcl flow/extract.tcl $(LATE_COMMON) \
+                           $(ECO_1_1_DIR)/cone.tcl $(BUILD)/final.odb $(BUILD)/final.released FORCE
+	$(late_stamp)
+
+$(ECO_1_1_DIR)/final.odb $(ECO_1_1_DIR)/final.def $(ECO_1_1_DIR)/final.v $(ECO_1_1_DIR)/final.spef &: $(ECO_1_1_DIR)/eco.sha256
+	ECO_DIR=$(ECO_1_1_DIR) ECO_START_ODB=$(BUILD)/final.odb ECO_CONE=$(ECO_1_1_DIR)/cone.tcl \
+	  $(PNR) flow/eco.tcl > $(ECO_1_1_DIR)/eco.log 2>&1 || { tail -n 30 $(ECO_1_1_DIR)/eco.log; exit 1; }
+	@grep -E '^(Clock of|Cone cells|Cells removed|Spares|Nets to route)' $(ECO_1_1_DIR)/eco.log
+
+# ============================================================================
+# Release 1.2: metal-only ECO on the routed layout of release 1.1
+# ============================================================================
+
+# The patch is found by comparing the changed register's cone in the new
+# netlist with the one in the database of release 1.1, and built from that
+# release's spare cells.
+ECO_1_2_DIR            = $(BUILD)/release_1_2
+ECO_REGISTERS_1_2      = u_intake.irq_error
+RELEASE_1_1_DEF_SHA256 = d1467653d3e50650bc6f062f8b79fbec15153a53c6a134b380c6c435170b2b39
+
+$(ECO_1_1_DIR)/final.released: $(ECO_1_1_DIR)/final.def
+	@echo '$(RELEASE_1_1_DEF_SHA256)  $<' | sha256sum --check --quiet \
+	  || { echo "$< is not the final DEF of release 1.1: the ECO of release 1.2 does not start"; exit 1; }
+	touch $@
+
+$(ECO_1_2_DIR)/eco.sha256: flow/eco_metal.tcl flow/extract.tcl $(LATE_COMMON) \
+                           $(ECO_1_2_DIR)/cone.tcl $(ECO_1_1_DIR)/final.odb $(ECO_1_1_DIR)/final.released FORCE
+	$(late_stamp)
+
+$(ECO_1_2_DIR)/final.odb $(ECO_1_2_DIR)/final.def $(ECO_1_2_DIR)/final.v $(ECO_1_2_DIR)/final.spef &: $(ECO_1_2_DIR)/eco.sha256
+	ECO_DIR=$(ECO_1_2_DIR) ECO_START_ODB=$(ECO_1_1_DIR)/final.odb ECO_CONE=$(ECO_1_2_DIR)/cone.tcl \
+	  $(PNR) flow/eco_metal.tcl > $(ECO_1_2_DIR)/eco.log 2>&1 || { tail -n 30 $(ECO_1_2_DIR)/eco.log; exit 1; }
+	@grep -E '^(Cone of|Patch|Spare cluster|  spare_|Patched cone|Nets to route)' $(ECO_1_2_DIR)/eco.log
+
+# ============================================================================
+# Layout of a release
+# ============================================================================
+
+# The changed registers' fan-in cones in a release's netlist
+$(BUILD)/release_%/cone.tcl: $(BUILD)/release_%/1_synth.v flow/eco_cone.tcl
+	@mkdir -p $(@D)
+	ECO_NETLIST=$< ECO_REGISTERS='$(ECO_REGISTERS_$*)' ECO_CONE=$@.tmp \
+	  $(PNR) flow/eco_cone.tcl > $(@D)/cone.log 2>&1 || { tail -n 30 $(@D)/cone.log; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+	@grep -E '^(Cones|  input)' $(@D)/cone.log
+
+$(BUILD)/release_%/final.gds: $(BUILD)/release_%/final.def flow/gds_merge.py
+	$(KLAYOUT_PYTHON) flow/gds_merge.py --def $< --lyt $(KLAYOUT_TECH) --top $(DESIGN_NAME) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --cells $(CELL_GDS) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(@D)/gds.log 2>&1 \
+	  || { tail -n 20 $(@D)/gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(@D)/gds.log
 
 .PHONY: eco eco_gds equiv_eco
 
-$(ECO_CONE_FILE): $(SYNTH_NETLIST) flow/eco_cone.tcl
-	@mkdir -p $(@D)
-	ECO_NETLIST=$(SYNTH_NETLIST) ECO_REGISTERS='$(ECO_REGISTERS)' ECO_CONE=$@.tmp \
-	  $(PNR) flow/eco_cone.tcl > $(ECO_DIR)/cone.log 2>&1 || { tail -n 30 $(ECO_DIR)/cone.log; rm -f $@.tmp; exit 1; }
-	mv $@.tmp $@
-	@grep -E '^(Cones|  input)' $(ECO_DIR)/cone.log
+eco:     $(FINAL_DIR)/final.def
+eco_gds: $(FINAL_DIR)/final.gds
 
-# The start database is the release's, checked by its final DEF.
-$(ECO_START): $(RELEASE_1_0_BUILD)/final.sha256.ok
-
-$(ECO_DIR)/eco.sha256: flow/eco.tcl flow/eco_spares.tcl flow/extract.tcl $(LATE_COMMON) $(ECO_CONE_FILE) $(ECO_START) FORCE
-	$(late_stamp)
-
-$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef &: $(ECO_DIR)/eco.sha256
-	ECO_START_ODB=$(ECO_START) ECO_CONE=$(ECO_CONE_FILE) \
-	  $(PNR) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -n 30 $(ECO_DIR)/eco.log; exit 1; }
-	@grep -E '^(Clock of|Cone cells|Cells removed|Spares|Nets to route)' $(ECO_DIR)/eco.log
-
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds_merge.py
-	$(KLAYOUT_PYTHON) flow/gds_merge.py --def $< --lyt $(KLAYOUT_TECH) --top $(DESIGN_NAME) \
-	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --cells $(CELL_GDS) \
-	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(ECO_DIR)/gds.log 2>&1 \
-	  || { tail -n 20 $(ECO_DIR)/gds.log; rm -f $@; exit 1; }
-	@tail -n 1 $(ECO_DIR)/gds.log
-
-eco:     $(ECO_DIR)/final.def
-eco_gds: $(ECO_DIR)/final.gds
-
-# The ECO's netlist against the RTL, by the equivalence check of tools.mk
-equiv_eco: $(ECO_DIR)/final.v
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_DIR)/final.v EQUIV_DIR=$(ECO_DIR)/equiv
+# The ECO netlist of this level against its sources, by the equivalence
+# check of tools.mk
+equiv_eco: $(FINAL_DIR)/final.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_DIR)/final.v EQUIV_DIR=$(FINAL_DIR)/equiv

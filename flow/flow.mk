@@ -237,18 +237,18 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
 
 .PHONY: floorplan pdn scan_swap place cts route final gds layout_check layout_check_cases placement_image congestion_image FORCE
 
-# The committed pictures are of the released layout in FINAL_DIR: its cells
-# by unit, and the overflow of its last global route over them.
-$(IMAGE_DIR)/placement.png: $(FINAL_DIR)/final.def flow/image.tcl
+# The committed pictures are of the newest release's layout: its cells by
+# unit, and the overflow of its last global route over them.
+$(IMAGE_DIR)/placement.png: $(RELEASED_DIR)/final.def flow/image.tcl
 	@mkdir -p $(@D) $(BUILD)
 	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) $(IMAGE_TOOL) flow/image.tcl \
 	  > $(BUILD)/placement_image.log 2>&1 || { tail -n 20 $(BUILD)/placement_image.log; exit 1; }
 
 CONGESTION_IMAGE_RESOLUTION = 0.1
 
-$(IMAGE_DIR)/congestion.png: $(FINAL_DIR)/final.def flow/congestion_image.tcl
+$(IMAGE_DIR)/congestion.png: $(RELEASED_DIR)/final.def flow/congestion_image.tcl
 	@mkdir -p $(@D) $(BUILD)
-	IMAGE_DEF=$< IMAGE_MARKERS=$(FINAL_DIR)/congestion.rpt IMAGE_FILE=$@ IMAGE_RESOLUTION=$(CONGESTION_IMAGE_RESOLUTION) \
+	IMAGE_DEF=$< IMAGE_MARKERS=$(RELEASED_DIR)/congestion.rpt IMAGE_FILE=$@ IMAGE_RESOLUTION=$(CONGESTION_IMAGE_RESOLUTION) \
 	  $(IMAGE_TOOL) flow/congestion_image.tcl > $(BUILD)/congestion_image.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/congestion_image.log; exit 1; }
 	@grep -E '^(overflow markers|no overflow report)' $(BUILD)/congestion_image.log

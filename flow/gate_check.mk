@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # The model and bench lists come from own_checks.mk, which is included first.
-GATE_WORK    ?= build/gate_idle
+GATE_WORK    ?= $(LEVEL_BUILD)/gate_idle
 GATE_RTL     ?= $(RTL_FILES)
 GATE_BENCH    = $(BENCH_FILES) tb/gate_idle_tb.sv
 GATE_RUNS    := $(shell $(PYTHON) -c 'import json; print(" ".join(arg.split("=", 1)[1] \

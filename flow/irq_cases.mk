@@ -1,32 +1,48 @@
 # ----------------------------------------------------------------------------
-# irq_cases.mk  irq_error parts on the RTL and on release 1.0
+# irq_cases.mk  irq_error parts on a release and on older RTL
 # ----------------------------------------------------------------------------
 
-# The model, bench and cell lists come from own_checks.mk, which is included first.
-IRQ_WORK      ?= build/irq_cases
-IRQ_COMMIT    ?=
-IRQ_RELEASE   ?= 7785f27
+# The parts, their probe wrapper and the model lists come with the sources of
+# release 1.1 and later, so these targets run at such a level (RELEASE=1_1 or
+# 1_2). Each release adds its parts to those of the release before it.
+IRQ_WORK      ?= $(LEVEL_BUILD)/irq_cases
 IRQ_RECORD    ?= tests/cases/irq_cases_release_1_0.txt
-IRQ_BENCH      = $(BENCH_FILES) tb/irq_probe_tb.sv
-IRQ_PARTS      = irq_beat irq_beat_asleep irq_config_beat irq_config_clear irq_reset_core irq_reset_mc
+IRQ_BENCH      = $(BENCH_FILES) $(SOURCES)/tb/irq_probe_tb.sv
+IRQ_PARTS_1_1  = irq_beat irq_beat_asleep irq_config_beat irq_config_clear irq_reset_core irq_reset_mc
+IRQ_PARTS_1_2  = $(IRQ_PARTS_1_1) keep_set keep_clear keep_off_clears keep_beat keep_off_beat keep_reset
+IRQ_PARTS      = $(IRQ_PARTS_$(RELEASE))
 IRQ_SET_PARTS  = irq_beat irq_beat_asleep irq_config_beat irq_reset_mc
 
-IRQ_CASES = $(PYTHON) tests/cases/irq_cases.py --rtl $(RTL_FILES) \
-              --models $(KIT_CELL_MODELS) $(MACRO_MODELS) --bench $(IRQ_BENCH) --sim '$(SIM)'
+IRQ_CASES = $(PYTHON) tests/cases/irq_cases.py --models $(KIT_CELL_MODELS) $(MACRO_MODELS) \
+              --bench $(IRQ_BENCH) --sim '$(SIM)'
 
-.PHONY: irq_cases irq_cases_release_1_0
+# The keep bit parts that expect irq_error held, on the RTL of release 1.1
+KEEP_RTL_1_1    = $(addprefix $(BUILD)/release_1_1/src/,$(BASE_RTL_FILES))
+KEEP_RECORD    ?= tests/cases/keep_cases_release_1_1.txt
+KEEP_HELD_PARTS = keep_set keep_reset
+
+.PHONY: irq_cases irq_cases_release_1_0 keep_cases_release_1_1
 
 # ============================================================================
 # Checks
 # ============================================================================
 
-# Every part passes on the RTL, with the probes of the wrapper taken
-irq_cases:
-	$(IRQ_CASES) $(if $(IRQ_COMMIT),--commit $(IRQ_COMMIT)) --work $(IRQ_WORK)/pass_$(or $(IRQ_COMMIT),work_tree) \
-	  --parts $(IRQ_PARTS) --expect pass
+# Every part of the release passes on its RTL, with the probes of the wrapper
+# taken. A level without parts fails here rather than run nothing.
+irq_cases: $(SYNTH_SOURCES)
+	@test -n "$(IRQ_PARTS)" || { echo "irq_cases: no irq_error parts at RELEASE=$(RELEASE)"; exit 1; }
+	$(IRQ_CASES) --rtl $(RTL_FILES) --work $(IRQ_WORK)/pass --parts $(IRQ_PARTS) --expect pass
 
-# Every part that expects irq_error set must fail on release 1.0, which set
-# the flag on reserved packets only
-irq_cases_release_1_0:
-	$(IRQ_CASES) $(if $(IRQ_RELEASE),--commit $(IRQ_RELEASE)) --work $(IRQ_WORK)/fail_$(or $(IRQ_RELEASE),work_tree) \
-	  --parts $(IRQ_SET_PARTS) --expect fail --record $(IRQ_RECORD)
+# Every part that expects irq_error set must fail on the base RTL of release
+# 1.0, which set the flag on reserved packets only
+irq_cases_release_1_0: $(SYNTH_SOURCES)
+	$(IRQ_CASES) --rtl $(BASE_RTL_FILES) --work $(IRQ_WORK)/release_1_0 \
+	  --parts $(IRQ_SET_PARTS) --expect fail --record $(IRQ_RECORD) \
+	  --command 'make RELEASE=$(RELEASE) irq_cases_release_1_0'
+
+# Every keep bit part that expects the flag held must fail on the RTL of
+# release 1.1, whose CONFIG clears the flag whatever its bit 10
+keep_cases_release_1_1: $(SYNTH_SOURCES) $(BUILD)/release_1_1/src/sources.ok
+	$(IRQ_CASES) --rtl $(KEEP_RTL_1_1) --work $(IRQ_WORK)/release_1_1 \
+	  --parts $(KEEP_HELD_PARTS) --expect fail --record $(KEEP_RECORD) \
+	  --command 'make RELEASE=$(RELEASE) keep_cases_release_1_1'

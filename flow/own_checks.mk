@@ -2,17 +2,16 @@
 # own_checks.mk  Scan, reset, area and power checks of the block
 # ----------------------------------------------------------------------------
 
-OWN_BUILD ?= build/own
+OWN_BUILD ?= $(LEVEL_BUILD)/own
 PYTHON    ?= python3
 
 # The final layout once it exists, else the placed one. Utilization is
-# planned on the placed design, before the clock tree and hold repair. The
-# ECO of release 1.1 keeps the placement of release 1.0, so that release's
-# placed stage stands for both.
+# planned on the placed design, before the clock tree and hold repair. Every
+# ECO keeps the placement of release 1.0, so its placed stage stands for all.
 NETLIST    ?= $(firstword $(wildcard $(FINAL_DIR)/final.v) $(BUILD)/6_place.v)
 DEF        ?= $(firstword $(wildcard $(FINAL_DIR)/final.def) $(BUILD)/6_place.def)
 SPEF       ?= $(wildcard $(FINAL_DIR)/final.spef)
-PLACED_DEF ?= $(firstword $(wildcard $(RELEASE_1_0_BUILD)/6_place.def) $(BUILD)/6_place.def)
+PLACED_DEF ?= $(BUILD)/6_place.def
 
 # ============================================================================
 # Inputs and limits
@@ -22,7 +21,6 @@ CELL_LIBERTY    = $(SS_LIBS)
 CELL_LEFS       = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 MACRO_MODELS    = $(foreach macro,$(MACROS),rtl/sram_models/$(macro).v)
 KIT_CELL_MODELS = tb/cells/ICGx1_ASAP7_75t_L.v tb/cells/AO22x1_ASAP7_75t_L.v tb/cells/INVx1_ASAP7_75t_L.v
-BENCH_FILES    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 # Targets of the specification
 SLVT_LIMIT         = 32

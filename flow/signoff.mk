@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 SIGNOFF_JOBS = 8
-SIGNOFF_OUT  = build/signoff
+SIGNOFF_OUT  = $(LEVEL_BUILD)/signoff
 
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
@@ -27,7 +27,7 @@ CLOCK_LIBS_SS = $(LIB_FILES)
 CLOCK_LIBS_TT = $(subst _SS_,_TT_,$(SS_LIBS)) $(MACRO_LIBS)
 CLOCK_LIBS_FF = $(FAST_LIB_FILES)
 
-CLOCK_REPORT_DIR = $(BUILD)/clock_report
+CLOCK_REPORT_DIR = $(FINAL_DIR)/clock_report
 CLOCK_REPORTS    = $(foreach m,$(CLOCK_MODES),$(foreach c,$(CLOCK_CORNERS),$(CLOCK_REPORT_DIR)/$(m)_$(c).log))
 
 $(CLOCK_REPORT_DIR)/%.log: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.spef scripts/clock_report.tcl constraints/func.sdc constraints/shift.sdc
@@ -42,7 +42,7 @@ $(CLOCK_REPORT_DIR)/%.log: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.spef script
 	sed -n '/^Clock arrivals/,$$p' $@.tmp; \
 	if [ $$status -eq 0 ]; then mv $@.tmp $@; else echo "clock report failed: $@.tmp"; exit 1; fi
 
-.PHONY: clock_report clock_record clock_report_cases scan_controls signoff signoff_record signoff_timing layout_image regions_image
+.PHONY: clock_report clock_record clock_report_cases scan_controls signoff signoff_level signoff_record signoff_timing layout_image regions_image
 
 clock_report: $(CLOCK_REPORTS)
 
@@ -76,7 +76,7 @@ scan_controls: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.spef scripts/scan_contr
 
 LAYOUT_IMAGE_RESOLUTION = 0.1
 
-$(IMAGE_DIR)/layout.png: $(FINAL_DIR)/final.def flow/layout_image.tcl
+$(IMAGE_DIR)/layout.png: $(RELEASED_DIR)/final.def flow/layout_image.tcl
 	@mkdir -p $(@D) $(BUILD)
 	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(LAYOUT_IMAGE_RESOLUTION) $(IMAGE_TOOL) flow/layout_image.tcl \
 	  > $(BUILD)/layout_image.log 2>&1 || { tail -n 20 $(BUILD)/layout_image.log; exit 1; }
@@ -88,7 +88,7 @@ layout_image: $(IMAGE_DIR)/layout.png
 # README
 REGIONS_IMAGE_RESOLUTION = 0.1
 
-$(IMAGE_DIR)/regions.png: $(FINAL_DIR)/final.def flow/readme_image.tcl
+$(IMAGE_DIR)/regions.png: $(RELEASED_DIR)/final.def flow/readme_image.tcl
 	@mkdir -p $(@D) $(BUILD)
 	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(REGIONS_IMAGE_RESOLUTION) $(IMAGE_TOOL) flow/readme_image.tcl \
 	  > $(BUILD)/regions_image.log 2>&1 || { tail -n 20 $(BUILD)/regions_image.log; exit 1; }
@@ -102,7 +102,7 @@ regions_image: $(IMAGE_DIR)/regions.png
 
 # A whole run takes 10 to 25 minutes and much memory: one at a time. The
 # project's own checks follow it, and every step runs whatever failed before.
-signoff: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds
+signoff_level: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 \
@@ -111,6 +111,17 @@ signoff: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds
 	  $(MAKE) --no-print-directory $$step || { echo "$$step failed"; failed=$$((failed + 1)); }; \
 	done; \
 	test $$failed -eq 0
+
+# Every level in order, each signed off by its own configuration: the base
+# layout of release 1.0, then the ECO of each later release on the one before.
+signoff:
+	@failed=""; \
+	for release in "" $(RELEASES); do \
+	  echo "==== sign-off of release $${release:-1_0}"; \
+	  $(MAKE) --no-print-directory RELEASE=$$release signoff_level || failed="$$failed $${release:-1_0}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off failed for release:$$failed"; exit 1; fi; \
+	echo "every release signed off"
 
 # Renews the figures of runs/signoff.csv, which the record check holds later
 # runs to. Run it after a change that moves them, and commit the file.

@@ -55,11 +55,11 @@ views: $(VIEWS)
 # Views
 # ============================================================================
 
-$(VIEW).gds: $(FINAL_DIR)/final.gds
+$(VIEW).gds: $(RELEASED_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW).lef $(VIEW).v &: $(FINAL_DIR)/final.odb flow/views_layout.tcl
+$(VIEW).lef $(VIEW).v &: $(RELEASED_DIR)/final.odb flow/views_layout.tcl
 	@mkdir -p $(@D) $(VIEWS_WORK)
 	VIEWS_ODB=$< VIEWS_LEF_OUT=$(VIEW).lef VIEWS_NETLIST_OUT=$(VIEW).v \
 	  $(PNR) flow/views_layout.tcl > $(VIEWS_WORK)/layout.log 2>&1 \
@@ -71,17 +71,17 @@ $(VIEW).lef $(VIEW).v &: $(FINAL_DIR)/final.odb flow/views_layout.tcl
 # the layout's SPEF.
 VIEWS_LAYOUT_SPEF = $(VIEWS_WORK)/layout.spef
 
-$(VIEWS_LAYOUT_SPEF): $(FINAL_DIR)/final.odb flow/extract.tcl flow/views_extract.tcl
+$(VIEWS_LAYOUT_SPEF): $(RELEASED_DIR)/final.odb flow/extract.tcl flow/views_extract.tcl
 	@mkdir -p $(@D)
 	VIEWS_ODB=$< VIEWS_SPEF_OUT=$@ $(PNR) flow/views_extract.tcl > $(VIEWS_WORK)/extract.log 2>&1 \
 	  || { tail -n 30 $(VIEWS_WORK)/extract.log; rm -f $@; exit 1; }
 	@grep -E '^\[INFO RCX-0045\]' $(VIEWS_WORK)/extract.log
 
-$(VIEW)_%.sdc: $(FINAL_DIR)/final.odb $(VIEWS_LAYOUT_SPEF) flow/views_sdc.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+$(VIEW)_%.sdc: $(RELEASED_DIR)/final.odb $(VIEWS_LAYOUT_SPEF) flow/views_sdc.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 	@mkdir -p $(@D) $(VIEWS_WORK)
 	@test -n '$(VIEWS_SDC_$*)' || { echo "no constraints for mode $*"; exit 1; }
 	VIEWS_MODE=$* VIEWS_MODE_SDC=$(VIEWS_SDC_$*) VIEWS_CORNER=$(VIEWS_SDC_CORNER) \
-	VIEWS_ODB=$(FINAL_DIR)/final.odb VIEWS_SPEF=$(VIEWS_LAYOUT_SPEF) VIEWS_SDC_OUT=$@ \
+	VIEWS_ODB=$(RELEASED_DIR)/final.odb VIEWS_SPEF=$(VIEWS_LAYOUT_SPEF) VIEWS_SDC_OUT=$@ \
 	  $(PNR) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 \
 	  || { tail -n 30 $(VIEWS_WORK)/sdc_$*.log; rm -f $@; exit 1; }
 
@@ -94,11 +94,11 @@ $(VIEWS_WORK)/model_%.sdc: $(VIEW)_%.sdc
 # One model a mode and corner, such as ananke_rbs_shift_SS.lib
 VIEWS_MODEL_SDCS = $(foreach m,$(VIEWS_MODEL_MODES),$(VIEWS_WORK)/model_$(m).sdc)
 
-$(VIEW)_%.lib: $(FINAL_DIR)/final.odb $(VIEWS_LAYOUT_SPEF) $(VIEWS_MODEL_SDCS) flow/views_model.tcl
+$(VIEW)_%.lib: $(RELEASED_DIR)/final.odb $(VIEWS_LAYOUT_SPEF) $(VIEWS_MODEL_SDCS) flow/views_model.tcl
 	@test -n '$(filter $(call views_mode,$*),$(VIEWS_MODEL_MODES))' || { echo "no model mode in $*"; exit 1; }
 	@test -n '$(VIEWS_LIBS_$(call views_corner,$*))' || { echo "no libraries for corner $(call views_corner,$*)"; exit 1; }
 	VIEWS_MODE=$(call views_mode,$*) VIEWS_CORNER=$(call views_corner,$*) \
-	VIEWS_ODB=$(FINAL_DIR)/final.odb VIEWS_SPEF=$(VIEWS_LAYOUT_SPEF) \
+	VIEWS_ODB=$(RELEASED_DIR)/final.odb VIEWS_SPEF=$(VIEWS_LAYOUT_SPEF) \
 	VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_$(call views_mode,$*).sdc VIEWS_LIB_OUT=$@ \
 	  $(PNR) flow/views_model.tcl > $(VIEWS_WORK)/model_$*.log 2>&1 \
 	  || { tail -n 30 $(VIEWS_WORK)/model_$*.log; rm -f $@; exit 1; }
@@ -120,6 +120,7 @@ $(VIEW)_%.spef: $(VIEWS_LAYOUT_SPEF) $(VIEWS_RC_RULES)
 # session runs whatever failed before it. The summary holds the worst slacks
 # to the sign-off record, within the band of its record check.
 VIEWS_SIGNOFF_RECORD = runs/signoff.csv
+VIEWS_SIGNOFF_NAME   = $(DESIGN)_$(NEWEST_RELEASE)
 VIEWS_SLACK_BAND_PCT = 2
 
 views_check: $(VIEWS)
@@ -146,7 +147,7 @@ views_check: $(VIEWS)
 	done; \
 	VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_MODEL_MODES='$(VIEWS_MODEL_MODES)' VIEWS_MODEL_CORNERS='$(VIEWS_MODEL_CORNERS)' \
 	VIEWS_SCAN_MODES='$(VIEWS_SCAN_MODES)' VIEWS_CORNERS='$(VIEWS_CORNERS)' VIEWS_MODES='$(VIEWS_MODES)' \
-	VIEWS_SIGNOFF_RECORD=$(VIEWS_SIGNOFF_RECORD) VIEWS_SLACK_BAND_PCT=$(VIEWS_SLACK_BAND_PCT) \
+	VIEWS_SIGNOFF_RECORD=$(VIEWS_SIGNOFF_RECORD) VIEWS_SIGNOFF_NAME=$(VIEWS_SIGNOFF_NAME) VIEWS_SLACK_BAND_PCT=$(VIEWS_SLACK_BAND_PCT) \
 	  tclsh flow/views_check_summary.tcl || failed=$$((failed + 1)); \
 	test $$failed -eq 0
 

@@ -104,15 +104,20 @@ if {[llength $violated]} {
   judge 1 "setup and hold met in every mode and corner"
 }
 
-# The figures of the last sign-off run, in ns
+# The figures of the release's last sign-off run, in ns
+set record [dict create]
 set input [open $::env(VIEWS_SIGNOFF_RECORD)]
 foreach line [split [read $input] "\n"] {
   lassign [split $line ,] design name value
-  if {$name ne ""} {
+  if {$design eq $::env(VIEWS_SIGNOFF_NAME) && $name ne ""} {
     dict set record $name $value
   }
 }
 close $input
+if {![dict exists $record period_ns]} {
+  puts "no sign-off record of $::env(VIEWS_SIGNOFF_NAME) in $::env(VIEWS_SIGNOFF_RECORD)"
+  exit 1
+}
 
 # The band is that of sign-off's record check: a share of the period.
 set band [expr {$::env(VIEWS_SLACK_BAND_PCT) / 100.0 * [dict get $record period_ns] * 1000}]

@@ -7,16 +7,37 @@ ananke_rbs,bench_return_beats_per_kcycle,1000
 ananke_rbs,bench_row_hit_pct,78
 ananke_rbs,bench_workload_end_ns,10675
 ananke_rbs,bench_workload_start_ns,1575
-ananke_rbs,cell_area_um2,5907.55
+ananke_rbs,cell_area_um2,5859.66
 ananke_rbs,core_area_um2,17253.4
 ananke_rbs,die_area_um2,18475.8
-ananke_rbs,excepted_endpoints,3378
+ananke_rbs,excepted_endpoints,3376
 ananke_rbs,exceptions,29
-ananke_rbs,hold_slack_ns,0.007276
+ananke_rbs,hold_slack_ns,0.007281
 ananke_rbs,max_delays_ns,12.111
 ananke_rbs,period_ns,1.111
-ananke_rbs,power_mw,67.9319
-ananke_rbs,setup_slack_ns,0.130575
-ananke_rbs,synth_cells,32897
+ananke_rbs,power_mw,67.9264
+ananke_rbs,setup_slack_ns,0.130578
+ananke_rbs,synth_cells,32624
 ananke_rbs,timed_endpoints,39448
-ananke_rbs,wire_length_um,365918
+ananke_rbs,wire_length_um,365300
+ananke_rbs_1_1,bench_cycles,12270
+ananke_rbs_1_1,bench_idle_end_ns,2368
+ananke_rbs_1_1,bench_idle_start_ns,146
+ananke_rbs_1_1,bench_long_latency_beats_per_kcycle,351
+ananke_rbs_1_1,bench_return_beats_per_kcycle,1000
+ananke_rbs_1_1,bench_row_hit_pct,78
+ananke_rbs_1_1,bench_workload_end_ns,10675
+ananke_rbs_1_1,bench_workload_start_ns,1575
+ananke_rbs_1_1,cell_area_um2,5907.55
+ananke_rbs_1_1,core_area_um2,17253.4
+ananke_rbs_1_1,die_area_um2,18475.8
+ananke_rbs_1_1,excepted_endpoints,3378
+ananke_rbs_1_1,exceptions,29
+ananke_rbs_1_1,hold_slack_ns,0.007276
+ananke_rbs_1_1,max_delays_ns,12.111
+ananke_rbs_1_1,period_ns,1.111
+ananke_rbs_1_1,power_mw,67.9319
+ananke_rbs_1_1,setup_slack_ns,0.130575
+ananke_rbs_1_1,synth_cells,32897
+ananke_rbs_1_1,timed_endpoints,39448
+ananke_rbs_1_1,wire_length_um,365918

@@ -2,10 +2,10 @@
 # ----------------------------------------------------------------------------
 # irq_cases.py  irq_error parts on a chosen copy of the RTL
 # ----------------------------------------------------------------------------
-"""Copies the RTL into the work folder, from the work tree or from a commit,
-and runs the bench once for each named irq_error part under the probe
-wrapper. With --expect fail, a part is as expected only when it fails after
-its start and its probe shows that it was exercised.
+"""Copies the RTL into the work folder and runs the bench once for each
+named irq_error part under the probe wrapper. With --expect fail, a part is
+as expected only when it fails after its start and its probe shows that it
+was exercised.
 """
 
 import argparse
@@ -16,11 +16,10 @@ import subprocess
 import sys
 
 # Parts whose wrapper probe must have seen the targeted edge
-PROBED = ("irq_beat_asleep", "irq_config_beat")
+PROBED = ("irq_beat_asleep", "irq_config_beat", "keep_beat", "keep_off_beat")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--rtl", nargs="+", required=True, help="RTL files, as design.json lists them")
-parser.add_argument("--commit", help="take the RTL from this commit instead of the work tree")
 parser.add_argument("--replace", nargs=3, metavar=("FILE", "OLD", "NEW"),
                     help="change one text in one copied file")
 parser.add_argument("--models", nargs="+", required=True, help="cell and macro models")
@@ -30,8 +29,11 @@ parser.add_argument("--work", required=True)
 parser.add_argument("--parts", nargs="+", required=True)
 parser.add_argument("--expect", choices=("pass", "fail"), required=True)
 parser.add_argument("--record")
+parser.add_argument("--command", help="make command that writes the record, named on its first line")
 parser.add_argument("--timeout", type=int, default=600)
 args = parser.parse_args()
+if args.record and not args.command:
+    parser.error("--record needs --command")
 
 # ============================================================================
 # RTL copy
@@ -39,18 +41,12 @@ args = parser.parse_args()
 
 rtl_folder = os.path.join(args.work, "rtl")
 os.makedirs(rtl_folder, exist_ok=True)
-source = f"commit {args.commit}" if args.commit else "the work tree"
+source = " ".join(sorted({os.path.dirname(path) or "." for path in args.rtl}))
+bench_source = " ".join(sorted({os.path.dirname(path) or "." for path in args.bench}))
 copied = []
 replaced = 0
 for path in args.rtl:
-    if args.commit:
-        result = subprocess.run(["git", "show", f"{args.commit}:{path}"], stdout=subprocess.PIPE,
-                                stderr=subprocess.PIPE, text=True)
-        if result.returncode != 0:
-            sys.exit(f"irq_cases: {path} not read from {source}: {result.stderr.strip()}")
-        text = result.stdout
-    else:
-        text = open(path).read()
+    text = open(path).read()
     if args.replace and os.path.basename(path) == args.replace[0]:
         replaced = text.count(args.replace[1])
         text = text.replace(args.replace[1], args.replace[2])
@@ -126,8 +122,9 @@ print(f"{len(args.parts) - missed} of {len(args.parts)} parts as expected")
 
 if args.record:
     with open(args.record, "w") as record:
-        record.write("Written by tests/cases/irq_cases.py (make irq_cases_release_1_0)\n")
+        record.write(f"Written by tests/cases/irq_cases.py ({args.command})\n")
         record.write(f"RTL: {len(args.rtl)} files from {source}{change}\n")
+        record.write(f"Bench: {len(args.bench)} files from {bench_source}\n")
         record.write(f"Each part expected to {args.expect}\n\n")
         record.write("\n".join(lines) + "\n")
         record.write(f"\n{len(args.parts) - missed} of {len(args.parts)} parts as expected\n")
