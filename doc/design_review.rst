@@ -215,3 +215,32 @@ failing case on a copy of the RTL. It is listed in the following table.
        the intake gate, so no gate needs a new enable term.
      - axi_error (part irq_beat_asleep), with the intake gate enable read
        at the error beat by ``make irq_cases``
+
+4 Release 1.2
+=============
+
+From release 1.2 a CONFIG with bit 10 set leaves ``irq_error`` unchanged
+(Ananke-RBS interface specification, sections 4.3 and 6.3). The edge where
+such a CONFIG meets an error beat gave one more case, which was shown with a
+failing case on a copy of the RTL. It is listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - With the keep bit written as a hold of the flag ahead of the set, an
+       error beat that transferred at the decode edge of a CONFIG with the
+       keep bit set was lost. The copy of the RTL with the hold first
+       failed keep_beat on the flag and passed the other eleven
+       ``irq_error`` parts.
+     - high, because a read error is then lost without any sign
+     - The keep bit gates only the clear, below the set, so a set wins at
+       every edge whatever the CONFIG.
+     - axi_error (part keep_beat), with the CONFIG decode and its keep bit
+       read at the error beat by ``make irq_cases``

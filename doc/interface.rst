@@ -182,7 +182,7 @@ req[63:62]   Kind      Effect
 2'b00        FETCH     fetch up to 16 tiles of one (stream, reference)
 2'b01        SIZE      write the size codes of four adjacent tiles
 2'b10        CONFIG    write the slot register of one (stream, reference),
-                       clear irq_error
+                       clear irq_error unless the keep bit is set
 2'b11        reserved  dropped, sets irq_error
 ===========  ========  ===================================================
 
@@ -231,9 +231,10 @@ Bits       Field     Meaning
 4.3 CONFIG
 ----------
 
-A CONFIG packet writes the slot register of one (stream, reference) pair
-and clears ``irq_error``, unless an error beat sets the flag at the same
-edge (section 6.3). Its fields are given in the following table.
+A CONFIG packet writes the slot register of one (stream, reference) pair.
+With its keep bit at 0 it also clears ``irq_error``, unless an error beat
+sets the flag at the same edge. With the keep bit at 1 it leaves the flag
+as it is (section 6.3). Its fields are given in the following table.
 
 =========  ========  ===============================================
 Bits       Field     Meaning
@@ -241,8 +242,13 @@ Bits       Field     Meaning
 [63:62]    kind      2'b10
 [61:59]    stream    stream, 0 to 7
 [58:57]    ref       reference frame, 0 to 3
+[10]       keep      1 leaves ``irq_error`` unchanged, 0 clears it
 [9:0]      slot      frame slot of (stream, ref)
 =========  ========  ===============================================
+
+The keep bit acts from release 1.2 on, and earlier releases ignore it.
+Drivers write 0 to the bits that a format does not name, so their CONFIG
+packets clear the flag in every release.
 
 4.4 Reserved kind
 -----------------
@@ -330,7 +336,8 @@ Event                                  Effect  Edge
 =====================================  ======  ===================================
 return beat with ``ret_error`` = 1     set     the edge of the transfer
 packet of the reserved kind            set     its decode edge
-CONFIG packet                          clear   its decode edge
+CONFIG packet with keep = 0            clear   its decode edge
+CONFIG packet with keep = 1            held    its decode edge
 clk_core reset                         clear   every edge while core_rst is 1
 =====================================  ======  ===================================
 
@@ -338,16 +345,20 @@ A beat sets the flag at every edge where ``ret_valid``, ``ret_ready`` and
 ``ret_error`` are all high, whatever the cause of the error (section 7).
 Packets are decoded in packet order, at edge t0 + 1 when the input is not
 stalled. When a set and a clear by CONFIG fall on the same edge, the flag
-is set, so that no error is lost. A clk_core reset takes precedence over
-every set, so an error beat taken at the edge that ends C1 leaves the flag
-at 0 (section 11.2). A clk_mc reset sets the flag through the error beats
-of its cut (section 11.4), and leaves it unchanged when the cut has no beat
-to send.
+is set, so that no error is lost. A CONFIG with keep = 1 writes its slot
+register and does not act on the flag, so an error beat at its decode edge
+sets the flag as at any other edge, and a flag that is already set stays
+set until a CONFIG with keep = 0 or a clk_core reset. A clk_core reset
+takes precedence over every set, so an error beat taken at the edge that
+ends C1 leaves the flag at 0 (section 11.2). A clk_mc reset sets the flag
+through the error beats of its cut (section 11.4), and leaves it unchanged
+when the cut has no beat to send.
 
-Error beats set the flag from release 1.1 on. In release 1.0 only a
-reserved packet set it, AXI errors were reported on ``ret_error`` alone,
-and a clk_core reset that found the intake region asleep cleared the flag
-one cycle later than the other outputs.
+Error beats set the flag from release 1.1 on, and the keep bit of CONFIG
+acts from release 1.2 on. Before release 1.2 every CONFIG cleared the flag.
+In release 1.0 only a reserved packet set it, AXI errors were reported on
+``ret_error`` alone, and a clk_core reset that found the intake region
+asleep cleared the flag one cycle later than the other outputs.
 
 7 Return channel
 ================

@@ -264,6 +264,12 @@ pending. On the ungated branch no gate needs a new enable term, the five
 regional gates and their closing at idle are unchanged, and the one added
 register costs no measurable idle power.
 
+From release 1.2, bit 10 of a CONFIG is a keep bit. A CONFIG with the bit
+set writes its slot register and leaves ``irq_error`` unchanged, and one
+with the bit clear clears the flag as in release 1.1, with a set on the same
+edge still winning. The bit gates only the clear, below the set, so the
+register, its clock and its set sources stay as in release 1.1.
+
 6.2 Insertion and skew
 ----------------------
 
@@ -659,7 +665,10 @@ A transaction-level reference model predicts the beats that each stream
 receives and their data. The self-checking testbench drives only the
 ports and checks against the model. Its runs are workload, idle, merge,
 size_config, reset_core, reset_mc, reset_both, latency, axi_error,
-backpressure, long_latency and random_mix. The protocol and the window
+backpressure, long_latency and random_mix. The axi_error run ends with the
+``irq_error`` parts, six from release 1.1 and six for the keep bit from
+release 1.2, and from release 1.2 random_mix sends CONFIG packets with both
+values of the keep bit among error beats. The protocol and the window
 pipeline are model-checked in two small Murphi models before the window
 RTL is written. The project's own scripts measure insertion delay and skew
 per region, utilization, the idle ratio, the SLVT share, a scan shift
@@ -676,6 +685,8 @@ layout of release 1.0, which ``make release_1_0`` rebuilds from its commit
 (run 020). The ECO copies the fan-in cone of each changed register from the
 new netlist, sweeps the gates that fed only the old cone, and routes only
 the nets whose pins changed, with every cell of release 1.0 in place.
+Release 1.2 adds the keep bit of CONFIG (section 6.1) and is built from
+spare cells as a metal-only ECO on the routed layout of release 1.1.
 ``WINDOW_DEPTH`` was set to 48 after the first synthesis: at 32 entries
 the block synthesized to 24,938 cells (27,183 placed), and at 48 to 32,647
 cells (35,743 placed), the nearest to the planned 50,000 within the
