@@ -35,7 +35,7 @@ GPL_DEF       = $(BUILD)/5_gpl.def
 # its layout is the ECO stage's (flow/eco.mk). RELEASE selects the level
 # that synthesis, checks and sign-off work on, empty for the base.
 RELEASES        = 1_1 1_2
-NEWEST_RELEASE  = 1_1
+NEWEST_RELEASE  = 1_2
 RELEASE        ?=
 
 ifeq ($(RELEASE),)

@@ -104,6 +104,54 @@ $(ECO_1_2_DIR)/final.odb $(ECO_1_2_DIR)/final.def $(ECO_1_2_DIR)/final.v $(ECO_1
 	  $(PNR) flow/eco_metal.tcl > $(ECO_1_2_DIR)/eco.log 2>&1 || { tail -n 30 $(ECO_1_2_DIR)/eco.log; exit 1; }
 	@grep -E '^(Cone of|Patch|Spare cluster|  spare_|Patched cone|Nets to route)' $(ECO_1_2_DIR)/eco.log
 
+# The masks that release 1.2 makes again: every layer that differs from the
+# GDS of release 1.1. A base layer among them fails the ECO.
+ECO_1_2_LAYERS = M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5
+GDS_XOR = $(KLAYOUT_PYTHON) scripts/gds_xor.py --layer-names $(PLATFORM_DIR)/KLayout/asap7.lyp --top $(DESIGN_NAME)
+
+.PHONY: masks masks_cases
+
+masks: $(ECO_1_2_DIR)/masks.txt
+
+$(ECO_1_2_DIR)/masks.txt: $(ECO_1_1_DIR)/final.gds $(ECO_1_2_DIR)/final.gds scripts/gds_xor.py
+	$(GDS_XOR) --before $(ECO_1_1_DIR)/final.gds --after $(ECO_1_2_DIR)/final.gds \
+	  --allowed $(ECO_1_2_LAYERS) --out $@.tmp && mv $@.tmp $@
+
+# Paths through the patch cells and the worst of each mode, at the slow and
+# the fast corner, with the parasitics of release 1.2's last sign-off run
+PATCH_PATHS_DIR = $(ECO_1_2_DIR)/patch_paths
+
+.PHONY: patch_paths
+
+patch_paths: $(ECO_1_2_DIR)/final.def
+	@mkdir -p $(PATCH_PATHS_DIR); cells=$$(sed -n 's/^spare //p' $(ECO_1_2_DIR)/changes.txt); \
+	test -n "$$cells" || { echo "no patch cell in $(ECO_1_2_DIR)/changes.txt"; exit 1; }; \
+	for mode in func shift; do for corner in SS FF; do \
+	  spef=build/release_1_2/signoff/full/parasitics/$$corner.spef; \
+	  test -f $$spef || { echo "$$spef missing: run make RELEASE=1_2 signoff_level first"; exit 1; }; \
+	  if [ $$corner = SS ]; then libs='$(CLOCK_LIBS_SS)'; else libs='$(CLOCK_LIBS_FF)'; fi; \
+	  PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_DEF=$(ECO_1_2_DIR)/final.def PATHS_SPEF=$$spef \
+	  PATHS_TECH_LEF=$(TECH_LEF) PATHS_LEFS='$(SC_LEF) $(ADDITIONAL_LEFS)' PATHS_LIBS="$$libs" \
+	  PATHS_SDC=constraints/$$mode.sdc PATHS_CELLS="$$cells" \
+	  $(OPENROAD) scripts/patch_paths.tcl > $(PATCH_PATHS_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 5 $(PATCH_PATHS_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	  echo "$$mode $$corner: $$(grep -c '^Startpoint' $(PATCH_PATHS_DIR)/$${mode}_$$corner.log) paths in $(PATCH_PATHS_DIR)/$${mode}_$$corner.log"; \
+	done; done
+
+# The functional ECO of release 1.1 added cells, so its masks against
+# release 1.0 must fail the comparison.
+masks_cases: $(BUILD)/final.gds $(ECO_1_1_DIR)/final.gds scripts/gds_xor.py
+	@mkdir -p $(BUILD)/masks_cases
+	@if $(GDS_XOR) --before $(BUILD)/final.gds --after $(ECO_1_1_DIR)/final.gds --allowed $(ECO_1_2_LAYERS) \
+	  --out $(BUILD)/masks_cases/release_1_1.txt > $(BUILD)/masks_cases/release_1_1.log 2>&1; then \
+	  echo "masks of release 1.1 against 1.0 passed, a failure was expected"; exit 1; \
+	fi; \
+	grep -q '^FAIL: .*layers outside' $(BUILD)/masks_cases/release_1_1.txt \
+	  || { echo "the comparison did not run: $(BUILD)/masks_cases/release_1_1.log"; exit 1; }
+	@{ echo "Written by make masks_cases (scripts/gds_xor.py on the GDS of releases 1.0 and 1.1)"; echo; \
+	  cat $(BUILD)/masks_cases/release_1_1.txt; } > tests/cases/masks_cases.txt
+	@tail -n 2 tests/cases/masks_cases.txt
+
 # ============================================================================
 # Layout of a release
 # ============================================================================

@@ -3,6 +3,9 @@
 # ----------------------------------------------------------------------------
 
 SIGNOFF_JOBS = 8
+
+# Checks of one release beyond those of every level
+LEVEL_CHECKS_1_2 = masks
 SIGNOFF_OUT  = $(LEVEL_BUILD)/signoff
 
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
@@ -107,7 +110,7 @@ signoff_level: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 \
 	  || failed=$$((failed + 1)); tail -n 1 $(SIGNOFF_OUT)/full.log; \
-	for step in clock_report own_checks; do \
+	for step in clock_report own_checks $(LEVEL_CHECKS_$(RELEASE)); do \
 	  $(MAKE) --no-print-directory $$step || { echo "$$step failed"; failed=$$((failed + 1)); }; \
 	done; \
 	test $$failed -eq 0
