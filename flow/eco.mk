@@ -117,6 +117,48 @@ $(ECO_1_2_DIR)/masks.txt: $(ECO_1_1_DIR)/final.gds $(ECO_1_2_DIR)/final.gds scri
 	$(GDS_XOR) --before $(ECO_1_1_DIR)/final.gds --after $(ECO_1_2_DIR)/final.gds \
 	  --allowed $(ECO_1_2_LAYERS) --out $@.tmp && mv $@.tmp $@
 
+# The stage must refuse a cone that it can't build from one patch gate: that
+# of release 1.0, which lacks the error-beat set and has no new input; that
+# of release 1.1, which changes nothing; and release 1.2's with ret_valid
+# replaced by the keep bit, which needs more than one gate.
+ECO_CASES_DIR = $(BUILD)/eco_metal_cases
+
+define eco_doctored_cone
+import re, sys
+text = open(sys.argv[1]).read()
+valid = re.search(r"(\S+) \{cell u_return\.ret_valid QN\}", text).group(1)
+keep = re.search(r"(\S+) \{cell \{u_intake\.head\\\[10\\\]\} QN\}", text).group(1)
+head, cells, tail = re.split(r"^(set eco_cells .*)$$", text, maxsplit=1, flags=re.M)
+cells = re.sub(r"(?<= )" + re.escape(valid) + r"(?=[ }])", keep, cells)
+open(sys.argv[2], "w").write(head + cells + tail)
+endef
+export eco_doctored_cone
+
+.PHONY: eco_metal_cases
+
+eco_metal_cases: $(BUILD)/1_synth.v $(ECO_1_1_DIR)/1_synth.v $(ECO_1_2_DIR)/cone.tcl $(ECO_1_1_DIR)/final.odb flow/eco_cone.tcl flow/eco_metal.tcl
+	@mkdir -p $(ECO_CASES_DIR)/release_1_0 $(ECO_CASES_DIR)/release_1_1 $(ECO_CASES_DIR)/two_gates
+	@for case in release_1_0:$(BUILD)/1_synth.v release_1_1:$(ECO_1_1_DIR)/1_synth.v; do \
+	  ECO_NETLIST=$${case#*:} ECO_REGISTERS='$(ECO_REGISTERS_1_2)' ECO_CONE=$(ECO_CASES_DIR)/$${case%%:*}/cone.tcl \
+	    $(PNR) flow/eco_cone.tcl > $(ECO_CASES_DIR)/$${case%%:*}/cone.log 2>&1 || exit 1; \
+	done
+	@python3 -c "$$eco_doctored_cone" $(ECO_1_2_DIR)/cone.tcl $(ECO_CASES_DIR)/two_gates/cone.tcl
+	@failed=""; \
+	for case in "release_1_0:has no input that the start cone lacks" "release_1_1:the function that it already has" \
+	            "two_gates:no two-input gate on one pin"; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  if ECO_DIR=$(ECO_CASES_DIR)/$$name ECO_START_ODB=$(ECO_1_1_DIR)/final.odb ECO_CONE=$(ECO_CASES_DIR)/$$name/cone.tcl \
+	    $(PNR) flow/eco_metal.tcl > $(ECO_CASES_DIR)/$$name/eco.log 2>&1; then \
+	    echo "$$name: the stage passed, a refusal was expected"; failed="$$failed $$name"; \
+	  elif grep -q "$$expected" $(ECO_CASES_DIR)/$$name/eco.log; then \
+	    echo "$$name: refused as expected: $$(grep -m 1 -o "$$expected.*" $(ECO_CASES_DIR)/$$name/eco.log)"; \
+	  else \
+	    echo "$$name: failed for another reason, log in $(ECO_CASES_DIR)/$$name/eco.log"; failed="$$failed $$name"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "cases not as expected:$$failed"; exit 1; fi; \
+	echo "every bad cone refused"
+
 # Paths through the patch cells and the worst of each mode, at the slow and
 # the fast corner, with the parasitics of release 1.2's last sign-off run
 PATCH_PATHS_DIR = $(ECO_1_2_DIR)/patch_paths
