@@ -95,11 +95,12 @@ $(ECO_1_1_DIR)/final.released: $(ECO_1_1_DIR)/final.def
 	  || { echo "$< is not the final DEF of release 1.1: the ECO of release 1.2 does not start"; exit 1; }
 	touch $@
 
-$(ECO_1_2_DIR)/eco.sha256: flow/eco_metal.tcl flow/extract.tcl $(LATE_COMMON) \
+$(ECO_1_2_DIR)/eco.sha256: flow/eco_metal.tcl flow/route_usage.tcl flow/extract.tcl $(LATE_COMMON) \
                            $(ECO_1_2_DIR)/cone.tcl $(ECO_1_1_DIR)/final.odb $(ECO_1_1_DIR)/final.released FORCE
 	$(late_stamp)
 
-$(ECO_1_2_DIR)/final.odb $(ECO_1_2_DIR)/final.def $(ECO_1_2_DIR)/final.v $(ECO_1_2_DIR)/final.spef &: $(ECO_1_2_DIR)/eco.sha256
+$(ECO_1_2_DIR)/final.odb $(ECO_1_2_DIR)/final.def $(ECO_1_2_DIR)/final.v $(ECO_1_2_DIR)/final.spef \
+$(ECO_1_2_DIR)/route_usage.csv &: $(ECO_1_2_DIR)/eco.sha256
 	ECO_DIR=$(ECO_1_2_DIR) ECO_START_ODB=$(ECO_1_1_DIR)/final.odb ECO_CONE=$(ECO_1_2_DIR)/cone.tcl \
 	  $(PNR) flow/eco_metal.tcl > $(ECO_1_2_DIR)/eco.log 2>&1 || { tail -n 30 $(ECO_1_2_DIR)/eco.log; exit 1; }
 	@grep -E '^(Cone of|Patch|Spare cluster|  spare_|Patched cone|Nets to route)' $(ECO_1_2_DIR)/eco.log

@@ -4,6 +4,7 @@
 
 read_db $::env(ECO_START_ODB)
 source flow/corners.tcl
+source flow/route_usage.tcl
 
 set ::clock_tree_built 1
 read_mode shift $::env(SHIFT_SDC_FILE)
@@ -522,6 +523,7 @@ global_route -end_incremental -congestion_report_file $::env(ECO_DIR)/congestion
 if {[file exists $::env(ECO_DIR)/congestion.rpt]} {
   error "global route overflows after the ECO: $::env(ECO_DIR)/congestion.rpt"
 }
+write_route_usage $::env(ECO_DIR)/route_usage.csv
 
 # Every net whose pins are unchanged is held as a special net while the
 # router works, so that only the patched nets get new wires.

@@ -238,7 +238,7 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
 .PHONY: floorplan pdn scan_swap place cts route final gds layout_check layout_check_cases placement_image congestion_image FORCE
 
 # The committed pictures are of the newest release's layout: its cells by
-# unit, and the overflow of its last global route over them.
+# unit, and the usage map of its last global route.
 $(IMAGE_DIR)/placement.png: $(RELEASED_DIR)/final.def flow/image.tcl
 	@mkdir -p $(@D) $(BUILD)
 	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) $(IMAGE_TOOL) flow/image.tcl \
@@ -246,12 +246,16 @@ $(IMAGE_DIR)/placement.png: $(RELEASED_DIR)/final.def flow/image.tcl
 
 CONGESTION_IMAGE_RESOLUTION = 0.1
 
-$(IMAGE_DIR)/congestion.png: $(RELEASED_DIR)/final.def flow/congestion_image.tcl
+# The usage map comes from the last global route of the released layout,
+# written by its ECO stage. The router writes no overflow report when
+# nothing overflows.
+$(IMAGE_DIR)/congestion.png: $(RELEASED_DIR)/final.def $(RELEASED_DIR)/route_usage.csv flow/congestion_image.tcl
 	@mkdir -p $(@D) $(BUILD)
-	IMAGE_DEF=$< IMAGE_MARKERS=$(RELEASED_DIR)/congestion.rpt IMAGE_FILE=$@ IMAGE_RESOLUTION=$(CONGESTION_IMAGE_RESOLUTION) \
+	IMAGE_DEF=$< IMAGE_USAGE=$(RELEASED_DIR)/route_usage.csv IMAGE_MARKERS=$(RELEASED_DIR)/congestion.rpt \
+	  IMAGE_FILE=$@ IMAGE_RESOLUTION=$(CONGESTION_IMAGE_RESOLUTION) \
 	  $(IMAGE_TOOL) flow/congestion_image.tcl > $(BUILD)/congestion_image.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/congestion_image.log; exit 1; }
-	@grep -E '^(overflow markers|no overflow report)' $(BUILD)/congestion_image.log
+	@grep -E '^((horizontal|vertical) layers|overflow markers|no overflow report)' $(BUILD)/congestion_image.log
 
 floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
