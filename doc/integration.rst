@@ -27,13 +27,16 @@ Clocks                   clk_core 900 MHz, clk_mc 1.0 GHz, scan_clk 100 MHz
 Supply                   0.63 V at the slow corner (SS, 100 C)
 =======================  ==================================================
 
-These notes describe release 1.1. Its layout is an ECO on the routed layout
-of release 1.0 (run 011). The ECO adds ten cells and removes two for the
-new ``irq_error`` rule (section 8), moves the ``irq_error`` register to the
-ungated branch of clk_core, and adds 41 clusters of spare cells (section
-12). Ports, pins, pin order, outline, clock tree and the placement of every
-cell of release 1.0 are unchanged, as sign-off's frozen check against the
-DEF of release 1.0 confirms.
+These notes describe release 1.2. Its layout is a metal-only ECO on the
+layout of release 1.1, which was itself an ECO on the routed layout of
+release 1.0 (run 011). Release 1.1 added ten cells and removed two for the
+new ``irq_error`` rule (section 8), moved the ``irq_error`` register to the
+ungated branch of clk_core, and added 41 clusters of spare cells (section
+12). Release 1.2 adds the keep bit of CONFIG (section 8) with one spare
+cell and new wires on four nets, and changes no cell, fill included.
+Ports, pins, pin order, outline, clock tree and the placement of every
+cell of release 1.0 are unchanged, as sign-off's frozen checks of releases
+1.1 and 1.2 confirm.
 
 Unless another run is named, every sign-off figure in these notes comes
 from run 020, the sign-off record run of the layout of release 1.1, which
@@ -503,9 +506,9 @@ is for a neighbour whose clock runs early against the block's.
 ``irq_error`` is the block's sticky error flag for the chip's interrupt
 controller. It is driven by one register on clk_core and is a level,
 which stays high from the clk_core edge that sets it to the edge that
-clears it. From release 1.1 on, the events of the following table change
+clears it. From release 1.2 on, the events of the following table change
 it, each at the clk_core edge given (Ananke-RBS interface specification,
-section 6.3).
+sections 4.3 and 6.3).
 
 ===================================  ======  ===============================
 Event                                Effect  Edge
@@ -513,7 +516,8 @@ Event                                Effect  Edge
 return beat with ``ret_error`` = 1   set     the edge at which the beat
                                              transfers
 packet of the reserved kind          set     its decode edge
-CONFIG packet                        clear   its decode edge
+CONFIG packet, bit 10 (keep) = 0     clear   its decode edge
+CONFIG packet, bit 10 (keep) = 1     none    the flag is left as it is
 clk_core reset                       clear   every edge while the
                                              synchronized reset is active
 ===================================  ======  ===============================
@@ -535,15 +539,21 @@ sets the flag even while the intake region's gate is closed because no
 request is pending. The flag stays a level on clk_core, and a receiver on
 another clock must synchronize it.
 
-Software clears the flag with a CONFIG packet. A flag that reads 1 after
-the CONFIG's decode edge reports a reserved packet decoded after it or an
-error beat that transferred at that edge or later. The router sees each
-error beat itself, with its ``ret_slot`` and ``ret_tile``. The flag tells
-software only that an error occurred since the last CONFIG, and not
-which.
+Software clears the flag with a CONFIG packet whose bit 10 is 0. A flag
+that reads 1 after that CONFIG's decode edge reports a reserved packet
+decoded after it or an error beat that transferred at that edge or later.
+A driver that rewrites its slot register without reading the flag sets
+bit 10, so that an error that another driver's handler has not read yet
+stays flagged. The router sees each error beat itself, with its
+``ret_slot`` and ``ret_tile``. The flag tells software only that an error
+occurred since the last clearing CONFIG, and not which.
 
-8.2 Release 1.0
----------------
+8.2 Earlier releases
+--------------------
+
+Before release 1.2, every CONFIG cleared the flag and bit 10 was ignored.
+Drivers that write 0 to the bits that a CONFIG does not name see the same
+behaviour in every release.
 
 In release 1.0 only a reserved packet set the flag. AXI errors and the
 error beats of a clk_mc reset were reported on ``ret_error`` alone and left
@@ -556,8 +566,11 @@ failed reads.
 Release 1.1 changed the layout of release 1.0 by an ECO for this rule. It
 added ten cells and removed two in the fan-in of the register, and moved
 the register's clock pin from a leaf of the intake tree to the nearest leaf
-of the ungated branch. The output budget of ``irq_error`` is unchanged
-(section 7).
+of the ungated branch. Release 1.2 added one AND term in that fan-in: the
+spare AO22 ``spare_intake_0_ao0`` takes the QN outputs of ``head[45]`` and
+``head[10]`` ahead of the inverter that fed the CONFIG decode (section
+12.3). The output budget of ``irq_error`` is
+unchanged (section 7).
 
 9 Resets
 ========
@@ -808,3 +821,43 @@ size RAMs, and the axi's along the south edge east of the FIFO RAMs. The
 picture of the routed layout (doc/images/layout.png) outlines every cluster
 in white. The exact place of every spare cell is in the final DEF of
 release 1.1.
+
+12.3 Use in release 1.2
+-----------------------
+
+Release 1.2 used one spare cell, the AO22x1 ``spare_intake_0_ao0`` of the
+intake cluster nearest the ``irq_error`` logic (3.3 um away). Its inputs
+A1 and A2 left the tie net, and B1 and B2 stay tied low, so the cell is a
+two-input AND. The cells left in each region are given in the following
+table.
+
+==========  ====  ====  =====  ====  ====  =====  =====
+Region      INV   BUF   NAND2  NOR2  AO22  SDFH   Cells
+==========  ====  ====  =====  ====  ====  =====  =====
+intake      6     6     6      6     2     3      29
+size_table  6     6     6      6     3     3      30
+window      42    42    42     42    21    21     210
+return      22    22    22     22    11    11     110
+axi         6     6     6      6     3     3      30
+total       82    82    82     82    40    41     409
+==========  ====  ====  =====  ====  ====  =====  =====
+
+The tie cells are not counted. The mix cannot serve every kind of change
+with metal alone:
+
+- A change that needs a new register, or a register on another clock, can
+  take a spare flop only by joining its clock pin to a leaf of the tree.
+  That changes the clock tree's sinks, which a metal-only release keeps,
+  and the flop stays outside the scan chains unless the fix stitches it in.
+- No cluster holds a clock gate, so a new gated region or a second gate on
+  one region needs a base-layer release. A change of an existing gate's
+  enable can be built in front of its ENA pin from gates.
+- The strongest spare drivers are BUFx2 and INVx2. A net that must cross
+  the die, or drive many loads, needs a stronger driver or a chain of two
+  or more buffers, and each cluster holds only two.
+- No cluster holds a delay cell, so a hold fix of more than a few
+  picoseconds takes several spare buffers in series.
+- Logic of more than a few gates per bit (a comparison of a multi-bit
+  field, an adder, a multiplexer wider than two inputs) exceeds a cluster,
+  and the intake and axi regions have only three clusters each.
+

@@ -160,9 +160,11 @@ eco_metal_cases: $(BUILD)/1_synth.v $(ECO_1_1_DIR)/1_synth.v $(ECO_1_2_DIR)/cone
 	if [ -n "$$failed" ]; then echo "cases not as expected:$$failed"; exit 1; fi; \
 	echo "every bad cone refused"
 
-# Paths through the patch cells and the worst of each mode, at the slow and
-# the fast corner, with the parasitics of release 1.2's last sign-off run
-PATCH_PATHS_DIR = $(ECO_1_2_DIR)/patch_paths
+# Paths through the patch cells at the slow and the fast corner, with the
+# parasitics of release 1.2's last sign-off run. The port budgets are
+# sign-off's, so the worst path of each mode is read from its reports.
+PATCH_PATHS_DIR  = $(ECO_1_2_DIR)/patch_paths
+PATCH_PATHS_RUN ?= build/release_1_2/signoff/full
 
 .PHONY: patch_paths
 
@@ -170,15 +172,15 @@ patch_paths: $(ECO_1_2_DIR)/final.def
 	@mkdir -p $(PATCH_PATHS_DIR); cells=$$(sed -n 's/^spare //p' $(ECO_1_2_DIR)/changes.txt); \
 	test -n "$$cells" || { echo "no patch cell in $(ECO_1_2_DIR)/changes.txt"; exit 1; }; \
 	for mode in func shift; do for corner in SS FF; do \
-	  spef=build/release_1_2/signoff/full/parasitics/$$corner.spef; \
-	  test -f $$spef || { echo "$$spef missing: run make RELEASE=1_2 signoff_level first"; exit 1; }; \
+	  spef=$(PATCH_PATHS_RUN)/parasitics/$$corner.spef; \
+	  test -f $$spef || { echo "$$spef missing: run the sign-off of release 1.2 first"; exit 1; }; \
 	  if [ $$corner = SS ]; then libs='$(CLOCK_LIBS_SS)'; else libs='$(CLOCK_LIBS_FF)'; fi; \
 	  PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_DEF=$(ECO_1_2_DIR)/final.def PATHS_SPEF=$$spef \
 	  PATHS_TECH_LEF=$(TECH_LEF) PATHS_LEFS='$(SC_LEF) $(ADDITIONAL_LEFS)' PATHS_LIBS="$$libs" \
 	  PATHS_SDC=constraints/$$mode.sdc PATHS_CELLS="$$cells" \
 	  $(OPENROAD) scripts/patch_paths.tcl > $(PATCH_PATHS_DIR)/$${mode}_$$corner.log 2>&1 \
 	    || { tail -n 5 $(PATCH_PATHS_DIR)/$${mode}_$$corner.log; exit 1; }; \
-	  echo "$$mode $$corner: $$(grep -c '^Startpoint' $(PATCH_PATHS_DIR)/$${mode}_$$corner.log) paths in $(PATCH_PATHS_DIR)/$${mode}_$$corner.log"; \
+	  echo "$$mode $$corner: $$(grep -c '^Startpoint' $(PATCH_PATHS_DIR)/$${mode}_$$corner.log) paths through the patch in $(PATCH_PATHS_DIR)/$${mode}_$$corner.log"; \
 	done; done
 
 # The functional ECO of release 1.1 added cells, so its masks against

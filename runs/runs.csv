@@ -35,3 +35,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 021,2026-12-25,8894f85,signoff_full,0.1306,0,0.0073,0,0,10016,make signoff from a clean checkout: release 1.0 rebuilt and ECO repeated (same final DEF as run 020); SIGNOFF PASS (29 checks; lock not applicable outside the project folder); clock report and every own check pass; 25 min 29 s
 022,2026-12-25,1a39798,signoff_release,0.1306,0,0.0073,0,0,10016,signoff run --release on the ECO layout: SIGNOFF PASS (30 checks; lock and frozen applicable) with nothing open; release 1.1
 023,2026-12-25,975528a,signoff_full,0.1306,0,0.0073,0,0,9968,releases as patches: make final gives run 016's DEF and the 1.1 ECO run 021's; base SIGNOFF PASS (29 checks) and ananke_rbs_1_1 SIGNOFF PASS (30 checks, frozen and goals 7/7); clock report and own checks pass on both
+024,2026-12-25,7396d93,eco_signoff_record,0.1306,0,0.0073,0,0,10016,metal-only ECO of release 1.2 on release 1.1: one spare AO22 as a two-input AND, 4 nets rerouted, no cell changed; SIGNOFF PASS (29 checks) with frozen 12/12 and goals 7/7; GDS differs on M2-M6 and V1-V5 only; 1.2 figures recorded

@@ -41,3 +41,24 @@ ananke_rbs_1_1,setup_slack_ns,0.130575
 ananke_rbs_1_1,synth_cells,32897
 ananke_rbs_1_1,timed_endpoints,39448
 ananke_rbs_1_1,wire_length_um,365918
+ananke_rbs_1_2,bench_cycles,12270
+ananke_rbs_1_2,bench_idle_end_ns,2368
+ananke_rbs_1_2,bench_idle_start_ns,146
+ananke_rbs_1_2,bench_long_latency_beats_per_kcycle,351
+ananke_rbs_1_2,bench_return_beats_per_kcycle,1000
+ananke_rbs_1_2,bench_row_hit_pct,78
+ananke_rbs_1_2,bench_workload_end_ns,10675
+ananke_rbs_1_2,bench_workload_start_ns,1575
+ananke_rbs_1_2,cell_area_um2,5907.55
+ananke_rbs_1_2,core_area_um2,17253.4
+ananke_rbs_1_2,die_area_um2,18475.8
+ananke_rbs_1_2,excepted_endpoints,3378
+ananke_rbs_1_2,exceptions,29
+ananke_rbs_1_2,hold_slack_ns,0.007276
+ananke_rbs_1_2,max_delays_ns,12.111
+ananke_rbs_1_2,period_ns,1.111
+ananke_rbs_1_2,power_mw,67.932
+ananke_rbs_1_2,setup_slack_ns,0.130575
+ananke_rbs_1_2,synth_cells,32741
+ananke_rbs_1_2,timed_endpoints,39448
+ananke_rbs_1_2,wire_length_um,365945

@@ -34,7 +34,3 @@ foreach {delay side} {max setup min hold} {
   puts "\nWorst $side path through the patch"
   report_checks -path_delay $delay -through $pins -format full_clock_expanded -digits 1
 }
-foreach {delay side} {max setup min hold} {
-  puts "\nWorst $side path of the mode"
-  report_checks -path_delay $delay -format end -digits 1
-}
