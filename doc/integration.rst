@@ -40,7 +40,10 @@ cell of release 1.0 are unchanged, as sign-off's frozen checks of releases
 
 Unless another run is named, every sign-off figure in these notes comes
 from run 020, the sign-off record run of the layout of release 1.1, which
-gave SIGNOFF PASS with 29 checks. The clock report and the hand-off views
+gave SIGNOFF PASS with 29 checks. The sign-off record run of release 1.2
+(run 024) gave the same worst slacks in every mode and corner to within
+1.2 ps, the same clock arrivals to within 0.2 ps and the same IR drop, so
+these figures hold for release 1.2. The clock report and the hand-off views
 were made on the same layout. The clock report passes in both modes at
 every corner, and the scan shift passes through all eight chains of its
 netlist. A figure that the ECO leaves unchanged is marked as holding for
