@@ -482,6 +482,8 @@ cluster holds two each of INVx2, BUFx2, NAND2x1 and NOR2x1, one AO22x1, one
 SDFHx1 and a tie cell that holds every input low. Outputs stay open, and the
 flops stand outside the scan chains. Every name starts with ``spare_``
 followed by the region. The counts per region are given in run 020.
+Release 1.2 used one AO22x1 of the intake region, and 409 spare cells are
+left (run 024).
 
 8 Power grid
 ============
@@ -678,15 +680,18 @@ unknown after reset.
 11 RTL freeze
 =============
 
-The RTL of release 1.0 is frozen at commit e755a00. Later changes to the
-block go through ECO scripts on the routed database. Release 1.1 changes the
-``irq_error`` rule at commit 2ea6288 and is built as an ECO on the routed
-layout of release 1.0, which ``make release_1_0`` rebuilds from its commit
-(run 020). The ECO copies the fan-in cone of each changed register from the
-new netlist, sweeps the gates that fed only the old cone, and routes only
-the nets whose pins changed, with every cell of release 1.0 in place.
-Release 1.2 adds the keep bit of CONFIG (section 6.1) and is built from
-spare cells as a metal-only ECO on the routed layout of release 1.1.
+The RTL of release 1.0 is frozen at commit e755a00, and rtl/ and tb/ hold
+it. Later changes to the block are patches that make applies to a copy of
+those sources, and ECO scripts on the routed database, each release with a
+sign-off configuration of its own. Release 1.1 changes the ``irq_error``
+rule and is built as an ECO on the routed layout of release 1.0, which
+``make final`` rebuilds from the checkout (runs 020 and 023). The ECO
+copies the fan-in cone of each changed register from the new netlist,
+sweeps the gates that fed only the old cone, and routes only the nets whose
+pins changed, with every cell of release 1.0 in place. Release 1.2 adds the
+keep bit of CONFIG (section 6.1) and is built from one spare cell as a
+metal-only ECO on the routed layout of release 1.1 (run 024), which changes
+no cell and no base layer.
 ``WINDOW_DEPTH`` was set to 48 after the first synthesis: at 32 entries
 the block synthesized to 24,938 cells (27,183 placed), and at 48 to 32,647
 cells (35,743 placed), the nearest to the planned 50,000 within the
