@@ -15,15 +15,6 @@ model = ["rtl/sram_models/fakeram_256x64.v"]
 name  = "fakeregfile_64x64"
 model = ["rtl/sram_models/fakeregfile_64x64.v"]
 
-# ---- Modes ------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
 # ---- Port budgets beyond the specification's --------------------------------
 # irq_error is registered on clk_core like the request and return ports.
 [[timing.port]]

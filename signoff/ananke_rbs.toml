@@ -4,6 +4,15 @@
 include = ["signoff/ananke_rbs.limits.toml", "signoff/ananke_rbs.common.toml"]
 design  = "design.json"
 
+# ---- Modes ------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
 # ---- Built files ------------------------------------------------------------
 [files]
 synth = "build/ananke_rbs/1_synth.v"

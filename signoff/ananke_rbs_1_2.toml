@@ -4,6 +4,15 @@
 include = ["signoff/ananke_rbs.limits.toml", "signoff/ananke_rbs.common.toml"]
 design  = "build/ananke_rbs/release_1_2/src/design.json"
 
+# ---- Modes ------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
 # ---- Built files ------------------------------------------------------------
 # The sources are the base with the patches of releases 1.1 and 1.2. The
 # layout is the metal-only ECO on the routed database of release 1.1.
