@@ -21,20 +21,25 @@ BASE_RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(op
 BASE_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 FUNC_SDC          = constraints/func.sdc
 SHIFT_SDC         = constraints/shift.sdc
+LAYOUT_DIR        = $(BUILD)
 
-GPL_NETLIST   = $(BUILD)/5_gpl.v
-GPL_DEF       = $(BUILD)/5_gpl.def
+GPL_NETLIST   = $(LAYOUT_DIR)/5_gpl.v
+GPL_DEF       = $(LAYOUT_DIR)/5_gpl.def
 
 # ============================================================================
 # Releases
 # ============================================================================
 
 # Release 1.0 is the base design of this checkout, built by the layout
-# stages. Each later release is an ECO on the layout of the one before it:
-# its sources are a copy of the base with the patches of eco/ applied, and
-# its layout is the ECO stage's (flow/eco.mk). RELEASE selects the level
-# that synthesis, checks and sign-off work on, empty for the base.
-RELEASES        = 1_1 1_2
+# stages. Releases 1.1 and 1.2 are ECOs on the layout of the one before:
+# their sources are a copy of the base with the patches of eco/ applied, and
+# their layout is the ECO stage's (flow/eco.mk). Release 2.0 is a speed grade
+# of 1.2, laid out again from synthesis by the layout stages in a folder of
+# its own. RELEASE selects the level that synthesis, checks and sign-off
+# work on, empty for the base.
+RELEASES        = 1_1 1_2 2_0
+ECO_RELEASES    = 1_1 1_2
+SIGNED_RELEASES = 1_1 1_2
 NEWEST_RELEASE  = 1_2
 RELEASE        ?=
 
@@ -58,6 +63,18 @@ SIGNOFF_CONFIG = signoff/$(DESIGN)_$(RELEASE).toml
 LEVEL_BUILD    = build/release_$(RELEASE)
 endif
 
+# A level laid out from synthesis has its own layout folder and reads the
+# constraints of its copy.
+ifneq ($(filter-out $(ECO_RELEASES),$(RELEASE)),)
+LAYOUT_DIR     = $(BUILD)/release_$(RELEASE)
+FUNC_SDC       = $(SOURCES)/constraints/func.sdc
+SHIFT_SDC      = $(SOURCES)/constraints/shift.sdc
+export SYNTH_NETLIST_FILES = $(LAYOUT_DIR)/1_synth.v
+export SDC_FILE            = $(FUNC_SDC)
+export SHIFT_SDC_FILE      = $(SHIFT_SDC)
+endif
+CLOCK_PERIODS  = $(CLOCK_PERIODS_$(RELEASE))
+
 SYNTH_NETLIST = $(SYNTH_DIR)/1_synth.v
 
 # Views and pictures are of the newest release.
@@ -72,7 +89,14 @@ include tools/tools.mk
 include flow/own_checks.mk
 include flow/gate_check.mk
 include flow/irq_cases.mk
+include flow/period_cases.mk
 include flow/eco.mk
+include flow/trial.mk
+
+# Release 2.0 is built through placement for now.
+ifeq ($(RELEASE),2_0)
+.DEFAULT_GOAL := place
+endif
 
 .PHONY: synth equiv model bench bench_newest early check
 
@@ -104,8 +128,12 @@ bench: $(SYNTH_SOURCES)
 bench_newest:
 	$(MAKE) --no-print-directory RELEASE=$(NEWEST_RELEASE) bench
 
-early: $(GPL_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(GPL_DEF) --out build/signoff/early
+# The base is judged after global placement, as in CI; release 2.0 on its
+# placed layout.
+EARLY_DEF = $(if $(filter 2_0,$(RELEASE)),$(LAYOUT_DIR)/6_place.def,$(GPL_DEF))
+
+early: $(EARLY_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(LEVEL_BUILD)/signoff/early
 
 # Every step runs, whatever failed before it, and the summary is the last
 # line of the output.

@@ -14,8 +14,18 @@ SPARE_CELLS = spare_*
 # exactly fails the copy.
 PATCHES_1_1 = $(sort $(wildcard eco/release_1_1/*.patch))
 PATCHES_1_2 = $(PATCHES_1_1) $(sort $(wildcard eco/release_1_2/*.patch))
+PATCHES_2_0 = $(PATCHES_1_2) $(sort $(wildcard eco/release_2_0/*.patch))
 
-# The copy's design description names the copied files.
+# Release 2.0 is a speed grade: its copy holds the constraints too, and its
+# design description gives every bench run the grade's clock periods in ns.
+COPIED_1_1        = rtl tb
+COPIED_1_2        = rtl tb
+COPIED_2_0        = rtl tb constraints
+CLOCK_PERIODS_2_0 = clk_core=1.0 clk_mc=0.9 scan_clk=10.0
+
+# The copy's design description names the copied files. A clock given a
+# period takes it as its target, and as its period where a run toggles it,
+# and every run gets the plusarg +PORT_period_ns.
 define release_design_json
 import json, sys
 design = json.load(open("design.json"))
@@ -23,24 +33,37 @@ prefix = sys.argv[1] + "/"
 design["files"] = [prefix + name for name in design["files"]]
 design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]
 design["model"] = prefix + design["model"]
+periods = dict(entry.split("=") for entry in sys.argv[2:])
+for clock in design["clocks"]:
+    if clock["port"] in periods:
+        period = float(periods.pop(clock["port"]))
+        clock["target_ns"] = period
+        if clock["period_ns"] is not None:
+            clock["period_ns"] = period
+if periods:
+    sys.exit("no such clock: " + " ".join(periods))
+plusargs = " ".join("+%s_period_ns=%s" % tuple(entry.split("=")) for entry in sys.argv[2:])
+if plusargs:
+    design["bench"]["plusargs"] = [run + " " + plusargs for run in design["bench"]["plusargs"]]
 json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=2)
 endef
 export release_design_json
 
+# Arguments: release, folder of the copy, clock periods
 define release_sources
-$(BUILD)/release_$(1)/src/sources.ok: design.json $(BASE_RTL_FILES) $(wildcard tb/*.sv tb/cells/*.v) $(PATCHES_$(1))
+$(2)/sources.ok: design.json $(BASE_RTL_FILES) $(wildcard tb/*.sv tb/cells/*.v) $(if $(filter constraints,$(COPIED_$(1))),$(wildcard constraints/*.sdc)) $(PATCHES_$(1))
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
-	cp -r rtl tb $$(@D)
+	cp -r $(COPIED_$(1)) $$(@D)
 	for patch in $(PATCHES_$(1)); do \
 	  patch -p1 --fuzz=0 --forward --no-backup-if-mismatch --quiet -d $$(@D) < $$$$patch \
 	    || { echo "$$$$patch does not apply to the sources of release $(1)"; exit 1; }; \
 	done
-	python3 -c "$$$$release_design_json" $$(@D)
+	python3 -c "$$$$release_design_json" $$(@D) $(3)
 	@echo "release $(1): $$(words $(PATCHES_$(1))) patches applied in $$(@D)"
 	touch $$@
 endef
-$(foreach release,$(RELEASES),$(eval $(call release_sources,$(release))))
+$(foreach release,$(RELEASES),$(eval $(call release_sources,$(release),$(BUILD)/release_$(release)/src,$(CLOCK_PERIODS_$(release)))))
 
 # A release's synthesis runs at its own level, unless that is this one,
 # whose netlist rule comes from tools.mk.

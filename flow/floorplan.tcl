@@ -58,6 +58,16 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set tap_count   [expr {$rows * (ceil($core_width / (2.0 * $tap_distance)) + 4)}]
   set tap_total   [expr {$tap_count * $tap_area}]
 }
+
+# A level that takes the place of another keeps its core, and so its die.
+if {[info exists ::env(CORE_AREA)] && $::env(CORE_AREA) ne ""} {
+  lassign $::env(CORE_AREA) fixed_x0 fixed_y0 fixed_x1 fixed_y1
+  if {abs($fixed_x0 - $margin) > 1e-6 || abs($fixed_y0 - $margin) > 1e-6} {
+    error "CORE_AREA must start at the core margin of $margin um"
+  }
+  set core_width  [expr {$fixed_x1 - $fixed_x0}]
+  set core_height [expr {$fixed_y1 - $fixed_y0}]
+}
 set core_area [expr {$core_width * $core_height}]
 
 puts "Outline derivation"

@@ -2,7 +2,8 @@
 # flow.mk  Layout stages of ananke_rbs: settings and rules
 # ----------------------------------------------------------------------------
 
-BUILD  ?= build/ananke_rbs
+BUILD      ?= build/ananke_rbs
+LAYOUT_DIR ?= $(BUILD)
 PYTHON ?= python3
 PNR    ?= $(error PNR is not set: the top Makefile includes it from tools/)
 
@@ -11,9 +12,9 @@ PNR    ?= $(error PNR is not set: the top Makefile includes it from tools/)
 # ============================================================================
 
 export DESIGN_NAME         = ananke_rbs
-export RESULTS_DIR         = $(BUILD)
+export RESULTS_DIR         = $(LAYOUT_DIR)
 export NUM_CORES           = 8
-export SYNTH_NETLIST_FILES ?= $(BUILD)/1_synth.v
+export SYNTH_NETLIST_FILES ?= $(LAYOUT_DIR)/1_synth.v
 export SDC_FILE            ?= constraints/func.sdc
 export SHIFT_SDC_FILE      ?= constraints/shift.sdc
 
@@ -66,6 +67,13 @@ export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
+
+# Release 2.0 takes the place of release 1.2, so it keeps the base's core
+# and die however large its netlist. Macro places, regions and pins follow
+# from the outline.
+ifeq ($(RELEASE),2_0)
+export CORE_AREA             = 2.16 2.16 187.92 95.04
+endif
 
 # ============================================================================
 # Power grid
@@ -145,7 +153,7 @@ GDS_ALLOW_EMPTY  = fakeram.*|fakeregfile.*
 # stamp holds the sums of its files and the settings, and is rewritten only
 # when they differ.
 LAYOUT_SETTINGS = DESIGN_NAME NUM_CORES SYNTH_NETLIST_FILES SDC_FILE PLATFORM_DIR TECH_LEF SC_LEF \
-                  ADDITIONAL_LEFS LIB_FILES CORE_UTILIZATION CORE_ASPECT_RATIO CORE_GRID CORE_MARGIN \
+                  ADDITIONAL_LEFS LIB_FILES CORE_UTILIZATION CORE_ASPECT_RATIO CORE_GRID CORE_MARGIN CORE_AREA \
                   PLACE_SITE MAKE_TRACKS MACRO_PLACE_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
                   MACRO_CHANNEL_DENSITY MACRO_CHANNEL_MOUTH MACRO_END_STRIP TAP_CELL_NAME TAP_DISTANCE IO_PLACER_H IO_PLACER_V \
                   MIN_ROUTING_LAYER MAX_ROUTING_LAYER PDN_FEED_PITCH PDN_MESH_PITCH PDN_STRAP_PITCH PDN_M6_PITCH \
@@ -175,54 +183,54 @@ endef
 
 LAYOUT_COMMON = flow/setup.tcl
 
-$(BUILD)/2_floorplan.sha256: flow/floorplan.tcl $(LAYOUT_COMMON) $(SYNTH_NETLIST_FILES) FORCE
+$(LAYOUT_DIR)/2_floorplan.sha256: flow/floorplan.tcl $(LAYOUT_COMMON) $(SYNTH_NETLIST_FILES) FORCE
 	$(stamp)
-$(BUILD)/3_pdn.sha256: flow/pdn.tcl $(LAYOUT_COMMON) $(BUILD)/2_floorplan.odb FORCE
+$(LAYOUT_DIR)/3_pdn.sha256: flow/pdn.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_floorplan.odb FORCE
 	$(stamp)
-$(BUILD)/4_scan.sha256: flow/scan_swap.tcl $(LAYOUT_COMMON) $(BUILD)/3_pdn.odb FORCE
+$(LAYOUT_DIR)/4_scan.sha256: flow/scan_swap.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/3_pdn.odb FORCE
 	$(stamp)
-$(BUILD)/5_gpl.sha256: flow/place.tcl $(LAYOUT_COMMON) $(SDC_FILE) $(BUILD)/4_scan.odb FORCE
+$(LAYOUT_DIR)/5_gpl.sha256: flow/place.tcl $(LAYOUT_COMMON) $(SDC_FILE) $(LAYOUT_DIR)/4_scan.odb FORCE
 	$(stamp)
 
-$(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(BUILD)/2_floorplan.sha256
-	$(PNR) flow/floorplan.tcl > $(BUILD)/2_floorplan.log 2>&1 || { tail -n 30 $(BUILD)/2_floorplan.log; exit 1; }
+$(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_DIR)/2_floorplan.def &: $(LAYOUT_DIR)/2_floorplan.sha256
+	$(PNR) flow/floorplan.tcl > $(LAYOUT_DIR)/2_floorplan.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/2_floorplan.log; exit 1; }
 
-$(BUILD)/3_pdn.odb $(BUILD)/3_pdn.def &: $(BUILD)/3_pdn.sha256
-	$(PNR) flow/pdn.tcl > $(BUILD)/3_pdn.log 2>&1 || { tail -n 30 $(BUILD)/3_pdn.log; exit 1; }
+$(LAYOUT_DIR)/3_pdn.odb $(LAYOUT_DIR)/3_pdn.def &: $(LAYOUT_DIR)/3_pdn.sha256
+	$(PNR) flow/pdn.tcl > $(LAYOUT_DIR)/3_pdn.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/3_pdn.log; exit 1; }
 
-$(BUILD)/4_scan.odb $(BUILD)/4_scan.def &: $(BUILD)/4_scan.sha256
-	$(PNR) flow/scan_swap.tcl > $(BUILD)/4_scan.log 2>&1 || { tail -n 30 $(BUILD)/4_scan.log; exit 1; }
+$(LAYOUT_DIR)/4_scan.odb $(LAYOUT_DIR)/4_scan.def &: $(LAYOUT_DIR)/4_scan.sha256
+	$(PNR) flow/scan_swap.tcl > $(LAYOUT_DIR)/4_scan.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/4_scan.log; exit 1; }
 
-$(BUILD)/5_gpl.odb $(BUILD)/5_gpl.def $(BUILD)/6_place.odb $(BUILD)/6_place.def &: $(BUILD)/5_gpl.sha256
-	$(PNR) flow/place.tcl > $(BUILD)/6_place.log 2>&1 || { tail -n 30 $(BUILD)/6_place.log; exit 1; }
+$(LAYOUT_DIR)/5_gpl.odb $(LAYOUT_DIR)/5_gpl.def $(LAYOUT_DIR)/6_place.odb $(LAYOUT_DIR)/6_place.def &: $(LAYOUT_DIR)/5_gpl.sha256
+	$(PNR) flow/place.tcl > $(LAYOUT_DIR)/6_place.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/6_place.log; exit 1; }
 
 LATE_COMMON = flow/corners.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 
-$(BUILD)/7_cts.sha256: flow/cts.tcl $(LATE_COMMON) $(BUILD)/6_place.odb FORCE
+$(LAYOUT_DIR)/7_cts.sha256: flow/cts.tcl $(LATE_COMMON) $(LAYOUT_DIR)/6_place.odb FORCE
 	$(late_stamp)
 
-$(BUILD)/7_cts.odb $(BUILD)/7_cts.def $(BUILD)/7_cts.v &: $(BUILD)/7_cts.sha256
-	$(PNR) flow/cts.tcl > $(BUILD)/7_cts.log 2>&1 || { tail -n 30 $(BUILD)/7_cts.log; exit 1; }
+$(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/7_cts.def $(LAYOUT_DIR)/7_cts.v &: $(LAYOUT_DIR)/7_cts.sha256
+	$(PNR) flow/cts.tcl > $(LAYOUT_DIR)/7_cts.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/7_cts.log; exit 1; }
 
-$(BUILD)/9_route.sha256: flow/route.tcl $(LATE_COMMON) $(BUILD)/7_cts.odb FORCE
+$(LAYOUT_DIR)/9_route.sha256: flow/route.tcl $(LATE_COMMON) $(LAYOUT_DIR)/7_cts.odb FORCE
 	$(late_stamp)
 
-$(BUILD)/8_groute.odb $(BUILD)/9_route.odb $(BUILD)/9_route.def &: $(BUILD)/9_route.sha256
-	$(PNR) flow/route.tcl > $(BUILD)/9_route.log 2>&1 || { tail -n 30 $(BUILD)/9_route.log; exit 1; }
+$(LAYOUT_DIR)/8_groute.odb $(LAYOUT_DIR)/9_route.odb $(LAYOUT_DIR)/9_route.def &: $(LAYOUT_DIR)/9_route.sha256
+	$(PNR) flow/route.tcl > $(LAYOUT_DIR)/9_route.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/9_route.log; exit 1; }
 
-$(BUILD)/final.sha256: flow/final.tcl flow/extract.tcl $(LATE_COMMON) $(BUILD)/9_route.odb FORCE
+$(LAYOUT_DIR)/final.sha256: flow/final.tcl flow/extract.tcl $(LATE_COMMON) $(LAYOUT_DIR)/9_route.odb FORCE
 	$(late_stamp)
 
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/final.sha256
-	$(PNR) flow/final.tcl > $(BUILD)/10_final.log 2>&1 || { tail -n 30 $(BUILD)/10_final.log; exit 1; }
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef &: $(LAYOUT_DIR)/final.sha256
+	$(PNR) flow/final.tcl > $(LAYOUT_DIR)/10_final.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/10_final.log; exit 1; }
 
 # The macros have no layout, so their cells stay empty.
-$(BUILD)/final.gds: $(BUILD)/final.def flow/gds_merge.py
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds_merge.py
 	$(KLAYOUT_PYTHON) flow/gds_merge.py --def $< --lyt $(KLAYOUT_TECH) --top $(DESIGN_NAME) \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --cells $(CELL_GDS) \
-	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(BUILD)/11_gds.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/11_gds.log; rm -f $@; exit 1; }
-	@tail -n 1 $(BUILD)/11_gds.log
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(LAYOUT_DIR)/11_gds.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/11_gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(LAYOUT_DIR)/11_gds.log
 
 # Pictures come from OpenROAD's viewer, which reads the DEF. At 0.1 um per
 # pixel the die is about 1,900 pixels wide. The committed pictures are
@@ -257,27 +265,27 @@ $(IMAGE_DIR)/congestion.png: $(RELEASED_DIR)/final.def $(RELEASED_DIR)/route_usa
 	  || { tail -n 20 $(BUILD)/congestion_image.log; exit 1; }
 	@grep -E '^((horizontal|vertical) layers|overflow markers|no overflow report)' $(BUILD)/congestion_image.log
 
-floorplan: $(BUILD)/2_floorplan.odb
-pdn:       $(BUILD)/3_pdn.odb
-scan_swap: $(BUILD)/4_scan.odb
-place:     $(BUILD)/6_place.odb
-cts:       $(BUILD)/7_cts.odb
-route:     $(BUILD)/9_route.odb
-final:     $(BUILD)/final.def
-gds:       $(BUILD)/final.gds
+floorplan: $(LAYOUT_DIR)/2_floorplan.odb
+pdn:       $(LAYOUT_DIR)/3_pdn.odb
+scan_swap: $(LAYOUT_DIR)/4_scan.odb
+place:     $(LAYOUT_DIR)/6_place.odb
+cts:       $(LAYOUT_DIR)/7_cts.odb
+route:     $(LAYOUT_DIR)/9_route.odb
+final:     $(LAYOUT_DIR)/final.def
+gds:       $(LAYOUT_DIR)/final.gds
 placement_image: $(IMAGE_DIR)/placement.png
 congestion_image: $(IMAGE_DIR)/congestion.png
 
 LAYOUT_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/flow.mk \
                --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
-layout_check: $(BUILD)/4_scan.def $(BUILD)/6_place.def
-	$(LAYOUT_CHECK) --scan-def $(BUILD)/4_scan.def --placed-def $(BUILD)/6_place.def
+layout_check: $(LAYOUT_DIR)/4_scan.def $(LAYOUT_DIR)/6_place.def
+	$(LAYOUT_CHECK) --scan-def $(LAYOUT_DIR)/4_scan.def --placed-def $(LAYOUT_DIR)/6_place.def
 
 # Faulty copies of the layout, each of which the check must reject
-layout_check_cases: $(BUILD)/4_scan.def $(BUILD)/6_place.def
-	$(PYTHON) tests/cases/layout_check_cases.py --scan-def $(BUILD)/4_scan.def \
-	  --placed-def $(BUILD)/6_place.def --settings flow/flow.mk \
-	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --work $(BUILD)/layout_check_cases
+layout_check_cases: $(LAYOUT_DIR)/4_scan.def $(LAYOUT_DIR)/6_place.def
+	$(PYTHON) tests/cases/layout_check_cases.py --scan-def $(LAYOUT_DIR)/4_scan.def \
+	  --placed-def $(LAYOUT_DIR)/6_place.def --settings flow/flow.mk \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --work $(LAYOUT_DIR)/layout_check_cases
 
 FORCE:

@@ -115,11 +115,13 @@ signoff_level: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds
 	done; \
 	test $$failed -eq 0
 
-# Every level in order, each signed off by its own configuration: the base
-# layout of release 1.0, then the ECO of each later release on the one before.
+# Every signed level in order, each by its own configuration: the base
+# layout of release 1.0, then the ECO of each later release on the one
+# before. Release 2.0 is built through placement only, so it is not among
+# them yet.
 signoff:
 	@failed=""; \
-	for release in "" $(RELEASES); do \
+	for release in "" $(SIGNED_RELEASES); do \
 	  echo "==== sign-off of release $${release:-1_0}"; \
 	  $(MAKE) --no-print-directory RELEASE=$$release signoff_level || failed="$$failed $${release:-1_0}"; \
 	done; \
