@@ -2,10 +2,11 @@
 # trial.mk  Placed trial of a level: paths, global route, area
 # ----------------------------------------------------------------------------
 
-TRIAL_DIR  = $(LAYOUT_DIR)/trial
-TRIAL_LIBS = $(LIB_FILES)
+TRIAL_DIR   = $(LAYOUT_DIR)/trial
+TRIAL_LIBS  = $(LIB_FILES)
+TRIAL_IMAGE = $(IMAGE_DIR)/release_$(RELEASE)_trial_congestion.png
 
-.PHONY: trial trial_paths trial_route trial_image
+.PHONY: trial trial_paths trial_route trial_image floorplan_compare floorplan_compare_cases
 
 # ============================================================================
 # Paths by class
@@ -34,21 +35,50 @@ $(TRIAL_DIR)/route_usage.csv: $(LAYOUT_DIR)/6_place.odb flow/groute_trial.tcl fl
 trial_route: $(TRIAL_DIR)/route_usage.csv
 	@grep -E '^Global route (overflows|without)' $(TRIAL_DIR)/groute.log
 
-$(TRIAL_DIR)/congestion.png: $(LAYOUT_DIR)/6_place.def $(TRIAL_DIR)/route_usage.csv flow/congestion_image.tcl
+# The committed usage map of the trial
+$(TRIAL_IMAGE): $(LAYOUT_DIR)/6_place.def $(TRIAL_DIR)/route_usage.csv flow/congestion_image.tcl
 	IMAGE_DEF=$< IMAGE_USAGE=$(TRIAL_DIR)/route_usage.csv IMAGE_MARKERS=$(TRIAL_DIR)/congestion.rpt \
 	  IMAGE_FILE=$@ IMAGE_RESOLUTION=$(CONGESTION_IMAGE_RESOLUTION) \
 	  $(IMAGE_TOOL) flow/congestion_image.tcl > $(TRIAL_DIR)/congestion_image.log 2>&1 \
 	  || { tail -n 20 $(TRIAL_DIR)/congestion_image.log; exit 1; }
 	@grep -E '^((horizontal|vertical) layers|overflow markers|no overflow report)' $(TRIAL_DIR)/congestion_image.log
 
-trial_image: $(TRIAL_DIR)/congestion.png
+trial_image: $(TRIAL_IMAGE)
+
+# ============================================================================
+# Floorplan of the base
+# ============================================================================
+
+# A level laid out again keeps the base's die, rows, tracks, regions, pins,
+# blockages, macro and tap places, and grid.
+FLOORPLAN_COMPARE = $(PYTHON) scripts/floorplan_compare.py --base-floorplan $(BUILD)/2_floorplan.def \
+                      --base-grid $(BUILD)/3_pdn.def
+
+floorplan_compare: $(LAYOUT_DIR)/2_floorplan.def $(LAYOUT_DIR)/3_pdn.def $(BUILD)/2_floorplan.def $(BUILD)/3_pdn.def
+	$(FLOORPLAN_COMPARE) --floorplan $(LAYOUT_DIR)/2_floorplan.def --grid $(LAYOUT_DIR)/3_pdn.def
+
+# A copy of the base with one macro moved by a site and one pin by a track
+# must fail, and the base against itself must pass.
+floorplan_compare_cases: $(BUILD)/2_floorplan.def $(BUILD)/3_pdn.def
+	@mkdir -p $(BUILD)/floorplan_compare_cases
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text, macros = re.subn(r"(fakeram_256x64 \+ \w+ \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 54), text, count=1); \
+	  text, pins = re.subn(r"(\+ FIXED \( )(\d+)( 0 \) N)", lambda m: m.group(1) + str(int(m.group(2)) + 48) + m.group(3), text, count=1); \
+	  sys.exit("no macro or pin to move") if macros + pins != 2 else open(sys.argv[2], "w").write(text)' \
+	  $(BUILD)/2_floorplan.def $(BUILD)/floorplan_compare_cases/moved.def
+	@if $(FLOORPLAN_COMPARE) --floorplan $(BUILD)/floorplan_compare_cases/moved.def --grid $(BUILD)/3_pdn.def \
+	  > $(BUILD)/floorplan_compare_cases/moved.log 2>&1; then \
+	  echo "moved macro and pin: passed, a failure was expected"; exit 1; fi
+	@grep '^FAIL' $(BUILD)/floorplan_compare_cases/moved.log
+	@$(FLOORPLAN_COMPARE) --floorplan $(BUILD)/2_floorplan.def --grid $(BUILD)/3_pdn.def | tail -n 1
+	@echo "the moved copy failed and the base passed against itself"
 
 # ============================================================================
 # Trial
 # ============================================================================
 
 # Every part runs, whatever failed before it.
-TRIAL_PARTS = trial_paths trial_route trial_image slvt_share utilization early
+TRIAL_PARTS = floorplan_compare trial_paths trial_route trial_image slvt_share utilization early
 
 trial:
 	@failed=""; \

@@ -75,6 +75,7 @@ set classes {
 
 set worst {}
 set port_inside {}
+set port_farthest {}
 foreach {class title} $classes {
   dict set count $class 0
   dict set failing $class 0
@@ -88,10 +89,25 @@ proc clock_name {clock} {
   return [get_name $clock]
 }
 
+# Manhattan distance in um from a port's pin to the register at the other
+# end of its path
+proc port_distance {port pin} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set box   [[$block findBTerm $port] getBBox]
+  set inst  [$block findInst [file dirname $pin]]
+  if {$inst eq "NULL"} {
+    error "no instance for $pin"
+  }
+  lassign [$inst getLocation] x y
+  set distance [expr {abs(($x - ([$box xMin] + [$box xMax]) / 2.0)) + abs(($y - ([$box yMin] + [$box yMax]) / 2.0))}]
+  return [expr {$distance / $dbu}]
+}
+
 # The worst path to each endpoint of a search, into the class that the
 # search names, or else the class of its rule
 proc collect {forced args} {
-  global count failing tns worst port_inside
+  global count failing tns worst port_inside port_farthest
   set path_ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
                    -unique_paths_to_endpoint {*}$args]
   set taken 0
@@ -129,8 +145,12 @@ proc collect {forced args} {
       set first  [expr {$from_port ? 0 : 1}]
       set inside [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points $first] arrival]}]
       set key "$class [expr {$from_port ? "input" : "output"}]"
+      set distance [expr {$from_port ? [port_distance $start $end] : [port_distance $end $start]}]
       if {![dict exists $port_inside $key] || $inside > [lindex [dict get $port_inside $key] 0]} {
-        dict set port_inside $key [list $inside $start $end $slack]
+        dict set port_inside $key [list $inside $start $end $slack $distance]
+      }
+      if {![dict exists $port_farthest $key] || $distance > [lindex [dict get $port_farthest $key] 0]} {
+        dict set port_farthest $key [list $distance $start $end]
       }
     }
   }
@@ -177,10 +197,18 @@ foreach {class title} $classes {
 
 puts ""
 puts "Port paths inside the block (port to register, register output to port)"
-puts [format "  %-36s %9s %8s  %s" "class and direction" "inside ps" "slack ps" path]
+puts [format "  %-36s %9s %8s %11s  %s" "class and direction" "inside ps" "slack ps" "distance um" path]
 foreach key [lsort [dict keys $port_inside]] {
-  lassign [dict get $port_inside $key] inside start end slack
-  puts [format "  %-36s %9.1f %8.1f  %s -> %s" $key $inside $slack $start $end]
+  lassign [dict get $port_inside $key] inside start end slack distance
+  puts [format "  %-36s %9.1f %8.1f %11.1f  %s -> %s" $key $inside $slack $distance $start $end]
+}
+
+puts ""
+puts "Port registers farthest from their pins"
+puts [format "  %-36s %11s  %s" "class and direction" "distance um" path]
+foreach key [lsort [dict keys $port_farthest]] {
+  lassign [dict get $port_farthest $key] distance start end
+  puts [format "  %-36s %11.1f  %s -> %s" $key $distance $start $end]
 }
 
 # ============================================================================
