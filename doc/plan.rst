@@ -717,3 +717,87 @@ Die area                                             18,475.8 um2
 The die area is held by a goal of the locked limits
 (``die_area_um2`` from 18,470 to 18,480 um2). The south pin order is given, pin by
 pin, in the Ananke-RBS interface specification, section 2.2.
+
+12 Release 2.0
+==============
+
+Release 2.0 is a faster grade of release 1.2, with the same function and a
+new layout on the same die, pins, pin order and upper grid, so that it can
+take the place of 1.2 in the chip. Releases 1.0 to 1.2 stay buildable with
+their final DEFs. The clocks of the two grades are given in the following
+table. The ratio stays 10:9, so the crossings and the credit loop behave
+cycle for cycle as in grade 1.x, and the AXI side keeps its 11% headroom
+over the return rate of 32.0 GB/s.
+
+=========  ===================  ===================
+Clock      Grade 1.x            Release 2.0
+=========  ===================  ===================
+clk_core   900 MHz, 1.111 ns    1.0 GHz, 1.000 ns
+clk_mc     1.0 GHz, 1.000 ns    1.111 GHz, 0.900 ns
+scan_clk   100 MHz              100 MHz
+=========  ===================  ===================
+
+Every other target stays as specified, the port delays as absolute
+figures. The macro power for the drop scales with the clock (3.4 mW for
+each size RAM, 2.3 mW for each of the other macros). The sources are those
+of release 1.2 with the patches in ``eco/release_2_0``: a bench patch that
+makes every bench take each clock's period from the run, and a patch of the
+functional constraints that sets the clocks and every bound that stands
+for a period. An RTL change that the grade needs is a further patch, which
+keeps the latency bound of 10 core cycles and the issue of one burst every
+two cycles.
+
+12.1 Budgets
+------------
+
+The budgets at SS are those of section 9 at the new periods, with the same
+reserve of about 210 ps for uncertainty, clock-to-output, setup and clock
+derate on register paths. They are given in the following table.
+
+=====================================  =================================  =========
+Path                                   Derivation                         Logic
+=====================================  =================================  =========
+register to register, clk_core         1,000 - 210                        790 ps
+register to register, clk_mc           900 - 210                          690 ps
+SRAM read data to register             1,000 - 240 - 120                  640 ps
+enable register to gate                1,075 - 350 - 80 - 30 - 30         585 ps
+request and return ports, inside       1,000 - 420 - 90                   490 ps
+AXI ports, inside                      900 - 400 - 100                    400 ps
+=====================================  =================================  =========
+
+The port figures count from the pin to the register or from the register
+output to the pin, with about 90 and 100 ps kept for uncertainty, setup,
+clock-to-output and derate, so the port registers stay beside their pins.
+The credit loop's 64 beats cover 64 ns at the grade's clk_core, and the
+block's own part of the loop (section 9.5) shrinks with the periods to
+about 16.3 ns, so full rate holds while the controller answers within
+about 47 ns.
+
+12.2 Layout
+-----------
+
+The level is built from synthesis at the grade's clocks by the layout
+stages in ``build/ananke_rbs/release_2_0`` (``make RELEASE=2_0``). The
+floorplan stage takes the base's core through ``CORE_AREA``, and macro
+places, regions, pins, trunk and grid follow from it as in the base, which
+``make RELEASE=2_0 floorplan_compare`` checks item by item. Being a
+base-layer release, the grade will get a spare mix with a clock gate, a
+strong buffer and a delay cell in each cluster. ``[frozen]`` in its
+sign-off configuration holds ports, pins, pin order, outline and the M8,
+M9 and V8 layers against the final DEF of release 1.2, because the chip's
+bumps land on those straps.
+
+12.3 Risks
+----------
+
+The placed trial (run 028) missed setup by 9.5 ps at SS with ideal clocks,
+on the issue stage: the credit test of ``u_issue`` that forms ``iss_room``,
+then the ``issue_fire`` broadcast to the 48 entries and their row-hit
+update. Eighteen of its 19 cells are RVT, so sizing and Vt in repair are
+expected to close it. If they do not, the credit test can be registered
+from the next-state counts. SLVT goes to logic first and to a flop only at
+the launch of a path that needs it, because an SLVT flop leaks about six
+times an LVT one at SS and so moves the idle ratio. The east half of the
+window region is the most used part of the core, and upsizing adds to it.
+The gate enable paths lose 111 ps of their cycle against grade 1.x, since
+the clock reaches the gate no earlier, which leaves them 585 ps.

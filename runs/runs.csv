@@ -38,3 +38,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 024,2026-12-25,7396d93,eco_signoff_record,0.1306,0,0.0073,0,0,10016,metal-only ECO of release 1.2 on release 1.1: one spare AO22 as a two-input AND, 4 nets rerouted, no cell changed; SIGNOFF PASS (29 checks) with frozen 12/12 and goals 7/7; GDS differs on M2-M6 and V1-V5 only; 1.2 figures recorded
 025,2026-12-25,cfa99a7,signoff_full,0.1306,0,0.0073,0,0,10016,make signoff from a clean clone: every level rebuilt with the DEFs of runs 016/021/024; SIGNOFF PASS for ananke_rbs (28), ananke_rbs_1_1 (29) and ananke_rbs_1_2 (29), lock not applicable outside the project folder; clock report, own checks and mask comparison pass; 61 min 42 s
 026,2026-12-25,6fe24a0,signoff_release,0.1306,0,0.0073,0,0,10016,signoff run --release on each configuration: ananke_rbs PASS (29), ananke_rbs_1_1 PASS (30) and ananke_rbs_1_2 PASS (30), lock, frozen, goals and record applicable and passing, nothing open; release 1.2
+028,2026-12-25,cf2b209,place,-0.0095,-0.0302,,0,,9523.6,release 2.0 placed trial at clk_core 1.000 ns and clk_mc 0.900 ns: 32523 synthesized and 35472 placed cells; ideal clocks at SS func; worst path u_issue.issue_count to an entry row_hit through issue_fire; floorplan and grid as the base; SLVT 5.8%; early sign-off passes
