@@ -19,15 +19,29 @@ The main figures are given in the following table.
 =======================  ===================================================
 Item                     Value
 =======================  ===================================================
-Core clock               clk_core, 900 MHz (1.111 ns)
-Memory clock             clk_mc, 1.0 GHz, asynchronous to clk_core
+Core clock               clk_core, 900 MHz or 1.0 GHz by grade
+Memory clock             clk_mc, 10/9 of the clk_core frequency,
+                         asynchronous to clk_core
 Test clock               scan_clk, 100 MHz
 Request channel          one 64-bit packet per clk_core cycle
-Return channel           one 256-bit beat per clk_core cycle (28.8 GB/s)
+Return channel           one 256-bit beat per clk_core cycle
 Scheduling rate          one 64-byte burst every two clk_core cycles
 Window                   WINDOW_DEPTH tile entries, 48 as built
 Streams                  8, each with a request queue of 16 FETCH packets
 =======================  ===================================================
+
+The block is made in two speed grades with the same function and ports.
+Releases 1.0 to 1.2 form grade 1.x, and release 2.0 is the faster grade of
+release 1.2. The clocks of each grade are given in the following table.
+Every rule of this document is stated in cycles of the clock that it
+counts, and section 10.3 gives the figures in ns for each grade.
+
+=====  ===========  ==================  ===================  =================
+Grade  Releases     clk_core            clk_mc               scan_clk
+=====  ===========  ==================  ===================  =================
+1.x    1.0 to 1.2   900 MHz (1.111 ns)  1.0 GHz (1.000 ns)   100 MHz (10.0 ns)
+2.0    2.0          1.0 GHz (1.000 ns)  1.11 GHz (0.900 ns)  100 MHz (10.0 ns)
+=====  ===========  ==================  ===================  =================
 
 In this document an edge is a rising edge of the named clock. A packet is
 accepted at the edge where ``req_valid`` and ``req_ready`` are both high,
@@ -47,8 +61,8 @@ combinational path runs from an input port to an output port.
 ==============  =====  =====  ==========  ==================================================
 Name            Dir    Width  Clock       Description
 ==============  =====  =====  ==========  ==================================================
-clk_core        in     1                  core clock, 900 MHz
-clk_mc          in     1                  memory controller clock, 1.0 GHz
+clk_core        in     1                  core clock (section 1)
+clk_mc          in     1                  memory controller clock (section 1)
 scan_clk        in     1                  test clock, replaces both clocks in scan_mode
 rst_core_n      in     1      async       clk_core domain reset, active low
 rst_mc_n        in     1      async       clk_mc domain reset, active low
@@ -553,35 +567,64 @@ in the window within 25 cycles. The bound also holds for a FETCH that
 finds the block idle.
 
 At the AXI port, the first AR of such a FETCH has ``axi_arvalid`` high no
-later than 13 clk_core cycles plus 5 clk_mc cycles after t0 (19.4 ns at the
-nominal clocks). This allows one cycle each for select, issue and the
-AR FIFO write, three clk_mc edges for the pointer synchronizer including a
-missed sample, and two for the axi clock gate to open from idle. Further
-ARs follow at the issue rate of one every two clk_core cycles, with a
-jitter of one clk_mc cycle from the synchronizer.
+later than 13 clk_core cycles plus 5 clk_mc cycles after t0. This allows
+one cycle each for select, issue and the AR FIFO write, three clk_mc edges
+for the pointer synchronizer including a missed sample, and two for the axi
+clock gate to open from idle. Further ARs follow at the issue rate of one
+every two clk_core cycles, with a jitter of one clk_mc cycle from the
+synchronizer.
 
 10.2 Throughput
 ---------------
 
 The block sustains one 64-byte burst every two clk_core cycles and one
-256-bit beat per clk_core cycle, which is 28.8 GB/s, under these
-conditions:
+256-bit beat per clk_core cycle under these conditions:
 
 - the window is kept supplied with tiles
 - ``ret_ready`` is high
 - the controller accepts an AR every two clk_core cycles on average and
-  returns the first beat of a burst within about 53 ns of the AR transfer
+  returns the first beat of a burst within the latency that section 10.3
+  gives for the grade, measured from the AR transfer
 
-The credit loop allows 64 beats in flight, which covers 64 core cycles
-(71.1 ns) per round trip. The block's own part of the loop (crossings,
-registers and synchronizers in both directions) takes 15 to 18 ns, which
-leaves about 53 ns for the controller. With a longer controller latency L,
-the return rate falls to about 71.1 ns / (L + 18 ns) beats per cycle. For
-example, L = 100 ns gives about 0.60 beats per cycle, or 17.4 GB/s.
+The credit loop allows 64 beats in flight, which covers 64 clk_core cycles
+per round trip. The block's own part of the loop (crossings, registers and
+synchronizers in both directions) takes at most 10 clk_core cycles plus 7
+clk_mc cycles, and the rest of the round trip is left for the controller.
+With a longer controller latency L, the return rate falls to about 64 Tc /
+(L + 10 Tc + 7 Tm) beats per cycle, where Tc and Tm are the periods of
+clk_core and clk_mc. The full rate needs clk_mc to be faster than clk_core,
+because the controller returns at most one beat per clk_mc cycle. At the
+ratio of both grades the AXI side carries 0.9 beats per clk_mc cycle, which
+leaves 10% headroom.
 
 When ``ret_ready`` is low, the return stops, the read-data FIFO fills and
 issue stops when the credits are used. The rate then equals the fraction
 of cycles with ``ret_ready`` high, once the loop has refilled.
+
+10.3 Figures by grade
+---------------------
+
+The figures that depend on a clock period are given for each grade in the
+following table. Each is fixed in cycles by the section named, and the
+times follow from the periods of section 1.
+
+===============================  ======================  =======  ========  =======
+Figure                           Cycles                  Grade    Grade     Section
+                                                         1.x      2.0
+===============================  ======================  =======  ========  =======
+First tile in the window         10 clk_core             11.1 ns  10.0 ns   10.1
+Last tile of a 16-tile FETCH     25 clk_core             27.8 ns  25.0 ns   10.1
+First AR, axi_arvalid high       13 clk_core + 5 clk_mc  19.4 ns  17.5 ns   10.1
+Return rate at full load         1 beat per clk_core     28.8     32.0      10.2
+                                                         GB/s     GB/s
+Credit loop round trip           64 clk_core             71.1 ns  64.0 ns   10.2
+Block's part of the loop, worst  10 clk_core + 7 clk_mc  18.1 ns  16.3 ns   10.2
+Controller latency, full rate    54 clk_core - 7 clk_mc  53.0 ns  47.7 ns   10.2
+Return rate at L = 100 ns        formula of 10.2         0.60,    0.55,     10.2
+                                                         17.3     17.6
+                                                         GB/s     GB/s
+Minimum reset pulse              8 clk_core              8.9 ns   8.0 ns    11.1
+===============================  ======================  =======  ========  =======
 
 11 Resets
 =========
@@ -618,10 +661,12 @@ than the pointer values that the reset clears on the other side, so a
 domain never acts on a pointer cleared by a reset that it has not yet
 seen.
 
-A reset pulse must last at least 8 clk_core cycles (8.9 ns), with both
-clocks running, whether one reset or both are asserted. The Ananke-RBS
-design plan derives this length. At power-up, both resets must be asserted
-together for at least that long.
+A reset pulse must last at least 8 clk_core cycles, with both clocks
+running, whether one reset or both are asserted. Section 10.3 gives the
+length in ns for each grade. The Ananke-RBS design plan derives this length
+at the clocks of grade 1.x. At those of grade 2.0 the longest case, a
+clk_core reset alone, needs 6.8 ns, so 8 clk_core cycles leave 1.2 ns. At
+power-up, both resets must be asserted together for at least that long.
 
 11.2 Ports during reset
 -----------------------
