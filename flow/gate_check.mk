@@ -2,13 +2,19 @@
 # gate_check.mk  Clock gates closed at idle, on the RTL
 # ----------------------------------------------------------------------------
 
-# The model and bench lists come from own_checks.mk, which is included first.
+# The model and bench lists and the clock plusargs come from own_checks.mk,
+# which is included first.
 GATE_WORK    ?= $(LEVEL_BUILD)/gate_idle
 GATE_RTL     ?= $(RTL_FILES)
-GATE_BENCH    = $(BENCH_FILES) tb/gate_idle_tb.sv
-GATE_RUNS    := $(shell $(PYTHON) -c 'import json; print(" ".join(arg.split("=", 1)[1] \
-                  for arg in json.load(open("design.json"))["bench"]["plusargs"] if arg.startswith("+test=")))')
+GATE_BENCH    = $(BENCH_FILES) $(SOURCES)/tb/gate_idle_tb.sv
 GATE_TIMEOUT  = 600
+
+# The test of each run of the level's design description. A level's runs
+# carry its clock periods after the test, and the copy exists only once its
+# sources are made, so the list is read when the check runs.
+GATE_RUNS = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(arg[len("+test="):] \
+              for run in json.load(open(sys.argv[1]))["bench"]["plusargs"] \
+              for arg in run.split() if arg.startswith("+test=")))' $(SOURCES)/design.json)
 
 .PHONY: gate_idle gate_idle_cases
 
@@ -18,7 +24,7 @@ GATE_TIMEOUT  = 600
 
 # A run passes with exit 0, BENCH PASS, its summary line, no gate failure and
 # at least one idle check on each clock. A run without a summary did not run.
-gate_idle:
+gate_idle: $(SYNTH_SOURCES)
 	@mkdir -p $(GATE_WORK); rm -f $(foreach run,$(GATE_RUNS),$(GATE_WORK)/$(run).log); \
 	for file in $(KIT_CELL_MODELS) $(MACRO_MODELS) $(GATE_RTL) $(GATE_BENCH); do \
 	  realpath -e $$file || exit 1; \
@@ -27,7 +33,7 @@ gate_idle:
 	passed=0; failed=0; reopen=0; begin=$$(date +%s); \
 	for run in $(GATE_RUNS); do \
 	  log=$(GATE_WORK)/$$run.log; \
-	  timeout $(GATE_TIMEOUT) $(SIM) -f $(GATE_WORK)/files.f +test=$$run > $$log 2>&1; status=$$?; \
+	  timeout $(GATE_TIMEOUT) $(SIM) -f $(GATE_WORK)/files.f +test=$$run $(CLOCK_PLUSARGS) > $$log 2>&1; status=$$?; \
 	  set -- $$(sed -n "s/^GATE RUN $$run: \([0-9]*\) clk_core and \([0-9]*\) clk_mc idle checks, \([0-9]*\) reopen checks, \([0-9]*\) failures$$/\1 \2 \3 \4/p" $$log); \
 	  if [ $$# -ne 4 ]; then \
 	    result="did not run (exit $$status), log in $$log"; \

@@ -3,18 +3,21 @@
 # ----------------------------------------------------------------------------
 
 # The parts, their probe wrapper and the model lists come with the sources of
-# release 1.1 and later, so these targets run at such a level (RELEASE=1_1 or
-# 1_2). Each release adds its parts to those of the release before it.
+# release 1.1 and later, so these targets run at such a level (RELEASE=1_1,
+# 1_2 or 2_0). Each release adds its parts to those of the release before it,
+# and release 2.0 adds none. At a level with clock periods every part runs at
+# those periods.
 IRQ_WORK      ?= $(LEVEL_BUILD)/irq_cases
 IRQ_RECORD    ?= tests/cases/irq_cases_release_1_0.txt
 IRQ_BENCH      = $(BENCH_FILES) $(SOURCES)/tb/irq_probe_tb.sv
 IRQ_PARTS_1_1  = irq_beat irq_beat_asleep irq_config_beat irq_config_clear irq_reset_core irq_reset_mc
 IRQ_PARTS_1_2  = $(IRQ_PARTS_1_1) keep_set keep_clear keep_off_clears keep_beat keep_off_beat keep_reset
+IRQ_PARTS_2_0  = $(IRQ_PARTS_1_2)
 IRQ_PARTS      = $(IRQ_PARTS_$(RELEASE))
 IRQ_SET_PARTS  = irq_beat irq_beat_asleep irq_config_beat irq_reset_mc
 
 IRQ_CASES = $(PYTHON) tests/cases/irq_cases.py --models $(KIT_CELL_MODELS) $(MACRO_MODELS) \
-              --bench $(IRQ_BENCH) --sim '$(SIM)'
+              --bench $(IRQ_BENCH) --sim '$(SIM)'$(if $(CLOCK_PLUSARGS), $(BENCH_PLUSARGS))
 
 # The keep bit parts that expect irq_error held, on the RTL of release 1.1
 KEEP_RTL_1_1    = $(addprefix $(BUILD)/release_1_1/src/,$(BASE_RTL_FILES))

@@ -8,10 +8,10 @@ PYTHON    ?= python3
 # The final layout once it exists, else the placed one. Utilization is
 # planned on the placed design, before the clock tree and hold repair. Every
 # ECO keeps the placement of release 1.0, so its placed stage stands for all.
-NETLIST    ?= $(firstword $(wildcard $(FINAL_DIR)/final.v) $(BUILD)/6_place.v)
-DEF        ?= $(firstword $(wildcard $(FINAL_DIR)/final.def) $(BUILD)/6_place.def)
+NETLIST    ?= $(firstword $(wildcard $(FINAL_DIR)/final.v) $(LAYOUT_DIR)/6_place.v)
+DEF        ?= $(firstword $(wildcard $(FINAL_DIR)/final.def) $(LAYOUT_DIR)/6_place.def)
 SPEF       ?= $(wildcard $(FINAL_DIR)/final.spef)
-PLACED_DEF ?= $(BUILD)/6_place.def
+PLACED_DEF ?= $(LAYOUT_DIR)/6_place.def
 
 # ============================================================================
 # Inputs and limits
@@ -20,7 +20,16 @@ PLACED_DEF ?= $(BUILD)/6_place.def
 CELL_LIBERTY    = $(SS_LIBS)
 CELL_LEFS       = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 MACRO_MODELS    = $(foreach macro,$(MACROS),rtl/sram_models/$(macro).v)
-KIT_CELL_MODELS = tb/cells/ICGx1_ASAP7_75t_L.v tb/cells/AO22x1_ASAP7_75t_L.v tb/cells/INVx1_ASAP7_75t_L.v
+KIT_CELL_MODELS = $(SOURCES)/tb/cells/ICGx1_ASAP7_75t_L.v $(SOURCES)/tb/cells/AO22x1_ASAP7_75t_L.v \
+                  $(SOURCES)/tb/cells/INVx1_ASAP7_75t_L.v
+
+# Benches of the level, run at its clock periods. A level without periods
+# runs the benches' defaults, those of release 1.x.
+SCAN_BENCH       = $(SOURCES)/tb/scan_shift_tb.sv
+FOUR_STATE_BENCH = $(SOURCES)/tb/four_state_tb.sv
+POWER_HARNESS    = $(SOURCES)/tb/power_trace_tb.sv
+CLOCK_PLUSARGS   = $(foreach clock,$(CLOCK_PERIODS),+$(subst =,_period_ns=,$(clock)))
+BENCH_PLUSARGS   = $(if $(CLOCK_PLUSARGS),--plusargs $(CLOCK_PLUSARGS))
 
 # Targets of the specification
 SLVT_LIMIT         = 32
@@ -37,12 +46,13 @@ UTILIZATION_TARGET = $(CORE_UTILIZATION)
 # takes one.
 scan_shift:
 	$(PYTHON) scripts/scan_shift.py --netlist $(NETLIST) --liberty $(CELL_LIBERTY) \
-	  --macro-models $(MACRO_MODELS) --sim '$(SIM)' --work $(OWN_BUILD)/scan_shift --outside '$(SPARE_CELLS)'
+	  --macro-models $(MACRO_MODELS) --bench $(SCAN_BENCH) $(BENCH_PLUSARGS) --sim '$(SIM)' \
+	  --work $(OWN_BUILD)/scan_shift --outside '$(SPARE_CELLS)'
 
 four_state:
 	$(PYTHON) scripts/four_state.py --rtl $(RTL_FILES) --kit-cell-models $(KIT_CELL_MODELS) \
 	  --macro-models $(MACRO_MODELS) --netlist $(NETLIST) --liberty $(CELL_LIBERTY) \
-	  --sim '$(SIM)' --work $(OWN_BUILD)/four_state
+	  --bench $(FOUR_STATE_BENCH) $(BENCH_PLUSARGS) --sim '$(SIM)' --work $(OWN_BUILD)/four_state
 
 slvt_share:
 	$(PYTHON) scripts/slvt_share.py --def $(DEF) --lef $(CELL_LEFS) --limit $(SLVT_LIMIT)
@@ -53,7 +63,8 @@ utilization:
 idle_ratio:
 	$(PYTHON) scripts/idle_ratio.py --netlist $(NETLIST) --def $(DEF) $(if $(SPEF),--spef $(SPEF)) \
 	  --liberty $(CELL_LIBERTY) --macro-models $(MACRO_MODELS) --bench $(BENCH_FILES) \
-	  --sim '$(SIM)' --pnr '$(PNR)' --work $(OWN_BUILD)/idle_ratio --limit $(IDLE_LIMIT)
+	  --harness $(POWER_HARNESS) $(BENCH_PLUSARGS) --sim '$(SIM)' --pnr '$(PNR)' \
+	  --work $(OWN_BUILD)/idle_ratio --limit $(IDLE_LIMIT)
 
 # Every check runs, whatever failed before it
 OWN_CHECKS = scan_shift four_state slvt_share utilization idle_ratio gate_idle
@@ -83,16 +94,18 @@ own_checks_cases:
 	  elif ! grep -q '^FIGURE ' $(CASES)/$$name.log; then failed="$$failed $$name"; echo "no figure"; \
 	  else grep '^FIGURE ' $(CASES)/$$name.log; fi; }; \
 	expect_fail scan_shift $(PYTHON) scripts/scan_shift.py --netlist tests/cases/scan_shift_clock_bypass.v \
-	  --liberty $(CELL_LIBERTY) --macro-models $(MACRO_MODELS) --sim '$(SIM)' --work $(CASES)/scan_shift; \
+	  --liberty $(CELL_LIBERTY) --macro-models $(MACRO_MODELS) --bench $(SCAN_BENCH) $(BENCH_PLUSARGS) \
+	  --sim '$(SIM)' --work $(CASES)/scan_shift; \
 	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  text, count = re.subn(r"(SDF\w+ spare_\w+ \(.*?)\);", r"\1, .QN(spare_cell_in_use));", text, count=1, flags=re.S); \
 	  sys.exit(count != 1) if count != 1 else open(sys.argv[2], "w").write(text)' $(NETLIST) $(CASES)/spare_in_use.v \
 	  || failed="$$failed scan_shift_spare"; \
 	expect_fail scan_shift_spare $(PYTHON) scripts/scan_shift.py --netlist $(CASES)/spare_in_use.v \
-	  --liberty $(CELL_LIBERTY) --macro-models $(MACRO_MODELS) --sim '$(SIM)' --work $(CASES)/scan_shift_spare \
-	  --outside '$(SPARE_CELLS)'; \
+	  --liberty $(CELL_LIBERTY) --macro-models $(MACRO_MODELS) --bench $(SCAN_BENCH) $(BENCH_PLUSARGS) \
+	  --sim '$(SIM)' --work $(CASES)/scan_shift_spare --outside '$(SPARE_CELLS)'; \
 	expect_fail four_state $(PYTHON) scripts/four_state.py --rtl tests/cases/four_state_unreset_output.v \
-	  --kit-cell-models $(KIT_CELL_MODELS) --macro-models $(MACRO_MODELS) --sim '$(SIM)' --work $(CASES)/four_state; \
+	  --kit-cell-models $(KIT_CELL_MODELS) --macro-models $(MACRO_MODELS) --bench $(FOUR_STATE_BENCH) \
+	  $(BENCH_PLUSARGS) --sim '$(SIM)' --work $(CASES)/four_state; \
 	expect_fail slvt_share $(PYTHON) scripts/slvt_share.py --def tests/cases/slvt_share_heavy.def \
 	  --lef $(CELL_LEFS) --limit $(SLVT_LIMIT); \
 	expect_fail utilization $(PYTHON) scripts/utilization.py --def tests/cases/utilization_sparse.def \
@@ -100,6 +113,7 @@ own_checks_cases:
 	$(PYTHON) tests/cases/open_clock_gates.py $(NETLIST) $(CASES)/open_gates.v || failed="$$failed idle_ratio"; \
 	expect_fail idle_ratio $(PYTHON) scripts/idle_ratio.py --netlist $(CASES)/open_gates.v --def $(DEF) \
 	  --liberty $(CELL_LIBERTY) --macro-models $(MACRO_MODELS) --bench $(BENCH_FILES) \
-	  --sim '$(SIM)' --pnr '$(PNR)' --work $(CASES)/idle_ratio --limit $(IDLE_LIMIT); \
+	  --harness $(POWER_HARNESS) $(BENCH_PLUSARGS) --sim '$(SIM)' --pnr '$(PNR)' \
+	  --work $(CASES)/idle_ratio --limit $(IDLE_LIMIT); \
 	if [ -n "$$failed" ]; then echo "faulty inputs not caught:$$failed"; exit 1; fi; \
 	echo "every faulty input caught"

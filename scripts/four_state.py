@@ -31,7 +31,7 @@ def run(args, name, files):
     file_list = os.path.join(work, "files.f")
     with open(file_list, "w") as handle:
         handle.write("\n".join(os.path.abspath(path) for path in files + [args.bench]) + "\n")
-    command = shlex.split(args.sim) + ["-f", file_list]
+    command = shlex.split(args.sim) + ["-f", file_list] + args.plusargs
     with open(os.path.join(work, "sim.cmd"), "w") as handle:
         handle.write(shlex.join(command) + "\n")
     try:
@@ -72,6 +72,7 @@ def main():
     parser.add_argument("--netlist", help="netlist run as well")
     parser.add_argument("--liberty", nargs="*", default=[])
     parser.add_argument("--bench", default="tb/four_state_tb.sv")
+    parser.add_argument("--plusargs", nargs="*", default=[], help="more plusargs, such as clock periods")
     parser.add_argument("--sim", required=True, help="simulator command")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=600, help="seconds")

@@ -73,7 +73,7 @@ def macro_start(netlist, macro_models, path):
 
 
 def simulate(args, file_list, name, plusargs):
-    command = shlex.split(args.sim) + ["-f", file_list] + plusargs
+    command = shlex.split(args.sim) + ["-f", file_list] + plusargs + args.plusargs
     log_path = os.path.join(args.work, f"{name}.log")
     with open(log_path + ".cmd", "w") as handle:
         handle.write(shlex.join(command) + "\n")
@@ -313,6 +313,7 @@ def main():
     parser.add_argument("--macro-models", nargs="+", required=True)
     parser.add_argument("--bench", nargs="+", required=True, help="files of the top-level bench")
     parser.add_argument("--harness", default="tb/power_trace_tb.sv")
+    parser.add_argument("--plusargs", nargs="*", default=[], help="more plusargs of both runs, such as clock periods")
     parser.add_argument("--sim", required=True, help="simulator command")
     parser.add_argument("--pnr", required=True, help="layout tool command")
     parser.add_argument("--power-script", default="scripts/idle_power.tcl")

@@ -137,6 +137,7 @@ def simulate(args, chains, models):
     plusargs = [f"+seed={args.seed}"]
     for index, chain in enumerate(chains):
         plusargs += [f"+length{index}={len(chain['flops'])}", f"+invert{index}={chain['invert']}"]
+    plusargs += args.plusargs
     command = shlex.split(args.sim) + ["-f", file_list] + plusargs
     log_path = os.path.join(args.work, "sim.log")
     with open(os.path.join(args.work, "sim.cmd"), "w") as handle:
@@ -163,6 +164,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--macro-models", nargs="+", required=True)
     parser.add_argument("--bench", default="tb/scan_shift_tb.sv")
+    parser.add_argument("--plusargs", nargs="*", default=[], help="more plusargs, such as clock periods")
     parser.add_argument("--sim", required=True, help="simulator command")
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)

@@ -25,6 +25,7 @@ parser.add_argument("--replace", nargs=3, metavar=("FILE", "OLD", "NEW"),
 parser.add_argument("--models", nargs="+", required=True, help="cell and macro models")
 parser.add_argument("--bench", nargs="+", required=True, help="bench files, wrapper last")
 parser.add_argument("--sim", required=True, help="simulator command")
+parser.add_argument("--plusargs", nargs="*", default=[], help="more plusargs, such as clock periods")
 parser.add_argument("--work", required=True)
 parser.add_argument("--parts", nargs="+", required=True)
 parser.add_argument("--expect", choices=("pass", "fail"), required=True)
@@ -66,6 +67,8 @@ with open(files, "w") as handle:
 
 change = f", with '{args.replace[1]}' -> '{args.replace[2]}' in {args.replace[0]}" if args.replace else ""
 print(f"rtl from {source}{change}, {len(args.parts)} parts, each expected to {args.expect}")
+if args.plusargs:
+    print(f"every part run with {' '.join(args.plusargs)}")
 
 # ============================================================================
 # Runs
@@ -75,7 +78,7 @@ lines = []
 missed = 0
 for part in args.parts:
     log = os.path.join(args.work, f"{part}.log")
-    command = shlex.split(args.sim) + ["-f", files, "+test=irq_error", f"+irq_part={part}"]
+    command = shlex.split(args.sim) + ["-f", files, "+test=irq_error", f"+irq_part={part}"] + args.plusargs
     try:
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
                                 timeout=args.timeout)
@@ -125,6 +128,8 @@ if args.record:
         record.write(f"Written by tests/cases/irq_cases.py ({args.command})\n")
         record.write(f"RTL: {len(args.rtl)} files from {source}{change}\n")
         record.write(f"Bench: {len(args.bench)} files from {bench_source}\n")
+        if args.plusargs:
+            record.write(f"Plusargs: {' '.join(args.plusargs)}\n")
         record.write(f"Each part expected to {args.expect}\n\n")
         record.write("\n".join(lines) + "\n")
         record.write(f"\n{len(args.parts) - missed} of {len(args.parts)} parts as expected\n")
