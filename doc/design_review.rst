@@ -244,3 +244,69 @@ failing case on a copy of the RTL. It is listed in the following table.
        every edge whatever the CONFIG.
      - axi_error (part keep_beat), with the CONFIG decode and its keep bit
        read at the error beat by ``make irq_cases``
+
+5 Release 2.0
+=============
+
+Release 2.0 runs the function of release 1.2 at clk_core 1.000 ns and
+clk_mc 0.900 ns (Ananke-RBS design plan, section 12). Cases were worked
+through the grade against the rest of the plan, and four findings were
+made, of which the first was already met by the design. They are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R19
+     - At the 2.0 clocks an AR waits for ``axi_arready``, held low for 200
+       clk_mc cycles, while ``rst_core_n`` is pulsed for its minimum
+       length and a FETCH is accepted in the first cycle that allows it
+       after the release. If the discard count covered only the ARs
+       accepted before the flush, the held AR's beats would leave under
+       the new FETCH's record. A copy of the RTL that loads the count
+       without the presented AR failed the case at both grades.
+     - high, met by the design
+     - None needed: the discard count is loaded with the outstanding
+       bursts plus a presented AR (Ananke-RBS interface specification,
+       sections 11.3 and 13, case M3).
+     - reset_core (its last part, at the clocks of either grade), run 027
+   * - R20
+     - The 2.0 port budgets were first taken from the period alone, 550
+       and 470 ps inside the block, so an ``axi_rdata`` path built to
+       470 ps needs 970 ps of a 900 ps period once uncertainty, setup,
+       clock-to-output and derate are counted.
+     - medium
+     - About 490 ps inside for the request and return ports and 400 ps
+       for the AXI ports, with the port registers beside their pins
+       (design plan, section 12.1).
+     - the placed trial of run 028 (354.6 and 298.1 ps inside); judged at
+       the sign-off of release 2.0 with the built tree
+   * - R21
+     - Editing the base bench in place would change the bench of release
+       1.0 after its sign-off and stop the patches of 1.1 and 1.2 from
+       applying, and leaving it would keep the 1.x periods in every figure
+       that the bench derives (a 10-cycle bound of 11.11 ns passes an
+       11-cycle latency at 1 GHz).
+     - medium
+     - The period handling is a bench patch of release 2.0, applied after
+       those of 1.1 and 1.2, with defaults equal to the 1.x periods.
+     - run 027: the same results as the bench of 1.2 at the 1.x clocks,
+       and ``make RELEASE=2_0 period_cases`` (a copy with first-tile
+       latency 11 fails the latency probe, and clk_mc slower than clk_core
+       fails the throughput goal). The sign-off bench, which watches only
+       the ports, passes the copy with latency 11, which stays open.
+   * - R22
+     - ``[frozen]`` of the grade held ports, pins, pin order and outline
+       only, so a grid with its M9 straps moved by half a pitch would have
+       passed, while the chip feeds the block at bump sites on them.
+     - low
+     - ``[frozen]`` of ``ananke_rbs_2_0`` also keeps M8, M9 and V8 against
+       the final DEF of release 1.2, and the feed points stay.
+     - the frozen check of ``ananke_rbs_2_0``, judged at the sign-off of
+       release 2.0; the grid of the trial equals the base's (run 028)

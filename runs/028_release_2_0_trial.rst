@@ -13,6 +13,7 @@ commit cf2b209 in the project folder, made with::
   make RELEASE=2_0 trial      # floorplan_compare, trial_paths, trial_route, trial_image,
                               # slvt_share, utilization, early
   make LAYOUT_DIR=build/ananke_rbs TRIAL_DIR=build/ananke_rbs/trial_base trial_paths trial_route
+  make RELEASE=2_0 own_checks # with the own-check rules of run 027
 
 The last line runs the same path and route scripts on the placed layout of
 the base at the 1.x clocks, for comparison. The sources of the level are
@@ -144,7 +145,7 @@ valid bits, with 89.8 ps to spare, so their own logic (the age matrix and
 the insert broadcast) is no closer. The SRAM read data keeps 209.5 ps (size
 RAM through an OR5 into ``st_size``). The gate enables keep 591.9 ps with
 ideal clocks. The built tree takes part of it back, because the enable
-register is clocked late and the gate early: the look-ahead of section 6
+register is clocked late and the gate early: the look-ahead of section 7
 reads 293.8 ps at ``u_clocking.window_enable`` against 69.7 ps at the
 window gate, so about 368 ps would remain. The crossings keep 340.4 ps
 against their 900 ps bound.
@@ -203,7 +204,30 @@ half of the window region is the most used area of the core, at 85 to 100%
 in its fullest gcells. The trial is a little less crowded than the base at
 the same stage.
 
-6 Early sign-off and a look-ahead
+6 Own checks on the placed netlist
+==================================
+
+``make RELEASE=2_0 own_checks`` ran the project's own checks on the placed
+netlist and DEF of the trial, with the benches of the level's copy at the
+grade's periods (every log shows ``clocks: clk_core 1.000 ns, clk_mc
+0.900 ns``). The results are given in the following table.
+
+========================================  ==============================
+Check                                     Result at the trial
+========================================  ==============================
+Scan shift through every chain            8 of 8 chains
+Control outputs unknown after reset       0, RTL and placed netlist
+SLVT share                                5.8%
+Utilization                               55.20%
+Idle ratio (no clock tree, no SPEF)       2.97%
+Clock gates closed at idle, on the RTL    12 of 12 runs
+========================================  ==============================
+
+The idle ratio is not comparable with the routed figure of release 1.2
+(4.32%), because the placed layout has no clock tree and its wires are
+estimated.
+
+7 Early sign-off and a look-ahead
 =================================
 
 ``signoff run signoff/ananke_rbs_2_0.toml --early`` on the placed DEF
@@ -225,13 +249,13 @@ registers at 285.4 to 299.4 ps (skew 14.0 ps) and clk_mc at 226.6 to
 238.8 ps (skew 12.2 ps). That database was not routed, extracted or signed
 off, and its figures stand only as a hint for the closure.
 
-7 Not run
+8 Not run
 =========
 
 Routing, extraction, the whole sign-off run, hold at FF, the clock report,
-power, the idle ratio on a layout of the grade, IR drop and the frozen
+power, the idle ratio on a routed layout of the grade, IR drop and the frozen
 check of ``ananke_rbs_2_0`` (which needs a final DEF) were not run. The
 spare mix of the grade (a clock gate, a strong buffer and a delay cell in
 each cluster) is not built yet. Timing in this run uses ideal clocks, so
 skew, the late enable registers and clock-to-output at the built tree are
-left out, except in the look-ahead of section 6.
+left out, except in the look-ahead of section 7.

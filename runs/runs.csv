@@ -26,16 +26,17 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 012,2026-12-25,2c84fd0,bench,,,,,,,mutants 29 of 30 and control 20 of 20 caught; coverage 100%; survivor rbs_issue ar_empty read_pointer[1] stuck at 0 only holds the window gate open at idle: make gate_idle passes 12 of 12 runs on the RTL and fails 11 of 12 on the mutant
 013,2026-12-25,591e34e,clock_record,,,,,,,insertion and skew by region at SS and FF in func and shift from make clock_record; clk_core 288.3 to 318.9 ps and clk_mc 241.5 to 264.3 ps at func SS
 014,2026-12-25,591e34e,idle_ratio,,,,,,,idle standard-cell power 0.575 mW against 13.19 mW full load: 4.36%; all five gates closed in the idle window
-015,2026-12-25,c08110a,views,0.1004,,0.0064,,,,make views and make views_check on run 011: 6 of 7 items pass; worst setup 30.2 ps below sign-off, outside the 22.2 ps band
+015,2026-12-25,c08110a,views,0.1004,,0.0064,,,,"make views and make views_check on run 011: 6 of 7 items pass; worst setup 30.2 ps below sign-off, outside the 22.2 ps band"
 016,2026-12-25,da15a51,signoff_full,0.1306,0,0.0073,0,0,9968,make signoff from a clean checkout: SIGNOFF PASS (28 checks; lock not applicable outside the project folder); clock report and every own check pass; 19 min 19 s
 017,2026-12-25,7785f27,signoff_release,0.1306,0,0.0073,0,0,9968,signoff run --release on the build of run 016: SIGNOFF PASS (29 checks) with nothing open; release 1.0
-018,2026-12-25,4b3c1ea,bench,,,,,,,irq_error rule of release 1.1: six parts in axi_error pass; the four that expect the flag set fail on the RTL of release 1.0; bench 17/17, coverage 100%, mutants 29/30 and 20/20; gates closed at idle 12/12
+018,2026-12-25,4b3c1ea,bench,,,,,,,"irq_error rule of release 1.1: six parts in axi_error pass; the four that expect the flag set fail on the RTL of release 1.0; bench 17/17, coverage 100%, mutants 29/30 and 20/20; gates closed at idle 12/12"
 019,2026-12-25,895a1c6,views,0.1180,,0.0046,,,,make views_check on the layout of release 1.0 with OpenROAD's extraction: 12 of 12 items; every mode and corner within 12.6 ps of sign-off; shift-mode models added
-020,2026-12-25,8894f85,eco_signoff_record,0.1306,0,0.0073,0,0,10016,ECO of release 1.1 on release 1.0: 10 cone cells added, 2 swept, irq_error on the free clk_core branch, 41 spare clusters (451 cells); SIGNOFF PASS (29 checks) with frozen 7/7; figures renewed
+020,2026-12-25,8894f85,eco_signoff_record,0.1306,0,0.0073,0,0,10016,"ECO of release 1.1 on release 1.0: 10 cone cells added, 2 swept, irq_error on the free clk_core branch, 41 spare clusters (451 cells); SIGNOFF PASS (29 checks) with frozen 7/7; figures renewed"
 021,2026-12-25,8894f85,signoff_full,0.1306,0,0.0073,0,0,10016,make signoff from a clean checkout: release 1.0 rebuilt and ECO repeated (same final DEF as run 020); SIGNOFF PASS (29 checks; lock not applicable outside the project folder); clock report and every own check pass; 25 min 29 s
 022,2026-12-25,1a39798,signoff_release,0.1306,0,0.0073,0,0,10016,signoff run --release on the ECO layout: SIGNOFF PASS (30 checks; lock and frozen applicable) with nothing open; release 1.1
-023,2026-12-25,975528a,signoff_full,0.1306,0,0.0073,0,0,9968,releases as patches: make final gives run 016's DEF and the 1.1 ECO run 021's; base SIGNOFF PASS (29 checks) and ananke_rbs_1_1 SIGNOFF PASS (30 checks, frozen and goals 7/7); clock report and own checks pass on both
-024,2026-12-25,7396d93,eco_signoff_record,0.1306,0,0.0073,0,0,10016,metal-only ECO of release 1.2 on release 1.1: one spare AO22 as a two-input AND, 4 nets rerouted, no cell changed; SIGNOFF PASS (29 checks) with frozen 12/12 and goals 7/7; GDS differs on M2-M6 and V1-V5 only; 1.2 figures recorded
-025,2026-12-25,cfa99a7,signoff_full,0.1306,0,0.0073,0,0,10016,make signoff from a clean clone: every level rebuilt with the DEFs of runs 016/021/024; SIGNOFF PASS for ananke_rbs (28), ananke_rbs_1_1 (29) and ananke_rbs_1_2 (29), lock not applicable outside the project folder; clock report, own checks and mask comparison pass; 61 min 42 s
-026,2026-12-25,6fe24a0,signoff_release,0.1306,0,0.0073,0,0,10016,signoff run --release on each configuration: ananke_rbs PASS (29), ananke_rbs_1_1 PASS (30) and ananke_rbs_1_2 PASS (30), lock, frozen, goals and record applicable and passing, nothing open; release 1.2
+023,2026-12-25,975528a,signoff_full,0.1306,0,0.0073,0,0,9968,"releases as patches: make final gives run 016's DEF and the 1.1 ECO run 021's; base SIGNOFF PASS (29 checks) and ananke_rbs_1_1 SIGNOFF PASS (30 checks, frozen and goals 7/7); clock report and own checks pass on both"
+024,2026-12-25,7396d93,eco_signoff_record,0.1306,0,0.0073,0,0,10016,"metal-only ECO of release 1.2 on release 1.1: one spare AO22 as a two-input AND, 4 nets rerouted, no cell changed; SIGNOFF PASS (29 checks) with frozen 12/12 and goals 7/7; GDS differs on M2-M6 and V1-V5 only; 1.2 figures recorded"
+025,2026-12-25,cfa99a7,signoff_full,0.1306,0,0.0073,0,0,10016,"make signoff from a clean clone: every level rebuilt with the DEFs of runs 016/021/024; SIGNOFF PASS for ananke_rbs (28), ananke_rbs_1_1 (29) and ananke_rbs_1_2 (29), lock not applicable outside the project folder; clock report, own checks and mask comparison pass; 61 min 42 s"
+026,2026-12-25,6fe24a0,signoff_release,0.1306,0,0.0073,0,0,10016,"signoff run --release on each configuration: ananke_rbs PASS (29), ananke_rbs_1_1 PASS (30) and ananke_rbs_1_2 PASS (30), lock, frozen, goals and record applicable and passing, nothing open; release 1.2"
+027,2026-12-25,51f750c,bench,,,,,,,release 2.0 bench patch: every bench at the run's clock periods; at 1.x the same items and FIGURE lines as the bench of 1.2 (coverage 100/100 and mutants 29/30 and 20/20); at 2.0 bench 17/17 and 1000 beats per kcycle; R19 held-AR case; latency probe fails a first tile at 11 cycles and clk_mc at 1.05 ns fails the goal (952)
 028,2026-12-25,cf2b209,place,-0.0095,-0.0302,,0,,9523.6,release 2.0 placed trial at clk_core 1.000 ns and clk_mc 0.900 ns: 32523 synthesized and 35472 placed cells; ideal clocks at SS func; worst path u_issue.issue_count to an entry row_hit through issue_fire; floorplan and grid as the base; SLVT 5.8%; early sign-off passes
