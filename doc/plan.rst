@@ -771,7 +771,10 @@ clock-to-output and derate, so the port registers stay beside their pins.
 The credit loop's 64 beats cover 64 ns at the grade's clk_core, and the
 block's own part of the loop (section 9.5) shrinks with the periods to
 about 16.3 ns, so full rate holds while the controller answers within
-about 47 ns.
+about 47 ns. The reset steps of section 5.3 at the grade's clocks give
+5.0 ns for the clk_core gates and 2.7 ns for three clk_mc synchronizer
+edges, so a clk_core reset alone needs 6.8 ns, and the minimum of 8
+clk_core cycles (8.0 ns) stands.
 
 12.2 Layout
 -----------
