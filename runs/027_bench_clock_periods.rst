@@ -399,7 +399,5 @@ ran at 2.0, and the gate-level checks of section 4 used the netlist of
 own_checks_cases was not run at 2.0, and neither were
 irq_cases_release_1_0 and keep_cases_release_1_1, which at RELEASE=2_0
 would also take the level's periods and rewrite the records of 1.x. The
-design plan derives the reset length at the clocks of 1.x only. The
-sign-off bench still cannot see a
-first tile at t0 + 11 on this RTL. Only the probe judges the first-tile
-bound, and the sign-off does not run it.
+sign-off bench still cannot see a first tile at t0 + 11 on this RTL. Only
+the probe judges the first-tile bound, and the sign-off does not run it.
