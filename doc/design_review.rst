@@ -309,4 +309,4 @@ the following table.
      - ``[frozen]`` of ``ananke_rbs_2_0`` also keeps M8, M9 and V8 against
        the final DEF of release 1.2, and the feed points stay.
      - the frozen check of ``ananke_rbs_2_0``, judged at the sign-off of
-       release 2.0; the grid of the trial equals the base's (run 028)
+       release 2.0; on the placed trial it passes 7 of 7 items (run 028)

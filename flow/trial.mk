@@ -6,7 +6,7 @@ TRIAL_DIR   = $(LAYOUT_DIR)/trial
 TRIAL_LIBS  = $(LIB_FILES)
 TRIAL_IMAGE = $(IMAGE_DIR)/release_$(RELEASE)_trial_congestion.png
 
-.PHONY: trial trial_paths trial_route trial_image floorplan_compare floorplan_compare_cases
+.PHONY: trial trial_paths trial_route trial_image trial_frozen floorplan_compare floorplan_compare_cases
 
 # ============================================================================
 # Paths by class
@@ -74,11 +74,26 @@ floorplan_compare_cases: $(BUILD)/2_floorplan.def $(BUILD)/3_pdn.def
 	@echo "the moved copy failed and the base passed against itself"
 
 # ============================================================================
+# Frozen items before routing
+# ============================================================================
+
+# The frozen check of the level's configuration, on the placed layout in
+# place of the final one: ports, pins, pin order, outline and the upper grid
+# are already set there.
+TRIAL_CONFIG = $(TRIAL_DIR)/frozen.toml
+
+trial_frozen: $(LAYOUT_DIR)/6_place.def $(SIGNOFF_CONFIG)
+	@mkdir -p $(TRIAL_DIR)
+	@{ echo 'name = "$(DESIGN)_$(RELEASE)"'; \
+	   sed -e 's|^def *= .*|def   = "$(LAYOUT_DIR)/6_place.def"|' -e '/^gds *= /d' $(SIGNOFF_CONFIG); } > $(TRIAL_CONFIG)
+	signoff run $(TRIAL_CONFIG) --only frozen -v --out $(LEVEL_BUILD)/signoff/trial_frozen
+
+# ============================================================================
 # Trial
 # ============================================================================
 
 # Every part runs, whatever failed before it.
-TRIAL_PARTS = floorplan_compare trial_paths trial_route trial_image slvt_share utilization early
+TRIAL_PARTS = floorplan_compare trial_paths trial_route trial_image slvt_share utilization early trial_frozen
 
 trial:
 	@failed=""; \

@@ -11,7 +11,7 @@ commit cf2b209 in the project folder, made with::
 
   make RELEASE=2_0            # sources, synthesis, floorplan, grid, scan, placement
   make RELEASE=2_0 trial      # floorplan_compare, trial_paths, trial_route, trial_image,
-                              # slvt_share, utilization, early
+                              # slvt_share, utilization, early, trial_frozen
   make LAYOUT_DIR=build/ananke_rbs TRIAL_DIR=build/ananke_rbs/trial_base trial_paths trial_route
   make RELEASE=2_0 own_checks # with the own-check rules of run 027
 
@@ -241,6 +241,19 @@ an early run::
   PASS  constrained  19 of 19 items passed
   figures: timed_endpoints=39448 exceptions=29 excepted_endpoints=3378 max_delays_ns=11.9
 
+``make RELEASE=2_0 trial_frozen`` runs the frozen check of
+``ananke_rbs_2_0`` with the placed DEF in place of the final one, since
+ports, pins, pin order, outline and the upper grid are set by then. It
+passed 7 of 7 items against the final DEF of release 1.2::
+
+  pass ports: 0 changes
+  pass pins: 0 changes
+  pass pin_order: 0 changes
+  pass outline: 0 changes
+  pass layer/M8: 0 changes
+  pass layer/M9: 0 changes
+  pass layer/V8: 0 changes
+
 Beyond the trial, the clock-tree stage of the flow was run once on the
 placed layout (``make RELEASE=2_0 cts``), to see what repair does with the
 grade. After the trees and repair, setup was +24.7 ps and hold +20.0 ps at
@@ -253,8 +266,8 @@ off, and its figures stand only as a hint for the closure.
 =========
 
 Routing, extraction, the whole sign-off run, hold at FF, the clock report,
-power, the idle ratio on a routed layout of the grade, IR drop and the frozen
-check of ``ananke_rbs_2_0`` (which needs a final DEF) were not run. The
+power, the idle ratio on a routed layout of the grade and IR drop were
+not run, and the frozen check ran on the placed DEF only. The
 spare mix of the grade (a clock gate, a strong buffer and a delay cell in
 each cluster) is not built yet. Timing in this run uses ideal clocks, so
 skew, the late enable registers and clock-to-output at the built tree are
