@@ -65,6 +65,12 @@ $(2)/sources.ok: design.json $(BASE_RTL_FILES) $(wildcard tb/*.sv tb/cells/*.v) 
 endef
 $(foreach release,$(RELEASES),$(eval $(call release_sources,$(release),$(BUILD)/release_$(release)/src,$(CLOCK_PERIODS_$(release)))))
 
+# The constraints of a copy are written with it.
+$(BUILD)/release_%/src/constraints/func.sdc: $(BUILD)/release_%/src/sources.ok
+	@test -f $@
+$(BUILD)/release_%/src/constraints/shift.sdc: $(BUILD)/release_%/src/sources.ok
+	@test -f $@
+
 # A release's synthesis runs at its own level, unless that is this one,
 # whose netlist rule comes from tools.mk.
 define release_synth
