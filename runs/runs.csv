@@ -40,3 +40,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 026,2026-12-25,6fe24a0,signoff_release,0.1306,0,0.0073,0,0,10016,"signoff run --release on each configuration: ananke_rbs PASS (29), ananke_rbs_1_1 PASS (30) and ananke_rbs_1_2 PASS (30), lock, frozen, goals and record applicable and passing, nothing open; release 1.2"
 027,2026-12-25,51f750c,bench,,,,,,,release 2.0 bench patch: every bench at the run's clock periods; at 1.x the same items and FIGURE lines as the bench of 1.2 (coverage 100/100 and mutants 29/30 and 20/20); at 2.0 bench 17/17 and 1000 beats per kcycle; R19 held-AR case; latency probe fails a first tile at 11 cycles and clk_mc at 1.05 ns fails the goal (952)
 028,2026-12-25,cf2b209,place,-0.0095,-0.0302,,0,,9523.6,release 2.0 placed trial at clk_core 1.000 ns and clk_mc 0.900 ns: 32523 synthesized and 35472 placed cells; ideal clocks at SS func; worst path u_issue.issue_count to an entry row_hit through issue_fire; floorplan and grid as the base; SLVT 5.8%; early sign-off passes
+029,2026-12-25,6622420,signoff_full,0.1306,0,0.0073,0,0,10016,"after the groundwork of 2.0: make signoff from a clean clone of 1d8b2ed rebuilt the DEFs of runs 016, 021 and 024 with SIGNOFF PASS 28/29/29 and every own check; signoff run --release at 6622420 PASS 29/30/30 with lock, frozen, goals and record; release 2.0 built through placement from a clean clone with the netlist and placed DEF of run 028"
