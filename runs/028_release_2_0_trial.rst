@@ -7,13 +7,15 @@ clk_mc at 0.900 ns, with the function of 1.2 and a new layout on the same
 die, pins and upper grid (Ananke-RBS design plan, section 12). This run
 builds the level from synthesis through placement and reads where it stands
 before any repair of the grade. No RTL was changed. The figures come from
-commit cf2b209 in the project folder, made with::
+commit cf2b209 in the project folder, those of the own checks (section 6)
+from the rules of commit 1095026 and the frozen check (section 7) from
+commit c8f72a2, made with::
 
   make RELEASE=2_0            # sources, synthesis, floorplan, grid, scan, placement
   make RELEASE=2_0 trial      # floorplan_compare, trial_paths, trial_route, trial_image,
                               # slvt_share, utilization, early, trial_frozen
   make LAYOUT_DIR=build/ananke_rbs TRIAL_DIR=build/ananke_rbs/trial_base trial_paths trial_route
-  make RELEASE=2_0 own_checks # with the own-check rules of run 027
+  make RELEASE=2_0 own_checks
 
 The last line runs the same path and route scripts on the placed layout of
 the base at the 1.x clocks, for comparison. The sources of the level are
