@@ -2,10 +2,11 @@
 # eco_spares.tcl  Spare-cell clusters over the clock regions
 # ----------------------------------------------------------------------------
 
-# Sourced by the ECO stage with the start database loaded. Each cluster
-# stands among the registers of one region, with its inputs on a tie cell
-# of its own and its outputs open. A later metal-only fix takes them by the
-# name spare_<region>_<cluster>_<cell>.
+# Sourced by the ECO stage with the start database loaded, or by the
+# placement of a level laid out from synthesis. Each cluster stands among
+# the registers of one region, with its inputs on a tie cell of its own and
+# its outputs open. A later metal-only fix takes them by the name
+# spare_<region>_<cluster>_<cell>.
 
 set spare_regions {intake size_table window return axi}
 set spare_kit {
@@ -21,6 +22,15 @@ set spare_kit {
   flop0  SDFHx1_ASAP7_75t_L
 }
 set spare_tie TIELOx1_ASAP7_75t_L
+
+# The cluster count follows the logic mix above. A level may add cells to
+# every cluster (SPARE_KIT_EXTRA, kind and cell in pairs), such as the
+# clock gate, strong buffer and delay cell that a fix of the clock tree or
+# of hold needs.
+set cluster_logic_cells [expr {[llength $spare_kit] / 2 + 1}]
+if {[info exists ::env(SPARE_KIT_EXTRA)]} {
+  lappend spare_kit {*}$::env(SPARE_KIT_EXTRA)
+}
 
 # ============================================================================
 # Registers of each region
@@ -72,7 +82,7 @@ foreach region $spare_regions {
 
 # About one percent of the placed standard cells, shared by register count
 set cluster_cells [expr {[llength $spare_kit] / 2 + 1}]
-set clusters_wanted [expr {round(0.01 * $standard_cells / $cluster_cells)}]
+set clusters_wanted [expr {round(0.01 * $standard_cells / $cluster_logic_cells)}]
 puts "Spares: $standard_cells standard cells, $clusters_wanted clusters of $cluster_cells cells"
 
 # ============================================================================

@@ -97,6 +97,13 @@ export TIELO_CELL_AND_PORT    = TIELOx1_ASAP7_75t_R L
 export SCAN_CHAINS_CORE       = 7
 export SCAN_CHAINS_MC         = 1
 export PLACE_DENSITY          = 0.45
+
+# The base takes its spare cells in the ECO of release 1.1. Release 2.0,
+# laid out again from synthesis, takes them at placement with the grade's
+# mix: a clock gate, a strong buffer and a delay cell in every cluster
+# beside the logic cells of release 1.1.
+export SPARES_AT_PLACEMENT    = $(if $(filter 2_0,$(RELEASE)),1,0)
+export SPARE_KIT_EXTRA        = $(if $(filter 2_0,$(RELEASE)),icg0 ICGx1_ASAP7_75t_L drive0 BUFx12f_ASAP7_75t_L delay0 HB2xp67_ASAP7_75t_R)
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -158,7 +165,7 @@ LAYOUT_SETTINGS = DESIGN_NAME NUM_CORES SYNTH_NETLIST_FILES SDC_FILE PLATFORM_DI
                   MACRO_CHANNEL_DENSITY MACRO_CHANNEL_MOUTH MACRO_END_STRIP TAP_CELL_NAME TAP_DISTANCE IO_PLACER_H IO_PLACER_V \
                   MIN_ROUTING_LAYER MAX_ROUTING_LAYER PDN_FEED_PITCH PDN_MESH_PITCH PDN_STRAP_PITCH PDN_M6_PITCH \
                   TIELO_CELL_AND_PORT \
-                  SCAN_CHAINS_CORE SCAN_CHAINS_MC PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CLOCK_ROOT_MUX
+                  SCAN_CHAINS_CORE SCAN_CHAINS_MC PLACE_DENSITY SPARES_AT_PLACEMENT SPARE_KIT_EXTRA GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CLOCK_ROOT_MUX
 
 define stamp
 	@mkdir -p $(@D)
@@ -189,7 +196,7 @@ $(LAYOUT_DIR)/3_pdn.sha256: flow/pdn.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_floorp
 	$(stamp)
 $(LAYOUT_DIR)/4_scan.sha256: flow/scan_swap.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/3_pdn.odb FORCE
 	$(stamp)
-$(LAYOUT_DIR)/5_gpl.sha256: flow/place.tcl $(LAYOUT_COMMON) $(SDC_FILE) $(LAYOUT_DIR)/4_scan.odb FORCE
+$(LAYOUT_DIR)/5_gpl.sha256: flow/place.tcl flow/eco_spares.tcl $(LAYOUT_COMMON) $(SDC_FILE) $(LAYOUT_DIR)/4_scan.odb FORCE
 	$(stamp)
 
 $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_DIR)/2_floorplan.def &: $(LAYOUT_DIR)/2_floorplan.sha256
@@ -212,10 +219,10 @@ $(LAYOUT_DIR)/7_cts.sha256: flow/cts.tcl $(LATE_COMMON) $(LAYOUT_DIR)/6_place.od
 $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/7_cts.def $(LAYOUT_DIR)/7_cts.v &: $(LAYOUT_DIR)/7_cts.sha256
 	$(PNR) flow/cts.tcl > $(LAYOUT_DIR)/7_cts.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/7_cts.log; exit 1; }
 
-$(LAYOUT_DIR)/9_route.sha256: flow/route.tcl $(LATE_COMMON) $(LAYOUT_DIR)/7_cts.odb FORCE
+$(LAYOUT_DIR)/9_route.sha256: flow/route.tcl flow/route_usage.tcl $(LATE_COMMON) $(LAYOUT_DIR)/7_cts.odb FORCE
 	$(late_stamp)
 
-$(LAYOUT_DIR)/8_groute.odb $(LAYOUT_DIR)/9_route.odb $(LAYOUT_DIR)/9_route.def &: $(LAYOUT_DIR)/9_route.sha256
+$(LAYOUT_DIR)/8_groute.odb $(LAYOUT_DIR)/8_route_usage.csv $(LAYOUT_DIR)/9_route.odb $(LAYOUT_DIR)/9_route.def &: $(LAYOUT_DIR)/9_route.sha256
 	$(PNR) flow/route.tcl > $(LAYOUT_DIR)/9_route.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/9_route.log; exit 1; }
 
 $(LAYOUT_DIR)/final.sha256: flow/final.tcl flow/extract.tcl $(LATE_COMMON) $(LAYOUT_DIR)/9_route.odb FORCE

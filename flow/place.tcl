@@ -409,6 +409,31 @@ write_def     $::env(RESULTS_DIR)/5_gpl.def
 write_verilog $::env(RESULTS_DIR)/5_gpl.v
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# A level laid out from synthesis takes its spare clusters here, among the
+# placed registers of each region, and the legalizer finds their sites with
+# the rest. Their ties stay out of repair.
+if {$::env(SPARES_AT_PLACEMENT)} {
+  proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  proc is_register {inst} {
+    return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+  }
+  proc touch {net} {}
+  set added {}
+  source flow/eco_spares.tcl
+  foreach net [$block getNets] {
+    if {[string match spare_*_low [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+
+# ============================================================================
 # Repair and legalization
 # ============================================================================
 

@@ -4,6 +4,9 @@
 
 read_db $::env(RESULTS_DIR)/7_cts.odb
 source flow/corners.tcl
+source flow/route_usage.tcl
+
+set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 read_mode shift $::env(SHIFT_SDC_FILE)
@@ -27,6 +30,17 @@ global_route \
   -congestion_iterations  $::env(ROUTE_CONGESTION_ITERATIONS) \
   -verbose
 
+# The route after repair must end without overflow. Markers of this route
+# would be written again into that route's report, so they are dropped once
+# told.
+if {[file exists $::env(RESULTS_DIR)/8_congestion.rpt]} {
+  puts "First global route overflows: $::env(RESULTS_DIR)/8_congestion.rpt"
+}
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
+
 estimate_parasitics -global_routing
 puts "After global routing"
 report_worst_slack -max
@@ -48,6 +62,9 @@ global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/8_cong
 if {[file exists $::env(RESULTS_DIR)/8_congestion_repair.rpt]} {
   error "global route overflows after repair: $::env(RESULTS_DIR)/8_congestion_repair.rpt"
 }
+
+# Usage of the route that detailed routing follows, for the usage map
+write_route_usage $::env(RESULTS_DIR)/8_route_usage.csv
 
 estimate_parasitics -global_routing
 puts "After repair on global routes"
