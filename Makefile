@@ -98,7 +98,7 @@ ifeq ($(RELEASE),2_0)
 .DEFAULT_GOAL := place
 endif
 
-.PHONY: synth equiv model bench bench_newest bench_2_0 early check
+.PHONY: synth equiv model bench bench_newest bench_2_0 latency_probe_2_0 early check
 
 # ============================================================================
 # Build
@@ -128,9 +128,12 @@ bench: $(SYNTH_SOURCES)
 bench_newest:
 	$(MAKE) --no-print-directory RELEASE=$(NEWEST_RELEASE) bench
 
-# The bench of release 2.0 at the grade's clocks
+# The bench of release 2.0 at the grade's clocks, and its latency probe
 bench_2_0:
 	$(MAKE) --no-print-directory RELEASE=2_0 bench BENCH_CHECKS=lock,design,bench
+
+latency_probe_2_0:
+	$(MAKE) --no-print-directory RELEASE=2_0 latency_probe
 
 # The base is judged after global placement, as in CI; release 2.0 on its
 # placed layout.
@@ -141,7 +144,7 @@ early: $(EARLY_DEF)
 
 # Every step runs, whatever failed before it, and the summary is the last
 # line of the output.
-CHECKS = bench bench_newest bench_2_0 synth place equiv early layout_check
+CHECKS = bench bench_newest bench_2_0 latency_probe_2_0 synth place equiv early layout_check
 
 check:
 	@passed=0; failed=0; begin=$$(date +%s); \

@@ -66,8 +66,10 @@ idle_ratio:
 	  --harness $(POWER_HARNESS) $(BENCH_PLUSARGS) --sim '$(SIM)' --pnr '$(PNR)' \
 	  --work $(OWN_BUILD)/idle_ratio --limit $(IDLE_LIMIT)
 
-# Every check runs, whatever failed before it
-OWN_CHECKS = scan_shift four_state slvt_share utilization idle_ratio gate_idle
+# Every check runs, whatever failed before it. Release 2.0 adds the latency
+# probe, which holds its first tile to 10 core cycles at the grade's clocks.
+OWN_CHECKS_2_0 = latency_probe
+OWN_CHECKS     = scan_shift four_state slvt_share utilization idle_ratio gate_idle $(OWN_CHECKS_$(RELEASE))
 
 own_checks:
 	@echo "netlist $(NETLIST), layout $(DEF), placed layout $(PLACED_DEF)"; failed=""; \

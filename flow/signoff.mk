@@ -33,11 +33,15 @@ CLOCK_LIBS_FF = $(FAST_LIB_FILES)
 CLOCK_REPORT_DIR = $(FINAL_DIR)/clock_report
 CLOCK_REPORTS    = $(foreach m,$(CLOCK_MODES),$(foreach c,$(CLOCK_CORNERS),$(CLOCK_REPORT_DIR)/$(m)_$(c).log))
 
-$(CLOCK_REPORT_DIR)/%.log: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.spef scripts/clock_report.tcl constraints/func.sdc constraints/shift.sdc
+# Each mode's constraints are those of the level: the base's, or those of
+# its source copy (release 2.0).
+CLOCK_SDC_DIR = $(patsubst %/,%,$(dir $(FUNC_SDC)))
+
+$(CLOCK_REPORT_DIR)/%.log: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.spef scripts/clock_report.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	@mkdir -p $(@D)
 	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
 	CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DEF=$(FINAL_DIR)/final.def CLOCK_SPEF=$(FINAL_DIR)/final.spef \
-	CLOCK_SDC=constraints/$$mode.sdc CLOCK_LIBS='$(CLOCK_LIBS_$(word 2,$(subst _, ,$*)))' \
+	CLOCK_SDC=$(CLOCK_SDC_DIR)/$$mode.sdc CLOCK_LIBS='$(CLOCK_LIBS_$(word 2,$(subst _, ,$*)))' \
 	CLOCK_INSERTION_PS=$(CLOCK_INSERTION_PS) CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) \
 	CLOCK_SLEW_PS=$(CLOCK_SLEW_PS_$(word 2,$(subst _, ,$*))) \
 	CLOCK_JUDGE_LATENCY=$(if $(filter SS,$(word 2,$(subst _, ,$*))),1,0) \
@@ -68,8 +72,8 @@ clock_report_cases: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.spef scripts/clock
 
 # Arrival of the scan_en and scan_mode trees at their loads in shift mode at
 # SS, and the worst scan_en paths, for the run record
-scan_controls: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.spef scripts/scan_controls.tcl constraints/shift.sdc
-	SCAN_CORNER=SS SCAN_DEF=$(FINAL_DIR)/final.def SCAN_SPEF=$(FINAL_DIR)/final.spef SCAN_SDC=constraints/shift.sdc \
+scan_controls: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.spef scripts/scan_controls.tcl $(SHIFT_SDC)
+	SCAN_CORNER=SS SCAN_DEF=$(FINAL_DIR)/final.def SCAN_SPEF=$(FINAL_DIR)/final.spef SCAN_SDC=$(SHIFT_SDC) \
 	SCAN_LIBS='$(CLOCK_LIBS_SS)' $(OPENROAD) scripts/scan_controls.tcl > $(BUILD)/scan_controls.log 2>&1; status=$$?; \
 	sed -n '/^Scan control trees/,$$p' $(BUILD)/scan_controls.log; exit $$status
 

@@ -6,7 +6,7 @@ TRIAL_DIR   = $(LAYOUT_DIR)/trial
 TRIAL_LIBS  = $(LIB_FILES)
 TRIAL_IMAGE = $(IMAGE_DIR)/release_$(RELEASE)_trial_congestion.png
 
-.PHONY: trial trial_paths trial_route trial_image trial_frozen floorplan_compare floorplan_compare_cases
+.PHONY: trial final_paths trial_paths trial_route trial_image trial_frozen floorplan_compare floorplan_compare_cases
 
 # ============================================================================
 # Paths by class
@@ -21,6 +21,16 @@ $(TRIAL_DIR)/paths.log: $(LAYOUT_DIR)/6_place.odb $(SDC_FILE) scripts/path_class
 	mv $@.tmp $@
 
 trial_paths: $(TRIAL_DIR)/paths.log
+	@sed -n '/^Path classes/,/^Worst path/p' $< | sed '$$d'
+
+# The same classes on the routed layout, with its trees and extracted wires
+# at SS, for the runs that burn down what is left class by class
+$(LAYOUT_DIR)/final_paths.log: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(SDC_FILE) scripts/path_classes.tcl
+	PATHS_LIBS='$(TRIAL_LIBS)' PATHS_ODB=$(LAYOUT_DIR)/final.odb PATHS_SPEF=$(LAYOUT_DIR)/final.spef PATHS_SDC=$(SDC_FILE) \
+	  $(PNR) scripts/path_classes.tcl > $@.tmp 2>&1 || { tail -n 20 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+final_paths: $(LAYOUT_DIR)/final_paths.log
 	@sed -n '/^Path classes/,/^Worst path/p' $< | sed '$$d'
 
 # ============================================================================

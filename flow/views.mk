@@ -2,9 +2,22 @@
 # views.mk  Hand-off views of the block and their read-back
 # ----------------------------------------------------------------------------
 
-VIEWS_DIR       = $(BUILD)/views
-VIEWS_WORK      = $(BUILD)/views_work
-VIEWS_CHECK_DIR = $(BUILD)/views_check
+# The views are those of the newest release, or of the level that RELEASE
+# names when it is laid out from synthesis (release 2.0), which keeps them
+# in its own folder with its own constraints.
+ifneq ($(filter-out $(ECO_RELEASES),$(RELEASE)),)
+VIEWS_LAYOUT       = $(LAYOUT_DIR)
+VIEWS_HOME         = $(LAYOUT_DIR)
+VIEWS_SIGNOFF_NAME = $(DESIGN)_$(RELEASE)
+else
+VIEWS_LAYOUT       = $(RELEASED_DIR)
+VIEWS_HOME         = $(BUILD)
+VIEWS_SIGNOFF_NAME = $(DESIGN)_$(NEWEST_RELEASE)
+endif
+
+VIEWS_DIR       = $(VIEWS_HOME)/views
+VIEWS_WORK      = $(VIEWS_HOME)/views_work
+VIEWS_CHECK_DIR = $(VIEWS_HOME)/views_check
 VIEW            = $(VIEWS_DIR)/$(DESIGN_NAME)
 
 # ============================================================================
@@ -55,11 +68,11 @@ views: $(VIEWS)
 # Views
 # ============================================================================
 
-$(VIEW).gds: $(RELEASED_DIR)/final.gds
+$(VIEW).gds: $(VIEWS_LAYOUT)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW).lef $(VIEW).v &: $(RELEASED_DIR)/final.odb flow/views_layout.tcl
+$(VIEW).lef $(VIEW).v &: $(VIEWS_LAYOUT)/final.odb flow/views_layout.tcl
 	@mkdir -p $(@D) $(VIEWS_WORK)
 	VIEWS_ODB=$< VIEWS_LEF_OUT=$(VIEW).lef VIEWS_NETLIST_OUT=$(VIEW).v \
 	  $(PNR) flow/views_layout.tcl > $(VIEWS_WORK)/layout.log 2>&1 \
@@ -71,17 +84,17 @@ $(VIEW).lef $(VIEW).v &: $(RELEASED_DIR)/final.odb flow/views_layout.tcl
 # the layout's SPEF.
 VIEWS_LAYOUT_SPEF = $(VIEWS_WORK)/layout.spef
 
-$(VIEWS_LAYOUT_SPEF): $(RELEASED_DIR)/final.odb flow/extract.tcl flow/views_extract.tcl
+$(VIEWS_LAYOUT_SPEF): $(VIEWS_LAYOUT)/final.odb flow/extract.tcl flow/views_extract.tcl
 	@mkdir -p $(@D)
 	VIEWS_ODB=$< VIEWS_SPEF_OUT=$@ $(PNR) flow/views_extract.tcl > $(VIEWS_WORK)/extract.log 2>&1 \
 	  || { tail -n 30 $(VIEWS_WORK)/extract.log; rm -f $@; exit 1; }
 	@grep -E '^\[INFO RCX-0045\]' $(VIEWS_WORK)/extract.log
 
-$(VIEW)_%.sdc: $(RELEASED_DIR)/final.odb $(VIEWS_LAYOUT_SPEF) flow/views_sdc.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+$(VIEW)_%.sdc: $(VIEWS_LAYOUT)/final.odb $(VIEWS_LAYOUT_SPEF) flow/views_sdc.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 	@mkdir -p $(@D) $(VIEWS_WORK)
 	@test -n '$(VIEWS_SDC_$*)' || { echo "no constraints for mode $*"; exit 1; }
 	VIEWS_MODE=$* VIEWS_MODE_SDC=$(VIEWS_SDC_$*) VIEWS_CORNER=$(VIEWS_SDC_CORNER) \
-	VIEWS_ODB=$(RELEASED_DIR)/final.odb VIEWS_SPEF=$(VIEWS_LAYOUT_SPEF) VIEWS_SDC_OUT=$@ \
+	VIEWS_ODB=$(VIEWS_LAYOUT)/final.odb VIEWS_SPEF=$(VIEWS_LAYOUT_SPEF) VIEWS_SDC_OUT=$@ \
 	  $(PNR) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 \
 	  || { tail -n 30 $(VIEWS_WORK)/sdc_$*.log; rm -f $@; exit 1; }
 
@@ -94,11 +107,11 @@ $(VIEWS_WORK)/model_%.sdc: $(VIEW)_%.sdc
 # One model a mode and corner, such as ananke_rbs_shift_SS.lib
 VIEWS_MODEL_SDCS = $(foreach m,$(VIEWS_MODEL_MODES),$(VIEWS_WORK)/model_$(m).sdc)
 
-$(VIEW)_%.lib: $(RELEASED_DIR)/final.odb $(VIEWS_LAYOUT_SPEF) $(VIEWS_MODEL_SDCS) flow/views_model.tcl
+$(VIEW)_%.lib: $(VIEWS_LAYOUT)/final.odb $(VIEWS_LAYOUT_SPEF) $(VIEWS_MODEL_SDCS) flow/views_model.tcl
 	@test -n '$(filter $(call views_mode,$*),$(VIEWS_MODEL_MODES))' || { echo "no model mode in $*"; exit 1; }
 	@test -n '$(VIEWS_LIBS_$(call views_corner,$*))' || { echo "no libraries for corner $(call views_corner,$*)"; exit 1; }
 	VIEWS_MODE=$(call views_mode,$*) VIEWS_CORNER=$(call views_corner,$*) \
-	VIEWS_ODB=$(RELEASED_DIR)/final.odb VIEWS_SPEF=$(VIEWS_LAYOUT_SPEF) \
+	VIEWS_ODB=$(VIEWS_LAYOUT)/final.odb VIEWS_SPEF=$(VIEWS_LAYOUT_SPEF) \
 	VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_$(call views_mode,$*).sdc VIEWS_LIB_OUT=$@ \
 	  $(PNR) flow/views_model.tcl > $(VIEWS_WORK)/model_$*.log 2>&1 \
 	  || { tail -n 30 $(VIEWS_WORK)/model_$*.log; rm -f $@; exit 1; }
@@ -120,7 +133,6 @@ $(VIEW)_%.spef: $(VIEWS_LAYOUT_SPEF) $(VIEWS_RC_RULES)
 # session runs whatever failed before it. The summary holds the worst slacks
 # to the sign-off record, within the band of its record check.
 VIEWS_SIGNOFF_RECORD = runs/signoff.csv
-VIEWS_SIGNOFF_NAME   = $(DESIGN)_$(NEWEST_RELEASE)
 VIEWS_SLACK_BAND_PCT = 2
 
 views_check: $(VIEWS)
@@ -154,4 +166,4 @@ views_check: $(VIEWS)
 # Doctored copies of the built models, each of which the check must reject
 views_check_cases: $(VIEWS)
 	$(PYTHON) tests/cases/views_check_cases.py --make '$(MAKE)' --views $(VIEWS_DIR) \
-	  --work $(BUILD)/views_check_cases --record tests/cases/views_check_cases.txt
+	  --work $(VIEWS_HOME)/views_check_cases --record tests/cases/views_check_cases.txt

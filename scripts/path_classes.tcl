@@ -6,9 +6,20 @@ foreach lib $::env(PATHS_LIBS) {
   read_liberty $lib
 }
 read_db $::env(PATHS_ODB)
-read_sdc $::env(PATHS_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# A routed layout is timed with its extracted wires and clock trees, read
+# ahead of the constraints, whose port budgets count from the trees' mean
+# arrival. A placed one has ideal clocks and estimated wires.
+if {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {
+  read_spef $::env(PATHS_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(PATHS_SDC)
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(PATHS_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # ============================================================================
 # Classes
