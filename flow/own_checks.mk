@@ -57,8 +57,10 @@ four_state:
 slvt_share:
 	$(PYTHON) scripts/slvt_share.py --def $(DEF) --lef $(CELL_LEFS) --limit $(SLVT_LIMIT)
 
+# Spare cells stand beside the planned netlist, so they are left out.
 utilization:
-	$(PYTHON) scripts/utilization.py --def $(PLACED_DEF) --lef $(CELL_LEFS) --target $(UTILIZATION_TARGET)
+	$(PYTHON) scripts/utilization.py --def $(PLACED_DEF) --lef $(CELL_LEFS) --target $(UTILIZATION_TARGET) \
+	  --leave-out '$(SPARE_CELLS)'
 
 idle_ratio:
 	$(PYTHON) scripts/idle_ratio.py --netlist $(NETLIST) --def $(DEF) $(if $(SPEF),--spef $(SPEF)) \
