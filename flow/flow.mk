@@ -253,24 +253,37 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
 .PHONY: floorplan pdn scan_swap place cts route final gds layout_check layout_check_cases placement_image congestion_image FORCE
 
 # The committed pictures are of the newest release's layout: its cells by
-# unit, and the usage map of its last global route.
-$(IMAGE_DIR)/placement.png: $(RELEASED_DIR)/final.def flow/image.tcl
+# unit, and the usage map of its last global route, written by its ECO
+# stage. A level laid out from synthesis (release 2.0) has pictures of its
+# own, named after it, with the usage map of the route that its detailed
+# routing followed. The router writes no overflow report when nothing
+# overflows.
+ifneq ($(filter-out $(ECO_RELEASES),$(RELEASE)),)
+IMAGE_LAYOUT  = $(LAYOUT_DIR)
+IMAGE_PREFIX  = release_$(RELEASE)_
+IMAGE_USAGE   = $(LAYOUT_DIR)/8_route_usage.csv
+IMAGE_MARKERS = $(LAYOUT_DIR)/8_congestion_repair.rpt
+else
+IMAGE_LAYOUT  = $(RELEASED_DIR)
+IMAGE_PREFIX  =
+IMAGE_USAGE   = $(RELEASED_DIR)/route_usage.csv
+IMAGE_MARKERS = $(RELEASED_DIR)/congestion.rpt
+endif
+
+$(IMAGE_DIR)/$(IMAGE_PREFIX)placement.png: $(IMAGE_LAYOUT)/final.def flow/image.tcl
 	@mkdir -p $(@D) $(BUILD)
 	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) $(IMAGE_TOOL) flow/image.tcl \
-	  > $(BUILD)/placement_image.log 2>&1 || { tail -n 20 $(BUILD)/placement_image.log; exit 1; }
+	  > $(BUILD)/$(IMAGE_PREFIX)placement_image.log 2>&1 || { tail -n 20 $(BUILD)/$(IMAGE_PREFIX)placement_image.log; exit 1; }
 
 CONGESTION_IMAGE_RESOLUTION = 0.1
 
-# The usage map comes from the last global route of the released layout,
-# written by its ECO stage. The router writes no overflow report when
-# nothing overflows.
-$(IMAGE_DIR)/congestion.png: $(RELEASED_DIR)/final.def $(RELEASED_DIR)/route_usage.csv flow/congestion_image.tcl
+$(IMAGE_DIR)/$(IMAGE_PREFIX)congestion.png: $(IMAGE_LAYOUT)/final.def $(IMAGE_USAGE) flow/congestion_image.tcl
 	@mkdir -p $(@D) $(BUILD)
-	IMAGE_DEF=$< IMAGE_USAGE=$(RELEASED_DIR)/route_usage.csv IMAGE_MARKERS=$(RELEASED_DIR)/congestion.rpt \
+	IMAGE_DEF=$< IMAGE_USAGE=$(IMAGE_USAGE) IMAGE_MARKERS=$(IMAGE_MARKERS) \
 	  IMAGE_FILE=$@ IMAGE_RESOLUTION=$(CONGESTION_IMAGE_RESOLUTION) \
-	  $(IMAGE_TOOL) flow/congestion_image.tcl > $(BUILD)/congestion_image.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/congestion_image.log; exit 1; }
-	@grep -E '^((horizontal|vertical) layers|overflow markers|no overflow report)' $(BUILD)/congestion_image.log
+	  $(IMAGE_TOOL) flow/congestion_image.tcl > $(BUILD)/$(IMAGE_PREFIX)congestion_image.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(IMAGE_PREFIX)congestion_image.log; exit 1; }
+	@grep -E '^((horizontal|vertical) layers|overflow markers|no overflow report)' $(BUILD)/$(IMAGE_PREFIX)congestion_image.log
 
 floorplan: $(LAYOUT_DIR)/2_floorplan.odb
 pdn:       $(LAYOUT_DIR)/3_pdn.odb
@@ -280,8 +293,8 @@ cts:       $(LAYOUT_DIR)/7_cts.odb
 route:     $(LAYOUT_DIR)/9_route.odb
 final:     $(LAYOUT_DIR)/final.def
 gds:       $(LAYOUT_DIR)/final.gds
-placement_image: $(IMAGE_DIR)/placement.png
-congestion_image: $(IMAGE_DIR)/congestion.png
+placement_image: $(IMAGE_DIR)/$(IMAGE_PREFIX)placement.png
+congestion_image: $(IMAGE_DIR)/$(IMAGE_PREFIX)congestion.png
 
 LAYOUT_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/flow.mk \
                --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)

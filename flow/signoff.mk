@@ -83,25 +83,25 @@ scan_controls: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.spef scripts/scan_contr
 
 LAYOUT_IMAGE_RESOLUTION = 0.1
 
-$(IMAGE_DIR)/layout.png: $(RELEASED_DIR)/final.def flow/layout_image.tcl
+$(IMAGE_DIR)/$(IMAGE_PREFIX)layout.png: $(IMAGE_LAYOUT)/final.def flow/layout_image.tcl
 	@mkdir -p $(@D) $(BUILD)
 	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(LAYOUT_IMAGE_RESOLUTION) $(IMAGE_TOOL) flow/layout_image.tcl \
-	  > $(BUILD)/layout_image.log 2>&1 || { tail -n 20 $(BUILD)/layout_image.log; exit 1; }
-	@grep -E '^(macros|spare cells|  [a-z_]+: [0-9]+ clusters)' $(BUILD)/layout_image.log
+	  > $(BUILD)/$(IMAGE_PREFIX)layout_image.log 2>&1 || { tail -n 20 $(BUILD)/$(IMAGE_PREFIX)layout_image.log; exit 1; }
+	@grep -E '^(macros|spare cells|  [a-z_]+: [0-9]+ clusters)' $(BUILD)/$(IMAGE_PREFIX)layout_image.log
 
-layout_image: $(IMAGE_DIR)/layout.png
+layout_image: $(IMAGE_DIR)/$(IMAGE_PREFIX)layout.png
 
 # Regions, macros, clock gates and spare cells of the final layout, for the
 # README
 REGIONS_IMAGE_RESOLUTION = 0.1
 
-$(IMAGE_DIR)/regions.png: $(RELEASED_DIR)/final.def flow/readme_image.tcl
+$(IMAGE_DIR)/$(IMAGE_PREFIX)regions.png: $(IMAGE_LAYOUT)/final.def flow/readme_image.tcl
 	@mkdir -p $(@D) $(BUILD)
 	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(REGIONS_IMAGE_RESOLUTION) $(IMAGE_TOOL) flow/readme_image.tcl \
-	  > $(BUILD)/regions_image.log 2>&1 || { tail -n 20 $(BUILD)/regions_image.log; exit 1; }
-	@grep -E '^spare clusters' $(BUILD)/regions_image.log
+	  > $(BUILD)/$(IMAGE_PREFIX)regions_image.log 2>&1 || { tail -n 20 $(BUILD)/$(IMAGE_PREFIX)regions_image.log; exit 1; }
+	@grep -E '^spare clusters' $(BUILD)/$(IMAGE_PREFIX)regions_image.log
 
-regions_image: $(IMAGE_DIR)/regions.png
+regions_image: $(IMAGE_DIR)/$(IMAGE_PREFIX)regions.png
 
 # ============================================================================
 # Sign-off
