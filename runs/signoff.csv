@@ -62,3 +62,24 @@ ananke_rbs_1_2,setup_slack_ns,0.130575
 ananke_rbs_1_2,synth_cells,32741
 ananke_rbs_1_2,timed_endpoints,39448
 ananke_rbs_1_2,wire_length_um,365945
+ananke_rbs_2_0,bench_cycles,12014
+ananke_rbs_2_0,bench_idle_end_ns,2132
+ananke_rbs_2_0,bench_idle_start_ns,132
+ananke_rbs_2_0,bench_long_latency_beats_per_kcycle,353
+ananke_rbs_2_0,bench_return_beats_per_kcycle,1000
+ananke_rbs_2_0,bench_row_hit_pct,78
+ananke_rbs_2_0,bench_workload_end_ns,9609
+ananke_rbs_2_0,bench_workload_start_ns,1418
+ananke_rbs_2_0,cell_area_um2,5916.24
+ananke_rbs_2_0,core_area_um2,17253.4
+ananke_rbs_2_0,die_area_um2,18475.8
+ananke_rbs_2_0,excepted_endpoints,3378
+ananke_rbs_2_0,exceptions,29
+ananke_rbs_2_0,hold_slack_ns,0.012629
+ananke_rbs_2_0,max_delays_ns,11.9
+ananke_rbs_2_0,period_ns,1
+ananke_rbs_2_0,power_mw,75.8113
+ananke_rbs_2_0,setup_slack_ns,0.032604
+ananke_rbs_2_0,synth_cells,32514
+ananke_rbs_2_0,timed_endpoints,39448
+ananke_rbs_2_0,wire_length_um,354888
