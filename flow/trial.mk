@@ -24,9 +24,13 @@ trial_paths: $(TRIAL_DIR)/paths.log
 	@sed -n '/^Path classes/,/^Worst path/p' $< | sed '$$d'
 
 # The same classes on the routed layout, with its trees and extracted wires
-# at SS, for the runs that burn down what is left class by class
+# at SS, for the runs that burn down what is left class by class, and the
+# worst path from the issue stage's credit count, which led the trial
+CREDIT_PATH_FROM = u_issue.issue_count*/CLK
+
 $(LAYOUT_DIR)/final_paths.log: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(SDC_FILE) scripts/path_classes.tcl
 	PATHS_LIBS='$(TRIAL_LIBS)' PATHS_ODB=$(LAYOUT_DIR)/final.odb PATHS_SPEF=$(LAYOUT_DIR)/final.spef PATHS_SDC=$(SDC_FILE) \
+	  PATHS_FROM='$(CREDIT_PATH_FROM)' \
 	  $(PNR) scripts/path_classes.tcl > $@.tmp 2>&1 || { tail -n 20 $@.tmp; exit 1; }
 	mv $@.tmp $@
 

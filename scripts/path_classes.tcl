@@ -245,3 +245,19 @@ foreach {class title} $classes {
   }
   report_checks -path_delay max -from $from -to $to -format full_clock_expanded -fields {fanout cap slew} -digits 1
 }
+
+# ============================================================================
+# Worst path from given registers
+# ============================================================================
+
+# PATHS_FROM names clock pins of registers, such as those of the issue
+# stage's credit count, whose worst path is reported whatever its class.
+if {[info exists ::env(PATHS_FROM)] && $::env(PATHS_FROM) ne ""} {
+  set from [get_pins $::env(PATHS_FROM)]
+  if {[llength $from] == 0} {
+    error "PATHS_FROM matches no pin: $::env(PATHS_FROM)"
+  }
+  puts ""
+  puts "Worst path from $::env(PATHS_FROM) ([llength $from] pins)"
+  report_checks -path_delay max -from $from -format full_clock_expanded -fields {fanout cap slew} -digits 1
+}
