@@ -39,7 +39,7 @@ GPL_DEF       = $(LAYOUT_DIR)/5_gpl.def
 # work on, empty for the base.
 RELEASES        = 1_1 1_2 2_0
 ECO_RELEASES    = 1_1 1_2
-SIGNED_RELEASES = 1_1 1_2
+SIGNED_RELEASES = 1_1 1_2 2_0
 NEWEST_RELEASE  = 1_2
 RELEASE        ?=
 
@@ -77,7 +77,9 @@ CLOCK_PERIODS  = $(CLOCK_PERIODS_$(RELEASE))
 
 SYNTH_NETLIST = $(SYNTH_DIR)/1_synth.v
 
-# Views and pictures are of the newest release.
+# Views and pictures are of the newest release of the 1.x grade, the last
+# of its ECO chain. Release 2.0, laid out from synthesis, gets its own with
+# RELEASE=2_0.
 RELEASED_DIR  = $(BUILD)/release_$(NEWEST_RELEASE)
 
 # Tool commands and rules are kept apart, so that a change of tools stays in
@@ -93,9 +95,9 @@ include flow/period_cases.mk
 include flow/eco.mk
 include flow/trial.mk
 
-# Release 2.0 is built through placement for now.
+# Release 2.0 is built by the layout stages through its GDS.
 ifeq ($(RELEASE),2_0)
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := gds
 endif
 
 .PHONY: synth equiv model bench bench_newest bench_2_0 latency_probe_2_0 early check

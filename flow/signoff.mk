@@ -120,9 +120,8 @@ signoff_level: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds
 	test $$failed -eq 0
 
 # Every signed level in order, each by its own configuration: the base
-# layout of release 1.0, then the ECO of each later release on the one
-# before. Release 2.0 is built through placement only, so it is not among
-# them yet.
+# layout of release 1.0, the ECO of releases 1.1 and 1.2 on the one before,
+# then release 2.0, laid out again from synthesis at the grade's clocks.
 signoff:
 	@failed=""; \
 	for release in "" $(SIGNED_RELEASES); do \
