@@ -41,3 +41,8 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 027,2026-12-25,51f750c,bench,,,,,,,release 2.0 bench patch: every bench at the run's clock periods; at 1.x the same items and FIGURE lines as the bench of 1.2 (coverage 100/100 and mutants 29/30 and 20/20); at 2.0 bench 17/17 and 1000 beats per kcycle; R19 held-AR case; latency probe fails a first tile at 11 cycles and clk_mc at 1.05 ns fails the goal (952)
 028,2026-12-25,cf2b209,place,-0.0095,-0.0302,,0,,9523.6,release 2.0 placed trial at clk_core 1.000 ns and clk_mc 0.900 ns: 32523 synthesized and 35472 placed cells; ideal clocks at SS func; worst path u_issue.issue_count to an entry row_hit through issue_fire; floorplan and grid as the base; SLVT 5.8%; early sign-off passes
 029,2026-12-25,6622420,signoff_full,0.1306,0,0.0073,0,0,10016,"after the groundwork of 2.0: make signoff from a clean clone of 1d8b2ed rebuilt the DEFs of runs 016, 021 and 024 with SIGNOFF PASS 28/29/29 and every own check; signoff run --release at 6622420 PASS 29/30/30 with lock, frozen, goals and record; release 2.0 built through placement from a clean clone with the netlist and placed DEF of run 028"
+030,2026-12-25,01202d0,place,-0.0095,-0.0300,,0,,9587,"release 2.0 with the grade's spare mix at placement: 36 clusters, 504 cells; ideal clocks at SS func"
+030,2026-12-25,01202d0,cts,0.0224,0,0.0200,,,9969,"release 2.0 after the clock trees and repair: 4762 hold buffers; clock report later passes per region at SS (clk_core 285.0 ps, skew 21.0 ps)"
+030,2026-12-25,01202d0,groute,0.0213,0,0.0200,0,,,"release 2.0 after repair on global routes: the first route overflowed 2 edges by one track, the route after repair none"
+030,2026-12-25,01202d0,final,0.0314,0,0.0109,0,0,10024,"release 2.0 routed, filled and extracted by the flow; 0 router violations; credit path +136.5 ps after Vt swaps and a BUFx12f broadcast, no RTL patch"
+030,2026-12-25,8a1769a,signoff_full,0.0326,0,0.0126,0,0,10024,"signoff run of ananke_rbs_2_0 at 1.000/0.900 ns: SIGNOFF PASS (30) after --record (29); clock report and own checks pass (SLVT 1.3%, idle 3.62%, latency probe 9 cycles); R20 ports inside 405.4/490 and 361.1/400 ps; R22 frozen 7/7; views 12/12"
