@@ -285,8 +285,10 @@ the following table.
      - About 490 ps inside for the request and return ports and 400 ps
        for the AXI ports, with the port registers beside their pins
        (design plan, section 12.1).
-     - the placed trial of run 028 (354.6 and 298.1 ps inside); judged at
-       the sign-off of release 2.0 with the built tree
+     - the placed trial of run 028 (354.6 and 298.1 ps inside), and the
+       routed layout with its built trees in run 030: 405.4 ps inside for
+       the request and return inputs and 361.1 ps for the AXI inputs,
+       with sign-off's port budgets passing in its slack check; closed
    * - R21
      - Editing the base bench in place would change the bench of release
        1.0 after its sign-off and stop the patches of 1.1 and 1.2 from
@@ -300,7 +302,10 @@ the following table.
        and ``make RELEASE=2_0 period_cases`` (a copy with first-tile
        latency 11 fails the latency probe, and clk_mc slower than clk_core
        fails the throughput goal). The sign-off bench, which watches only
-       the ports, passes the copy with latency 11, which stays open.
+       the ports, passes the copy with latency 11: it holds the latency at
+       the AR port, and the first-tile latency of 10 core cycles is held by
+       the latency probe, an own check that make signoff and CI run for
+       release 2.0 (9 cycles in run 030).
    * - R22
      - ``[frozen]`` of the grade held ports, pins, pin order and outline
        only, so a grid with its M9 straps moved by half a pitch would have
@@ -308,5 +313,6 @@ the following table.
      - low
      - ``[frozen]`` of ``ananke_rbs_2_0`` also keeps M8, M9 and V8 against
        the final DEF of release 1.2, and the feed points stay.
-     - the frozen check of ``ananke_rbs_2_0``, judged at the sign-off of
-       release 2.0; on the placed trial it passes 7 of 7 items (run 028)
+     - the frozen check of ``ananke_rbs_2_0``: 7 of 7 items on the placed
+       trial (run 028) and on the final DEF at the sign-off of run 030;
+       closed

@@ -783,12 +783,19 @@ The level is built from synthesis at the grade's clocks by the layout
 stages in ``build/ananke_rbs/release_2_0`` (``make RELEASE=2_0``). The
 floorplan stage takes the base's core through ``CORE_AREA``, and macro
 places, regions, pins, trunk and grid follow from it as in the base, which
-``make RELEASE=2_0 floorplan_compare`` checks item by item. Being a
-base-layer release, the grade will get a spare mix with a clock gate, a
-strong buffer and a delay cell in each cluster. ``[frozen]`` in its
-sign-off configuration holds ports, pins, pin order, outline and the M8,
-M9 and V8 layers against the final DEF of release 1.2, because the chip's
-bumps land on those straps.
+``make RELEASE=2_0 floorplan_compare`` checks item by item. The later
+stages are those of the base, with the same settings, through clock trees,
+repair, global and detailed routing, fill and GDS (run 030). Being a
+base-layer release, the grade takes its spare clusters at placement, after
+global placement and scan stitching, with a clock gate (ICGx1), a strong
+buffer (BUFx12f) and a delay cell (HB2xp67) beside the logic mix of
+release 1.1 in each cluster: 36 clusters of 14 cells, 3 in the intake, 3
+in the size table, 18 in the window, 9 in the return and 3 in the axi
+region. The planned utilization leaves them out (55.20%, and 55.56% with
+them). ``[frozen]`` in its sign-off configuration holds ports, pins, pin
+order, outline and the M8, M9 and V8 layers against the final DEF of
+release 1.2, because the chip's bumps land on those straps; it passes on
+the final DEF.
 
 12.3 Risks
 ----------
@@ -796,9 +803,13 @@ bumps land on those straps.
 The placed trial (run 028) missed setup by 9.5 ps at SS with ideal clocks,
 on the issue stage: the credit test of ``u_issue`` that forms ``iss_room``,
 then the ``issue_fire`` broadcast to the 48 entries and their row-hit
-update. Eighteen of its 19 cells are RVT, so sizing and Vt in repair are
-expected to close it. If they do not, the credit test can be registered
-from the next-state counts. SLVT goes to logic first and to a flop only at
+update. Eighteen of its 19 cells were RVT. Repair after the clock trees
+closed it as expected: on the routed layout the subtraction is mostly SLVT,
+the broadcast starts on a BUFx12f, and the credit path meets with
+136.5 ps, so the RTL change held in reserve (the credit test registered
+from the next-state counts) was not needed (run 030). The routed layout
+meets setup by 32.6 ps and hold by 12.6 ps at sign-off, with the worst path
+in the queue's read address. SLVT goes to logic first and to a flop only at
 the launch of a path that needs it, because an SLVT flop leaks about six
 times an LVT one at SS and so moves the idle ratio. The east half of the
 window region is the most used part of the core, and upsizing adds to it.
