@@ -36,7 +36,8 @@ ungated branch of clk_core, and added 41 clusters of spare cells (section
 cell and new wires on four nets, and changes no cell, fill included.
 Ports, pins, pin order, outline, clock tree and the placement of every
 cell of release 1.0 are unchanged, as sign-off's frozen checks of releases
-1.1 and 1.2 confirm.
+1.1 and 1.2 confirm. Release 2.0, the 1 GHz grade of release 1.2 with a new
+layout on the same die and pins, is described in section 13.
 
 Unless another run is named, every sign-off figure in these notes comes
 from run 020, the sign-off record run of the layout of release 1.1, which
@@ -864,3 +865,163 @@ with metal alone:
   field, an adder, a multiplexer wider than two inputs) exceeds a cluster,
   and the intake and axi regions have only three clusters each.
 
+
+13 Release 2.0
+==============
+
+Release 2.0 is the 1 GHz grade of release 1.2: the same function, ports
+and interface, at clk_core 1.000 ns and clk_mc 0.900 ns, on a new layout
+built from synthesis at those clocks (run 030). It takes the place of
+release 1.2 on the chip. Sections 1 to 12 describe release 1.2; this
+section gives what differs for release 2.0 and what stays. Unless another
+run is named, its figures come from run 030: the whole sign-off run of
+``ananke_rbs_2_0``, which gave SIGNOFF PASS with 30 checks, and the clock
+report, own checks and views made on the same layout.
+
+13.1 What stays
+---------------
+
+The die (190.08 x 97.20 um), the core, the macro places, every pin with
+its layer, shape and position, the pin order, and the M8 and M9 straps with
+their V8 vias are those of release 1.2, so the bump sites and feed points
+of section 6 stay. Sign-off's frozen check of the level compares the final
+DEF with that of release 1.2 for ports, pins, pin order, outline and the
+M8, M9 and V8 layers, and all 7 items pass. The packets, ordering rules,
+reset rules in cycles, scan pins and test procedure of sections 4, 8, 9
+and 10 are unchanged. The scan chains keep their count, domains and
+lengths (1,012 or 1,013 flops on chains 0 to 6, 400 on chain 7), but their
+order and polarities follow the new placement, so the pattern generator
+must take them from the netlist of the 2.0 views.
+
+13.2 Clocks and latency
+-----------------------
+
+The clocks of the two releases are given in the following table. The
+ratio stays 10:9, and the crossings and credit loop behave cycle for cycle
+as in release 1.2.
+
+==========  ===================  ===================
+Pin         Release 1.2          Release 2.0
+==========  ===================  ===================
+clk_core    900 MHz, 1.111 ns    1.0 GHz, 1.000 ns
+clk_mc      1.0 GHz, 1.000 ns    1.111 GHz, 0.900 ns
+scan_clk    100 MHz, 10.0 ns     100 MHz, 10.0 ns
+==========  ===================  ===================
+
+The insertion delays from each clock pin to the block's register and macro
+clock pins are given in the following table, in ps, as measured by the
+clock report on the 2.0 layout (late arrivals of the rising edge with the
+5% late derate). The chip's trees balance their own sinks against them.
+
+========  =====  ======  ======  ========  ======  ====
+Clock     Mode   Domain  Corner  Earliest  Latest  Skew
+========  =====  ======  ======  ========  ======  ====
+clk_core  func   core    SS      264.0     285.0   21.0
+clk_core  func   core    FF      151.0     173.9   23.0
+clk_mc    func   mc      SS      227.8     237.2   9.5
+clk_mc    func   mc      FF      135.5     145.0   9.5
+scan_clk  shift  core    SS      268.6     289.6   21.0
+scan_clk  shift  mc      SS      232.3     241.7   9.5
+scan_clk  shift  core    FF      153.6     176.5   23.0
+scan_clk  shift  mc      FF      138.0     147.5   9.5
+========  =====  ======  ======  ========  ======  ====
+
+Every region meets 350 ps of insertion and 80 ps of skew at SS, and the
+trunk ends in one gate per region as in release 1.2. The port budgets of
+section 7 stay as absolute figures (420 ps outside on the request, return
+and interrupt ports, 400 ps on the AXI ports), and the constraints still
+count them from the block's mean clock arrival, so the chip's budget on
+each port is unchanged in ps. Inside the block the worst request and
+return input takes 405.4 ps and the worst AXI input 361.1 ps.
+
+The latencies that the router and the memory controller see, from the
+Ananke-RBS interface specification, section 10.3, are given in the
+following table at each grade's clocks.
+
+=================================  ======================  =======  =======
+Figure                             Cycles                  1.2      2.0
+=================================  ======================  =======  =======
+First tile in the window           10 clk_core             11.1 ns  10.0 ns
+First AR, axi_arvalid high         13 clk_core + 5 clk_mc  19.4 ns  17.5 ns
+Return rate at full load           1 beat per clk_core     28.8     32.0
+                                                           GB/s     GB/s
+Credit loop round trip             64 clk_core             71.1 ns  64.0 ns
+Controller latency for full rate   54 clk_core - 7 clk_mc  53.0 ns  47.7 ns
+Minimum reset pulse                8 clk_core              8.9 ns   8.0 ns
+=================================  ======================  =======  =======
+
+A controller that answers an AR within 47.7 ns at the 2.0 clocks keeps the
+full return rate; a slower one lowers the rate but not the correctness of
+the data, as in section 4. The sign-off bench holds the AR latency at the
+port. The first-tile bound of 10 clk_core cycles is held by the latency
+probe, an own check of the level, which measured 9 cycles.
+
+13.3 Timing models and views
+----------------------------
+
+``make RELEASE=2_0 views`` writes the views of the 2.0 layout into
+``build/ananke_rbs/release_2_0/views``, with the files of section 2, and
+``make RELEASE=2_0 views_check`` reads them back (12 of 12 items). Each
+model is written in a session of its own corner. They carry the grade's
+clocks, so a chip at 1 GHz reads the 2.0 models and never the 1.2 ones.
+The netlist timed with the views' SPEF and SDC, against sign-off's figures,
+is given in the following table, in ps.
+
+=====  ======  =======  ========  =====  ========
+Mode   Corner  Setup    Sign-off  Hold   Sign-off
+=====  ======  =======  ========  =====  ========
+func   SS      31.4     32.6      44.3   44.3
+func   TT      175.7    175.7     27.7   27.7
+func   FF      235.6    238.1     13.4   12.8
+shift  SS      4,417.0  4,416.4   31.5   31.2
+shift  TT      4,925.0  4,926.3   21.2   20.1
+shift  FF      5,197.5  5,199.2   13.4   12.6
+=====  ======  =======  ========  =====  ========
+
+The shift models' clock to output spans 309.3 to 659.2 ps at SS and 177.8
+to 378.9 ps at FF. The functional setup margin of the grade is a quarter
+of that of release 1.2 (+130.6 ps), so a chip should keep the block's
+paths in its own flat timing where it can.
+
+13.4 Power and supply
+---------------------
+
+The power of the whole workload at SS is 75.8 mW against 67.9 mW for
+release 1.2, of which the macros take 62.4 mW and leakage 1.44 mW. The
+standard cells take 0.518 mW at idle and 14.29 mW in the workload window,
+an idle ratio of 3.62%. The static IR drop, with the grade's macro power of
+3.4 mW for each size RAM and 2.3 mW for each of the other macros, is 2.16%
+on VDD and 2.20% on VSS against the limit of 2.5% (1.93% and 1.96% in
+release 1.2). Its worst points are at the FIFO RAMs near the south edge.
+These figures rest on the macros' typical views and stated power (section
+11), and each macro's power enters the drop twice, from Liberty and from
+the stated figure, as in release 1.2.
+
+13.5 Spare cells
+----------------
+
+Release 2.0 takes its spare clusters at placement, not in an ECO, and each
+cluster holds the eleven cells of section 12 and three more: a clock gate
+``icg0`` (ICGx1_ASAP7_75t_L), a strong buffer ``drive0``
+(BUFx12f_ASAP7_75t_L) and a delay cell ``delay0`` (HB2xp67_ASAP7_75t_R).
+Every input, the clock gate's clock and enables included, is tied to the
+cluster's TIELOx1, and every output is open. The clusters by region are
+given in the following table.
+
+==========  ========  =====
+Region      Clusters  Cells
+==========  ========  =====
+intake      3         42
+size_table  3         42
+window      18        252
+return      9         126
+axi         3         42
+total       36        504
+==========  ========  =====
+
+With them a metal-only release of the grade can add a gated branch in any
+region, drive a long or heavily loaded net from one cell, and mend a hold
+miss of a few tens of picoseconds with one delay cell in each cluster,
+three of the gaps that section 12.3 lists for release 1.2. New registers still
+need their clock pins joined to a leaf of the tree, and wide logic still
+exceeds a cluster. No spare cell of release 2.0 is in use.
