@@ -1,6 +1,6 @@
-===========================================
+==============================================
 030 Release 2.0 routed and signed off at 1 GHz
-===========================================
+==============================================
 
 This run takes the level ``ananke_rbs_2_0`` from the placed trial of run
 028 through clock trees, repair, global and detailed routing, fill and GDS
@@ -139,6 +139,25 @@ resets and scan ports                  20         0        +455.0 ps    +447.9 p
 other clk_core paths                   5,677      0        +26.4 ps     +31.4 ps
 =====================================  =========  =======  ===========  ===========
 
+The worst path of each class on the routed layout:
+
+=====================================  ==================================================================
+Class                                  Worst path
+=====================================  ==================================================================
+issue stage into row_hit               ``u_window.selected[8]`` -> ``u_window.entry[28].row_hit``
+issue stage into bursts and open rows  ``u_window.selected[8]`` -> ``u_window.open_row[1][7]``
+compare and reduce                     ``u_window.entry[23].valid`` -> ``u_window.selected[0]``
+insert fanout                          ``u_window.entry[14].valid`` -> ``u_window.entry[35].valid``
+SRAM read data                         size RAM 3 ``rd_out[63]`` -> ``u_size_table.st_size[7]``
+gate enables                           ``u_clocking.axi_enable`` -> ``u_clocking.u_axi_gate`` ENA
+request and return ports               ``ret_ready`` -> ``u_return.ret_data[87]``
+AXI ports                              ``axi_arready`` -> ``u_axi.discard_count[5]``
+clk_mc internal                        ``u_axi.discard_count[0]`` -> ``u_axi.r_err[17]``
+crossings (900 ps bound)               ``u_axi.r_err[53]`` -> ``u_return.pending_error``
+resets and scan ports                  ``u_window.entry[33].passed[1]`` -> ``scan_out[6]``
+other clk_core paths                   ``u_queue.g_stream[0].read_pointer[2]`` -> queue RAM ``raddr_in[1]``
+=====================================  ==================================================================
+
 No class fails. The trial's ideal clocks and the routed layout's built
 trees are not the same measure, so the columns differ also where nothing
 was repaired: the port classes lose the clock arrival at their registers,
@@ -234,23 +253,22 @@ and the clock report and every own check passed after it. The antenna check
 is not applicable because the kit has no antenna rules, as for the other
 levels. The figures of that run:
 
-===================================  ============  ==============
-Figure                               2.0           1.2 (run 024)
-===================================  ============  ==============
-Setup slack, worst (func SS)         +32.6 ps      +130.6 ps
-Hold slack, worst (shift FF)         +12.6 ps      +7.3 ps
-Hold slack, func SS / func FF        +44.3 / +12.8 ps
-Power, whole workload (SS)           75.8 mW       67.9 mW
-  of it macros                       62.4 mW
-  of it leakage                      1.44 mW
-Static IR drop, VDD / VSS            2.16 / 2.20%  1.93 / 1.96%
-Synthesized cells                    32,514        32,741
-Placed cells (sign-off's count)      41,712
-Cell area                            5,916.2 um2   5,907.6 um2
-Wire length                          354,888 um    365,945 um
-Workload (beats per kcycle)          1,000         1,000
-Router and DRC violations            0 and 0
-===================================  ============  ==============
+===================================  ================  ==============
+Figure                               2.0               1.2 (run 024)
+===================================  ================  ==============
+Setup slack, worst (func SS)         +32.6 ps          +130.6 ps
+Hold slack, worst (shift FF)         +12.6 ps          +7.3 ps
+Hold slack, func SS / func FF        +44.3 / +12.8 ps  -
+Power, whole workload (SS)           75.8 mW           67.9 mW
+of it macros / leakage               62.4 / 1.44 mW    -
+Static IR drop, VDD / VSS            2.16 / 2.20%      1.93 / 1.96%
+Synthesized cells                    32,514            32,741
+Placed standard cells                41,712            41,773
+Cell area                            5,916.2 um2       5,907.6 um2
+Wire length                          354,888 um        365,945 um
+Workload (beats per kcycle)          1,000             1,000
+Router and DRC violations            0 and 0           0 and 0
+===================================  ================  ==============
 
 The IR drop is taken with the grade's macro power in the locked limits
 (3.4 mW for each 256x64 macro and 2.3 mW for each two-clock macro), and
