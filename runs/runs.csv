@@ -46,3 +46,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 030,2026-12-25,01202d0,groute,0.0213,0,0.0200,0,,,"release 2.0 after repair on global routes: the first route overflowed 2 edges by one track, the route after repair none"
 030,2026-12-25,01202d0,final,0.0314,0,0.0109,0,0,10024,"release 2.0 routed, filled and extracted by the flow; 0 router violations; credit path +136.5 ps after Vt swaps and a BUFx12f broadcast, no RTL patch"
 030,2026-12-25,8a1769a,signoff_full,0.0326,0,0.0126,0,0,10024,"signoff run of ananke_rbs_2_0 at 1.000/0.900 ns: SIGNOFF PASS (30) after --record (29); clock report and own checks pass (SLVT 1.3%, idle 3.62%, latency probe 9 cycles); R20 ports inside 405.4/490 and 361.1/400 ps; R22 frozen 7/7; views 12/12"
+031,2026-12-25,8a1769a,signoff_full,0.0326,0,0.0126,0,0,10024,"make signoff from a clean clone of 8a1769a (71m44s): SIGNOFF PASS 28/29/29/29 on ananke_rbs, _1_1, _1_2, _2_0 with every own check, clock report, masks and the 2.0 latency probe; final DEFs f4d6f2c8, d1467653, 7beb0c35, 36666e9c"
+031,2026-12-25,ba95b80,signoff_release,0.0326,0,0.0126,0,0,10024,"signoff run --release on each configuration: ananke_rbs PASS (29), ananke_rbs_1_1 PASS (30), ananke_rbs_1_2 PASS (30), ananke_rbs_2_0 PASS (30), lock, frozen, goals and record passing, nothing open; release 2.0"
