@@ -67,6 +67,17 @@ foreach cell [get_cells -hierarchical *] {
 set_dont_touch $kit_cells
 puts "kit cells kept: [llength $kit_cells]"
 
+# ---- Leaf clock gates ------------------------------------------------------
+# A level with a leaf gate cell turns every bank of registers that shares a
+# load enable into a gate of that cell below its region's gate. Registers
+# that the level keeps ungated are named in LEAF_GATE_EXCEPT.
+set leaf_gates [expr {[info exists env(LEAF_GATE_CELL)] && $env(LEAF_GATE_CELL) ne ""}]
+if {$leaf_gates} {
+    unset_dont_use $env(LEAF_GATE_CELL)
+    set_clock_gating -cells $env(LEAF_GATE_CELL) -min_bits $env(LEAF_GATE_MIN_BITS) \
+        -max_bits $env(LEAF_GATE_MAX_BITS) -except $env(LEAF_GATE_EXCEPT)
+}
+
 # ---- Synthesis -------------------------------------------------------------
 file delete -force $env(SYNTH_STAGES)
 synthesize -effort $env(SYNTH_EFFORT) -stages $env(SYNTH_STAGES)
@@ -79,3 +90,10 @@ report_checks -path_count 50 -format end > ${prefix}_endpoints.txt
 report_checks                     > ${prefix}_worst_path.txt
 write_register_record -flat       ${prefix}_registers.tsv
 write_netlist $netlist
+
+# The equivalence check of a gated netlist reads the gates as enables by the
+# hints, which include the stages.
+if {$leaf_gates} {
+    file delete -force $env(SYNTH_HINTS)
+    write_hints $env(SYNTH_HINTS)
+}
