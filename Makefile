@@ -35,10 +35,12 @@ GPL_DEF       = $(LAYOUT_DIR)/5_gpl.def
 # their sources are a copy of the base with the patches of eco/ applied, and
 # their layout is the ECO stage's (flow/eco.mk). Release 2.0 is a speed grade
 # of 1.2, laid out again from synthesis by the layout stages in a folder of
-# its own. RELEASE selects the level that synthesis, checks and sign-off
+# its own, and release 1.3 is 1.2 laid out so again with leaf clock gates and
+# leakage recovery, at the 1.x clocks. RELEASE selects the level that synthesis, checks and sign-off
 # work on, empty for the base.
-RELEASES        = 1_1 1_2 2_0
+RELEASES        = 1_1 1_2 2_0 1_3
 ECO_RELEASES    = 1_1 1_2
+LAID_RELEASES   = 2_0 1_3
 SIGNED_RELEASES = 1_1 1_2 2_0
 NEWEST_RELEASE  = 1_2
 RELEASE        ?=
@@ -77,6 +79,21 @@ CLOCK_PERIODS  = $(CLOCK_PERIODS_$(RELEASE))
 
 SYNTH_NETLIST = $(SYNTH_DIR)/1_synth.v
 
+# Release 1.3 gates each bank of at least 8 registers that share a load
+# enable with a leaf clock gate below its region's gate, at most 16
+# registers a gate. Layout sizes each gate for its bank and ties its SE to
+# scan_en. Ungated: the ungated branch (u_clocking: gate enables, reset
+# synchronizers, the wake register), every synchronizer, and the registers
+# on port paths, whose arrival the port-register check holds to the mean.
+LEAF_GATE_CELL_1_3 = ICGx1_ASAP7_75t_L
+LEAF_GATE_CELL     = $(LEAF_GATE_CELL_$(RELEASE))
+LEAF_GATE_MIN_BITS = 8
+LEAF_GATE_MAX_BITS = 16
+LEAF_GATE_EXCEPT   = u_clocking.* u_axi.u_write_pointer_sync.* u_issue.u_read_pointer_sync.* \
+                     u_return.u_write_pointer_sync.* u_return.skid_* u_return.ret_* u_axi.beat_* \
+                     u_axi.ar_word u_axi.axi_* u_intake.head u_intake.head_valid u_intake.spare \
+                     u_intake.spare_valid u_intake.req_ready u_intake.irq_error
+
 # Views and pictures are of the newest release of the 1.x grade, the last
 # of its ECO chain. Release 2.0, laid out from synthesis, gets its own with
 # RELEASE=2_0.
@@ -95,8 +112,8 @@ include flow/period_cases.mk
 include flow/eco.mk
 include flow/trial.mk
 
-# Release 2.0 is built by the layout stages through its GDS.
-ifeq ($(RELEASE),2_0)
+# Releases 2.0 and 1.3 are built by the layout stages through their GDS.
+ifneq ($(filter $(LAID_RELEASES),$(RELEASE)),)
 .DEFAULT_GOAL := gds
 endif
 
@@ -139,7 +156,7 @@ latency_probe_2_0:
 
 # The base is judged after global placement, as in CI; release 2.0 on its
 # placed layout.
-EARLY_DEF = $(if $(filter 2_0,$(RELEASE)),$(LAYOUT_DIR)/6_place.def,$(GPL_DEF))
+EARLY_DEF = $(if $(filter $(LAID_RELEASES),$(RELEASE)),$(LAYOUT_DIR)/6_place.def,$(GPL_DEF))
 
 early: $(EARLY_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(LEVEL_BUILD)/signoff/early

@@ -50,6 +50,37 @@ set_max_transition $::env(CLOCK_SLEW_AIM) -clock_path [all_clocks]
 # is built for M5.
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
+# Leaf clock gates, where synthesis inferred them, drive their banks
+# directly in place of the regional tree's last buffer level. Each is sized
+# first by the registers of its bank, and after the tree by its slew.
+proc leaf_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_clocking.* $name]
+        && ![string match $::env(SPARE_CELLS) $name]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+proc leaf_gate_sinks {inst} {
+  return [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+}
+
+set leaf_gates [leaf_gates]
+set leaf_sizes $::env(LEAF_GATE_SIZES)
+foreach inst $leaf_gates {
+  set sinks [leaf_gate_sinks $inst]
+  set size  [expr {min(($sinks - 1) / 4, [llength $leaf_sizes] - 1)}]
+  $inst swapMaster [$db findMaster [lindex $leaf_sizes $size]]
+}
+puts "Leaf clock gates: [llength $leaf_gates]"
+
+# The tree builder may size the leaf gates, on LVT only.
+set_dont_use [get_lib_cells {*/ICG*_ASAP7_75t_SL */ICG*_ASAP7_75t_R}]
+
 # Routing rules are given after repair, which stops on a rule set by the
 # tree builder (ODB-0445).
 clock_tree_synthesis \
@@ -66,6 +97,32 @@ foreach port {clk_core clk_mc} {
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
     replace_cell [[$iterm getInst] getName] $::env(CLOCK_PORT_BUF)
   }
+}
+
+# A leaf gate whose slew at the slow corner exceeds the tree's aim takes the
+# next size up.
+if {$leaf_gates ne {}} {
+  estimate_parasitics -placement
+  for {set pass 1} {$pass <= [llength $leaf_sizes]} {incr pass} {
+    set resized 0
+    foreach inst $leaf_gates {
+      set slew [get_property [get_pins [$inst getName]/GCLK] slew_max]
+      set size [lsearch -exact $leaf_sizes [[$inst getMaster] getName]]
+      if {$slew > $::env(CLOCK_SLEW_AIM) && $size >= 0 && $size < [llength $leaf_sizes] - 1} {
+        replace_cell [$inst getName] [lindex $leaf_sizes [expr {$size + 1}]]
+        incr resized
+      }
+    }
+    puts "Leaf gate sizing pass $pass: $resized resized"
+    if {$resized == 0} {
+      break
+    }
+  }
+  set sizes {}
+  foreach inst $leaf_gates {
+    dict incr sizes [[$inst getMaster] getName]
+  }
+  puts "Leaf gate sizes: $sizes"
 }
 
 # Port budgets follow the tree once it is built, so the constraints are read
@@ -91,6 +148,19 @@ repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN)
 
 detailed_placement
 check_placement -verbose
+
+# ============================================================================
+# Leakage recovery
+# ============================================================================
+
+# Placement estimates read setup lower than extraction, so the floor here
+# carries a margin over the one held on the routed layout.
+if {$::env(LEAKAGE_RECOVERY)} {
+  source flow/recover.tcl
+  estimate_parasitics -placement
+  recover_leakage [expr {$::env(RECOVERY_SETUP_FLOOR) + $::env(RECOVERY_PLACED_MARGIN)}] \
+    $::env(RECOVERY_GUARD) $::env(RECOVERY_HOLD_FLOOR)
+}
 
 # ============================================================================
 # Clock routing rules

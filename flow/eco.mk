@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # Every spare cell's name matches this pattern (flow/eco_spares.tcl).
-SPARE_CELLS = spare_*
+export SPARE_CELLS = spare_*
 
 # ============================================================================
 # Release sources
@@ -15,12 +15,15 @@ SPARE_CELLS = spare_*
 PATCHES_1_1 = $(sort $(wildcard eco/release_1_1/*.patch))
 PATCHES_1_2 = $(PATCHES_1_1) $(sort $(wildcard eco/release_1_2/*.patch))
 PATCHES_2_0 = $(PATCHES_1_2) $(sort $(wildcard eco/release_2_0/*.patch))
+PATCHES_1_3 = $(PATCHES_1_2) $(sort $(wildcard eco/release_1_3/*.patch))
 
 # Release 2.0 is a speed grade: its copy holds the constraints too, and its
 # design description gives every bench run the grade's clock periods in ns.
+# Release 1.3, laid out from synthesis too, copies the constraints of 1.x.
 COPIED_1_1        = rtl tb
 COPIED_1_2        = rtl tb
 COPIED_2_0        = rtl tb constraints
+COPIED_1_3        = rtl tb constraints
 CLOCK_PERIODS_2_0 = clk_core=1.0 clk_mc=0.9 scan_clk=10.0
 
 # The copy's design description names the copied files. A clock given a

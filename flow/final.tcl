@@ -33,6 +33,22 @@ write_verilog $::env(RESULTS_DIR)/final.v
 source flow/extract.tcl
 extract_layout $::env(RESULTS_DIR)/final.spef
 
+# ============================================================================
+# Leakage recovery on the routed layout
+# ============================================================================
+
+# A move keeps the footprint and the pins, so wires, fill and the
+# extraction stand, and only the cells' views are written again.
+if {$::env(LEAKAGE_RECOVERY)} {
+  source flow/recover.tcl
+  read_spef $::env(RESULTS_DIR)/final.spef
+  recover_leakage [expr {$::env(RECOVERY_SETUP_FLOOR) + $::env(RECOVERY_ROUTED_MARGIN)}] \
+    $::env(RECOVERY_GUARD) $::env(RECOVERY_HOLD_FLOOR)
+  write_db      $::env(RESULTS_DIR)/final.odb
+  write_def     $::env(RESULTS_DIR)/final.def
+  write_verilog $::env(RESULTS_DIR)/final.v
+}
+
 puts "Final layout, extracted (both modes and corners, derated)"
 report_clock_skew
 report_worst_slack -max

@@ -68,10 +68,10 @@ export IO_PLACER_V           = M5
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 
-# Release 2.0 takes the place of release 1.2, so it keeps the base's core
-# and die however large its netlist. Macro places, regions and pins follow
-# from the outline.
-ifeq ($(RELEASE),2_0)
+# Releases 2.0 and 1.3 take the place of release 1.2, so they keep the
+# base's core and die however large their netlists. Macro places, regions
+# and pins follow from the outline.
+ifneq ($(filter $(LAID_RELEASES),$(RELEASE)),)
 export CORE_AREA             = 2.16 2.16 187.92 95.04
 endif
 
@@ -98,12 +98,12 @@ export SCAN_CHAINS_CORE       = 7
 export SCAN_CHAINS_MC         = 1
 export PLACE_DENSITY          = 0.45
 
-# The base takes its spare cells in the ECO of release 1.1. Release 2.0,
-# laid out again from synthesis, takes them at placement with the grade's
-# mix: a clock gate, a strong buffer and a delay cell in every cluster
-# beside the logic cells of release 1.1.
-export SPARES_AT_PLACEMENT    = $(if $(filter 2_0,$(RELEASE)),1,0)
-export SPARE_KIT_EXTRA        = $(if $(filter 2_0,$(RELEASE)),icg0 ICGx1_ASAP7_75t_L drive0 BUFx12f_ASAP7_75t_L delay0 HB2xp67_ASAP7_75t_R)
+# The base takes its spare cells in the ECO of release 1.1. Releases 2.0
+# and 1.3, laid out again from synthesis, take them at placement with the
+# mix of 2.0: a clock gate, a strong buffer and a delay cell in every
+# cluster beside the logic cells of release 1.1.
+export SPARES_AT_PLACEMENT    = $(if $(filter $(LAID_RELEASES),$(RELEASE)),1,0)
+export SPARE_KIT_EXTRA        = $(if $(filter $(LAID_RELEASES),$(RELEASE)),icg0 ICGx1_ASAP7_75t_L drive0 BUFx12f_ASAP7_75t_L delay0 HB2xp67_ASAP7_75t_R)
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -127,8 +127,28 @@ export CTS_MAX_SKEW         = 40
 export CLOCK_SLEW_AIM       = 55
 export CLOCK_NDR_WIDTH      = M6:M7 0.16
 export CLOCK_NDR_SPACING    = M2:M7 *1
-export SETUP_SLACK_MARGIN   = 0
 export HOLD_SLACK_MARGIN    = 20
+
+# Leaf clock gates (release 1.3) drive their banks directly, in LVT sizes up
+# to x5. Repair of 1.3 works to a setup margin, so that +50 ps stays at
+# sign-off after leakage recovery.
+export LEAF_GATE_SIZES      = $(foreach size,1 2 3 4 5,ICGx$(size)_ASAP7_75t_L)
+export SETUP_SLACK_MARGIN   = $(if $(filter 1_3,$(RELEASE)),40,0)
+
+# ============================================================================
+# Leakage recovery
+# ============================================================================
+
+# Release 1.3 recovers leakage after repair and again on the routed layout,
+# by threshold and size, wherever setup at SS in func mode keeps the floor.
+# Placement estimates read setup about 60 ps below extraction, and the
+# routed stage keeps a few ps for sign-off's own reading of the same wires.
+export LEAKAGE_RECOVERY       = $(if $(filter 1_3,$(RELEASE)),1,0)
+export RECOVERY_SETUP_FLOOR   = 50
+export RECOVERY_PLACED_MARGIN = 30
+export RECOVERY_ROUTED_MARGIN = 5
+export RECOVERY_GUARD         = 20
+export RECOVERY_HOLD_FLOOR    = 0
 
 # ============================================================================
 # Routing
@@ -176,7 +196,8 @@ endef
 
 # Stages from the clock trees on also stamp their own settings.
 LATE_SETTINGS = $(LAYOUT_SETTINGS) SHIFT_SDC_FILE FAST_LIB_FILES PORT_BUFFER CLOCK_WIRE_LAYER CLOCK_TRUNK_LAYERS CTS_ROOT_BUF CLOCK_PORT_BUF \
-                CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_TOOL_ARGS CLOCK_SLEW_AIM CLOCK_NDR_WIDTH \
+                CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_TOOL_ARGS CLOCK_SLEW_AIM LEAF_GATE_SIZES \
+                LEAKAGE_RECOVERY RECOVERY_SETUP_FLOOR RECOVERY_PLACED_MARGIN RECOVERY_ROUTED_MARGIN RECOVERY_GUARD RECOVERY_HOLD_FLOOR CLOCK_NDR_WIDTH \
                 CLOCK_NDR_SPACING SETUP_SLACK_MARGIN \
                 HOLD_SLACK_MARGIN ROUTE_LAYER_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS ANTENNA_RATIO_MARGIN \
                 ROUTE_END_ITERATION FILL_CELLS
@@ -213,7 +234,7 @@ $(LAYOUT_DIR)/5_gpl.odb $(LAYOUT_DIR)/5_gpl.def $(LAYOUT_DIR)/6_place.odb $(LAYO
 
 LATE_COMMON = flow/corners.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 
-$(LAYOUT_DIR)/7_cts.sha256: flow/cts.tcl $(LATE_COMMON) $(LAYOUT_DIR)/6_place.odb FORCE
+$(LAYOUT_DIR)/7_cts.sha256: flow/cts.tcl flow/recover.tcl $(LATE_COMMON) $(LAYOUT_DIR)/6_place.odb FORCE
 	$(late_stamp)
 
 $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/7_cts.def $(LAYOUT_DIR)/7_cts.v &: $(LAYOUT_DIR)/7_cts.sha256
@@ -225,7 +246,7 @@ $(LAYOUT_DIR)/9_route.sha256: flow/route.tcl flow/route_usage.tcl $(LATE_COMMON)
 $(LAYOUT_DIR)/8_groute.odb $(LAYOUT_DIR)/8_route_usage.csv $(LAYOUT_DIR)/9_route.odb $(LAYOUT_DIR)/9_route.def &: $(LAYOUT_DIR)/9_route.sha256
 	$(PNR) flow/route.tcl > $(LAYOUT_DIR)/9_route.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/9_route.log; exit 1; }
 
-$(LAYOUT_DIR)/final.sha256: flow/final.tcl flow/extract.tcl $(LATE_COMMON) $(LAYOUT_DIR)/9_route.odb FORCE
+$(LAYOUT_DIR)/final.sha256: flow/final.tcl flow/extract.tcl flow/recover.tcl $(LATE_COMMON) $(LAYOUT_DIR)/9_route.odb FORCE
 	$(late_stamp)
 
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef &: $(LAYOUT_DIR)/final.sha256

@@ -52,6 +52,47 @@ foreach inst [$block getInsts] {
   }
   incr swapped
 }
+
+# Clock gates that synthesis infers have SE tied low. Every gate's SE is
+# scan_en, so that shift mode opens it, and the ties left without a load go.
+set gates_tied 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set se [$inst findITerm SE]
+  set net [$se getNet]
+  if {$net eq $scan_en} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    $se disconnect
+    dict set ties $net 1
+  }
+  $se connect $scan_en
+  incr gates_tied
+}
+set ties_removed 0
+foreach net [dict keys $ties] {
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach driver $drivers {
+      odb::dbInst_destroy $driver
+      incr ties_removed
+    }
+    odb::dbNet_destroy $net
+  }
+}
+puts "Clock gates moved to scan_en: $gates_tied, ties removed: $ties_removed"
 global_connect
 
 set left 0

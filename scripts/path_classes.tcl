@@ -47,6 +47,9 @@ proc path_class {start end start_clock end_clock start_is_macro} {
   if {[regexp {_gate\.u_cell/ENA$} $end]} {
     return gate_enables
   }
+  if {[regexp {^clockgate\$_\d+/ENA$} $end]} {
+    return leaf_gate_enables
+  }
   if {$end_clock eq "clk_mc"} {
     return clk_mc_internal
   }
@@ -72,6 +75,7 @@ set classes {
   insert_fanout        "insert fanout"
   sram_read_data       "SRAM read data"
   gate_enables         "gate enables"
+  leaf_gate_enables    "leaf gate enables"
   request_return_ports "request and return ports"
   axi_ports            "AXI ports"
   clk_mc_internal      "clk_mc internal"
