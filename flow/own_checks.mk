@@ -36,11 +36,31 @@ SLVT_LIMIT         = 32
 IDLE_LIMIT         = 15
 UTILIZATION_TARGET = $(CORE_UTILIZATION)
 
+# Power targets of release 1.3 against release 1.2, its base: standard-cell
+# power on the workload and leakage, both at SS, cut by these percentages.
+# Both layouts run the base's bench with its plusargs in the same windows,
+# and are timed with the same Liberty, each on its own extracted parasitics.
+# Release 1.2, an ECO, reads the base constraints.
+POWER_BASE_RELEASE  = 1_2
+POWER_BASE_DIR      = $(BUILD)/release_$(POWER_BASE_RELEASE)
+POWER_BASE_BENCH    = $(addprefix $(POWER_BASE_DIR)/src/,$(BASE_BENCH_FILES))
+POWER_BASE_HARNESS  = $(POWER_BASE_DIR)/src/tb/power_trace_tb.sv
+POWER_BASE_SDC      = constraints/func.sdc
+POWER_BASE_CLOCKS   = $(foreach clock,$(CLOCK_PERIODS_$(POWER_BASE_RELEASE)),+$(subst =,_period_ns=,$(clock)))
+POWER_BASE_PLUSARGS = $(if $(POWER_BASE_CLOCKS),--plusargs $(POWER_BASE_CLOCKS))
+POWER_BASE_LAYOUT   = --base-netlist $(POWER_BASE_DIR)/final.v --base-def $(POWER_BASE_DIR)/final.def \
+                      --base-spef $(POWER_BASE_DIR)/final.spef --base-sdc $(POWER_BASE_SDC) \
+                      --base-label $(subst _,.,$(POWER_BASE_RELEASE))
+POWER_LABEL         = $(if $(RELEASE),$(subst _,.,$(RELEASE)),1.0)
+POWER_CUT           = 20
+LEAKAGE_CUT         = 25
+
 # ============================================================================
 # Checks
 # ============================================================================
 
-.PHONY: own_checks own_checks_cases scan_shift four_state slvt_share utilization idle_ratio
+.PHONY: own_checks own_checks_cases scan_shift four_state slvt_share utilization idle_ratio power_report \
+        power_targets spare_mix
 
 # Spare flops wait outside the chains, with open outputs, until a metal fix
 # takes one.
@@ -68,9 +88,37 @@ idle_ratio:
 	  --harness $(POWER_HARNESS) $(BENCH_PLUSARGS) --sim '$(SIM)' --pnr '$(PNR)' \
 	  --work $(OWN_BUILD)/idle_ratio --limit $(IDLE_LIMIT)
 
+# Standard-cell power of the level's layout at SS by group, clock region and
+# threshold, and the clock edges that its clock gates remove. Macros are left
+# out and spare cells counted apart.
+power_report:
+	$(PYTHON) scripts/power_report.py --netlist $(NETLIST) --def $(DEF) $(if $(SPEF),--spef $(SPEF)) \
+	  --sdc $(SDC_FILE) --label $(POWER_LABEL) --liberty $(CELL_LIBERTY) --macro-models $(MACRO_MODELS) \
+	  --bench $(BENCH_FILES) --harness $(POWER_HARNESS) $(BENCH_PLUSARGS) --sim '$(SIM)' --pnr '$(PNR)' \
+	  --spare-cells '$(SPARE_CELLS)' --work $(OWN_BUILD)/power_report
+
+# The level's layout against release 1.2's in the same run, judged by the
+# power targets of release 1.3.
+power_targets:
+	$(PYTHON) scripts/power_report.py --netlist $(NETLIST) --def $(DEF) $(if $(SPEF),--spef $(SPEF)) \
+	  --sdc $(SDC_FILE) --label $(POWER_LABEL) $(POWER_BASE_LAYOUT) --liberty $(CELL_LIBERTY) \
+	  --macro-models $(MACRO_MODELS) --bench $(POWER_BASE_BENCH) --harness $(POWER_BASE_HARNESS) \
+	  $(POWER_BASE_PLUSARGS) --sim '$(SIM)' --pnr '$(PNR)' --spare-cells '$(SPARE_CELLS)' \
+	  --work $(OWN_BUILD)/power_targets --limit $(IDLE_LIMIT) --power-cut $(POWER_CUT) --leakage-cut $(LEAKAGE_CUT)
+
+# Spare clusters of a level laid out from synthesis hold the mix of
+# release 2.0 in every region, untouched by leakage recovery.
+SPARE_MIX_REFERENCE = $(BUILD)/release_2_0/final.def
+
+spare_mix:
+	$(PYTHON) scripts/spare_mix.py --def $(DEF) --reference $(SPARE_MIX_REFERENCE)
+
 # Every check runs, whatever failed before it. Release 2.0 adds the latency
-# probe, which holds its first tile to 10 core cycles at the grade's clocks.
+# probe, which holds its first tile to 10 core cycles at the grade's clocks,
+# and release 1.3 its power targets against release 1.2, its spare mix and
+# the scan enables of its clock gates.
 OWN_CHECKS_2_0 = latency_probe
+OWN_CHECKS_1_3 = power_targets spare_mix gate_se_check
 OWN_CHECKS     = scan_shift four_state slvt_share utilization idle_ratio gate_idle $(OWN_CHECKS_$(RELEASE))
 
 own_checks:
@@ -119,5 +167,16 @@ own_checks_cases:
 	  --liberty $(CELL_LIBERTY) --macro-models $(MACRO_MODELS) --bench $(BENCH_FILES) \
 	  --harness $(POWER_HARNESS) $(BENCH_PLUSARGS) --sim '$(SIM)' --pnr '$(PNR)' \
 	  --work $(CASES)/idle_ratio --limit $(IDLE_LIMIT); \
+	expect_fail power_targets $(PYTHON) scripts/power_report.py --netlist $(CASES)/open_gates.v --def $(DEF) \
+	  $(if $(SPEF),--spef $(SPEF)) --sdc $(SDC_FILE) --label open_gates $(POWER_BASE_LAYOUT) \
+	  --liberty $(CELL_LIBERTY) --macro-models $(MACRO_MODELS) --bench $(POWER_BASE_BENCH) \
+	  --harness $(POWER_BASE_HARNESS) $(POWER_BASE_PLUSARGS) --sim '$(SIM)' --pnr '$(PNR)' \
+	  --spare-cells '$(SPARE_CELLS)' --work $(CASES)/power_targets --limit $(IDLE_LIMIT) \
+	  --power-cut $(POWER_CUT) --leakage-cut $(LEAKAGE_CUT); \
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text, count = re.subn(r"(- spare_\w+_nand0 NAND2x1_ASAP7_75t_)L", r"\1R", text, count=1); \
+	  sys.exit(count != 1) if count != 1 else open(sys.argv[2], "w").write(text)' $(SPARE_MIX_REFERENCE) $(CASES)/spare_recovered.def \
+	  || failed="$$failed spare_mix"; \
+	expect_fail spare_mix $(PYTHON) scripts/spare_mix.py --def $(CASES)/spare_recovered.def --reference $(SPARE_MIX_REFERENCE); \
 	if [ -n "$$failed" ]; then echo "faulty inputs not caught:$$failed"; exit 1; fi; \
 	echo "every faulty input caught"

@@ -92,6 +92,46 @@ def simulate(args, file_list, name, plusargs):
     return {m.group(1): m.group(2) for m in re.finditer(r"^FIGURE (\w+) (\S+)$", result.stdout, re.M)}
 
 
+def prepare(args):
+    """Cell models, macro contents and the simulator's file list of the
+    netlist, in the work folder."""
+    os.makedirs(args.work, exist_ok=True)
+    macros = [os.path.splitext(os.path.basename(p))[0] for p in args.macro_models]
+    models = os.path.join(args.work, "cells.v")
+    cell_models.write_models(args.liberty, [args.netlist], macros, models, random_start=True)
+    start = os.path.join(args.work, "macro_start.sv")
+    with open(start, "w") as handle:
+        handle.write(macro_start(args.netlist, args.macro_models, f"{HARNESS_TOP}.bench.dut"))
+    file_list = os.path.join(args.work, "files.f")
+    files = [models, *args.macro_models, args.netlist, *args.bench, args.harness, start]
+    with open(file_list, "w") as handle:
+        handle.write("\n".join(os.path.abspath(path) for path in files) + "\n")
+    return file_list
+
+
+def trace_run(args, file_list, name):
+    """Runs one bench run, then again with its measurement window traced.
+    Returns the window in ns, the trace of the window alone and the run's
+    figures."""
+    test, start_figure, end_figure = RUNS[name]
+    figures = simulate(args, file_list, name, [test])
+    if start_figure not in figures or end_figure not in figures:
+        raise Unreadable(f"{name}: no {start_figure} or {end_figure} line")
+    window = float(figures[start_figure]), float(figures[end_figure])
+    if window[1] <= window[0]:
+        raise Unreadable(f"{name}: empty window {window}")
+    trace = os.path.join(args.work, f"{name}.vcd")
+    traced = simulate(args, file_list, f"{name}_traced",
+                      [test, f"+trace_file={trace}", f"+trace_from_ns={window[0]:g}",
+                       f"+trace_to_ns={window[1]:g}"])
+    if traced != figures:
+        raise Unreadable(f"{name}: the traced run differs from the first")
+    window_trace = os.path.join(args.work, f"{name}_window.vcd")
+    cut_window(trace, window_trace, *window)
+    os.remove(trace)
+    return window, window_trace, figures
+
+
 # ============================================================================
 # Trace window
 # ============================================================================
@@ -146,6 +186,9 @@ def power(args, name, trace):
     report = os.path.abspath(os.path.join(args.work, f"{name}_power.json"))
     environment = dict(os.environ, POWER_DEF=args.def_path, POWER_VCD=os.path.abspath(trace),
                        POWER_SCOPE=DESIGN_PATH, POWER_REPORT=report, POWER_SPEF=args.spef or "")
+    # A caller that times two layouts gives each its own constraints.
+    if getattr(args, "sdc", None):
+        environment["SDC_FILE"] = args.sdc
     command = shlex.split(args.pnr) + [args.power_script]
     log_path = os.path.join(args.work, f"{name}_power.log")
     try:
@@ -324,36 +367,11 @@ def main():
 
     ratio = None
     try:
-        os.makedirs(args.work, exist_ok=True)
-        macros = [os.path.splitext(os.path.basename(p))[0] for p in args.macro_models]
-        models = os.path.join(args.work, "cells.v")
-        cell_models.write_models(args.liberty, [args.netlist], macros, models, random_start=True)
-        start = os.path.join(args.work, "macro_start.sv")
-        with open(start, "w") as handle:
-            handle.write(macro_start(args.netlist, args.macro_models, f"{HARNESS_TOP}.bench.dut"))
-        file_list = os.path.join(args.work, "files.f")
-        files = [models, *args.macro_models, args.netlist, *args.bench, args.harness, start]
-        with open(file_list, "w") as handle:
-            handle.write("\n".join(os.path.abspath(path) for path in files) + "\n")
-
+        file_list = prepare(args)
         results = {}
         runs = {}
-        for name, (test, start_figure, end_figure) in RUNS.items():
-            figures = simulate(args, file_list, name, [test])
-            if start_figure not in figures or end_figure not in figures:
-                raise Unreadable(f"{name}: no {start_figure} or {end_figure} line")
-            window = float(figures[start_figure]), float(figures[end_figure])
-            if window[1] <= window[0]:
-                raise Unreadable(f"{name}: empty window {window}")
-            trace = os.path.join(args.work, f"{name}.vcd")
-            traced = simulate(args, file_list, f"{name}_traced",
-                              [test, f"+trace_file={trace}", f"+trace_from_ns={window[0]:g}",
-                               f"+trace_to_ns={window[1]:g}"])
-            if traced != figures:
-                raise Unreadable(f"{name}: the traced run differs from the first")
-            window_trace = os.path.join(args.work, f"{name}_window.vcd")
-            cut_window(trace, window_trace, *window)
-            os.remove(trace)
+        for name in RUNS:
+            window, window_trace, _ = trace_run(args, file_list, name)
             cells, macro_power, pins, gates = power(args, name, window_trace)
             results[name] = sum(cells.values())
             runs[name] = {"window": window, "trace": window_trace, "cells": cells, "macros": macro_power,
