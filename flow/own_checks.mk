@@ -115,11 +115,10 @@ spare_mix:
 
 # Every check runs, whatever failed before it. Release 2.0 adds the latency
 # probe, which holds its first tile to 10 core cycles at the grade's clocks,
-# and release 1.3 its power targets against release 1.2, its spare mix and
-# the scan enables of its clock gates.
+# and release 1.3 its power targets against release 1.2 and its spare mix.
 OWN_CHECKS_2_0 = latency_probe
-OWN_CHECKS_1_3 = power_targets spare_mix gate_se_check
-OWN_CHECKS     = scan_shift four_state slvt_share utilization idle_ratio gate_idle $(OWN_CHECKS_$(RELEASE))
+OWN_CHECKS_1_3 = power_targets spare_mix
+OWN_CHECKS     = scan_shift four_state slvt_share utilization idle_ratio gate_idle gate_se_check $(OWN_CHECKS_$(RELEASE))
 
 own_checks:
 	@echo "netlist $(NETLIST), layout $(DEF), placed layout $(PLACED_DEF)"; failed=""; \
@@ -173,6 +172,9 @@ own_checks_cases:
 	  --harness $(POWER_BASE_HARNESS) $(POWER_BASE_PLUSARGS) --sim '$(SIM)' --pnr '$(PNR)' \
 	  --spare-cells '$(SPARE_CELLS)' --work $(CASES)/power_targets --limit $(IDLE_LIMIT) \
 	  --power-cut $(POWER_CUT) --leakage-cut $(LEAKAGE_CUT); \
+	$(PYTHON) tests/cases/gate_se_faulty.py $(NETLIST) $(CASES)/gate_se_tied.v --fault tie || failed="$$failed gate_se_check"; \
+	expect_fail gate_se_check $(PYTHON) scripts/gate_se_check.py --netlist $(CASES)/gate_se_tied.v \
+	  --liberty $(LIB_FILES) --spare '$(SPARE_CELLS)'; \
 	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  text, count = re.subn(r"(- spare_\w+_nand0 NAND2x1_ASAP7_75t_)L", r"\1R", text, count=1); \
 	  sys.exit(count != 1) if count != 1 else open(sys.argv[2], "w").write(text)' $(SPARE_MIX_REFERENCE) $(CASES)/spare_recovered.def \

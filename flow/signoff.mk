@@ -30,6 +30,27 @@ CLOCK_LIBS_SS = $(LIB_FILES)
 CLOCK_LIBS_TT = $(subst _SS_,_TT_,$(SS_LIBS)) $(MACRO_LIBS)
 CLOCK_LIBS_FF = $(FAST_LIB_FILES)
 
+# Registers on port paths lie within 30 ps of the mean arrival of their
+# domain (design plan, section 6.2), in the mode whose port budgets count
+# from that mean, at every corner.
+CLOCK_PORT_REGISTER_PS = 30
+CLOCK_PORT_MODES       = func
+
+# Release 1.3 takes the place of release 1.2 in a chip, so the mean
+# insertion of each domain in func mode stays within 10 ps of release 1.2's
+# at SS and FF (integration notes, section 5.2; design review R24). A level
+# without references is not held to any.
+CLOCK_MEAN_TOLERANCE_PS = 10
+CLOCK_MEAN_REF_SS_1_3   = clk_core=281.2 clk_mc=231.4
+CLOCK_MEAN_REF_FF_1_3   = clk_core=164.0 clk_mc=137.9
+CLOCK_MEAN_REF_SS       = $(CLOCK_MEAN_REF_SS_$(RELEASE))
+CLOCK_MEAN_REF_FF       = $(CLOCK_MEAN_REF_FF_$(RELEASE))
+CLOCK_MEAN_MODES        = func
+
+# The layout, parasitics and constraints of the level. With no SPEF the
+# report takes the placement estimate (a CTS snapshot: CLOCK_SPEF=).
+CLOCK_DEF        = $(FINAL_DIR)/final.def
+CLOCK_SPEF       = $(FINAL_DIR)/final.spef
 CLOCK_REPORT_DIR = $(FINAL_DIR)/clock_report
 CLOCK_REPORTS    = $(foreach m,$(CLOCK_MODES),$(foreach c,$(CLOCK_CORNERS),$(CLOCK_REPORT_DIR)/$(m)_$(c).log))
 
@@ -37,19 +58,33 @@ CLOCK_REPORTS    = $(foreach m,$(CLOCK_MODES),$(foreach c,$(CLOCK_CORNERS),$(CLO
 # its source copy (release 2.0).
 CLOCK_SDC_DIR = $(patsubst %/,%,$(dir $(FUNC_SDC)))
 
-$(CLOCK_REPORT_DIR)/%.log: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.spef scripts/clock_report.tcl $(FUNC_SDC) $(SHIFT_SDC)
+# The inputs are made first, as any prerequisite. Given empty on the
+# command line (CLOCK_INPUTS=), the report judges the files as they stand
+# and remakes none of them: a snapshot, or a finished layout that must not
+# be rebuilt.
+CLOCK_INPUTS = $(CLOCK_DEF) $(CLOCK_SPEF) $(CLOCK_SDC_DIR)/func.sdc $(CLOCK_SDC_DIR)/shift.sdc
+
+clock_mode   = $(word 1,$(subst _, ,$(1)))
+clock_corner = $(word 2,$(subst _, ,$(1)))
+
+$(CLOCK_REPORT_DIR)/%.log: $(CLOCK_INPUTS) scripts/clock_report.tcl
+	@for input in $(CLOCK_DEF) $(CLOCK_SPEF) $(CLOCK_SDC_DIR)/$(call clock_mode,$*).sdc; do \
+	  test -f $$input || { echo "clock report: no $$input"; exit 1; }; done
 	@mkdir -p $(@D)
-	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DEF=$(FINAL_DIR)/final.def CLOCK_SPEF=$(FINAL_DIR)/final.spef \
-	CLOCK_SDC=$(CLOCK_SDC_DIR)/$$mode.sdc CLOCK_LIBS='$(CLOCK_LIBS_$(word 2,$(subst _, ,$*)))' \
+	@CLOCK_MODE=$(call clock_mode,$*) CLOCK_CORNER=$(call clock_corner,$*) CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) \
+	CLOCK_SDC=$(CLOCK_SDC_DIR)/$(call clock_mode,$*).sdc CLOCK_LIBS='$(CLOCK_LIBS_$(call clock_corner,$*))' \
 	CLOCK_INSERTION_PS=$(CLOCK_INSERTION_PS) CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) \
-	CLOCK_SLEW_PS=$(CLOCK_SLEW_PS_$(word 2,$(subst _, ,$*))) \
-	CLOCK_JUDGE_LATENCY=$(if $(filter SS,$(word 2,$(subst _, ,$*))),1,0) \
+	CLOCK_SLEW_PS=$(CLOCK_SLEW_PS_$(call clock_corner,$*)) \
+	CLOCK_JUDGE_LATENCY=$(if $(filter SS,$(call clock_corner,$*)),1,0) \
+	CLOCK_PORT_REGISTER_PS=$(if $(filter $(CLOCK_PORT_MODES),$(call clock_mode,$*)),$(CLOCK_PORT_REGISTER_PS)) \
+	CLOCK_MEAN_REF='$(if $(filter $(CLOCK_MEAN_MODES),$(call clock_mode,$*)),$(CLOCK_MEAN_REF_$(call clock_corner,$*)))' \
+	CLOCK_MEAN_TOLERANCE_PS=$(CLOCK_MEAN_TOLERANCE_PS) CLOCK_SPARE_CELLS='$(SPARE_CELLS)' \
+	CLOCK_SINK_LIST=$(@:.log=.sinks.tsv) \
 	$(OPENROAD) scripts/clock_report.tcl > $@.tmp 2>&1; status=$$?; \
-	sed -n '/^Clock arrivals/,$$p' $@.tmp; \
+	sed -n '/^Clock arrivals/,$$p' $@.tmp | grep -v '^  clk_[a-z]* *[a-z]* *[a-z_]* *clockgate'; \
 	if [ $$status -eq 0 ]; then mv $@.tmp $@; else echo "clock report failed: $@.tmp"; exit 1; fi
 
-.PHONY: clock_report clock_record clock_report_cases scan_controls signoff signoff_level signoff_record signoff_timing layout_image regions_image
+.PHONY: clock_report clock_record clock_report_cases gate_se_check gate_se_check_cases scan_controls signoff signoff_level signoff_record signoff_timing layout_image regions_image
 
 clock_report: $(CLOCK_REPORTS)
 
@@ -57,14 +92,49 @@ clock_report: $(CLOCK_REPORTS)
 # record. It reads the reports as they stand, a failed one from its .tmp log,
 # so run clock_report first. A report older than the layout fails it.
 clock_record:
-	$(PYTHON) scripts/clock_record.py --reports $(CLOCK_REPORT_DIR) --layout $(FINAL_DIR)/final.def $(FINAL_DIR)/final.spef \
+	$(PYTHON) scripts/clock_record.py --reports $(CLOCK_REPORT_DIR) --layout $(CLOCK_DEF) $(CLOCK_SPEF) \
 	  --out $(CLOCK_REPORT_DIR)/record.rst
 
-# Bad limits and a doctored constraint, each of which the report must fail
-clock_report_cases: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.spef scripts/clock_report.tcl
-	CLOCK_DEF=$(FINAL_DIR)/final.def CLOCK_SPEF=$(FINAL_DIR)/final.spef CLOCK_LIBS='$(CLOCK_LIBS_SS)' \
-	$(PYTHON) tests/cases/clock_report_cases.py --openroad '$(OPENROAD)' \
-	  --work $(BUILD)/clock_report_cases --record tests/cases/clock_report_cases.txt
+# Bad limits and a doctored constraint, each of which the report must fail,
+# and a copy of the layout with one register moved to a clock net of
+# another region, timed on the placement estimate beside its own control.
+CLOCK_CASES_DIR = $(BUILD)/clock_report_cases
+
+clock_report_cases: $(CLOCK_INPUTS) scripts/clock_report.tcl
+	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_LIBS='$(CLOCK_LIBS_SS)' CLOCK_SPARE_CELLS='$(SPARE_CELLS)' \
+	$(PYTHON) tests/cases/clock_report_cases.py --openroad '$(OPENROAD)' --sdc $(CLOCK_SDC_DIR)/func.sdc \
+	  --work $(CLOCK_CASES_DIR) --record tests/cases/clock_report_cases.txt
+
+# ============================================================================
+# Clock gate scan enables
+# ============================================================================
+
+# Every clock gate's SE is scan_en, through buffers or inverter pairs, so
+# that shift mode opens it (design plan, section 6.1; release 1.3's leaf
+# gates). Spare gates stay out while their GCLK is open. The netlist is the
+# own checks' (final, else placed), or NETLIST=.
+gate_se_check:
+	$(PYTHON) scripts/gate_se_check.py --netlist $(NETLIST) --liberty $(LIB_FILES) --spare '$(SPARE_CELLS)'
+
+# Two copies of the netlist with one leaf gate's SE off scan_en, tied low
+# and inverted, which the check must fail, printing its figures all the same.
+GATE_SE_CASES_DIR = $(OWN_BUILD)/cases
+
+gate_se_check_cases:
+	@mkdir -p $(GATE_SE_CASES_DIR); failed=""; \
+	for fault in tie invert; do \
+	  echo "==== gate_se_$$fault"; \
+	  $(PYTHON) tests/cases/gate_se_faulty.py $(NETLIST) $(GATE_SE_CASES_DIR)/gate_se_$$fault.v --fault $$fault \
+	    || { failed="$$failed $$fault"; continue; }; \
+	  if $(PYTHON) scripts/gate_se_check.py --netlist $(GATE_SE_CASES_DIR)/gate_se_$$fault.v --liberty $(LIB_FILES) \
+	    --spare '$(SPARE_CELLS)' > $(GATE_SE_CASES_DIR)/gate_se_$$fault.log 2>&1; then \
+	    failed="$$failed $$fault"; echo "passed, a miss was expected"; \
+	  elif ! grep -q '^FIGURE gates_failed [1-9]' $(GATE_SE_CASES_DIR)/gate_se_$$fault.log; then \
+	    failed="$$failed $$fault"; echo "no failed gate counted"; \
+	  else grep -E '^  FAIL |^FIGURE ' $(GATE_SE_CASES_DIR)/gate_se_$$fault.log; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "faulty inputs not caught:$$failed"; exit 1; fi; \
+	echo "every faulty input caught"
 
 # ============================================================================
 # Scan controls

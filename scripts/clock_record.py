@@ -3,7 +3,9 @@
 # clock_record.py  Clock tables per region for a run record
 # ----------------------------------------------------------------------------
 """Reads the clock reports of both modes at SS and FF and prints one RST table
-per domain and region.
+per domain and region, with the leaf clock gates of each region where there
+are any, and the tables of mean insertion against its reference and of port
+registers where the reports judge them.
 
 Exit status 1 if a report is missing, older than the layout, cut short, or
 names another layout than the rest.
@@ -23,6 +25,7 @@ FIELDS = ["sinks", "earliest", "latest", "skew", "port", "root_mux", "trunk", "g
 ROWS = [
     ("sinks", "Sinks"),
     ("earliest", "Insertion, earliest sink"),
+    ("mean", "Insertion, mean"),
     ("latest", "Insertion, latest sink"),
     ("skew", "Skew"),
     ("port", "Port to root mux"),
@@ -32,6 +35,14 @@ ROWS = [
     ("tree", "Tree to latest sink"),
     ("slew", "Worst clock-pin slew"),
     ("verdict", "Insertion and skew"),
+]
+# Rows of the regions with leaf clock gates (release 1.3 on), from the
+# report's table of leaf gates by region
+LEAF_ROWS = [
+    ("leaf_gates", "Leaf gates"),
+    ("leaf_gated", "Behind leaf gates, sinks: min/mean/max"),
+    ("leaf_direct", "No leaf gate, sinks: min/mean/max"),
+    ("leaf_gap", "Mean, no leaf gate less behind"),
 ]
 
 
@@ -87,6 +98,47 @@ def read_report(path, mode, corner):
             raise Unreadable(f"{path}: short record line: {line.strip()}")
         clock, domain, region = parts[:3]
         report["rows"][(domain, region)] = dict(zip(FIELDS, parts[3:13]), clock=clock, verdict=parts[13])
+
+    _, body = section(lines, f"Clock arrivals, {mode} mode at {corner}")
+    for line in body[1:]:
+        parts = line.split()
+        if len(parts) >= 8 and (parts[1], parts[2]) in report["rows"]:
+            report["rows"][(parts[1], parts[2])]["mean"] = parts[5]
+    for row in report["rows"].values():
+        row.setdefault("mean", "-")
+
+    report["leaf"] = {}
+    _, body = section(lines, f"Leaf clock gates by region, {mode} mode at {corner}")
+    for line in body[1:]:
+        parts = line.split()
+        if len(parts) == 13 and line.startswith("  "):
+            gated, direct = parts[4:8], parts[8:12]
+            report["leaf"][(parts[1], parts[2])] = {
+                "leaf_gates": parts[3],
+                "leaf_gated": f"{gated[0]}: {'/'.join(gated[1:])}" if gated[0] != "0" else "0",
+                "leaf_direct": f"{direct[0]}: {'/'.join(direct[1:])}" if direct[0] != "0" else "0",
+                "leaf_gap": parts[12],
+            }
+
+    report["mean_ref"] = {}
+    _, body = section(lines, f"Mean insertion against the reference, {mode} mode at {corner}")
+    for line in body[1:]:
+        parts = line.split(None, 6)
+        if len(parts) == 7 and line.startswith("  ") and not line.strip().startswith("FAIL"):
+            report["mean_ref"][(parts[0], parts[1])] = parts[2:]
+
+    report["ports"] = {}
+    _, body = section(lines, f"Port registers, {mode} mode at {corner}")
+    for line in body[1:]:
+        parts = line.split()
+        if len(parts) >= 9 and parts[0].startswith(("clk", "scan")):
+            verdict = " ".join(parts[7:-2]) if parts[7] == "FAIL" else parts[7]
+            report["ports"][(parts[0], parts[1])] = {"count": parts[2], "mean": parts[3], "worst": parts[4],
+                                                     "limit": parts[5], "over": parts[6], "verdict": verdict,
+                                                     "pin": parts[-2]}
+
+    report["faults"] = [line.strip() for line in lines
+                        if line.startswith(("  FAIL structure:", "  FAIL region:"))]
 
     _, body = section(lines, f"Clock record pins, {mode} mode at {corner}")
     for line in body:
@@ -165,6 +217,11 @@ def region_table(reports, domain, region):
     rows = []
     for field, label in ROWS:
         rows.append([label] + [cells[key][field] for key in COLUMNS] + [limits.get(field, "")])
+    if region != "all" and any(reports[key]["leaf"] for key in COLUMNS) \
+            and any(reports[key]["leaf"].get((domain, region), {}).get("leaf_gates", "0") != "0" for key in COLUMNS):
+        for field, label in LEAF_ROWS:
+            rows.append([label] + [reports[key]["leaf"].get((domain, region), {}).get(field, "-") for key in COLUMNS]
+                        + [""])
     return table(["Figure"] + [f"{mode} {corner}" for mode, corner in COLUMNS] + ["Limit"], rows)
 
 
@@ -228,7 +285,47 @@ def record(reports, script):
             out += wrap(f"{lead} gave the following figures.") + [""]
             out += region_table(reports, domain, region) + [""]
             out += wrap(" ".join(sink_sentence(reports, domain, region))) + [""]
+    out += judged_tables(reports)
     return "\n".join(out)
+
+
+def judged_tables(reports):
+    """Mean insertion against its reference and port registers, where judged."""
+    out = []
+    keys = [key for key in COLUMNS if reports[key]["mean_ref"]]
+    if keys:
+        title = "Mean insertion against the reference"
+        out += [title, "-" * len(title), ""]
+        out += wrap("The mean insertion of each domain against the reference that the level is held to, "
+                    f"within the tolerance given, in ps (columns {', '.join(' '.join(key) for key in keys)}).") + [""]
+        rows = []
+        for clock, domain in sorted({item for key in keys for item in reports[key]["mean_ref"]}):
+            for index, label in ((0, "mean"), (1, "reference"), (2, "change"), (4, "verdict")):
+                rows.append([f"{clock} {domain} {label}"]
+                            + [(reports[key]["mean_ref"].get((clock, domain)) or ["-"] * 5)[index] for key in keys])
+        out += table(["Figure"] + [" ".join(key) for key in keys], rows) + [""]
+    keys = [key for key in COLUMNS if reports[key]["ports"]]
+    if keys:
+        title = "Port registers"
+        out += [title, "-" * len(title), ""]
+        out += wrap("Registers on port paths, as sign-off finds them, against the mean arrival of their domain, "
+                    "in ps: the farthest of them, its register and the count over the limit.") + [""]
+        rows = []
+        for clock, domain in sorted({item for key in keys for item in reports[key]["ports"]}):
+            for field, label in (("count", "registers"), ("worst", "farthest from the mean"), ("limit", "limit"),
+                                 ("over", "over the limit"), ("verdict", "verdict")):
+                rows.append([f"{clock} {domain} {label}"]
+                            + [reports[key]["ports"].get((clock, domain), {}).get(field, "-") for key in keys])
+        out += table(["Figure"] + [" ".join(key) for key in keys], rows) + [""]
+        for key in keys:
+            for (clock, domain), entry in sorted(reports[key]["ports"].items()):
+                out += wrap(f"{' '.join(key)}, {clock}: the farthest port register is ``{entry['pin']}``.")
+        out += [""]
+    faults = sorted({fault for key in COLUMNS for fault in reports[key]["faults"]})
+    if faults:
+        title = "Structure and regions"
+        out += [title, "-" * len(title), ""] + [f"- {fault}" for fault in faults] + [""]
+    return out
 
 
 def wrap(text, width=78):

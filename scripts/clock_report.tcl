@@ -2,7 +2,12 @@
 # clock_report.tcl  Clock insertion, skew and slew per region
 # ----------------------------------------------------------------------------
 
-# One corner and one mode per session, as sign-off times them.
+# One corner and one mode per session, as sign-off times them. Optional
+# inputs, each judged only where given: CLOCK_MEAN_REF (clock=ps ...) and
+# CLOCK_MEAN_TOLERANCE_PS, the mean insertion of each domain against a
+# reference; CLOCK_PORT_REGISTER_PS, registers on port paths against the
+# mean of their domain. CLOCK_SPARE_CELLS names the spare cells (spare_*),
+# and CLOCK_SINK_LIST a file for every sink with its region and leaf gate.
 set corner $::env(CLOCK_CORNER)
 set mode   $::env(CLOCK_MODE)
 
@@ -37,14 +42,26 @@ set block [ord::get_db_block]
 # ============================================================================
 
 # Walks each clock from its port: through buffers and inverters, into the
-# root muxes (domain) and the clock gates (region), down to register and
-# macro clock pins. Every pin on the way is kept for the slew check, under
-# the region of its net.
+# root muxes (domain) and the regional clock gates (region), down to
+# register and macro clock pins. Below a regional gate a leaf clock gate
+# (an ICG that synthesis inferred, outside u_clocking) keeps the region and
+# names the bank of its sinks. Every pin on the way is kept for the slew
+# check, under the region of its net. Spare cells with an open output are
+# left out; one that a metal fix has taken is followed like any cell.
 set sinks {}
 set tree_pins {}
 set gates {}
 set gate_pins {}
 set roots {}
+set leaf_gates {}
+set regional {}
+set structure {}
+set spares_met {}
+
+set spare_pattern "spare_*"
+if {[info exists ::env(CLOCK_SPARE_CELLS)] && $::env(CLOCK_SPARE_CELLS) ne ""} {
+  set spare_pattern $::env(CLOCK_SPARE_CELLS)
+}
 
 proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
@@ -67,13 +84,20 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+proc in_ps {value} {
+  if {$value eq ""} {
+    return "-"
+  }
+  return [format "%.1f" $value]
+}
+
 foreach clock [get_clocks *] {
   set clock_name [get_name $clock]
   foreach source [get_property $clock sources] {
-    set stack [list [list [[$block findBTerm [get_name $source]] getNet] none port]]
+    set stack [list [list [[$block findBTerm [get_name $source]] getNet] none port ""]]
     set seen {}
     while {$stack ne {}} {
-      lassign [lindex $stack end] net domain region
+      lassign [lindex $stack end] net domain region leaf
       set stack [lrange $stack 0 end-1]
       if {$net eq "NULL" || [dict exists $seen $net]} {
         continue
@@ -83,6 +107,10 @@ foreach clock [get_clocks *] {
         set inst   [$iterm getInst]
         set master [[$inst getMaster] getName]
         set name   [$inst getName]
+        if {[string match $spare_pattern $name] && [output_iterm $inst] eq "NULL"} {
+          dict set spares_met $name 1
+          continue
+        }
         dict set tree_pins [pin_name $iterm] [list $clock_name $domain $region]
         if {[$iterm isOutputSignal]} {
           continue
@@ -92,22 +120,44 @@ foreach clock [get_clocks *] {
           if {$output ne "NULL"} {
             dict set roots [list $clock_name $root] [list [pin_name $iterm] [pin_name $output]]
           }
-          lappend stack [list [output_net $inst] $root ungated]
-        } elseif {[string match ICG* $master]} {
-          regexp {u_([a-z_]+)_gate\.} $name -> gate
+          lappend stack [list [output_net $inst] $root ungated ""]
+        } elseif {[string match ICG* $master] && [regexp {^u_clocking\.u_([a-z_]+)_gate\.} $name -> gate]} {
+          # A regional gate ends the trunk of its domain.
+          if {$region ne "ungated" || $leaf ne ""} {
+            dict lappend structure $clock_name "regional gate $name lies below [expr {$leaf ne "" ? "leaf gate $leaf" : "the $region gate"}]"
+          }
+          dict set regional [list $clock_name $domain $gate] $name 1
           dict set gates [pin_name $iterm] [list $clock_name $domain $gate]
           set output [output_iterm $inst]
           if {$output ne "NULL"} {
             dict set gate_pins [list $clock_name $domain $gate] [list [pin_name $iterm] [pin_name $output]]
           }
-          lappend stack [list [output_net $inst] $domain $gate]
+          lappend stack [list [output_net $inst] $domain $gate ""]
+        } elseif {[string match ICG* $master]} {
+          # A leaf gate sits below its region's gate and drives its bank.
+          if {$domain eq "none" || $region eq "ungated"} {
+            dict lappend structure $clock_name "leaf gate $name lies on the [expr {$domain eq "none" ? "port side of the root muxes" : "trunk or ungated branch of $domain"}], below no regional gate"
+          } elseif {$leaf ne ""} {
+            dict lappend structure $clock_name "leaf gate $name lies below leaf gate $leaf"
+          }
+          set output [output_iterm $inst]
+          dict set leaf_gates $name [list $clock_name $domain $region $master [pin_name $iterm] \
+            [expr {$output eq "NULL" ? "" : [pin_name $output]}]]
+          lappend stack [list [output_net $inst] $domain $region $name]
         } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-          lappend stack [list [output_net $inst] $domain $region]
+          lappend stack [list [output_net $inst] $domain $region $leaf]
         } else {
-          dict set sinks [pin_name $iterm] [list $clock_name $domain $region]
+          dict set sinks [pin_name $iterm] [list $clock_name $domain $region $leaf]
         }
       }
     }
+  }
+}
+
+# The trunk of each domain ends in one gate per region.
+dict for {key names} $regional {
+  if {[dict size $names] != 1} {
+    dict lappend structure [lindex $key 0] "[lindex $key 2] region of [lindex $key 1] has [dict size $names] regional gates: [dict keys $names]"
   }
 }
 
@@ -126,6 +176,7 @@ proc late_arrival {pin} {
 # Late arrivals of the rising edge, with the constraints' derates
 set failed 0
 set stats {}
+set arrival_of {}
 dict for {pin entry} $sinks {
   set arrival [late_arrival $pin]
   if {$arrival eq ""} {
@@ -134,6 +185,7 @@ dict for {pin entry} $sinks {
     continue
   }
   lassign $entry clock_name domain region
+  dict set arrival_of $pin $arrival
   dict lappend stats [list $clock_name $domain $region] [list $arrival $pin]
   dict lappend stats [list $clock_name $domain all] [list $arrival $pin]
 }
@@ -142,6 +194,7 @@ set insertion_limit $::env(CLOCK_INSERTION_PS)
 set skew_limit      $::env(CLOCK_SKEW_PS)
 set judge_latency   $::env(CLOCK_JUDGE_LATENCY)
 
+set means {}
 puts ""
 puts "Clock arrivals, $mode mode at $corner (ps, late, derated)"
 puts [format "  %-9s %-6s %-11s %6s %8s %8s %8s %8s  %s" clock domain region sinks min mean max skew verdict]
@@ -166,6 +219,7 @@ foreach key [lsort [dict keys $stats]] {
     }
   }
   dict set summary $key [list [llength $values] $low $high [lindex $sorted 0 1] [lindex $sorted end 1] $verdict]
+  dict set means $key $mean
   puts [format "  %-9s %-6s %-11s %6d %8.1f %8.1f %8.1f %8.1f  %s" $clock_name $domain $region \
     [llength $values] $low $mean $high [expr {$high - $low}] $verdict]
 }
@@ -181,6 +235,287 @@ dict for {pin entry} $sinks {
     puts [format "  %-55s %-9s %-11s %8.1f" $pin [lindex $entry 0] [lindex $entry 2] \
       [get_property [get_pins $pin] arrival_max_rise]]
   }
+}
+
+# ============================================================================
+# Structure and regions
+# ============================================================================
+
+proc spread {values} {
+  if {$values eq {}} {
+    return [list 0 - - -]
+  }
+  set sorted [lsort -real $values]
+  return [list [llength $values] [format %.1f [lindex $sorted 0]] \
+    [format %.1f [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]] [format %.1f [lindex $sorted end]]]
+}
+
+# The trunk of each domain ends in one gate per region, and every leaf gate
+# lies below one of them.
+puts ""
+puts "Clock structure, $mode mode at $corner"
+dict for {key names} $regional {
+  puts [format "  %-9s %-6s %-11s regional gate %s" {*}$key [join [dict keys $names] ", "]]
+}
+puts "  leaf clock gates: [dict size $leaf_gates]; spare cells with open outputs on clock nets, left out: [dict size $spares_met]"
+set faults [concat {*}[dict values $structure]]
+foreach fault $faults {
+  puts "  FAIL structure: $fault"
+}
+if {$faults ne {}} {
+  set failed 1
+}
+
+# A sink's region is that of the unit its instance name starts with, as
+# the floorplan places the units (flow/floorplan.tcl). Every sink below a
+# regional gate, directly or through a leaf gate, must belong to that
+# gate's region. Sinks of no unit (the FIFO macros at the top level) and
+# the ungated branch, which clocks sinks of several units by design, are
+# not judged.
+set unit_regions {
+  u_intake     intake
+  u_queue      intake
+  u_footprint  intake
+  u_size_table size_table
+  u_window     window
+  u_issue      window
+  u_return     return
+  u_axi        axi
+}
+proc unit_region {pin} {
+  if {[regexp {^(u_[a-z_]+)[./]} $pin -> unit] && [dict exists $::unit_regions $unit]} {
+    return [dict get $::unit_regions $unit]
+  }
+  return ""
+}
+
+set judged 0
+set unjudged 0
+set misplaced {}
+dict for {pin entry} $sinks {
+  lassign $entry clock_name domain region leaf
+  if {$region in {ungated port}} {
+    continue
+  }
+  set home [unit_region $pin]
+  if {$home eq ""} {
+    incr unjudged
+    continue
+  }
+  incr judged
+  if {$home ne $region} {
+    lappend misplaced [list $pin $clock_name $region [expr {$leaf eq "" ? "-" : $leaf}] $home]
+  }
+}
+puts ""
+puts "Sink regions, $mode mode at $corner (unit of the instance name against the gate the clock comes through)"
+puts "  $judged sinks below regional gates judged, $unjudged of no unit not judged, [llength $misplaced] in the wrong region"
+foreach entry [lrange [lsort -index 0 $misplaced] 0 19] {
+  puts [format "  FAIL region: %s clocked by %s through the %s gate (leaf gate %s), unit in the %s region" {*}$entry]
+}
+if {$misplaced ne {}} {
+  set failed 1
+}
+
+# Per region: the leaf gates, the sinks behind them and those on the
+# regional tree without a leaf gate, which are balanced to the gated ones.
+set behind {}
+set bank {}
+set bank_units {}
+dict for {pin entry} $sinks {
+  lassign $entry clock_name domain region leaf
+  if {[dict exists $arrival_of $pin]} {
+    dict lappend behind [list $clock_name $domain $region [expr {$leaf ne ""}]] [dict get $arrival_of $pin]
+    if {$leaf ne ""} {
+      dict lappend bank $leaf [dict get $arrival_of $pin]
+      dict set bank_units $leaf [unit_region $pin] 1
+    }
+  }
+}
+set leaf_count {}
+dict for {name entry} $leaf_gates {
+  dict incr leaf_count [lrange $entry 0 2]
+}
+
+puts ""
+puts "Leaf clock gates by region, $mode mode at $corner (ps, late, derated)"
+puts [format "  %-9s %-6s %-11s %5s %6s %8s %8s %8s %6s %8s %8s %8s %8s" clock domain region gates \
+  gated min mean max direct min mean max "gap"]
+foreach key [lsort [dict keys $stats]] {
+  lassign $key clock_name domain region
+  if {$region eq "all"} {
+    continue
+  }
+  set gated  [spread [expr {[dict exists $behind [list {*}$key 1]] ? [dict get $behind [list {*}$key 1]] : {}}]]
+  set direct [spread [expr {[dict exists $behind [list {*}$key 0]] ? [dict get $behind [list {*}$key 0]] : {}}]]
+  set gap "-"
+  if {[lindex $gated 0] > 0 && [lindex $direct 0] > 0} {
+    set gap [format %.1f [expr {[lindex $direct 2] - [lindex $gated 2]}]]
+  }
+  puts [format "  %-9s %-6s %-11s %5d %6s %8s %8s %8s %6s %8s %8s %8s %8s" {*}$key \
+    [expr {[dict exists $leaf_count $key] ? [dict get $leaf_count $key] : 0}] {*}$gated {*}$direct $gap]
+}
+
+if {$leaf_gates ne {}} {
+  puts ""
+  puts "Leaf clock gates, $mode mode at $corner (ps, late, derated)"
+  puts [format "  %-9s %-6s %-11s %-22s %-24s %5s %8s %8s %8s %8s %8s  %s" clock domain region gate cell sinks \
+    clk gclk min mean max units]
+  foreach name [lsort -dictionary [dict keys $leaf_gates]] {
+    lassign [dict get $leaf_gates $name] clock_name domain region master clk_pin gclk_pin
+    set clk_at  [late_arrival $clk_pin]
+    set gclk_at [expr {$gclk_pin eq "" ? "" : [late_arrival $gclk_pin]}]
+    set bank_spread [spread [expr {[dict exists $bank $name] ? [dict get $bank $name] : {}}]]
+    set units [expr {[dict exists $bank_units $name] ? [lsort [dict keys [dict get $bank_units $name]]] : "-"}]
+    if {[lindex $bank_spread 0] == 0} {
+      puts "  FAIL structure: leaf gate $name clocks no sink"
+      set failed 1
+    }
+    puts [format "  %-9s %-6s %-11s %-22s %-24s %5d %8s %8s %8s %8s %8s  %s" $clock_name $domain $region $name \
+      $master [lindex $bank_spread 0] [in_ps $clk_at] [in_ps $gclk_at] {*}[lrange $bank_spread 1 3] \
+      [join [lmap unit $units {expr {$unit eq "" ? "none" : $unit}}] ,]]
+  }
+}
+
+# The mean insertion of each domain against a reference, where one is given
+# (CLOCK_MEAN_REF: clock=ps ..., within CLOCK_MEAN_TOLERANCE_PS).
+set mean_refs {}
+if {[info exists ::env(CLOCK_MEAN_REF)]} {
+  foreach item $::env(CLOCK_MEAN_REF) {
+    lassign [split $item =] ref_clock ref_value
+    dict set mean_refs $ref_clock $ref_value
+  }
+}
+if {$mean_refs ne {}} {
+  set tolerance $::env(CLOCK_MEAN_TOLERANCE_PS)
+  puts ""
+  puts "Mean insertion against the reference, $mode mode at $corner (ps, late, derated)"
+  puts [format "  %-9s %-6s %8s %10s %8s %9s  %s" clock domain mean reference change tolerance verdict]
+  dict for {ref_clock ref_value} $mean_refs {
+    set found 0
+    foreach key [lsort [dict keys $means]] {
+      lassign $key clock_name domain region
+      if {$clock_name ne $ref_clock || $region ne "all"} {
+        continue
+      }
+      set found 1
+      set change [expr {[dict get $means $key] - $ref_value}]
+      set verdict pass
+      if {abs($change) > $tolerance} {
+        set verdict "FAIL mean"
+        set failed 1
+      }
+      puts [format "  %-9s %-6s %8.1f %10.1f %+8.1f %9s  %s" $clock_name $domain [dict get $means $key] $ref_value \
+        $change $tolerance $verdict]
+    }
+    if {!$found} {
+      puts "  FAIL mean: no sink of $ref_clock for its reference"
+      set failed 1
+    }
+  }
+}
+
+# Registers on port paths lie within CLOCK_PORT_REGISTER_PS of the mean
+# arrival of their domain, where a limit is given. They are found as
+# sign-off finds them: the registers that capture from an input port other
+# than a clock source, outside a path delay, and those in the fan-in of an
+# output port with an output delay. Sign-off holds them at every corner to
+# 5% of the period or 30 ps, whichever is larger, against the mean midway
+# between early and late arrival of the registers; this report takes the
+# late arrival of every sink, as above.
+if {[info exists ::env(CLOCK_PORT_REGISTER_PS)] && $::env(CLOCK_PORT_REGISTER_PS) ne ""} {
+  set port_limit $::env(CLOCK_PORT_REGISTER_PS)
+  # The timer's notes on the paths come before the section.
+  puts ""
+  set inputs {}
+  foreach port [get_ports *] {
+    if {[get_property $port direction] eq "input" && ![sta::is_clock_src [sta::get_port_pin $port]]} {
+      lappend inputs $port
+    }
+  }
+  set port_pins {}
+  if {$inputs ne {}} {
+    foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+      if {![$end is_path_delay] && ([$end is_check] || [$end is_latch_check])} {
+        dict set port_pins [get_full_name [[$end target_clk_path] pin]] input
+      }
+    }
+  }
+  set outputs {}
+  foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    if {[$end is_output_delay] && ![sta::is_clock [$end pin]]} {
+      lappend outputs [$end pin]
+    }
+  }
+  if {$outputs ne {}} {
+    foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
+      set name [get_full_name $pin]
+      dict set port_pins $name [expr {[dict exists $port_pins $name] ? "both" : "output"}]
+    }
+  }
+  # The timer names pins without the escapes of the layout's names.
+  set plain {}
+  foreach pin [dict keys $sinks] {
+    dict set plain [string map {\\ ""} $pin] $pin
+  }
+  set worst {}
+  set unmatched 0
+  set gated_ports {}
+  dict for {name side} $port_pins {
+    set name [string map {\\ ""} $name]
+    if {![dict exists $plain $name] || ![dict exists $arrival_of [dict get $plain $name]]} {
+      incr unmatched
+      continue
+    }
+    set pin [dict get $plain $name]
+    lassign [dict get $sinks $pin] clock_name domain region leaf
+    if {$leaf ne ""} {
+      dict set gated_ports $pin $leaf
+    }
+    set key [list $clock_name $domain all]
+    set off [expr {[dict get $arrival_of $pin] - [dict get $means $key]}]
+    dict lappend worst $key [list [expr {abs($off)}] $off $pin $side]
+  }
+  puts "Port registers, $mode mode at $corner (ps from the mean of the domain, late, derated)"
+  puts [format "  %-9s %-6s %6s %8s %8s %8s %6s  %-8s %s" clock domain count mean worst limit over verdict pin]
+  foreach key [lsort [dict keys $worst]] {
+    set ranked [lsort -real -decreasing -index 0 [dict get $worst $key]]
+    lassign [lindex $ranked 0] size off pin side
+    set over 0
+    foreach entry $ranked {
+      if {[lindex $entry 0] > $port_limit} {
+        incr over
+      }
+    }
+    set verdict pass
+    if {$over} {
+      set verdict "FAIL port"
+      set failed 1
+    }
+    puts [format "  %-9s %-6s %6d %8.1f %+8.1f %8s %6d  %-8s %s (%s)" [lindex $key 0] [lindex $key 1] \
+      [llength $ranked] [dict get $means $key] $off $port_limit $over $verdict $pin $side]
+  }
+  puts "  [dict size $port_pins] registers on port paths, [expr {[dict size $port_pins] - $unmatched}] of them clock sinks here"
+
+  # Port registers stay on their region's tree, behind no leaf gate.
+  puts "  [dict size $gated_ports] of them behind a leaf gate"
+  dict for {pin leaf} $gated_ports {
+    puts "  FAIL port register $pin behind leaf gate $leaf"
+    set failed 1
+  }
+}
+
+# Every sink with its region, leaf gate and arrival, for a closer look
+if {[info exists ::env(CLOCK_SINK_LIST)] && $::env(CLOCK_SINK_LIST) ne ""} {
+  set handle [open $::env(CLOCK_SINK_LIST) w]
+  puts $handle "pin\tclock\tdomain\tregion\tleaf_gate\tunit_region\tarrival_ps"
+  foreach pin [lsort -dictionary [dict keys $sinks]] {
+    lassign [dict get $sinks $pin] clock_name domain region leaf
+    set home [unit_region $pin]
+    puts $handle [join [list $pin $clock_name $domain $region [expr {$leaf eq "" ? "-" : $leaf}] \
+      [expr {$home eq "" ? "-" : $home}] [in_ps [expr {[dict exists $arrival_of $pin] ? [dict get $arrival_of $pin] : ""}]]] "\t"]
+  }
+  close $handle
 }
 
 # ============================================================================
@@ -243,13 +578,6 @@ if {$over ne {}} {
 # Every stage delay is the difference of two late arrivals, so it carries
 # the derates as the constraints apply them. A stage that cannot be measured
 # fails the report.
-proc in_ps {value} {
-  if {$value eq ""} {
-    return "-"
-  }
-  return [format "%.1f" $value]
-}
-
 proc stage {from to} {
   if {$from eq "" || $to eq ""} {
     return ""
