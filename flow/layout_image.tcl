@@ -73,6 +73,7 @@ proc spare_cluster {name} {
 set region_cells {}
 set macros {}
 set gates {}
+set leaf_gates {}
 set spares {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -83,6 +84,8 @@ foreach inst [$block getInsts] {
     dict lappend spares [spare_cluster $name] $inst
   } elseif {[regexp {^u_clocking\.(u_core_root|u_mc_root|u_[a-z_]+_gate)\.} $name]} {
     lappend gates $inst
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend leaf_gates $inst
   } elseif {[dict exists $unit_region $unit]} {
     dict lappend region_cells [dict get $unit_region $unit] $name
   }
@@ -97,6 +100,7 @@ foreach region [dict keys $regions] {
 }
 
 puts "macros: [llength $macros]"
+puts "leaf clock gates: [llength $leaf_gates]"
 puts "spare cells: [llength [concat {*}[dict values $spares]]] in [dict size $spares] clusters"
 foreach region [concat [dict keys $regions] other] {
   set count [llength [dict keys $spares "$region *"]]
@@ -158,7 +162,7 @@ proc macro_labels {name} {
 # The viewer's controls work only inside it, so the view runs as its script.
 proc draw_layout {} {
   global block units die resolution regions colours text_size
-  global region_cells macros gates spares markers
+  global region_cells macros gates leaf_gates spares markers
 
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
@@ -214,6 +218,13 @@ proc draw_layout {} {
     gui::add_label [expr {$x - 4}] $y "clock roots and gates" "right center" "orange" $text_size
   }
 
+  # Leaf gates as white dots at their cells
+  foreach inst $leaf_gates {
+    lassign [enclosure $inst] x0 y0 x1 y1
+    gui::add_label [expr {($x0 + $x1) / 2.0 / $units}] [expr {($y0 + $y1) / 2.0 / $units}] "\u2022" \
+      "center" "white" $text_size
+  }
+
   # Legend of two lines under the die
   set x [expr {[$die xMin] / double($units)}]
   set y [expr {[$die yMin] / double($units) - 4}]
@@ -225,6 +236,9 @@ proc draw_layout {} {
     set text "Outlined in white: macros (no spare cells in this layout)"
   } else {
     set text "Outlined in white: macros and [dict size $spares] spare-cell clusters"
+  }
+  if {$leaf_gates ne {}} {
+    append text ", white dots: [llength $leaf_gates] leaf clock gates"
   }
   gui::add_label [expr {[$die xMin] / double($units)}] [expr {$y - 5}] $text "left center" "white" $text_size
 
