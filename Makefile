@@ -41,7 +41,7 @@ GPL_DEF       = $(LAYOUT_DIR)/5_gpl.def
 RELEASES        = 1_1 1_2 2_0 1_3
 ECO_RELEASES    = 1_1 1_2
 LAID_RELEASES   = 2_0 1_3
-SIGNED_RELEASES = 1_1 1_2 2_0
+SIGNED_RELEASES = 1_1 1_2 2_0 1_3
 NEWEST_RELEASE  = 1_2
 RELEASE        ?=
 
@@ -117,7 +117,7 @@ ifneq ($(filter $(LAID_RELEASES),$(RELEASE)),)
 .DEFAULT_GOAL := gds
 endif
 
-.PHONY: synth equiv model bench bench_newest bench_2_0 latency_probe_2_0 early check
+.PHONY: synth synth_1_3 equiv model bench bench_newest bench_2_0 latency_probe_2_0 early check
 
 # ============================================================================
 # Build
@@ -154,8 +154,14 @@ bench_2_0:
 latency_probe_2_0:
 	$(MAKE) --no-print-directory RELEASE=2_0 latency_probe
 
-# The base is judged after global placement, as in CI; release 2.0 on its
-# placed layout.
+# Synthesis of release 1.3, which must infer its leaf clock gates
+synth_1_3:
+	$(MAKE) --no-print-directory RELEASE=1_3 synth
+	@gates=$$(grep -c '^ *$(LEAF_GATE_CELL_1_3) clockgate' $(BUILD)/release_1_3/1_synth.v); \
+	  echo "leaf clock gates: $$gates"; test $$gates -gt 0
+
+# The base is judged after global placement, as in CI; releases 2.0 and 1.3
+# on their placed layouts.
 EARLY_DEF = $(if $(filter $(LAID_RELEASES),$(RELEASE)),$(LAYOUT_DIR)/6_place.def,$(GPL_DEF))
 
 early: $(EARLY_DEF)
@@ -163,7 +169,7 @@ early: $(EARLY_DEF)
 
 # Every step runs, whatever failed before it, and the summary is the last
 # line of the output.
-CHECKS = bench bench_newest bench_2_0 latency_probe_2_0 synth place equiv early layout_check
+CHECKS = bench bench_newest bench_2_0 latency_probe_2_0 synth synth_1_3 place equiv early layout_check
 
 check:
 	@passed=0; failed=0; begin=$$(date +%s); \

@@ -191,7 +191,8 @@ signoff_level: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds
 
 # Every signed level in order, each by its own configuration: the base
 # layout of release 1.0, the ECO of releases 1.1 and 1.2 on the one before,
-# then release 2.0, laid out again from synthesis at the grade's clocks.
+# release 2.0, laid out again from synthesis at the grade's clocks, and
+# release 1.3, whose own checks compare it with 1.2 and 2.0.
 signoff:
 	@failed=""; \
 	for release in "" $(SIGNED_RELEASES); do \

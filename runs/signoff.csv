@@ -62,6 +62,27 @@ ananke_rbs_1_2,setup_slack_ns,0.130575
 ananke_rbs_1_2,synth_cells,32741
 ananke_rbs_1_2,timed_endpoints,39448
 ananke_rbs_1_2,wire_length_um,365945
+ananke_rbs_1_3,bench_cycles,12270
+ananke_rbs_1_3,bench_idle_end_ns,2368
+ananke_rbs_1_3,bench_idle_start_ns,146
+ananke_rbs_1_3,bench_long_latency_beats_per_kcycle,351
+ananke_rbs_1_3,bench_return_beats_per_kcycle,1000
+ananke_rbs_1_3,bench_row_hit_pct,78
+ananke_rbs_1_3,bench_workload_end_ns,10675
+ananke_rbs_1_3,bench_workload_start_ns,1575
+ananke_rbs_1_3,cell_area_um2,5662.32
+ananke_rbs_1_3,core_area_um2,17253.4
+ananke_rbs_1_3,die_area_um2,18475.8
+ananke_rbs_1_3,excepted_endpoints,3374
+ananke_rbs_1_3,exceptions,29
+ananke_rbs_1_3,hold_slack_ns,0.007706
+ananke_rbs_1_3,max_delays_ns,12.111
+ananke_rbs_1_3,period_ns,1.111
+ananke_rbs_1_3,power_mw,64.6902
+ananke_rbs_1_3,setup_slack_ns,0.056076
+ananke_rbs_1_3,synth_cells,29540
+ananke_rbs_1_3,timed_endpoints,40382
+ananke_rbs_1_3,wire_length_um,346525
 ananke_rbs_2_0,bench_cycles,12014
 ananke_rbs_2_0,bench_idle_end_ns,2132
 ananke_rbs_2_0,bench_idle_start_ns,132
