@@ -316,3 +316,54 @@ the following table.
      - the frozen check of ``ananke_rbs_2_0``: 7 of 7 items on the placed
        trial (run 028) and on the final DEF at the sign-off of run 030;
        closed
+   * - R23
+     - The plan of release 1.3 took the block's leakage of 1.49 mW, which
+       counts the macros, as the standard cells'; the cells leak about
+       0.33 mW, so a 25% cut of 1.49 mW could not be made, and with the
+       registers held to LVT about 0.19 mW could not move at all.
+     - high
+     - The baseline is the standard cells' own leakage from the power
+       script, macros left out, and registers may go RVT where the setup
+       floor holds.
+     - run 032: 0.331 mW for release 1.2 (registers 0.178, logic 0.145,
+       clock tree 0.008; LVT 0.201, SLVT 0.097, RVT 0.033); run 034: 0.098
+       mW for release 1.3 in the same run of the script, 70.5% lower, with
+       7,332 registers on RVT; closed
+   * - R24
+     - A leaf gate in series below the regional gate adds 41 to 75 ps of
+       insertion at SS, so a chip balanced to release 1.2's clk_core mean
+       of 281.2 ps (164.0 ps at FF) would see every output of 1.3 late and
+       lose 22 to 36 ps of input hold at FF.
+     - high
+     - The leaf gate stands in place of the regional tree's last buffer
+       level, and the mean insertion of each domain in func mode is held
+       to 10 ps of release 1.2's at SS and FF by the clock report.
+     - run 034: clk_core 288.4 and 169.9 ps (+7.2 and +5.9), clk_mc 230.1
+       and 136.7 ps (-1.3 and -1.2) at SS and FF; insertion at most 301.1
+       ps, skew 35.6 ps, port registers within 15.4 ps of the mean; closed
+   * - R25
+     - Section 6 of the plan had no place for a second gate (35 ps spare
+       against a 40 ps gate), ICGx1 driving eight registers reaches 71 ps of
+       slew at SS, ungated sinks would lead gated ones, and the clock
+       report's gate pattern would put the sinks of an inferred gate in the
+       wrong region.
+     - medium
+     - The leaf stage comes out of the regional tree's 185 ps, each gate is
+       sized for its bank on LVT (ICGx2 to ICGx8DC), ungated sinks are
+       balanced to gated ones, and the clock report assigns each sink
+       through both levels of gates and fails a sink whose unit lies in
+       another region.
+     - run 034: worst clock-pin slew 50.8 ps at SS, ungated sinks 1.9 to
+       7.8 ps later on average than gated ones per region; ``make
+       RELEASE=1_3 clock_report_cases``: a copy with a window register on a
+       return leaf gate and one with a port register behind a leaf gate
+       both fail (11 of 11 cases as expected); closed
+   * - R26
+     - No path runs through a spare cell, so leakage recovery would move
+       every spare to RVT and a smaller size, which a later metal-only ECO
+       could not undo.
+     - low
+     - Spare and tie cells are left out of recovery, with the clock cells.
+     - run 034: ``make RELEASE=1_3 spare_mix``, every one of the 32 spare
+       clusters holds the 14 cells of release 2.0's mix by cell and
+       threshold, and a copy with one spare moved to RVT fails; closed

@@ -37,7 +37,9 @@ cell and new wires on four nets, and changes no cell, fill included.
 Ports, pins, pin order, outline, clock tree and the placement of every
 cell of release 1.0 are unchanged, as sign-off's frozen checks of releases
 1.1 and 1.2 confirm. Release 2.0, the 1 GHz grade of release 1.2 with a new
-layout on the same die and pins, is described in section 13.
+layout on the same die and pins, is described in section 13, and release
+1.3, release 1.2 at the same clocks with leaf clock gates and leakage
+recovery on a new layout, in section 14.
 
 Unless another run is named, every sign-off figure in these notes comes
 from run 020, the sign-off record run of the layout of release 1.1, which
@@ -1025,3 +1027,134 @@ miss of a few tens of picoseconds with one delay cell in each cluster,
 three of the gaps that section 12.3 lists for release 1.2. New registers still
 need their clock pins joined to a leaf of the tree, and wide logic still
 exceeds a cluster. No spare cell of release 2.0 is in use.
+
+14 Release 1.3
+==============
+
+Release 1.3 is release 1.2 with less standard-cell power: the same
+function, ports, interface and clocks (clk_core 1.111 ns, clk_mc 1.000 ns),
+on a new layout built from synthesis with leaf clock gates and leakage
+recovery. It takes the place of release 1.2 on the chip without a change to
+the chip's clock trees. Sections 1 to 12 describe release 1.2; this section
+gives what differs for release 1.3 and what stays. Unless another run is
+named, its figures come from run 034: the sign-off run of
+``ananke_rbs_1_3``, which gave SIGNOFF PASS, and the clock report, own
+checks and views made on the same layout.
+
+14.1 What stays
+---------------
+
+The die (190.08 x 97.20 um), the core, the macro places, every pin with its
+layer, shape and position, the pin order, and the M8 and M9 straps with
+their V8 vias are those of release 1.2, so the bump sites and feed points
+of section 6 stay. Sign-off's frozen check of the level compares the final
+DEF with that of release 1.2 for ports, pins, pin order, outline and the
+M8, M9 and V8 layers, and all 7 items pass. The clocks, port budgets,
+packets, ordering rules, reset rules, scan pins and test procedure of
+sections 4 to 10 are unchanged, and so are the latencies of the interface.
+The mean insertion delay of each domain in func mode stays within 10 ps of
+release 1.2's at SS and FF (section 14.2).
+
+14.2 Insertion delay
+--------------------
+
+The insertion delays of release 1.3 from each clock pin to the block's
+register and macro clock pins are given in the following table beside the
+means of release 1.2 (section 5.2), in ps, as measured by the clock report
+(late arrivals of the rising edge with the 5% late derate).
+
+========  =====  ======  ======  ========  =====  ======  ====  ========
+Clock     Mode   Domain  Corner  Earliest  Mean   Latest  Skew  1.2 mean
+========  =====  ======  ======  ========  =====  ======  ====  ========
+clk_core  func   core    SS      265.5     288.4  301.1   35.6  281.2
+clk_core  func   core    FF      150.6     169.9  178.2   27.7  164.0
+clk_mc    func   mc      SS      222.2     230.1  231.6   9.5   231.4
+clk_mc    func   mc      FF      131.1     136.7  138.7   7.6   137.9
+scan_clk  shift  core    SS      269.9     292.8  305.5   35.6  285.0
+scan_clk  shift  core    FF      153.1     172.4  180.8   27.7  166.2
+scan_clk  shift  mc      SS      228.0     236.0  237.5   9.5   234.7
+scan_clk  shift  mc      FF      134.3     139.9  141.9   7.6   139.9
+========  =====  ======  ======  ========  =====  ======  ====  ========
+
+The clk_core mean moves by +7.2 ps at SS and +5.9 ps at FF, and the clk_mc
+mean by -1.3 and -1.2 ps, all within the tolerance of 10 ps. The skew of
+clk_core grows from 23.7 to 35.6 ps at SS, inside the limit of 80 ps, and
+the registers on port paths stay within 15.4 ps of their domain's mean, so
+the port budgets of section 7 stand as they are. A chip balanced to release
+1.2 can keep its trees.
+
+14.3 Leaf clock gates
+---------------------
+
+Below the five regional gates, 312 leaf clock gates (LVT ICG cells, ICGx2
+to ICGx8DC) each clock a bank of 8 to 16 registers that share a load
+enable: 12 in the intake, 7 in the size table, 197 in the window and 96 in
+the return region, none in the axi region. Their 3,076 registers get 40.3%
+fewer clock edges on the workload. Every leaf gate's SE is scan_en, so in
+shift mode every gate is open and the chains shift as before. The ungated
+branch, the synchronizers and the 1,292 registers on port paths have no
+leaf gate.
+
+14.4 Power
+----------
+
+The standard cells of the two releases, measured in one run of the power
+script at SS with the macros left out, are given in the following table, in
+mW.
+
+===========================  ===========  ===========
+Figure                       Release 1.2  Release 1.3
+===========================  ===========  ===========
+Workload                     12.90        9.37
+Registers, workload          7.43         4.30
+Clock tree, workload         3.11         2.94
+Logic, workload              2.36         2.14
+Leakage                      0.331        0.098
+Idle                         0.553        0.249
+Idle ratio                   4.29%        2.66%
+===========================  ===========  ===========
+
+Sign-off's power of the whole block on the workload at SS is 64.7 mW
+against 67.9 mW for release 1.2, with 55.8 mW in the macros in both and
+block leakage of 1.26 mW against 1.49 mW. The worst static IR drop is
+1.95% against 1.96% for release 1.2 and the limit of 2.5%, with each
+macro's power entering the drop twice as in release 1.2. Leakage recovery put 7,332 of the 7,486 registers and 95% of
+all cells on RVT; the SLVT share is 0.2%.
+
+14.5 Timing models and views
+----------------------------
+
+``make RELEASE=1_3 views`` writes the views of the 1.3 layout into
+``build/ananke_rbs/release_1_3/views``, with the files of section 2, and
+``make RELEASE=1_3 views_check`` reads them back (12 of 12 items). Each
+model is written in a session of its own corner. The netlist timed with
+the views' SPEF and SDC, against sign-off's figures, is given in the
+following table, in ps.
+
+=====  ======  =======  ========  =====  ========
+Mode   Corner  Setup    Sign-off  Hold   Sign-off
+=====  ======  =======  ========  =====  ========
+func   SS      54.9     56.1      47.0   47.0
+func   TT      217.0    216.8     31.2   31.2
+func   FF      298.3    298.0     16.7   16.7
+shift  SS      4,686.9  4,687.8   24.2   25.2
+shift  TT      5,100.7  5,102.3   16.8   15.0
+shift  FF      5,326.1  5,329.0   10.0   7.7
+=====  ======  =======  ========  =====  ========
+
+The models' clock to output spans 178.6 to 384.0 ps at FF and 317.9 to
+724.0 ps at SS in func mode. Setup at SS keeps the floor of +50 ps after
+leakage recovery, so later metal fixes have room, but it is below release
+1.2's +130.6 ps, since recovery spends the rest on leakage.
+
+14.6 Spare cells and scan chains
+--------------------------------
+
+Release 1.3 takes its spare clusters at placement with the mix of release
+2.0 (section 13.5): 32 clusters of 14 cells, 3 in the intake, 3 in the size
+table, 17 in the window, 6 in the return and 3 in the axi region. Leakage
+recovery leaves them alone, so every cluster keeps the cells, sizes and
+thresholds of the mix. The scan chains keep their count, domains and
+lengths (1,012 or 1,013 flops on chains 0 to 6, 400 on chain 7), but their
+order and polarities follow the new placement, so the pattern generator
+must take them from the netlist of the 1.3 views.

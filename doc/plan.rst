@@ -815,3 +815,74 @@ times an LVT one at SS and so moves the idle ratio. The east half of the
 window region is the most used part of the core, and upsizing adds to it.
 The gate enable paths lose 111 ps of their cycle against grade 1.x, since
 the clock reaches the gate no earlier, which leaves them 585 ps.
+
+13 Release 1.3
+==============
+
+Release 1.3 is release 1.2 with less standard-cell power at the same
+clocks (1.111 / 1.000 ns), function, ports, pins, pin order, die, upper grid
+and clock insertion delay, so that it takes the place of 1.2 in a chip
+without a change to the chip's clock trees. Its sources are those of 1.2,
+since no RTL patch was needed, and its bench is the locked bench of 1.2.
+The level ``ananke_rbs_1_3`` is built from synthesis on the base floorplan
+in ``build/ananke_rbs/release_1_3`` (``make RELEASE=1_3``), with the spare
+mix of release 2.0, and ``[frozen]`` holds ports, pins, pin order, outline
+and the M8, M9 and V8 layers against the final DEF of 1.2. The power
+targets are measured by the project's power script on the routed layouts of
+1.2 and 1.3 in one run, macros left out, and are given in the following
+table (run 034).
+
+=============================================  ===========  ===========  ======
+Target                                         Release 1.2  Release 1.3  Change
+=============================================  ===========  ===========  ======
+Workload power at SS, at least 20% lower       12.90 mW     9.37 mW      -27.4%
+Leakage at SS, at least 25% lower              0.331 mW     0.098 mW     -70.5%
+Idle power, no higher                          0.553 mW     0.249 mW     -55.0%
+Idle ratio, at most 15%                        4.29%        2.66%        -
+=============================================  ===========  ===========  ======
+
+13.1 Leaf clock gates
+---------------------
+
+Synthesis turns the load enable of each bank of 8 to 16 registers into an
+ICGx1_ASAP7_75t_L gate below the region's gate, and writes hints for the
+equivalence job. The ungated branch, the synchronizers and the 1,292
+registers on port paths are named as exceptions. The layout stage that
+swaps the scan flops puts every gate's SE on scan_en, so shift mode opens
+all of them. The tree builder then treats each leaf gate as the last stage
+of its region's tree and sizes it on LVT cells (ICGx2 to ICGx8DC for 8 to
+16 registers). 310 of the gates drive their banks directly; below two of
+them, whose banks are spread out, the tree builder added buffers
+(``clockgate$_242`` one, ``clockgate$_294`` two). There are 312 leaf
+gates with 3,076 registers (intake 12, size_table 7, window 197, return 96,
+axi none), and they remove 40.3% of the register clock edges of the
+workload.
+
+The regional trees keep their budget of section 6: insertion at SS is 265.5
+to 301.1 ps on clk_core and 222.2 to 231.6 ps on clk_mc, and the means in
+func mode stay within 7.2 ps of release 1.2's at SS and FF. In each region
+the ungated sinks arrive 1.9 to 7.8 ps later on average than the gated
+ones at SS.
+
+Four banks whose load the RTL writes as an enable are not gated, because
+synthesis found their enable late: the entries' burst counters and the open
+rows, loaded from the picker's issue stage, the AR FIFO words, and the
+slot table of the intake. Gating them would put a gate enable, which needs
+its own setup one subtree earlier than its registers' clock, on the issue
+stage, whose paths keep about +57 ps after leakage recovery.
+
+13.2 Leakage recovery
+---------------------
+
+``flow/recover.tcl`` moves cells one threshold up (SLVT to LVT to RVT) and
+down in size within their footprint, registers included, wherever every
+path through them keeps the setup floor at SS in func mode. Cells that end
+on a path under the floor go back and are not tried again, and hold at FF
+and SS in both modes is read after each pass. Clock buffers, gates and root
+muxes, spare and tie cells, taps and fill keep their masters. The stage
+runs after repair on placement estimates with a floor of +80 ps, and again
+on the extracted routed layout with a floor of +55 ps, where a move keeps
+the footprint and the pins, so wires, fill and extraction stand. Repair of
+the level works to a setup margin of 40 ps so that the floor can be held.
+After both passes 7,332 of the 7,486 registers and 95% of all cells are
+RVT, and SLVT is 0.2% of the cells.
