@@ -26,18 +26,18 @@ The window is the only unit whose size the specification lets move, within
 largest accepted depth comes nearest to 50,000 placed cells. It was set to
 48. The figures before and after are given in the following table.
 
-=======================  =============  =============
-Figure                   Depth 32       Depth 48
-=======================  =============  =============
-Synthesized cells        24,938         32,647
-Registers                6,022          7,486
-Synthesized area (um2)   7,593.6        8,654.1
-Placed standard cells    27,183         35,743
-Taps                     2,574          2,814
-Core (um)                172.80 x 86.40 185.76 x 92.88
-Utilization (plan basis) 54.9%          54.3%
-Setup WNS at 6_place     0 (+94 ps)     0 (+25 ps)
-=======================  =============  =============
+========================  ==============  ==============
+Figure                    Depth 32        Depth 48
+========================  ==============  ==============
+Synthesized cells         24,938          32,647
+Registers                 6,022           7,486
+Synthesized area (um2)    7,593.6         8,654.1
+Placed standard cells     27,183          35,743
+Taps                      2,574           2,814
+Core (um)                 172.80 x 86.40  185.76 x 92.88
+Utilization (plan basis)  54.9%           54.3%
+Setup WNS at 6_place      0 (+94 ps)      0 (+25 ps)
+========================  ==============  ==============
 
 Placed standard cells exclude taps and macros and are counted before the
 clock tree and hold repair, which will add to them. Even at 48 entries the

@@ -12,7 +12,9 @@ The final DEF is identical to the one of run 011 (the same SHA-256), so
 the flow repeats exactly and the figures of runs 011, 013 and 014 hold for
 this layout. Its SHA-256, read later from the run's build folder, is::
 
-  f4d6f2c8c912e7311851a1bcf19fd86a163c5d9804cb72d1bfc1d18816e4b42e The figures that sign-off recorded equalled those of
+  f4d6f2c8c912e7311851a1bcf19fd86a163c5d9804cb72d1bfc1d18816e4b42e
+
+The figures that sign-off recorded equalled those of
 runs/signoff.csv, and the record check passed. The sign-off run ended::
 
   PASS  ir           2 of 2 items passed, 714 s

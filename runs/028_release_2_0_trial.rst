@@ -1,6 +1,6 @@
-==============================================
+================================================
 028 Release 2.0 placed trial at the 1 GHz clocks
-==============================================
+================================================
 
 Release 2.0 is the 1 GHz grade of release 1.2: clk_core at 1.000 ns and
 clk_mc at 0.900 ns, with the function of 1.2 and a new layout on the same
