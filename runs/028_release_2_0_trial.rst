@@ -190,15 +190,15 @@ near the clock pins. The route has no overflow. The usage map of the
 trial, ``doc/images/release_2_0_trial_congestion.png``, is summarized in
 the following table beside the same route of the base's placement.
 
-=============================================  ==========  ==========
+===============================================  ==========  ==========
 Gcells (horizontal M2/M4/M6, vertical M3/M5/M7)  Base, 1.x   2.0 trial
-=============================================  ==========  ==========
-Horizontal over 90%                            1,605       1,206
-Horizontal full                                765         628
-Vertical over 90%                              946         613
-Vertical full                                  18          5
-Overflow                                       0           0
-=============================================  ==========  ==========
+===============================================  ==========  ==========
+Horizontal over 90%                              1,605       1,206
+Horizontal full                                  765         628
+Vertical over 90%                                946         613
+Vertical full                                    18          5
+Overflow                                         0           0
+===============================================  ==========  ==========
 
 The full horizontal gcells lie over the FIFO RAMs, where M4 alone is free,
 and along the strap rows of the size RAMs, as in release 1.2. The east
