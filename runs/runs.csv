@@ -48,3 +48,8 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 030,2026-12-25,8a1769a,signoff_full,0.0326,0,0.0126,0,0,10024,"signoff run of ananke_rbs_2_0 at 1.000/0.900 ns: SIGNOFF PASS (30) after --record (29); clock report and own checks pass (SLVT 1.3%, idle 3.62%, latency probe 9 cycles); R20 ports inside 405.4/490 and 361.1/400 ps; R22 frozen 7/7; views 12/12"
 031,2026-12-25,8a1769a,signoff_full,0.0326,0,0.0126,0,0,10024,"make signoff from a clean clone of 8a1769a (71m44s): SIGNOFF PASS 28/29/29/29 on ananke_rbs, _1_1, _1_2, _2_0 with every own check, clock report, masks and the 2.0 latency probe; final DEFs f4d6f2c8, d1467653, 7beb0c35, 36666e9c"
 031,2026-12-25,ba95b80,signoff_release,0.0326,0,0.0126,0,0,10024,"signoff run --release on each configuration: ananke_rbs PASS (29), ananke_rbs_1_1 PASS (30), ananke_rbs_1_2 PASS (30), ananke_rbs_2_0 PASS (30), lock, frozen, goals and record passing, nothing open; release 2.0"
+032,2026-12-25,d55fc7e,power,,,,,,,"baseline of release 1.3: standard-cell power of release 1.2 at SS by the power script, macros left out: workload 12.90 mW (registers 7.43, clock tree 3.11, logic 2.36), idle 0.553 mW, leakage 0.331 mW (LVT 0.201, SLVT 0.097, RVT 0.033)"
+033,2026-12-25,4daacbb,place,0.1290,0,,,,9299,"release 1.3 placed trial: 29549 synthesized cells with 312 leaf clock gates on 3076 registers; ideal clocks at SS func; leaf gate enables +182.7 ps, credit path +281.5 ps; utilization 53.57%; frozen 7/7; four banks with late enables left ungated"
+034,2026-12-25,4daacbb,final,0.0443,0,0.0167,0,0,,"release 1.3, first build: tree builder sized 140 leaf gates on SLVT, repair margin 0; setup +44.3 ps under the +50 ps floor"
+034,2026-12-25,4daacbb,final,0.0556,0,0.0161,0,0,9771,"release 1.3, final build: leaf gates on LVT, repair margin 40 ps, recovery at +80 ps placed and +55 ps routed; 0 router violations; no overflow after repair"
+034,2026-12-25,93a45ee,signoff_full,0.0561,0,0.0077,0,0,9771,"signoff run --record of ananke_rbs_1_3: SIGNOFF PASS (29); power against 1.2 in one run: workload -27.4%, leakage -70.5%, idle 0.249 mW, ratio 2.66%; clock means +7.2/+5.9 ps clk_core and -1.3/-1.2 ps clk_mc at SS/FF; views 12/12; spare mix 32/32; SLVT 0.2%"
