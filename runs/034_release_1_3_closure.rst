@@ -166,8 +166,9 @@ filled; they ran in the clean build of run 035.
 hints with the leaf gates taken as enables, and ended inconclusive (exit 2)
 on the placed netlist, and on the synthesized netlist alone in the modes
 replace, reset (also with registers chosen after the reset), settled and
-replace with hold races, each after 8 to 18 minutes; a run with the
-registers paired by name was still going when this record was written. The same job with the
+replace with hold races, each after 8 to 18 minutes, and with the
+registers paired by name, where registers of the reference paired with no
+name (9 minutes). The same job with the
 gates taken as enables proves the synthesized netlist of release 1.2, whose
 registers sit behind the regional gates alone, in 4 seconds, which points to the registers
 behind two levels of gates as what it cannot relate. This is a listed
