@@ -155,6 +155,16 @@ which gate_idle catches.
 - ``make RELEASE=1_3 final_paths``: every class meets, the worst at +54.9
   ps (request and return ports); the credit path meets with +106.1 ps.
 
+- ``make RELEASE=1_3 own_checks_cases``: every faulty input caught. With
+  the regional gates of the 1.3 netlist forced open, the idle ratio reads
+  95.2%, and against release 1.2 the idle power rises 1,544% with an idle
+  ratio of 97.0%, so the power targets fail, while the workload and
+  leakage cuts (27.4% and 70.5%) still pass, since the regions are open in
+  the workload anyway. The spare mix fails on a copy with one spare on RVT,
+  and the SE check on a copy with one leaf gate's SE tied low. The copy
+  that opened every clock gate, leaf gates included, broke the function
+  (the bench failed), so the copy now opens the regional gates only.
+
 The other own checks (scan shift, four-state, SLVT, utilization, idle ratio
 and gate_idle) were started in the project folder and stopped when the disk
 filled; they ran in the clean build of run 035.
