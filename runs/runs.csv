@@ -53,3 +53,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 034,2026-12-25,4daacbb,final,0.0443,0,0.0167,0,0,,"release 1.3, first build: tree builder sized 140 leaf gates on SLVT, repair margin 0; setup +44.3 ps under the +50 ps floor"
 034,2026-12-25,4daacbb,final,0.0556,0,0.0161,0,0,9771,"release 1.3, final build: leaf gates on LVT, repair margin 40 ps, recovery at +80 ps placed and +55 ps routed; 0 router violations; no overflow after repair"
 034,2026-12-25,93a45ee,signoff_full,0.0561,0,0.0077,0,0,9771,"signoff run --record of ananke_rbs_1_3: SIGNOFF PASS (29); power against 1.2 in one run: workload -27.4%, leakage -70.5%, idle 0.249 mW, ratio 2.66%; clock means +7.2/+5.9 ps clk_core and -1.3/-1.2 ps clk_mc at SS/FF; views 12/12; spare mix 32/32; SLVT 0.2%"
+035,2026-12-25,93a45ee,signoff_full,0.0561,0,0.0077,0,0,9771,"make signoff from a clean clone of 93a45ee (97.5 min): SIGNOFF PASS 28/29/29/29/29 on ananke_rbs, _1_1, _1_2, _2_0, _1_3 with every own check and clock report, the 1.3 power targets and spare mix; final DEFs f4d6f2c8, d1467653, 7beb0c35, 36666e9c, 69d8988e"
+035,2026-12-25,7396454,signoff_release,0.0561,0,0.0077,0,0,9771,"signoff run --release on each configuration: ananke_rbs PASS (29), ananke_rbs_1_1 PASS (30), ananke_rbs_1_2 PASS (30), ananke_rbs_2_0 PASS (30), ananke_rbs_1_3 PASS (30), lock, frozen, goals and record passing, nothing open; release 1.3"
