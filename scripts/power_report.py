@@ -17,9 +17,11 @@ gates remove. Macros are left out, and spare cells are counted apart.
 
 With --base-netlist and --base-def, the base layout runs the same bench runs
 (the same bench files, plusargs and windows) with the same Liberty, and the
-script prints both with the change and judges the targets. Exit status 0
-only if every file is read, every run passes and is annotated, the windows
-agree and, in a comparison, every target is met.
+script prints both with the change and judges the targets. With
+--beside-netlist and --beside-def as well, a third layout is measured in the
+same way and shown beside the new one, which is judged against the base
+alone. Exit status 0 only if every file is read, every run passes and is
+annotated, the windows agree and, in a comparison, every target is met.
 """
 
 import argparse
@@ -769,29 +771,48 @@ def targets(args, base, new):
     ]
 
 
-def compare_record(args, base, new, verdicts, notes):
+def compare_record(args, base, new, verdicts, notes, beside=None):
     title = f"Power of {new['label']} against {base['label']}"
+    shown = [base, new]
+    layouts = "Both layouts"
+    changes = "Change is new against base."
+    if beside:
+        title += f", with {beside['label']} beside"
+        shown = [base, beside, new]
+        layouts = "The three layouts"
+        changes = f"Change is new against base, and the last column new against {beside['label']}."
     out = [title, "=" * len(title), ""]
-    out += wrap(f"Both layouts ran the same bench runs (idle and workload, bench files "
+    extractors = "; ".join(f"{result['label']}: {result['extractor']}" for result in shown)
+    out += wrap(f"{layouts} ran the same bench runs (idle and workload, bench files "
                 f"{' '.join(args.bench)}, plusargs {' '.join(args.plusargs) or 'none'}) with the same windows, "
-                f"and were timed at SS with the same Liberty, each on its own parasitics ({base['label']}: "
-                f"{base['extractor']}; {new['label']}: {new['extractor']}). Standard cells leave out the macros "
-                "and the spare cells, which are shown apart. Change is new against base.") + [""]
-    rows = []
-    regions, thresholds = region_rows(base, new), threshold_rows(base, new)
-    for (name, unit, base_value), (_, _, new_value) in zip(figures(base, regions, thresholds),
-                                                          figures(new, regions, thresholds)):
-        def text(value):
-            if value is None:
-                return "-"
-            return f"{value:.4f}" if unit == "mW" else f"{value:.2f}" if unit == "%" else f"{value:,}"
+                f"and were timed at SS with the same Liberty, each on its own parasitics ({extractors}). "
+                f"Standard cells leave out the macros and the spare cells, which are shown apart. {changes}") + [""]
+
+    def value_text(value, unit):
+        if value is None:
+            return "-"
+        return f"{value:.4f}" if unit == "mW" else f"{value:.2f}" if unit == "%" else f"{value:,}"
+
+    def change_text(before, after, unit):
         if unit == "%":
-            delta = "-" if base_value is None or new_value is None else f"{new_value - base_value:+.2f} points"
-        else:
-            moved = change(base_value, new_value)
-            delta = "-" if moved is None else f"{moved:+.1f}%"
-        rows.append([name + (f" ({unit})" if unit else ""), text(base_value), text(new_value), delta])
-    out += rst_table(["Figure", base["label"], new["label"], "Change"], rows) + [""]
+            return "-" if before is None or after is None else f"{after - before:+.2f} points"
+        moved = change(before, after)
+        return "-" if moved is None else f"{moved:+.1f}%"
+
+    rows = []
+    regions, thresholds = region_rows(*shown), threshold_rows(*shown)
+    for line in zip(*(figures(result, regions, thresholds) for result in shown)):
+        name, unit, _ = line[0]
+        values = [value for _, _, value in line]
+        row = [name + (f" ({unit})" if unit else ""), *(value_text(value, unit) for value in values),
+               change_text(values[0], values[-1], unit)]
+        if beside:
+            row.append(change_text(values[1], values[-1], unit))
+        rows.append(row)
+    header = ["Figure", *(result["label"] for result in shown), "Change"]
+    if beside:
+        header.append(f"Change against {beside['label']}")
+    out += rst_table(header, rows) + [""]
     out += rst_table(["Target", "Figure", "Verdict"],
                      [[name, text, "PASS" if met else "FAIL"] for name, _, _, text, met in verdicts]) + [""]
     if notes:
@@ -799,26 +820,46 @@ def compare_record(args, base, new, verdicts, notes):
     return "\n".join(out)
 
 
-def compare_runs(base, new):
-    """The windows must agree; other bench figures that differ are noted."""
+def compare_runs(base, *others):
+    """The windows must agree with the base's; other bench figures that
+    differ from the base's are noted."""
     notes = []
-    for name in idle_ratio.RUNS:
-        base_run, new_run = base["runs"][name], new["runs"][name]
-        if base_run["window_ns"] != new_run["window_ns"]:
-            raise Unreadable(f"{name}: window {base_run['window_ns']} ns on {base['label']}, "
-                             f"{new_run['window_ns']} ns on {new['label']}")
-        differing = sorted(key for key in set(base_run["bench"]) | set(new_run["bench"])
-                           if base_run["bench"].get(key) != new_run["bench"].get(key))
-        if differing:
-            notes.append(f"the {name} run's figures " + ", ".join(
-                f"{key} ({base_run['bench'].get(key)} on {base['label']}, {new_run['bench'].get(key)} on "
-                f"{new['label']})" for key in differing) + " differ")
+    for other in others:
+        for name in idle_ratio.RUNS:
+            base_run, other_run = base["runs"][name], other["runs"][name]
+            if base_run["window_ns"] != other_run["window_ns"]:
+                raise Unreadable(f"{name}: window {base_run['window_ns']} ns on {base['label']}, "
+                                 f"{other_run['window_ns']} ns on {other['label']}")
+            differing = sorted(key for key in set(base_run["bench"]) | set(other_run["bench"])
+                               if base_run["bench"].get(key) != other_run["bench"].get(key))
+            if differing:
+                notes.append(f"the {name} run's figures " + ", ".join(
+                    f"{key} ({base_run['bench'].get(key)} on {base['label']}, {other_run['bench'].get(key)} on "
+                    f"{other['label']})" for key in differing) + " differ")
     return notes
 
 
 # ============================================================================
 # Main
 # ============================================================================
+
+LAYOUT_FIGURES = ("power_workload_mw", "power_idle_mw", "power_leakage_mw", "power_idle_ratio_pct")
+
+
+def layout_figures(result):
+    if not result:
+        return {}
+    load, idle = result["runs"]["workload"], result["runs"]["idle"]
+    return {"power_workload_mw": load["standard"]["total"] * 1e3,
+            "power_idle_mw": idle["standard"]["total"] * 1e3,
+            "power_leakage_mw": load["standard"]["leakage"] * 1e3,
+            "power_idle_ratio_pct": result["idle_ratio_pct"]}
+
+
+def print_layout_figures(values, prefix=""):
+    for name in LAYOUT_FIGURES:
+        print(f"FIGURE {prefix}{name} {f'{values[name]:.4f}' if name in values else 'unreadable'}")
+
 
 def layout_namespace(args, netlist, def_path, spef, sdc, work):
     layout_args = copy.copy(args)
@@ -839,9 +880,14 @@ def main():
     parser.add_argument("--base-spef", help="parasitics of the base layout")
     parser.add_argument("--base-sdc", help="constraints of the base layout; SDC_FILE without it")
     parser.add_argument("--base-label", default="base")
+    parser.add_argument("--beside-netlist", help="netlist of a layout shown beside the new one in a comparison")
+    parser.add_argument("--beside-def", help="layout of the beside netlist")
+    parser.add_argument("--beside-spef", help="parasitics of the beside layout")
+    parser.add_argument("--beside-sdc", help="constraints of the beside layout; SDC_FILE without it")
+    parser.add_argument("--beside-label", help="name of the beside layout; beside without it")
     parser.add_argument("--liberty", nargs="+", required=True, help="standard-cell Liberty for the models")
     parser.add_argument("--macro-models", nargs="+", required=True)
-    parser.add_argument("--bench", nargs="+", required=True, help="files of the top-level bench, for both layouts")
+    parser.add_argument("--bench", nargs="+", required=True, help="files of the top-level bench, for every layout")
     parser.add_argument("--harness", default="tb/power_trace_tb.sv")
     parser.add_argument("--plusargs", nargs="*", default=[], help="more plusargs of every run, such as clock periods")
     parser.add_argument("--sim", required=True, help="simulator command")
@@ -857,12 +903,16 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a step")
     args = parser.parse_args()
     compare = any((args.base_netlist, args.base_def, args.base_spef))
+    beside = any((args.beside_netlist, args.beside_def, args.beside_spef, args.beside_sdc, args.beside_label))
     args.sdc = args.sdc or os.environ.get("SDC_FILE")
     args.base_sdc = args.base_sdc or os.environ.get("SDC_FILE")
+    args.beside_sdc = args.beside_sdc or os.environ.get("SDC_FILE")
+    args.beside_label = args.beside_label or "beside"
 
     status = 1
     verdicts = None
     result = None
+    beside_result = None
     try:
         os.makedirs(args.work, exist_ok=True)
         if not args.sdc:
@@ -875,13 +925,32 @@ def main():
             if args.spef and spef_source(args.spef) != spef_source(args.base_spef):
                 raise Unreadable(f"the parasitics come from different extractors: {spef_source(args.base_spef)} "
                                  f"and {spef_source(args.spef)}")
+            if beside:
+                if not (args.beside_netlist and args.beside_def):
+                    raise Unreadable("a layout beside needs --beside-netlist and --beside-def")
+                if bool(args.spef) != bool(args.beside_spef):
+                    raise Unreadable("the layout beside and the new one differ, one with parasitics and the other "
+                                     "with placement estimates")
+                if args.spef and spef_source(args.spef) != spef_source(args.beside_spef):
+                    raise Unreadable(f"the parasitics beside come from another extractor: "
+                                     f"{spef_source(args.beside_spef)} against {spef_source(args.spef)}")
+                # The record's columns are named by label.
+                if len({args.base_label, args.beside_label, args.label}) < 3:
+                    raise Unreadable(f"the labels {args.base_label}, {args.beside_label} and {args.label} "
+                                     "are not distinct")
             base = measure(args, layout_namespace(args, args.base_netlist, args.base_def, args.base_spef,
                                                   args.base_sdc, os.path.join(args.work, "base")), args.base_label)
+            if beside:
+                beside_result = measure(args, layout_namespace(args, args.beside_netlist, args.beside_def,
+                                                               args.beside_spef, args.beside_sdc,
+                                                               os.path.join(args.work, "beside")),
+                                        args.beside_label)
             new = measure(args, layout_namespace(args, args.netlist, args.def_path, args.spef, args.sdc,
                                                  os.path.join(args.work, "new")), args.label)
-            notes = compare_runs(base, new)
+            notes = compare_runs(base, new, *([beside_result] if beside else []))
             verdicts = targets(args, base, new)
-            texts = [record(args, base), record(args, new), compare_record(args, base, new, verdicts, notes)]
+            texts = [record(args, base)] + ([record(args, beside_result)] if beside else [])
+            texts += [record(args, new), compare_record(args, base, new, verdicts, notes, beside_result)]
             with open(os.path.join(args.work, "power_targets.rst"), "w") as handle:
                 handle.write("\n\n".join(texts) + "\n")
             print()
@@ -891,6 +960,8 @@ def main():
                 print(f"{'PASS' if met else 'FAIL'}  {name}: {text}")
             status = 0 if all(met for *_, met in verdicts) else 1
         else:
+            if beside:
+                raise Unreadable("a layout beside needs a comparison with a base layout")
             result = measure(args, layout_namespace(args, args.netlist, args.def_path, args.spef, args.sdc,
                                                     args.work), args.label)
             text = record(args, result)
@@ -909,15 +980,9 @@ def main():
         for name in names:
             print(f"FIGURE {name} {fixed(values[name]) if name in values else 'unreadable'}")
     else:
-        values = {}
-        if result:
-            load, idle = result["runs"]["workload"], result["runs"]["idle"]
-            values = {"power_workload_mw": load["standard"]["total"] * 1e3,
-                      "power_idle_mw": idle["standard"]["total"] * 1e3,
-                      "power_leakage_mw": load["standard"]["leakage"] * 1e3,
-                      "power_idle_ratio_pct": result["idle_ratio_pct"]}
-        for name in ("power_workload_mw", "power_idle_mw", "power_leakage_mw", "power_idle_ratio_pct"):
-            print(f"FIGURE {name} {f'{values[name]:.4f}' if name in values else 'unreadable'}")
+        print_layout_figures(layout_figures(result))
+    if beside:
+        print_layout_figures(layout_figures(beside_result), "beside_")
     return status
 
 
