@@ -9,6 +9,8 @@ input that cannot be read or any figure that cannot be decided.
 """
 
 import argparse
+import fnmatch
+import os
 import re
 import sys
 from collections import defaultdict
@@ -29,6 +31,8 @@ NORTH_PORTS = ["clk_core", "scan_clk", "clk_mc", "rst_core_n", "rst_mc_n",
                "scan_mode", "scan_en", "scan_in", "scan_out", "irq_error"]
 CLOCK_PORTS = ["clk_core", "scan_clk", "clk_mc"]
 ASYNC_INPUTS = {"rst_core_n", "rst_mc_n"}
+
+M4_PITCH = 0.048                # um, the macros' origin grid
 
 # Kit macro, count, core edge it abuts
 MACROS = {
@@ -335,7 +339,7 @@ def macro_boxes(design, masters):
     return boxes
 
 
-def check_utilization(report, scan_design, masters, settings):
+def check_utilization(report, scan_design, masters, settings, target):
     dbu = scan_design["dbu"]
     core = core_box(scan_design, masters)
     area = 0.0
@@ -346,16 +350,50 @@ def check_utilization(report, scan_design, masters, settings):
         area += master["size"][0] * master["size"][1]
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
     utilization = 100.0 * area / core_area
-    target = float(settings.get("CORE_UTILIZATION", "nan"))
+    if target is None:
+        target = float(settings.get("CORE_UTILIZATION", "nan"))
     report.check(abs(utilization - target) <= UTILIZATION_TOLERANCE, "utilization",
                  f"{utilization:.1f}% of {core_area:.0f} um2 (cells, taps, macros of the scan netlist), "
-                 f"target {target:.0f} +- {UTILIZATION_TOLERANCE}")
+                 f"target {target:g} +- {UTILIZATION_TOLERANCE}")
+
+
+def check_ratio(report, scan_design, masters):
+    dbu = scan_design["dbu"]
+    core = core_box(scan_design, masters)
     width = (core[2] - core[0]) / dbu
     height = (core[3] - core[1]) / dbu
     report.check(abs(width / height - 2.0) < 0.02, "outline 2:1", f"core {width:.2f} x {height:.2f} um")
 
 
-def check_macros(report, design, scan_design, masters, settings):
+def check_outline(report, designs, masters, settings, core_area):
+    """Core rows and die of every DEF exactly on the given core box."""
+    if "CORE_MARGIN" not in settings:
+        raise Unreadable("no CORE_MARGIN in the settings")
+    margin = float(settings["CORE_MARGIN"])
+    wanted_core = tuple(core_area)
+    wanted_die = (core_area[0] - margin, core_area[1] - margin, core_area[2] + margin, core_area[3] + margin)
+    def corners(box):
+        return " ".join(f"{v:g}" for v in box)
+
+    misses = []
+    for design in designs:
+        dbu = design["dbu"]
+        core = tuple(v / dbu for v in core_box(design, masters))
+        die = tuple(v / dbu for v in design["die"])
+        for kind, found, wanted in (("core", core, wanted_core), ("die", die, wanted_die)):
+            if any(round(a * dbu) != round(b * dbu) for a, b in zip(found, wanted)):
+                misses.append(f"{os.path.basename(design['path'])} {kind} {corners(found)} um, "
+                              f"{corners(wanted)} wanted")
+    width = wanted_core[2] - wanted_core[0]
+    height = wanted_core[3] - wanted_core[1]
+    detail = (f"core {width:.2f} x {height:.2f} um at {corners(wanted_core)}, "
+              f"die {wanted_die[2] - wanted_die[0]:.2f} x {wanted_die[3] - wanted_die[1]:.2f} um")
+    if misses:
+        detail = misses[0] + (f", {len(misses) - 1} more" if len(misses) > 1 else "")
+    report.check(not misses, "outline", detail)
+
+
+def check_macros(report, design, scan_design, masters, settings, south_lift=0.0):
     dbu = design["dbu"]
     core = core_box(design, masters)
     boxes = macro_boxes(design, masters)
@@ -372,10 +410,26 @@ def check_macros(report, design, scan_design, masters, settings):
             box = boxes[name]
             report.check(component["orient"] in ALLOWED_ORIENTS, "macro orientation",
                          f"{name} {component['orient']}")
+            # A lifted row stands on the M4 pitch nearest the lift, half a
+            # pitch either way.
+            lift = box[1] - core[1]
+            lifted = south_lift > 0 and abs(lift - south_lift * dbu) <= M4_PITCH / 2 * dbu + 1
+            # Macro origins keep to the M4 pitch, so a north row may end up
+            # to half a pitch short of the core's edge.
             edges = {"west": box[0] == core[0], "east": box[2] == core[2],
-                     "south": box[1] == core[1], "north": box[3] == core[3]}
+                     "south": box[1] == core[1] or lifted,
+                     "north": 0 <= core[3] - box[3] <= M4_PITCH / 2 * dbu + 1}
+            where = f"{name} on the {edge} edge"
+            if edge == "south" and lifted:
+                where += f", {lift / dbu:.3f} um above it"
             report.check(edges[edge], "macro abuts core edge",
-                         f"{name} on the {edge} edge" if edges[edge] else f"{name} not on the {edge} edge")
+                         where if edges[edge] else f"{name} not on the {edge} edge")
+
+            # Pins on M4 reach their tracks only from an origin on the pitch.
+            on_pitch = box[1] % round(M4_PITCH * dbu) == 0
+            report.check(on_pitch, "macro on the M4 pitch",
+                         f"{name} origin y {box[1] / dbu:.3f} um"
+                         + ("" if on_pitch else f", not a multiple of {M4_PITCH} um"))
 
             # Pin edges and their channels
             size = masters[master]["size"]
@@ -619,11 +673,24 @@ def trace_chain(netlist, start_net):
         return chain, f"ends at net {net} without a scan output"
 
 
-def check_scan(report, design, masters, settings):
+def check_scan(report, design, masters, settings, spare_pattern):
     netlist = Netlist(design, masters)
-    flops = [name for name, c in design["components"].items() if c["master"].startswith(("SDF", "DFF"))]
-    plain = [name for name in flops if not design["components"][name]["master"].startswith("SDF")]
-    report.check(not plain, "scan flops only", f"{len(flops)} flops" if not plain else f"{len(plain)} plain flops")
+    every_flop = [name for name, c in design["components"].items() if c["master"].startswith(("SDF", "DFF"))]
+    plain = [name for name in every_flop if not design["components"][name]["master"].startswith("SDF")]
+    report.check(not plain, "scan flops only",
+                 f"{len(every_flop)} flops" if not plain else f"{len(plain)} plain flops")
+
+    # Spare flops, left out of domains and chains
+    patterns = spare_pattern.split() if spare_pattern else []
+    spares = {name for name in every_flop if any(fnmatch.fnmatchcase(name, p) for p in patterns)}
+    flops = [name for name in every_flop if name not in spares]
+    if not patterns:
+        domain_note = chain_note = ""
+    elif spares:
+        domain_note = f", {len(spares)} spare flops left out"
+        chain_note = f", {len(spares)} spare flops outside by design"
+    else:
+        domain_note = chain_note = f", no flop matches {spare_pattern}"
 
     domain_of = {}
     undecided = []
@@ -637,7 +704,8 @@ def check_scan(report, design, masters, settings):
     report.check(not undecided, "clock domain of flops",
                  f"{sum(v == 'clk_core' for v in domain_of.values())} clk_core, "
                  f"{sum(v == 'clk_mc' for v in domain_of.values())} clk_mc"
-                 + (f", {len(undecided)} undecided such as {undecided[0]}" if undecided else ""))
+                 + (f", {len(undecided)} undecided such as {undecided[0]}" if undecided else "")
+                 + domain_note)
 
     chains_wanted = int(settings.get("SCAN_CHAINS_CORE", CORE_CHAINS)) + int(settings.get("SCAN_CHAINS_MC", MC_CHAINS))
     report.check(chains_wanted == CORE_CHAINS + MC_CHAINS, "chain settings",
@@ -654,7 +722,7 @@ def check_scan(report, design, masters, settings):
         in_chains += chain
         lengths[index] = len(chain)
         wanted = "clk_core" if index < CORE_CHAINS else "clk_mc"
-        domains = {domain_of.get(flop) for flop in chain}
+        domains = {domain_of.get(flop, "spare" if flop in spares else None) for flop in chain}
         report.check(end == f"scan_out[{index}]" and domains == {wanted}, f"chain {index}",
                      f"{len(chain)} flops on {' '.join(sorted(str(d) for d in domains))}, ends at {end}")
         if chain:
@@ -668,10 +736,16 @@ def check_scan(report, design, masters, settings):
         mean = sum(core_lengths) / len(core_lengths)
         report.check(max(core_lengths) - min(core_lengths) <= max(2, CHAIN_BALANCE * mean), "chain balance",
                      f"clk_core chains {min(core_lengths)} to {max(core_lengths)} flops")
+    stitched_spares = [flop for flop in in_chains if flop in spares]
+    in_chains = [flop for flop in in_chains if flop not in spares]
     missing = set(flops) - set(in_chains)
     repeated = len(in_chains) - len(set(in_chains))
-    report.check(not missing and not repeated, "every flop in one chain",
-                 f"{len(set(in_chains))} of {len(flops)}" + (f", {repeated} repeated" if repeated else ""))
+    if stitched_spares:
+        chain_note = (f", {len(set(stitched_spares))} of {len(spares)} spare flops inside a chain"
+                      f" such as {stitched_spares[0]}")
+    report.check(not missing and not repeated and not stitched_spares, "every flop in one chain",
+                 f"{len(set(in_chains))} of {len(flops)}" + (f", {repeated} repeated" if repeated else "")
+                 + chain_note)
 
 
 # ============================================================================
@@ -684,7 +758,23 @@ def main():
     parser.add_argument("--placed-def", required=True, help="placed design with stitched chains")
     parser.add_argument("--settings", required=True, help="make include with the flow's settings")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
+    parser.add_argument("--spare-cells", metavar="PATTERN",
+                        help="instance name patterns of spare cells, whose flops stay out of the chains")
+    parser.add_argument("--core-area", metavar="'X0 Y0 X1 Y1'",
+                        help="core box in um, held exactly in place of the 2:1 outline")
+    parser.add_argument("--south-macro-lift", type=float, default=0.0, metavar="UM",
+                        help="height above the core's south edge at which the south macro row stands")
+    parser.add_argument("--utilization-target", type=float, metavar="PCT",
+                        help="utilization target in percent, CORE_UTILIZATION of the settings by default")
     args = parser.parse_args()
+    core_area = None
+    if args.core_area is not None:
+        try:
+            core_area = [float(value) for value in args.core_area.split()]
+        except ValueError:
+            core_area = []
+        if len(core_area) != 4 or not (core_area[0] < core_area[2] and core_area[1] < core_area[3]):
+            parser.error(f"--core-area takes X0 Y0 X1 Y1 in um, not '{args.core_area}'")
 
     report = Report()
     try:
@@ -692,11 +782,15 @@ def main():
         masters = read_lefs(args.lef)
         scan_design = read_def(args.scan_def)
         design = read_def(args.placed_def)
-        check_utilization(report, scan_design, masters, settings)
-        boxes = check_macros(report, design, scan_design, masters, settings)
+        check_utilization(report, scan_design, masters, settings, args.utilization_target)
+        if core_area is None:
+            check_ratio(report, scan_design, masters)
+        else:
+            check_outline(report, [scan_design, design], masters, settings, core_area)
+        boxes = check_macros(report, design, scan_design, masters, settings, args.south_macro_lift)
         check_pins(report, design, boxes)
         check_layers(report, design, settings)
-        check_scan(report, design, masters, settings)
+        check_scan(report, design, masters, settings, args.spare_cells)
     except (Unreadable, KeyError, ValueError, IndexError) as error:
         print(f"MISS  cannot decide: {error}")
         report.misses += 1

@@ -8,6 +8,7 @@ A case passes when the check exits non-zero and names the expected miss.
 """
 
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -44,13 +45,19 @@ def swap_pins(text, first, second):
     return text[:a.start(1)] + b.group(1) + text[a.end(1):b.start(1)] + a.group(1) + text[b.end(1):]
 
 
+def nets_start(text):
+    match = re.search(r"^NETS \d+ ;", text, re.M)
+    assert match, "NETS"
+    return match.start()
+
+
 def move_connection(text, instance, pin, source, target):
     """Moves one pin connection from net source to net target."""
     token = f"( {instance} {pin} )"
 
     def edit(net, change):
         nonlocal text
-        match = re.search(r"^(\s*- " + re.escape(net) + r" .*?;)", text, re.M | re.S)
+        match = re.compile(r"^(\s*- " + re.escape(net) + r" .*?;)", re.M | re.S).search(text, nets_start(text))
         assert match, net
         text = text[:match.start(1)] + change(match.group(1)) + text[match.end(1):]
 
@@ -93,6 +100,71 @@ def chain_ends_on_synchronizer(text, design, masters):
     return text
 
 
+def add_net(text, net, connections):
+    statement = f"    - {net} " + " ".join(f"( {i} {p} )" for i, p in connections) + " + USE SIGNAL ;\n"
+    end = text.index("\nEND NETS") + 1
+    text = text[:end] + statement + text[end:]
+    return re.sub(r"^NETS (\d+) ;", lambda m: f"NETS {int(m.group(1)) + 1} ;", text, count=1, flags=re.M)
+
+
+def rename_instance(text, old, new):
+    """Renames one instance in COMPONENTS and NETS."""
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("\nEND COMPONENTS")
+    components = text[start:end]
+    assert components.count(f"- {old} ") == 1, old
+    text = text[:start] + components.replace(f"- {old} ", f"- {new} ") + text[end:]
+    start = nets_start(text)
+    return text[:start] + text[start:].replace(f"( {old} ", f"( {new} ")
+
+
+def name_matching(pattern, stem):
+    """An instance name that the fnmatch pattern matches."""
+    name = pattern.replace("*", stem, 1).replace("*", "").replace("?", "x")
+    return name if fnmatch.fnmatchcase(name, pattern) else None
+
+
+def spare_in_chain(text, design, masters, pattern):
+    """Puts a spare flop into the middle of chain 0, or renames a chain flop as one."""
+    netlist = check_floorplan.Netlist(design, masters)
+    chain, _ = check_floorplan.trace_chain(netlist, design["pins"]["scan_in[0]"]["net"])
+    after = chain[len(chain) // 2]
+    spares = sorted(name for name, component in design["components"].items()
+                    if component["master"].startswith("SDF")
+                    and any(fnmatch.fnmatchcase(name, p) for p in pattern.split()))
+
+    # No spare flops placed: a chain flop takes a spare name
+    if not spares:
+        new = name_matching(pattern.split()[0], "case_flop")
+        assert new and new not in design["components"], f"no spare name from {pattern}"
+        print(f"      {after} of chain 0 renamed {new}")
+        return rename_instance(text, after, new)
+
+    # Spare flop stitched in ahead of a chain flop
+    spare = spares[0]
+    link = netlist.pins_of[after]["SI"]
+    spare_in = netlist.pins_of[spare].get("SI")
+    spare_out = netlist.pins_of[spare].get("QN")
+    assert spare_in, f"{spare} has no SI net"
+    text = move_connection(text, spare, "SI", spare_in, link)
+    if spare_out:
+        text = move_connection(text, after, "SI", link, spare_out)
+    else:
+        text = add_net(text, "case_spare_out", [(spare, "QN")])
+        text = move_connection(text, after, "SI", link, "case_spare_out")
+    print(f"      {spare} stitched into chain 0 ahead of {after}")
+    return text
+
+
+def top_row_removed(text):
+    """Drops every row segment at the top of the core."""
+    rows = re.findall(r"^ROW\s+\S+\s+\S+\s+-?\d+\s+(-?\d+)\s", text, re.M)
+    top = max(int(y) for y in rows)
+    text, count = re.subn(r"^ROW\s+\S+\s+\S+\s+-?\d+\s+" + str(top) + r"\s.*\n", "", text, flags=re.M)
+    assert count, "no top row"
+    return text
+
+
 # ============================================================================
 # Cases
 # ============================================================================
@@ -103,9 +175,17 @@ def main():
     parser.add_argument("--placed-def", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--spare-cells", metavar="PATTERN")
+    parser.add_argument("--core-area", metavar="'X0 Y0 X1 Y1'")
+    parser.add_argument("--utilization-target", metavar="PCT")
+    parser.add_argument("--south-macro-lift", metavar="UM")
     parser.add_argument("--work", required=True, help="folder for the faulty copies")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
+    passed_on = []
+    for option in ("spare_cells", "core_area", "utilization_target", "south_macro_lift"):
+        if getattr(args, option) is not None:
+            passed_on += ["--" + option.replace("_", "-"), getattr(args, option)]
 
     placed = open(args.placed_def).read()
     settings = open(args.settings).read()
@@ -113,39 +193,72 @@ def main():
     design = check_floorplan.read_def(args.placed_def)
     size_ram = sorted(n for n, c in design["components"].items() if c["master"] == "fakeram_256x64")[0]
 
+    # The outline case holds the good layout's own core where no core area is given
+    dbu = design["dbu"]
+    core = check_floorplan.core_box(design, masters)
+    core_area = args.core_area or " ".join(f"{v / dbu:g}" for v in core)
+    row = check_floorplan.row_boxes(design, masters)[0]
+    row_height = (row[3] - row[1]) / dbu
+
+    def spare_case():
+        if not args.spare_cells:
+            return None
+        return spare_in_chain(placed, design, masters, args.spare_cells), settings, []
+
     cases = [
         ("size RAM turned R180", "macro orientation",
-         lambda: (set_orient(placed, size_ram, "S"), settings)),
+         lambda: (set_orient(placed, size_ram, "S"), settings, [])),
         ("ret_valid and axi_rvalid pins swapped", "south pin order",
-         lambda: (swap_pins(placed, "ret_valid", "axi_rvalid"), settings)),
+         lambda: (swap_pins(placed, "ret_valid", "axi_rvalid"), settings, [])),
         ("clk_mc chain ends on a synchronizer", "chain 7 end",
-         lambda: (chain_ends_on_synchronizer(placed, design, masters), settings)),
+         lambda: (chain_ends_on_synchronizer(placed, design, masters), settings, [])),
         ("signals allowed up to M8", "signal routing layers",
-         lambda: (placed, re.sub(r"(MAX_ROUTING_LAYER\s*=\s*)M7", r"\1M8", settings))),
+         lambda: (placed, re.sub(r"(MAX_ROUTING_LAYER\s*=\s*)M7", r"\1M8", settings), [])),
         ("placed DEF cut short", "cannot decide",
-         lambda: (placed[:len(placed) // 2], settings)),
+         lambda: (placed[:len(placed) // 2], settings, [])),
+        ("spare flop inside a scan chain", "spare flops inside a chain", spare_case),
+        (f"core one row ({row_height:g} um) shorter than {core_area}", "outline",
+         lambda: (top_row_removed(placed), settings, ["--core-area", core_area])),
     ]
 
+    def run_check(def_path, settings_path, options):
+        result = subprocess.run(
+            [sys.executable, CHECK, "--scan-def", args.scan_def, "--placed-def", def_path,
+             "--settings", settings_path, "--lef", *args.lef, *options],
+            capture_output=True, text=True)
+        return result.returncode, [line for line in result.stdout.splitlines() if line.startswith("MISS")]
+
+    # A case proves nothing if the good layout misses as well
     passed = failed = 0
+    returncode, misses = run_check(args.placed_def, args.settings, passed_on)
+    print("reference: the good layout")
+    if returncode == 0:
+        print("  passes")
+    else:
+        failed += 1
+        print(f"  FAILS (exit {returncode}, misses: {misses[:3]})")
+
     for index, (title, expected, make) in enumerate(cases):
         print(f"case {index}: {title}")
-        bad_def, bad_settings = make()
+        made = make()
+        if made is None:
+            failed += 1
+            print("  NOT run: needs --spare-cells")
+            continue
+        bad_def, bad_settings, extra = made
         def_path = os.path.join(args.work, f"case{index}.def")
         settings_path = os.path.join(args.work, f"case{index}.mk")
         open(def_path, "w").write(bad_def)
         open(settings_path, "w").write(bad_settings)
-        result = subprocess.run(
-            [sys.executable, CHECK, "--scan-def", args.scan_def, "--placed-def", def_path,
-             "--settings", settings_path, "--lef", *args.lef],
-            capture_output=True, text=True)
-        misses = [line for line in result.stdout.splitlines() if line.startswith("MISS")]
+        returncode, misses = run_check(def_path, settings_path, passed_on + extra)
         named = any(expected in line for line in misses)
-        if result.returncode != 0 and named:
+        if returncode != 0 and named:
             passed += 1
-            print(f"  rejected: {next(line for line in misses if expected in line)}")
+            print(f"  rejected: {next(line for line in misses if expected in line)}"
+                  + (f" ({len(misses)} misses in all)" if len(misses) > 1 else ""))
         else:
             failed += 1
-            print(f"  NOT rejected as expected (exit {result.returncode}, misses: {misses[:3]})")
+            print(f"  NOT rejected as expected (exit {returncode}, misses: {misses[:3]})")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
