@@ -9,12 +9,19 @@ read_db $::env(PATHS_ODB)
 
 # A routed layout is timed with its extracted wires and clock trees, read
 # ahead of the constraints, whose port budgets count from the trees' mean
-# arrival. A placed one has ideal clocks and estimated wires.
+# arrival. A layout with trees but no routes (PATHS_PROPAGATED) takes its
+# trees with estimated wires, and a placed one has ideal clocks.
 if {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {
   read_spef $::env(PATHS_SPEF)
   set ::clock_tree_built 1
   read_sdc $::env(PATHS_SDC)
   set_propagated_clock [all_clocks]
+} elseif {[info exists ::env(PATHS_PROPAGATED)] && $::env(PATHS_PROPAGATED)} {
+  set ::clock_tree_built 1
+  read_sdc $::env(PATHS_SDC)
+  set_propagated_clock [all_clocks]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
 } else {
   read_sdc $::env(PATHS_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
