@@ -36,12 +36,14 @@ GPL_DEF       = $(LAYOUT_DIR)/5_gpl.def
 # their layout is the ECO stage's (flow/eco.mk). Release 2.0 is a speed grade
 # of 1.2, laid out again from synthesis by the layout stages in a folder of
 # its own, and release 1.3 is 1.2 laid out so again with leaf clock gates and
-# leakage recovery, at the 1.x clocks. RELEASE selects the level that synthesis, checks and sign-off
-# work on, empty for the base.
-RELEASES        = 1_1 1_2 2_0 1_3
-ECO_RELEASES    = 1_1 1_2
-LAID_RELEASES   = 2_0 1_3
-SIGNED_RELEASES = 1_1 1_2 2_0 1_3
+# leakage recovery, at the 1.x clocks. Release 3.0 is 1.3 laid out in a
+# shorter outline of its own, for a derivative chip. RELEASE selects the
+# level that synthesis, checks and sign-off work on, empty for the base.
+RELEASES           = 1_1 1_2 2_0 1_3 3_0
+ECO_RELEASES       = 1_1 1_2
+LAID_RELEASES      = 2_0 1_3 3_0
+LOW_POWER_RELEASES = 1_3 3_0
+SIGNED_RELEASES    = 1_1 1_2 2_0 1_3 3_0
 NEWEST_RELEASE  = 1_2
 RELEASE        ?=
 
@@ -86,6 +88,7 @@ SYNTH_NETLIST = $(SYNTH_DIR)/1_synth.v
 # synchronizers, the wake register), every synchronizer, and the registers
 # on port paths, whose arrival the port-register check holds to the mean.
 LEAF_GATE_CELL_1_3 = ICGx1_ASAP7_75t_L
+LEAF_GATE_CELL_3_0 = $(LEAF_GATE_CELL_1_3)
 LEAF_GATE_CELL     = $(LEAF_GATE_CELL_$(RELEASE))
 LEAF_GATE_MIN_BITS = 8
 LEAF_GATE_MAX_BITS = 16
@@ -111,13 +114,14 @@ include flow/irq_cases.mk
 include flow/period_cases.mk
 include flow/eco.mk
 include flow/trial.mk
+include flow/pin_check.mk
 
-# Releases 2.0 and 1.3 are built by the layout stages through their GDS.
+# Levels laid out from synthesis are built by the layout stages through their GDS.
 ifneq ($(filter $(LAID_RELEASES),$(RELEASE)),)
 .DEFAULT_GOAL := gds
 endif
 
-.PHONY: synth synth_1_3 equiv model bench bench_newest bench_2_0 latency_probe_2_0 early check
+.PHONY: synth synth_1_3 place_3_0 equiv model bench bench_newest bench_2_0 latency_probe_2_0 early check
 
 # ============================================================================
 # Build
@@ -160,8 +164,13 @@ synth_1_3:
 	@gates=$$(grep -c '^ *$(LEAF_GATE_CELL_1_3) clockgate' $(BUILD)/release_1_3/1_synth.v); \
 	  echo "leaf clock gates: $$gates"; test $$gates -gt 0
 
-# The base is judged after global placement, as in CI; releases 2.0 and 1.3
-# on their placed layouts.
+# Release 3.0 has a floorplan of its own, so CI places it and runs its
+# floorplan check and early sign-off.
+place_3_0:
+	$(MAKE) --no-print-directory RELEASE=3_0 place layout_check early
+
+# The base is judged after global placement, as in CI; levels laid out from
+# synthesis on their placed layouts.
 EARLY_DEF = $(if $(filter $(LAID_RELEASES),$(RELEASE)),$(LAYOUT_DIR)/6_place.def,$(GPL_DEF))
 
 early: $(EARLY_DEF)
@@ -169,7 +178,7 @@ early: $(EARLY_DEF)
 
 # Every step runs, whatever failed before it, and the summary is the last
 # line of the output.
-CHECKS = bench bench_newest bench_2_0 latency_probe_2_0 synth synth_1_3 place equiv early layout_check
+CHECKS = bench bench_newest bench_2_0 latency_probe_2_0 synth synth_1_3 place equiv early layout_check place_3_0
 
 check:
 	@passed=0; failed=0; begin=$$(date +%s); \

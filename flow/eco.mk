@@ -16,6 +16,7 @@ PATCHES_1_1 = $(sort $(wildcard eco/release_1_1/*.patch))
 PATCHES_1_2 = $(PATCHES_1_1) $(sort $(wildcard eco/release_1_2/*.patch))
 PATCHES_2_0 = $(PATCHES_1_2) $(sort $(wildcard eco/release_2_0/*.patch))
 PATCHES_1_3 = $(PATCHES_1_2) $(sort $(wildcard eco/release_1_3/*.patch))
+PATCHES_3_0 = $(PATCHES_1_3) $(sort $(wildcard eco/release_3_0/*.patch))
 
 # Release 2.0 is a speed grade: its copy holds the constraints too, and its
 # design description gives every bench run the grade's clock periods in ns.
@@ -24,6 +25,7 @@ COPIED_1_1        = rtl tb
 COPIED_1_2        = rtl tb
 COPIED_2_0        = rtl tb constraints
 COPIED_1_3        = rtl tb constraints
+COPIED_3_0        = rtl tb constraints
 CLOCK_PERIODS_2_0 = clk_core=1.0 clk_mc=0.9 scan_clk=10.0
 
 # The copy's design description names the copied files. A clock given a

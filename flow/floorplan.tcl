@@ -226,7 +226,7 @@ set intake_w    [snap [expr {max($intake_need / $core_height, $queue_w + $channe
 set size_band_w [expr {4 * $size_w + 4 * $channel}]
 set size_x0     [expr {$core_x0 + $intake_w}]
 set size_x1     [expr {$size_x0 + $size_band_w}]
-set size_y0     [expr {$core_y1 - $size_h}]
+set size_y0     [snap [expr {$core_y1 - $size_h}] 0.048]
 
 # FIFO RAMs between the ret and axi R pins, where the south pins on both
 # sides of them get the same pitch
@@ -243,6 +243,18 @@ set fifo_mid [expr {$fifo_x0 + 2 * $fifo_w + $channel}]
 # Axi: south-east strip, at least as tall as the FIFO RAMs and their channel
 set axi_need [expr {[dict get $region_area axi] / $density + 2 * $fifo_w * $fifo_h}]
 set axi_h    [snap [expr {max($axi_need / ($core_x1 - $fifo_mid), $fifo_h + $channel)}] 0.27]
+
+# A shorter outline keeps the window's area (WINDOW_GUIDE_AREA), so that its
+# horizontal demand per gcell does not rise: the window reaches down east of
+# the FIFO RAMs, and the axi strip keeps what its cells need.
+if {[info exists ::env(WINDOW_GUIDE_AREA)] && $::env(WINDOW_GUIDE_AREA) ne ""} {
+  set window_north [expr {($core_x1 - $size_x1) * ($core_y1 - $size_y0)}]
+  set window_south_h [expr {($::env(WINDOW_GUIDE_AREA) - $window_north) / ($core_x1 - $fifo_mid)}]
+  set axi_floor [expr {$axi_need / ($core_x1 - $fifo_mid)}]
+  set axi_h [snap [expr {max($axi_floor, $size_y0 - $core_y0 - $window_south_h)}] 0.27]
+  puts [format "Window guide kept at %.1f um2: axi strip %.2f um tall (its cells need %.2f um)" \
+    $::env(WINDOW_GUIDE_AREA) $axi_h $axi_floor]
+}
 
 puts [format "  %-11s %9s %9s" region "cells um2" "guide um2"]
 set guides [dict create \
@@ -286,9 +298,15 @@ foreach name $size_rams orient {MY R0 MY R0} gap_after [list [expr {2 * $channel
   set x [expr {$x + $size_w + $gap_after}]
 }
 
+# The FIFO data that cross the RAMs' row run under it where they can. A
+# lift (FIFO_LIFT) leaves a corridor there, kept free of cells.
+set fifo_y0 $core_y0
+if {[info exists ::env(FIFO_LIFT)] && $::env(FIFO_LIFT) ne ""} {
+  set fifo_y0 [expr {$core_y0 + $pitch_y * round($::env(FIFO_LIFT) / $pitch_y)}]
+}
 set x $fifo_x0
 foreach name $fifo_rams orient {R0 MY R0 MY} gap_after [list 0 [expr {2 * $channel}] 0 0] {
-  place_macro -macro_name $name -orientation $orient -exact -location [list $x $core_y0]
+  place_macro -macro_name $name -orientation $orient -exact -location [list $x $fifo_y0]
   set x [expr {$x + $fifo_w + $gap_after}]
 }
 set fifo_x1 $x
@@ -297,6 +315,10 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
   }
+}
+
+if {$fifo_y0 > $core_y0} {
+  create_blockage -region [list $fifo_x0 $core_y0 $fifo_x1 $fifo_y0] -soft
 }
 
 # ============================================================================
@@ -392,12 +414,21 @@ foreach inst [$block getInsts] {
   if {$strip <= 0} {
     continue
   }
-  if {abs(double([$box yMin]) / $dbu - $core_y0) < 0.01} {
+  if {abs(double([$box yMin]) / $dbu - $fifo_y0) < 0.01} {
     set top [expr {double([$box yMax]) / $dbu}]
     create_blockage -region [list $x0 $top $x1 [expr {$top + $strip}]] -max_density $::env(MACRO_CHANNEL_DENSITY)
   } elseif {abs(double([$box yMax]) / $dbu - $core_y1) < 0.01} {
     set bottom [expr {double([$box yMin]) / $dbu}]
     create_blockage -region [list $x0 [expr {$bottom - $strip}] $x1 $bottom] -max_density $::env(MACRO_CHANNEL_DENSITY)
+  }
+}
+
+# The window's logic is the most wire-heavy of the block. In a shorter core
+# the placer packs every region to its one target density, so the window's
+# guide is held to WINDOW_MAX_DENSITY and the lighter regions take the rest.
+if {[info exists ::env(WINDOW_MAX_DENSITY)] && $::env(WINDOW_MAX_DENSITY) ne ""} {
+  foreach box [dict get $guides window] {
+    create_blockage -region $box -max_density $::env(WINDOW_MAX_DENSITY)
   }
 }
 

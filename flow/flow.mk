@@ -60,7 +60,7 @@ export MACRO_ROWS_HALO_X     = 1
 export MACRO_ROWS_HALO_Y     = 1
 export MACRO_CHANNEL_DENSITY = 30
 export MACRO_CHANNEL_MOUTH   = 12
-export MACRO_END_STRIP       = 12
+export MACRO_END_STRIP       = $(or $(MACRO_END_STRIP_$(RELEASE)),12)
 export TAP_CELL_NAME         = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE          = 25
 export IO_PLACER_H           = M4
@@ -69,11 +69,26 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 
 # Releases 2.0 and 1.3 take the place of release 1.2, so they keep the
-# base's core and die however large their netlists. Macro places, regions
-# and pins follow from the outline.
-ifneq ($(filter $(LAID_RELEASES),$(RELEASE)),)
-export CORE_AREA             = 2.16 2.16 187.92 95.04
-endif
+# base's core and die however large their netlists. Release 3.0 keeps the
+# width and the south edge, and its core is 36 rows (9.72 um) shorter.
+# Macro places, regions and pins follow from the outline.
+CORE_AREA_2_0 = 2.16 2.16 187.92 95.04
+CORE_AREA_1_3 = 2.16 2.16 187.92 95.04
+CORE_AREA_3_0 = 2.16 2.16 187.92 85.32
+export CORE_AREA = $(CORE_AREA_$(RELEASE))
+
+# The shorter core of release 3.0 comes out of the logic between the macros.
+# Its window keeps the guide area of release 1.3, so that its horizontal
+# demand per gcell stays as low (design review R27). The FIFO RAMs stand one
+# gcell and a half above the core's edge, over a corridor free of cells for
+# the data that cross their row, and the sparse strips at the macros' inner
+# ends are halved, since those of the FIFO row and the size band would
+# otherwise cover the whole channel between them.
+WINDOW_GUIDE_AREA_3_0    = 4805
+FIFO_LIFT_3_0            = 1.08
+MACRO_END_STRIP_3_0      = 6
+export WINDOW_GUIDE_AREA = $(WINDOW_GUIDE_AREA_$(RELEASE))
+export FIFO_LIFT         = $(FIFO_LIFT_$(RELEASE))
 
 # ============================================================================
 # Power grid
@@ -88,6 +103,13 @@ export PDN_STRAP_PITCH = 2.7
 # Every other M6 strap pair is left out, which gives horizontal tracks back
 # to the clock trunks and the buses round the macros. The drop stays under 2%.
 export PDN_M6_PITCH    = 5.4
+
+# Over the FIFO RAMs M6 is the only horizontal layer, and in the shorter
+# core of release 3.0 the FIFO data crossing their row fill it, so the M6
+# straps are left out there.
+PDN_M6_CLEAR_MASTERS_3_0    = fakeregfile_64x64
+export PDN_M6_CLEAR_MASTERS = $(PDN_M6_CLEAR_MASTERS_$(RELEASE))
+export PDN_M6_CLEAR_HALO    = 6
 
 # ============================================================================
 # Scan and placement
@@ -129,21 +151,27 @@ export CLOCK_NDR_WIDTH      = M6:M7 0.16
 export CLOCK_NDR_SPACING    = M2:M7 *1
 export HOLD_SLACK_MARGIN    = 20
 
-# Leaf clock gates (release 1.3) drive their banks directly, in LVT sizes up
-# to x5. Repair of 1.3 works to a setup margin, so that +50 ps stays at
+# In release 3.0 the scan_in paths into leaf-gated banks lost 20 ps of hold
+# at FF in shift mode from global routes to the extracted layout, so its
+# repair on global routes keeps 30.
+ROUTE_HOLD_SLACK_MARGIN_3_0    = 30
+export ROUTE_HOLD_SLACK_MARGIN = $(or $(ROUTE_HOLD_SLACK_MARGIN_$(RELEASE)),$(HOLD_SLACK_MARGIN))
+
+# Leaf clock gates (releases 1.3 and 3.0) drive their banks directly, in LVT sizes up
+# to x5. Their repair works to a setup margin, so that +50 ps stays at
 # sign-off after leakage recovery.
 export LEAF_GATE_SIZES      = $(foreach size,1 2 3 4 5,ICGx$(size)_ASAP7_75t_L)
-export SETUP_SLACK_MARGIN   = $(if $(filter 1_3,$(RELEASE)),40,0)
+export SETUP_SLACK_MARGIN   = $(if $(filter $(LOW_POWER_RELEASES),$(RELEASE)),40,0)
 
 # ============================================================================
 # Leakage recovery
 # ============================================================================
 
-# Release 1.3 recovers leakage after repair and again on the routed layout,
+# Releases 1.3 and 3.0 recover leakage after repair and again on the routed layout,
 # by threshold and size, wherever setup at SS in func mode keeps the floor.
 # Placement estimates read setup about 60 ps below extraction, and the
 # routed stage keeps a few ps for sign-off's own reading of the same wires.
-export LEAKAGE_RECOVERY       = $(if $(filter 1_3,$(RELEASE)),1,0)
+export LEAKAGE_RECOVERY       = $(if $(filter $(LOW_POWER_RELEASES),$(RELEASE)),1,0)
 export RECOVERY_SETUP_FLOOR   = 50
 export RECOVERY_PLACED_MARGIN = 30
 export RECOVERY_ROUTED_MARGIN = 5
@@ -155,6 +183,13 @@ export RECOVERY_HOLD_FLOOR    = 0
 # ============================================================================
 
 export ROUTE_LAYER_ADJUSTMENT      = 0.25
+
+# M6 and M7 hold no pin access, and over a macro row M6 is the only
+# horizontal layer. In the shorter core of release 3.0, where the FIFO data
+# cross the FIFO RAMs' row on M6 and turn on M7 beside it, their reserve is
+# cut to 15%.
+ROUTE_LAYER_ADJUSTMENTS_3_0    = M6:0.15 M7:0.15
+export ROUTE_LAYER_ADJUSTMENTS = $(ROUTE_LAYER_ADJUSTMENTS_$(RELEASE))
 export ROUTE_CONGESTION_ITERATIONS = 100
 export ANTENNA_RATIO_MARGIN        = 10
 export ROUTE_END_ITERATION         = 64
@@ -184,8 +219,9 @@ LAYOUT_SETTINGS = DESIGN_NAME NUM_CORES SYNTH_NETLIST_FILES SDC_FILE PLATFORM_DI
                   PLACE_SITE MAKE_TRACKS MACRO_PLACE_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
                   MACRO_CHANNEL_DENSITY MACRO_CHANNEL_MOUTH MACRO_END_STRIP TAP_CELL_NAME TAP_DISTANCE IO_PLACER_H IO_PLACER_V \
                   MIN_ROUTING_LAYER MAX_ROUTING_LAYER PDN_FEED_PITCH PDN_MESH_PITCH PDN_STRAP_PITCH PDN_M6_PITCH \
+                  WINDOW_GUIDE_AREA WINDOW_MAX_DENSITY FIFO_LIFT PDN_M6_CLEAR_MASTERS PDN_M6_CLEAR_HALO \
                   TIELO_CELL_AND_PORT \
-                  SCAN_CHAINS_CORE SCAN_CHAINS_MC PLACE_DENSITY SPARES_AT_PLACEMENT SPARE_KIT_EXTRA GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CLOCK_ROOT_MUX
+                  SCAN_CHAINS_CORE SCAN_CHAINS_MC PLACE_DENSITY PLACE_ROUTABILITY_TARGET SPARES_AT_PLACEMENT SPARE_KIT_EXTRA GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CLOCK_ROOT_MUX
 
 define stamp
 	@mkdir -p $(@D)
@@ -199,7 +235,7 @@ LATE_SETTINGS = $(LAYOUT_SETTINGS) SHIFT_SDC_FILE FAST_LIB_FILES PORT_BUFFER CLO
                 CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_TOOL_ARGS CLOCK_SLEW_AIM LEAF_GATE_SIZES \
                 LEAKAGE_RECOVERY RECOVERY_SETUP_FLOOR RECOVERY_PLACED_MARGIN RECOVERY_ROUTED_MARGIN RECOVERY_GUARD RECOVERY_HOLD_FLOOR CLOCK_NDR_WIDTH \
                 CLOCK_NDR_SPACING SETUP_SLACK_MARGIN \
-                HOLD_SLACK_MARGIN ROUTE_LAYER_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS ANTENNA_RATIO_MARGIN \
+                HOLD_SLACK_MARGIN ROUTE_HOLD_SLACK_MARGIN ROUTE_LAYER_ADJUSTMENT ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS ANTENNA_RATIO_MARGIN \
                 ROUTE_END_ITERATION FILL_CELLS
 
 define late_stamp
@@ -240,7 +276,7 @@ $(LAYOUT_DIR)/7_cts.sha256: flow/cts.tcl flow/recover.tcl $(LATE_COMMON) $(LAYOU
 $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/7_cts.def $(LAYOUT_DIR)/7_cts.v &: $(LAYOUT_DIR)/7_cts.sha256
 	$(PNR) flow/cts.tcl > $(LAYOUT_DIR)/7_cts.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/7_cts.log; exit 1; }
 
-$(LAYOUT_DIR)/9_route.sha256: flow/route.tcl flow/route_usage.tcl $(LATE_COMMON) $(LAYOUT_DIR)/7_cts.odb FORCE
+$(LAYOUT_DIR)/9_route.sha256: flow/route.tcl flow/route_layers.tcl flow/route_usage.tcl $(LATE_COMMON) $(LAYOUT_DIR)/7_cts.odb FORCE
 	$(late_stamp)
 
 $(LAYOUT_DIR)/8_groute.odb $(LAYOUT_DIR)/8_route_usage.csv $(LAYOUT_DIR)/9_route.odb $(LAYOUT_DIR)/9_route.def &: $(LAYOUT_DIR)/9_route.sha256
@@ -268,8 +304,10 @@ IMAGE_RESOLUTION = 0.1
 IMAGE_DIR       ?= doc/images
 
 $(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
+	@rm -f $@
 	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) $(IMAGE_TOOL) flow/image.tcl > $(BUILD)/$*_image.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$*_image.log; exit 1; }
+	@test -s $@ || { echo "no image written: $@"; exit 1; }
 
 .PHONY: floorplan pdn scan_swap place cts route final gds layout_check layout_check_cases placement_image congestion_image FORCE
 
@@ -292,19 +330,23 @@ IMAGE_MARKERS = $(RELEASED_DIR)/congestion.rpt
 endif
 
 $(IMAGE_DIR)/$(IMAGE_PREFIX)placement.png: $(IMAGE_LAYOUT)/final.def flow/image.tcl
+	@rm -f $@
 	@mkdir -p $(@D) $(BUILD)
 	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) $(IMAGE_TOOL) flow/image.tcl \
 	  > $(BUILD)/$(IMAGE_PREFIX)placement_image.log 2>&1 || { tail -n 20 $(BUILD)/$(IMAGE_PREFIX)placement_image.log; exit 1; }
+	@test -s $@ || { echo "no image written: $@"; exit 1; }
 
 CONGESTION_IMAGE_RESOLUTION = 0.1
 
 $(IMAGE_DIR)/$(IMAGE_PREFIX)congestion.png: $(IMAGE_LAYOUT)/final.def $(IMAGE_USAGE) flow/congestion_image.tcl
+	@rm -f $@
 	@mkdir -p $(@D) $(BUILD)
 	IMAGE_DEF=$< IMAGE_USAGE=$(IMAGE_USAGE) IMAGE_MARKERS=$(IMAGE_MARKERS) \
 	  IMAGE_FILE=$@ IMAGE_RESOLUTION=$(CONGESTION_IMAGE_RESOLUTION) \
 	  $(IMAGE_TOOL) flow/congestion_image.tcl > $(BUILD)/$(IMAGE_PREFIX)congestion_image.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(IMAGE_PREFIX)congestion_image.log; exit 1; }
 	@grep -E '^((horizontal|vertical) layers|overflow markers|no overflow report)' $(BUILD)/$(IMAGE_PREFIX)congestion_image.log
+	@test -s $@ || { echo "no image written: $@"; exit 1; }
 
 floorplan: $(LAYOUT_DIR)/2_floorplan.odb
 pdn:       $(LAYOUT_DIR)/3_pdn.odb
@@ -317,16 +359,23 @@ gds:       $(LAYOUT_DIR)/final.gds
 placement_image: $(IMAGE_DIR)/$(IMAGE_PREFIX)placement.png
 congestion_image: $(IMAGE_DIR)/$(IMAGE_PREFIX)congestion.png
 
-LAYOUT_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/flow.mk \
-               --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+# Levels with an outline of their own hold it exactly and their own
+# utilization on the floorplan's basis (scan netlist, taps and macros), and
+# spare flops stay out of the chains on every level.
+LAYOUT_UTILIZATION_TARGET_3_0 = 58.7
+LAYOUT_UTILIZATION_TARGET     = $(or $(LAYOUT_UTILIZATION_TARGET_$(RELEASE)),$(CORE_UTILIZATION))
+LAYOUT_CHECK_ARGS = --settings flow/flow.mk --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+                    --spare-cells '$(SPARE_CELLS)' \
+                    $(if $(CORE_AREA),--core-area '$(CORE_AREA)' --utilization-target $(LAYOUT_UTILIZATION_TARGET)) \
+                    $(if $(FIFO_LIFT),--south-macro-lift $(FIFO_LIFT))
+LAYOUT_CHECK = $(PYTHON) scripts/check_floorplan.py $(LAYOUT_CHECK_ARGS)
 
 layout_check: $(LAYOUT_DIR)/4_scan.def $(LAYOUT_DIR)/6_place.def
 	$(LAYOUT_CHECK) --scan-def $(LAYOUT_DIR)/4_scan.def --placed-def $(LAYOUT_DIR)/6_place.def
 
 # Faulty copies of the layout, each of which the check must reject
 layout_check_cases: $(LAYOUT_DIR)/4_scan.def $(LAYOUT_DIR)/6_place.def
-	$(PYTHON) tests/cases/layout_check_cases.py --scan-def $(LAYOUT_DIR)/4_scan.def \
-	  --placed-def $(LAYOUT_DIR)/6_place.def --settings flow/flow.mk \
-	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --work $(LAYOUT_DIR)/layout_check_cases
+	$(PYTHON) tests/cases/layout_check_cases.py $(LAYOUT_CHECK_ARGS) --scan-def $(LAYOUT_DIR)/4_scan.def \
+	  --placed-def $(LAYOUT_DIR)/6_place.def --work $(LAYOUT_DIR)/layout_check_cases
 
 FORCE:

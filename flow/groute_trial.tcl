@@ -2,16 +2,24 @@
 # groute_trial.tcl  Global route of a placed layout, for judging only
 # ----------------------------------------------------------------------------
 
-read_db $::env(RESULTS_DIR)/6_place.odb
-source flow/setup.tcl
+read_db $::env(TRIAL_ODB)
 source flow/route_usage.tcl
 
-# Layers and adjustment as in the routing stage. The clock nets have no
-# tree yet, so each is routed as one net on the trunk layers.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-                   -clock  $::env(CLOCK_TRUNK_LAYERS)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  $::env(ROUTE_LAYER_ADJUSTMENT)
+# After the clock trees the route is the routing stage's first one, which
+# routes by slack in both modes.
+if {[info exists ::env(TRIAL_TIMED)] && $::env(TRIAL_TIMED)} {
+  source flow/corners.tcl
+  set ::clock_tree_built 1
+  read_mode shift $::env(SHIFT_SDC_FILE)
+  read_mode func  $::env(SDC_FILE)
+  set_dont_use [get_lib_cells {*/SDF*_ASAP7_75t_R */SDF*_ASAP7_75t_SL}]
+} else {
+  source flow/setup.tcl
+}
+
+# Layers and adjustment as in the routing stage. Before the clock trees,
+# each clock net is routed as one net on the trunk layers.
+source flow/route_layers.tcl
 
 # ============================================================================
 # Global routing

@@ -34,7 +34,11 @@ BENCH_PLUSARGS   = $(if $(CLOCK_PLUSARGS),--plusargs $(CLOCK_PLUSARGS))
 # Targets of the specification
 SLVT_LIMIT         = 32
 IDLE_LIMIT         = 15
-UTILIZATION_TARGET = $(CORE_UTILIZATION)
+UTILIZATION_TARGET = $(or $(UTILIZATION_TARGET_$(RELEASE)),$(CORE_UTILIZATION))
+
+# Release 3.0's outline is its own: its utilization on the plan basis is that
+# of release 1.3's netlist in the shorter core (design plan, section 14).
+UTILIZATION_TARGET_3_0 = 59.8
 
 # Power targets of release 1.3 against release 1.2, its base: standard-cell
 # power on the workload and leakage, both at SS, cut by these percentages.
@@ -52,6 +56,16 @@ POWER_BASE_LAYOUT   = --base-netlist $(POWER_BASE_DIR)/final.v --base-def $(POWE
                       --base-spef $(POWER_BASE_DIR)/final.spef --base-sdc $(POWER_BASE_SDC) \
                       --base-label $(subst _,.,$(POWER_BASE_RELEASE))
 POWER_LABEL         = $(if $(RELEASE),$(subst _,.,$(RELEASE)),1.0)
+
+# Release 3.0 shows release 1.3's layout beside its own, measured in the
+# same run.
+POWER_BESIDE_RELEASE_3_0 = 1_3
+POWER_BESIDE_RELEASE     = $(POWER_BESIDE_RELEASE_$(RELEASE))
+POWER_BESIDE_DIR         = $(BUILD)/release_$(POWER_BESIDE_RELEASE)
+POWER_BESIDE_LAYOUT      = $(if $(POWER_BESIDE_RELEASE),--beside-netlist $(POWER_BESIDE_DIR)/final.v \
+                           --beside-def $(POWER_BESIDE_DIR)/final.def --beside-spef $(POWER_BESIDE_DIR)/final.spef \
+                           --beside-sdc $(POWER_BESIDE_DIR)/src/constraints/func.sdc \
+                           --beside-label $(subst _,.,$(POWER_BESIDE_RELEASE)))
 POWER_CUT           = 20
 LEAKAGE_CUT         = 25
 
@@ -101,7 +115,7 @@ power_report:
 # power targets of release 1.3.
 power_targets:
 	$(PYTHON) scripts/power_report.py --netlist $(NETLIST) --def $(DEF) $(if $(SPEF),--spef $(SPEF)) \
-	  --sdc $(SDC_FILE) --label $(POWER_LABEL) $(POWER_BASE_LAYOUT) --liberty $(CELL_LIBERTY) \
+	  --sdc $(SDC_FILE) --label $(POWER_LABEL) $(POWER_BASE_LAYOUT) $(POWER_BESIDE_LAYOUT) --liberty $(CELL_LIBERTY) \
 	  --macro-models $(MACRO_MODELS) --bench $(POWER_BASE_BENCH) --harness $(POWER_BASE_HARNESS) \
 	  $(POWER_BASE_PLUSARGS) --sim '$(SIM)' --pnr '$(PNR)' --spare-cells '$(SPARE_CELLS)' \
 	  --work $(OWN_BUILD)/power_targets --limit $(IDLE_LIMIT) --power-cut $(POWER_CUT) --leakage-cut $(LEAKAGE_CUT)
@@ -115,9 +129,11 @@ spare_mix:
 
 # Every check runs, whatever failed before it. Release 2.0 adds the latency
 # probe, which holds its first tile to 10 core cycles at the grade's clocks,
-# and release 1.3 its power targets against release 1.2 and its spare mix.
+# release 1.3 its power targets against release 1.2 and its spare mix, and
+# release 3.0 the same with its pins held to those of 1.3.
 OWN_CHECKS_2_0 = latency_probe
 OWN_CHECKS_1_3 = power_targets spare_mix
+OWN_CHECKS_3_0 = power_targets spare_mix pin_check
 OWN_CHECKS     = scan_shift four_state slvt_share utilization idle_ratio gate_idle gate_se_check $(OWN_CHECKS_$(RELEASE))
 
 own_checks:

@@ -57,6 +57,88 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# ============================================================================
+# M6 over the FIFO RAMs
+# ============================================================================
+
+# Over a macro M6 is the only horizontal layer, and the read and write data
+# of the FIFO RAMs cross their row there. PDN_M6_CLEAR_MASTERS names the
+# macros whose M6 straps, with their V5 and V6 vias, are taken out over them
+# and their pin channels (PDN_M6_CLEAR_HALO on each side). Their M5 straps
+# reach M6 beyond the row.
+if {[info exists ::env(PDN_M6_CLEAR_MASTERS)] && $::env(PDN_M6_CLEAR_MASTERS) ne ""} {
+  set block [ord::get_db_block]
+  set m6    [[ord::get_db_tech] findLayer M6]
+  set halo  [expr {round($::env(PDN_M6_CLEAR_HALO) * [$block getDefUnits])}]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $::env(PDN_M6_CLEAR_MASTERS) [[$inst getMaster] getName]] >= 0} {
+      set box [$inst getBBox]
+      lappend spans [list [expr {[$box xMin] - $halo}] [$box yMin] [expr {[$box xMax] + $halo}] [$box yMax]]
+    }
+  }
+  set cut_straps 0
+  set cut_vias   0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        set x0 [$sbox xMin]
+        set y0 [$sbox yMin]
+        set x1 [$sbox xMax]
+        set y1 [$sbox yMax]
+        if {[$sbox isVia]} {
+          set via [$sbox getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getTechVia]
+          }
+          set bottom [[$via getBottomLayer] getName]
+          set top    [[$via getTopLayer] getName]
+          if {$bottom ne "M6" && $top ne "M6"} {
+            continue
+          }
+          foreach span $spans {
+            lassign $span sx0 sy0 sx1 sy1
+            if {$x0 >= $sx0 && $x1 <= $sx1 && $y0 >= $sy0 && $y1 <= $sy1} {
+              odb::dbSBox_destroy $sbox
+              incr cut_vias
+              break
+            }
+          }
+          continue
+        }
+        if {[$sbox getTechLayer] ne $m6} {
+          continue
+        }
+        set crossed {}
+        foreach span $spans {
+          lassign $span sx0 sy0 sx1 sy1
+          if {$y0 < $sy1 && $y1 > $sy0 && $x1 > $sx0 && $x0 < $sx1} {
+            lappend crossed [list $sx0 $sx1]
+          }
+        }
+        if {$crossed eq {}} {
+          continue
+        }
+        set shape [$sbox getWireShapeType]
+        odb::dbSBox_destroy $sbox
+        set from $x0
+        foreach span [lsort -integer -index 0 $crossed] {
+          lassign $span sx0 sx1
+          if {$sx0 > $from} {
+            odb::dbSBox_create $swire $m6 $from $y0 $sx0 $y1 $shape
+          }
+          set from [expr {max($from, $sx1)}]
+        }
+        if {$x1 > $from} {
+          odb::dbSBox_create $swire $m6 $from $y0 $x1 $y1 $shape
+        }
+        incr cut_straps
+      }
+    }
+  }
+  puts "M6 straps cut over [llength $spans] macros: $cut_straps straps, $cut_vias vias"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

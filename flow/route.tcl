@@ -13,10 +13,7 @@ read_mode shift $::env(SHIFT_SDC_FILE)
 read_mode func  $::env(SDC_FILE)
 set_dont_use [get_lib_cells {*/SDF*_ASAP7_75t_R */SDF*_ASAP7_75t_SL}]
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-                   -clock  $::env(CLOCK_TRUNK_LAYERS)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  $::env(ROUTE_LAYER_ADJUSTMENT)
+source flow/route_layers.tcl
 
 # ============================================================================
 # Global routing
@@ -54,7 +51,7 @@ report_tns
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_design_with_scan_controls
-repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold  -hold_margin  $::env(ROUTE_HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/8_congestion_repair.rpt
 

@@ -84,7 +84,7 @@ $(CLOCK_REPORT_DIR)/%.log: $(CLOCK_INPUTS) scripts/clock_report.tcl
 	sed -n '/^Clock arrivals/,$$p' $@.tmp | grep -v '^  clk_[a-z]* *[a-z]* *[a-z_]* *clockgate'; \
 	if [ $$status -eq 0 ]; then mv $@.tmp $@; else echo "clock report failed: $@.tmp"; exit 1; fi
 
-.PHONY: clock_report clock_record clock_report_cases gate_se_check gate_se_check_cases scan_controls signoff signoff_level signoff_record signoff_timing layout_image regions_image
+.PHONY: clock_report clock_record clock_report_cases gate_se_check gate_se_check_cases scan_controls signoff signoff_level signoff_record signoff_timing layout_image regions_image floorplan_image
 
 clock_report: $(CLOCK_REPORTS)
 
@@ -154,10 +154,12 @@ scan_controls: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.spef scripts/scan_contr
 LAYOUT_IMAGE_RESOLUTION = 0.1
 
 $(IMAGE_DIR)/$(IMAGE_PREFIX)layout.png: $(IMAGE_LAYOUT)/final.def flow/layout_image.tcl
+	@rm -f $@
 	@mkdir -p $(@D) $(BUILD)
 	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(LAYOUT_IMAGE_RESOLUTION) $(IMAGE_TOOL) flow/layout_image.tcl \
 	  > $(BUILD)/$(IMAGE_PREFIX)layout_image.log 2>&1 || { tail -n 20 $(BUILD)/$(IMAGE_PREFIX)layout_image.log; exit 1; }
 	@grep -E '^(macros|spare cells|  [a-z_]+: [0-9]+ clusters)' $(BUILD)/$(IMAGE_PREFIX)layout_image.log
+	@test -s $@ || { echo "no image written: $@"; exit 1; }
 
 layout_image: $(IMAGE_DIR)/$(IMAGE_PREFIX)layout.png
 
@@ -166,12 +168,26 @@ layout_image: $(IMAGE_DIR)/$(IMAGE_PREFIX)layout.png
 REGIONS_IMAGE_RESOLUTION = 0.1
 
 $(IMAGE_DIR)/$(IMAGE_PREFIX)regions.png: $(IMAGE_LAYOUT)/final.def flow/readme_image.tcl
+	@rm -f $@
 	@mkdir -p $(@D) $(BUILD)
 	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(REGIONS_IMAGE_RESOLUTION) $(IMAGE_TOOL) flow/readme_image.tcl \
 	  > $(BUILD)/$(IMAGE_PREFIX)regions_image.log 2>&1 || { tail -n 20 $(BUILD)/$(IMAGE_PREFIX)regions_image.log; exit 1; }
 	@grep -E '^spare clusters' $(BUILD)/$(IMAGE_PREFIX)regions_image.log
+	@test -s $@ || { echo "no image written: $@"; exit 1; }
 
 regions_image: $(IMAGE_DIR)/$(IMAGE_PREFIX)regions.png
+
+# The floorplan with its grid: region guides, macros, pins, placement
+# blockages and the M6 and M9 straps
+$(IMAGE_DIR)/$(IMAGE_PREFIX)floorplan.png: $(LAYOUT_DIR)/3_pdn.def flow/floorplan_image.tcl
+	@rm -f $@
+	@mkdir -p $(@D) $(BUILD)
+	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(REGIONS_IMAGE_RESOLUTION) $(IMAGE_TOOL) flow/floorplan_image.tcl \
+	  > $(BUILD)/$(IMAGE_PREFIX)floorplan_image.log 2>&1 || { tail -n 20 $(BUILD)/$(IMAGE_PREFIX)floorplan_image.log; exit 1; }
+	@grep -E '^regions' $(BUILD)/$(IMAGE_PREFIX)floorplan_image.log
+	@test -s $@ || { echo "no image written: $@"; exit 1; }
+
+floorplan_image: $(IMAGE_DIR)/$(IMAGE_PREFIX)floorplan.png
 
 # ============================================================================
 # Sign-off

@@ -6,7 +6,13 @@ TRIAL_DIR   = $(LAYOUT_DIR)/trial
 TRIAL_LIBS  = $(LIB_FILES)
 TRIAL_IMAGE = $(IMAGE_DIR)/release_$(RELEASE)_trial_congestion.png
 
-.PHONY: trial final_paths trial_paths trial_route trial_image trial_frozen floorplan_compare floorplan_compare_cases
+# A trial routes the placed layout, and that of release 3.0, whose floorplan
+# is new, the layout after the clock trees and their repair.
+TRIAL_ROUTE_STAGE_3_0 = 7_cts
+TRIAL_ROUTE_STAGE     = $(or $(TRIAL_ROUTE_STAGE_$(RELEASE)),6_place)
+TRIAL_ROUTE_ODB       = $(LAYOUT_DIR)/$(TRIAL_ROUTE_STAGE).odb
+
+.PHONY: trial final_paths trial_paths trial_paths_cts trial_route route_classes trial_image trial_frozen floorplan_compare floorplan_compare_cases
 
 # ============================================================================
 # Paths by class
@@ -22,6 +28,18 @@ $(TRIAL_DIR)/paths.log: $(LAYOUT_DIR)/6_place.odb $(SDC_FILE) scripts/path_class
 
 trial_paths: $(TRIAL_DIR)/paths.log
 	@sed -n '/^Path classes/,/^Worst path/p' $< | sed '$$d'
+
+# The same classes after the clock trees and their repair, with the trees'
+# arrivals and estimated wires, and the credit path
+$(TRIAL_DIR)/paths_cts.log: $(LAYOUT_DIR)/7_cts.odb $(SDC_FILE) scripts/path_classes.tcl
+	@mkdir -p $(@D)
+	PATHS_LIBS='$(TRIAL_LIBS)' PATHS_ODB=$(LAYOUT_DIR)/7_cts.odb PATHS_SDC=$(SDC_FILE) PATHS_PROPAGATED=1 \
+	  PATHS_FROM='$(CREDIT_PATH_FROM)' \
+	  $(PNR) scripts/path_classes.tcl > $@.tmp 2>&1 || { tail -n 20 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+trial_paths_cts: $(TRIAL_DIR)/paths_cts.log
+	@sed -n '/^Path classes/,$$p' $<
 
 # The same classes on the routed layout, with its trees and extracted wires
 # at SS, for the runs that burn down what is left class by class, and the
@@ -41,21 +59,37 @@ final_paths: $(LAYOUT_DIR)/final_paths.log
 # Global route and usage map
 # ============================================================================
 
-$(TRIAL_DIR)/route_usage.csv: $(LAYOUT_DIR)/6_place.odb flow/groute_trial.tcl flow/route_usage.tcl
+$(TRIAL_DIR)/route_usage.csv: $(TRIAL_ROUTE_ODB) $(SDC_FILE) $(SHIFT_SDC_FILE) flow/groute_trial.tcl flow/route_layers.tcl flow/route_usage.tcl flow/corners.tcl
 	@mkdir -p $(@D)
-	TRIAL_DIR=$(TRIAL_DIR) $(PNR) flow/groute_trial.tcl > $(TRIAL_DIR)/groute.log 2>&1 \
+	TRIAL_DIR=$(TRIAL_DIR) TRIAL_ODB=$(TRIAL_ROUTE_ODB) TRIAL_TIMED=$(if $(filter 7_cts,$(TRIAL_ROUTE_STAGE)),1,0) \
+	  $(PNR) flow/groute_trial.tcl > $(TRIAL_DIR)/groute.log 2>&1 \
 	  || { tail -n 20 $(TRIAL_DIR)/groute.log; exit 1; }
 
 trial_route: $(TRIAL_DIR)/route_usage.csv
 	@grep -E '^Global route (overflows|without)' $(TRIAL_DIR)/groute.log
 
+# The first global route after the trees by layer, net class and region,
+# with the wide clock rule as built (ROUTE_WIDE_RULE_SCOPE=all) or on the
+# trunk only (trunk). It writes nothing into the layout.
+ROUTE_WIDE_RULE_SCOPE ?= all
+ROUTE_CLASSES_DIR      = $(LAYOUT_DIR)/route_classes_$(ROUTE_WIDE_RULE_SCOPE)
+
+route_classes: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/2_floorplan.def scripts/route_classes.tcl scripts/route_report.tcl flow/route_layers.tcl
+	@mkdir -p $(ROUTE_CLASSES_DIR)
+	ROUTE_ODB=$(LAYOUT_DIR)/7_cts.odb ROUTE_REPORT_DIR=$(ROUTE_CLASSES_DIR) ROUTE_WIDE_RULE_SCOPE=$(ROUTE_WIDE_RULE_SCOPE) \
+	  ROUTE_REGIONS_DEF=$(LAYOUT_DIR)/2_floorplan.def $(PNR) scripts/route_classes.tcl > $(ROUTE_CLASSES_DIR)/route.log 2>&1 \
+	  || { tail -n 20 $(ROUTE_CLASSES_DIR)/route.log; exit 1; }
+	@sed -n '/^Global route by layer/,$$p' $(ROUTE_CLASSES_DIR)/route.log
+
 # The committed usage map of the trial
-$(TRIAL_IMAGE): $(LAYOUT_DIR)/6_place.def $(TRIAL_DIR)/route_usage.csv flow/congestion_image.tcl
+$(TRIAL_IMAGE): $(TRIAL_ROUTE_ODB:.odb=.def) $(TRIAL_DIR)/route_usage.csv flow/congestion_image.tcl
+	@rm -f $@
 	IMAGE_DEF=$< IMAGE_USAGE=$(TRIAL_DIR)/route_usage.csv IMAGE_MARKERS=$(TRIAL_DIR)/congestion.rpt \
 	  IMAGE_FILE=$@ IMAGE_RESOLUTION=$(CONGESTION_IMAGE_RESOLUTION) \
 	  $(IMAGE_TOOL) flow/congestion_image.tcl > $(TRIAL_DIR)/congestion_image.log 2>&1 \
 	  || { tail -n 20 $(TRIAL_DIR)/congestion_image.log; exit 1; }
 	@grep -E '^((horizontal|vertical) layers|overflow markers|no overflow report)' $(TRIAL_DIR)/congestion_image.log
+	@test -s $@ || { echo "no image written: $@"; exit 1; }
 
 trial_image: $(TRIAL_IMAGE)
 
@@ -106,8 +140,13 @@ trial_frozen: $(LAYOUT_DIR)/6_place.def $(SIGNOFF_CONFIG)
 # Trial
 # ============================================================================
 
-# Every part runs, whatever failed before it.
-TRIAL_PARTS = floorplan_compare trial_paths trial_route trial_image slvt_share utilization early trial_frozen
+# Every part runs, whatever failed before it. Release 3.0 has a floorplan of
+# its own, so the floorplan check and the pin check stand in for the
+# comparison with the base's, and its paths are read after the trees too.
+TRIAL_PARTS_3_0 = layout_check pin_check trial_paths trial_paths_cts trial_route trial_image slvt_share \
+                  utilization early trial_frozen
+TRIAL_PARTS     = $(or $(TRIAL_PARTS_$(RELEASE)),floorplan_compare trial_paths trial_route trial_image \
+                    slvt_share utilization early trial_frozen)
 
 trial:
 	@failed=""; \

@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------------
 # ananke_rbs.toml  Sign-off configuration of the base layout, release 1.0
 # ----------------------------------------------------------------------------
-include = ["signoff/ananke_rbs.limits.toml", "signoff/ananke_rbs.common.toml"]
+include = ["signoff/ananke_rbs.limits.toml", "signoff/ananke_rbs.common.toml",
+           "signoff/ananke_rbs.bumps.toml"]
 design  = "design.json"
 
 # ---- Modes ------------------------------------------------------------------

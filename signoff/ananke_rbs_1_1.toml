@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------------
 # ananke_rbs_1_1.toml  Sign-off configuration of release 1.1, an ECO
 # ----------------------------------------------------------------------------
-include = ["signoff/ananke_rbs.limits.toml", "signoff/ananke_rbs.common.toml"]
+include = ["signoff/ananke_rbs.limits.toml", "signoff/ananke_rbs.common.toml",
+           "signoff/ananke_rbs.bumps.toml"]
 design  = "build/ananke_rbs/release_1_1/src/design.json"
 
 # ---- Modes ------------------------------------------------------------------

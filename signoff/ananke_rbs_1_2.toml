@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------------
 # ananke_rbs_1_2.toml  Sign-off configuration of release 1.2, a metal ECO
 # ----------------------------------------------------------------------------
-include = ["signoff/ananke_rbs.limits.toml", "signoff/ananke_rbs.common.toml"]
+include = ["signoff/ananke_rbs.limits.toml", "signoff/ananke_rbs.common.toml",
+           "signoff/ananke_rbs.bumps.toml"]
 design  = "build/ananke_rbs/release_1_2/src/design.json"
 
 # ---- Modes ------------------------------------------------------------------

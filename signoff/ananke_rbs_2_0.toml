@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------------
 # ananke_rbs_2_0.toml  Sign-off configuration of release 2.0, the 1 GHz grade
 # ----------------------------------------------------------------------------
-include = ["signoff/ananke_rbs_2_0.limits.toml", "signoff/ananke_rbs.common.toml"]
+include = ["signoff/ananke_rbs_2_0.limits.toml", "signoff/ananke_rbs.common.toml",
+           "signoff/ananke_rbs.bumps.toml"]
 design  = "build/ananke_rbs/release_2_0/src/design.json"
 
 # ---- Modes ------------------------------------------------------------------
