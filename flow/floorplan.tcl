@@ -423,15 +423,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The window's logic is the most wire-heavy of the block. In a shorter core
-# the placer packs every region to its one target density, so the window's
-# guide is held to WINDOW_MAX_DENSITY and the lighter regions take the rest.
-if {[info exists ::env(WINDOW_MAX_DENSITY)] && $::env(WINDOW_MAX_DENSITY) ne ""} {
-  foreach box [dict get $guides window] {
-    create_blockage -region $box -max_density $::env(WINDOW_MAX_DENSITY)
-  }
-}
-
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set taps 0

@@ -79,13 +79,14 @@ export CORE_AREA = $(CORE_AREA_$(RELEASE))
 
 # The shorter core of release 3.0 comes out of the logic between the macros.
 # Its window keeps the guide area of release 1.3, so that its horizontal
-# demand per gcell stays as low (design review R27). The FIFO RAMs stand one
-# gcell and a half above the core's edge, over a corridor free of cells for
-# the data that cross their row, and the sparse strips at the macros' inner
-# ends are halved, since those of the FIFO row and the size band would
-# otherwise cover the whole channel between them.
+# demand per gcell stays as low (design review R27). The FIFO RAMs stand
+# eight rows above the core's edge, over a corridor free of cells for the
+# data that cross their row, since over the RAMs only M6 runs east and west.
+# The sparse strips at the macros' inner ends are halved, since those of
+# the FIFO row and the size band would otherwise cover the whole channel
+# between them.
 WINDOW_GUIDE_AREA_3_0    = 4805
-FIFO_LIFT_3_0            = 1.08
+FIFO_LIFT_3_0            = 2.16
 MACRO_END_STRIP_3_0      = 6
 export WINDOW_GUIDE_AREA = $(WINDOW_GUIDE_AREA_$(RELEASE))
 export FIFO_LIFT         = $(FIFO_LIFT_$(RELEASE))
@@ -104,12 +105,6 @@ export PDN_STRAP_PITCH = 2.7
 # to the clock trunks and the buses round the macros. The drop stays under 2%.
 export PDN_M6_PITCH    = 5.4
 
-# Over the FIFO RAMs M6 is the only horizontal layer, and in the shorter
-# core of release 3.0 the FIFO data crossing their row fill it, so the M6
-# straps are left out there.
-PDN_M6_CLEAR_MASTERS_3_0    = fakeregfile_64x64
-export PDN_M6_CLEAR_MASTERS = $(PDN_M6_CLEAR_MASTERS_$(RELEASE))
-export PDN_M6_CLEAR_HALO    = 6
 
 # ============================================================================
 # Scan and placement
@@ -219,9 +214,9 @@ LAYOUT_SETTINGS = DESIGN_NAME NUM_CORES SYNTH_NETLIST_FILES SDC_FILE PLATFORM_DI
                   PLACE_SITE MAKE_TRACKS MACRO_PLACE_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
                   MACRO_CHANNEL_DENSITY MACRO_CHANNEL_MOUTH MACRO_END_STRIP TAP_CELL_NAME TAP_DISTANCE IO_PLACER_H IO_PLACER_V \
                   MIN_ROUTING_LAYER MAX_ROUTING_LAYER PDN_FEED_PITCH PDN_MESH_PITCH PDN_STRAP_PITCH PDN_M6_PITCH \
-                  WINDOW_GUIDE_AREA WINDOW_MAX_DENSITY FIFO_LIFT PDN_M6_CLEAR_MASTERS PDN_M6_CLEAR_HALO \
+                  WINDOW_GUIDE_AREA FIFO_LIFT \
                   TIELO_CELL_AND_PORT \
-                  SCAN_CHAINS_CORE SCAN_CHAINS_MC PLACE_DENSITY PLACE_ROUTABILITY_TARGET SPARES_AT_PLACEMENT SPARE_KIT_EXTRA GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CLOCK_ROOT_MUX
+                  SCAN_CHAINS_CORE SCAN_CHAINS_MC PLACE_DENSITY SPARES_AT_PLACEMENT SPARE_KIT_EXTRA GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CLOCK_ROOT_MUX
 
 define stamp
 	@mkdir -p $(@D)

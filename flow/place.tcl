@@ -149,9 +149,6 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 }
 if {$::env(GPL_ROUTABILITY_DRIVEN)} {
   lappend gpl_args -routability_driven
-  if {[info exists ::env(PLACE_ROUTABILITY_TARGET)] && $::env(PLACE_ROUTABILITY_TARGET) ne ""} {
-    lappend gpl_args -routability_target_rc_metric $::env(PLACE_ROUTABILITY_TARGET)
-  }
 }
 global_placement {*}$gpl_args
 
