@@ -43,7 +43,7 @@ if {$::env(LEAKAGE_RECOVERY)} {
   source flow/recover.tcl
   read_spef $::env(RESULTS_DIR)/final.spef
   recover_leakage [expr {$::env(RECOVERY_SETUP_FLOOR) + $::env(RECOVERY_ROUTED_MARGIN)}] \
-    $::env(RECOVERY_GUARD) $::env(RECOVERY_HOLD_FLOOR)
+    $::env(RECOVERY_GUARD) $::env(RECOVERY_HOLD_FLOOR) 1
   write_db      $::env(RESULTS_DIR)/final.odb
   write_def     $::env(RESULTS_DIR)/final.def
   write_verilog $::env(RESULTS_DIR)/final.v

@@ -122,12 +122,37 @@ proc recovery_candidates {} {
   return $cells
 }
 
+# Cells that drive a pin over its slew limit, from the timer's report
+proc recovery_slew_drivers {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    if {[get_property $pin direction] eq "output"} {
+      dict set drivers [get_property [get_property $pin instance] full_name] 1
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_property [get_property $driver instance] full_name] 1
+    }
+  }
+  return $drivers
+}
+
 # One pass moves each cell that clears the floor by the guard one step: up
 # in threshold, or down in size. Cells that then sit on a path under the
-# floor are moved back until none is left, and are not tried again.
+# floor are moved back until none is left, and are not tried again. On a
+# routed layout no repair follows, so a cell whose move drives a pin over
+# its slew limit goes back too.
 set ::recovery_refused {}
 
-proc recovery_pass {kind floor guard} {
+proc recovery_pass {kind floor guard {slew_limits 0}} {
+  set slew_misses [sta::max_slew_violation_count]
   if {$kind eq "size"} {
     set twins [recovery_smaller_twins]
   }
@@ -158,6 +183,14 @@ proc recovery_pass {kind floor guard} {
         lappend back $inst
       }
     }
+    if {$back eq {} && $slew_limits && [sta::max_slew_violation_count] > $slew_misses} {
+      set drivers [recovery_slew_drivers]
+      dict for {inst master_name} $moved {
+        if {[dict exists $drivers [$inst getName]]} {
+          lappend back $inst
+        }
+      }
+    }
     if {$back eq {}} {
       break
     }
@@ -186,12 +219,12 @@ proc recovery_flavour_counts {} {
 
 # Passes repeat while any cell moves. Hold is read after each pass at both
 # corners of both modes, and a miss stops the stage.
-proc recover_leakage {floor guard hold_floor} {
+proc recover_leakage {floor guard hold_floor {slew_limits 0}} {
   puts [format "Leakage recovery: setup floor %s ps, guard %s ps, setup %.1f ps, hold %.1f ps, cells by threshold %s" \
     $floor $guard [worst_slack -max] [worst_slack -min] [recovery_flavour_counts]]
   for {set round 1} {$round <= 3} {incr round} {
-    set kept [recovery_pass threshold $floor $guard]
-    incr kept [recovery_pass size $floor $guard]
+    set kept [recovery_pass threshold $floor $guard $slew_limits]
+    incr kept [recovery_pass size $floor $guard $slew_limits]
     set hold [worst_slack -min]
     if {$hold < $hold_floor} {
       error "leakage recovery left hold at $hold ps, under $hold_floor ps"
