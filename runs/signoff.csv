@@ -104,3 +104,24 @@ ananke_rbs_2_0,setup_slack_ns,0.032604
 ananke_rbs_2_0,synth_cells,32514
 ananke_rbs_2_0,timed_endpoints,39448
 ananke_rbs_2_0,wire_length_um,354888
+ananke_rbs_3_0,bench_cycles,12270
+ananke_rbs_3_0,bench_idle_end_ns,2368
+ananke_rbs_3_0,bench_idle_start_ns,146
+ananke_rbs_3_0,bench_long_latency_beats_per_kcycle,351
+ananke_rbs_3_0,bench_return_beats_per_kcycle,1000
+ananke_rbs_3_0,bench_row_hit_pct,78
+ananke_rbs_3_0,bench_workload_end_ns,10675
+ananke_rbs_3_0,bench_workload_start_ns,1575
+ananke_rbs_3_0,cell_area_um2,5727.02
+ananke_rbs_3_0,core_area_um2,15447.8
+ananke_rbs_3_0,die_area_um2,16628.2
+ananke_rbs_3_0,excepted_endpoints,3374
+ananke_rbs_3_0,exceptions,29
+ananke_rbs_3_0,hold_slack_ns,0.023343
+ananke_rbs_3_0,max_delays_ns,12.111
+ananke_rbs_3_0,period_ns,1.111
+ananke_rbs_3_0,power_mw,64.4563
+ananke_rbs_3_0,setup_slack_ns,0.05543
+ananke_rbs_3_0,synth_cells,29540
+ananke_rbs_3_0,timed_endpoints,40382
+ananke_rbs_3_0,wire_length_um,317767
