@@ -367,3 +367,60 @@ the following table.
      - run 034: ``make RELEASE=1_3 spare_mix``, every one of the 32 spare
        clusters holds the 14 cells of release 2.0's mix by cell and
        threshold, and a copy with one spare moved to RVT fails; closed
+
+6 Release 3.0
+=============
+
+Release 3.0 lays release 1.3 out in a die 9.72 um shorter, with the south
+edge and its pins unchanged (Ananke-RBS design plan, section 14). Two
+findings were made on the plan of its outline, and they are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R27
+     - The plan took the die ratio, about 11% more routing demand per
+       gcell. The macros keep their 4,026 um2, so the area for standard
+       cells falls 13.7% and, since only the height shrinks, the window's
+       free height above the FIFO row falls from 64.88 to 55.16 um and
+       the return region's from 50.88 to 41.16 um: about 18% and 24% more
+       horizontal demand per gcell, with release 1.3's fullest gcells
+       already at 85 to 100%. The first route after the trees of 1.3 was
+       also recorded as 8,906 edges over.
+     - high
+     - The 8,906 edges are the router's first-pass figure, and that route
+       of 1.3 ended without overflow (run 036). Macros are placed first,
+       the window's guide keeps 1.3's area, the FIFO row stands eight
+       rows up over a corridor free of cells, the sparse strips at the
+       macros' inner ends are halved, M6 and M7 keep a 15% reserve, and
+       the floorplan was frozen only on a route after the trees without
+       overflow. The window depth stays 48, since the locked bench's
+       full-window cases assume it.
+     - run 036 (the route of 1.3 by class); run 037: three floorplans,
+       3, 21 and no edges over, the third frozen; the window's horizontal
+       demand 8.92 wires per gcell against 1.3's 8.77 (1.7% over the
+       plan's target, 10% for the derived floorplan), horizontal gcells
+       over 90% 7,760 against 9,150 and none over 100%; the route after
+       repair of run 038 without overflow; closed, the 1.7% listed open
+   * - R28
+     - The stacking rule kept the size RAMs (42 um) from standing above a
+       FIFO RAM (28 um), which leaves 13.16 um (48 rows) in the shorter
+       core, although the pin channels lie beside the macros. Its
+       remedies cost the window: the band cannot move west over the queue
+       RAM, and splitting it into the window takes about 954 um2 a RAM.
+     - medium
+     - The size band stays whole along the north edge, east of the queue
+       RAM and its channel, and the FIFO RAMs stay between the ret and
+       axi R pins, below the band. The lift of the FIFO row leaves 11.0 um
+       between them, which the trial's route judges.
+     - run 037: the floorplan picture
+       (``doc/images/release_3_0_floorplan.png``) and the usage map of
+       the route after the trees, with no gcell of the channel between
+       the FIFO row and the size band full; closed

@@ -886,3 +886,98 @@ the footprint and the pins, so wires, fill and extraction stand. Repair of
 the level works to a setup margin of 40 ps so that the floor can be held.
 After both passes 7,332 of the 7,486 registers and 95% of all cells are
 RVT, and SLVT is 0.2% of the cells.
+
+14 Release 3.0
+==============
+
+Release 3.0 is release 1.3 laid out in an outline 10% smaller, for a
+derivative chip whose row of blocks is shorter. The south edge keeps its
+length, and every request, return and AXI pin keeps its layer, shape, x
+position and order, so that both neighbours abut unchanged. Only the height
+shrinks, by 36 rows (9.72 um). The sources, clocks (1.111 / 1.000 ns),
+function, leaf gates, leakage recovery and spare mix are those of release
+1.3, and the bench is the locked bench of release 1.2, whose full-window
+cases keep the window depth at 48. The level ``ananke_rbs_3_0`` is built
+from synthesis in ``build/ananke_rbs/release_3_0`` (``make RELEASE=3_0``).
+Its outline is given in the following table beside that of releases 1.x
+and 2.0.
+
+============================================  ======================  ======================
+Item                                          Releases 1.x and 2.0    Release 3.0
+============================================  ======================  ======================
+Die                                           190.08 x 97.20 um       190.08 x 87.48 um
+Die area                                      18,475.8 um2            16,628.2 um2
+Core, 2.16 um margin                          185.76 x 92.88 um       185.76 x 83.16 um
+Rows                                          344                     308
+Macros in the core                            4,026 um2, 23.3%        4,026 um2, 26.1%
+Core less macros                              13,227 um2              11,422 um2
+Utilization, floorplan basis (scan netlist)   52.6% (1.3)             58.7%
+Utilization, plan basis (placed, no spares)   53.57% (1.3)            59.79%
+============================================  ======================  ======================
+
+The targets are every target of the mission except the outline, whose die
+area the locked limits of 3.0 hold to 16,623 to 16,633 um2, and the power
+targets of release 1.3 against release 1.2, measured by the power script
+on the routed layouts of 1.2, 1.3 and 3.0 in one run. The mission's 2:1
+outline at 54% stays that of releases 1.x and 2.0: no outline 10% smaller
+can hold 54%, so 3.0 is a derivative with an outline of its own. The
+insertion delay of 3.0 is published for the derivative chip and held to
+the mission's 350 ps, 80 ps and 30 ps from the mean, not to 1.2's means.
+
+14.1 Floorplan
+--------------
+
+Routing decides this outline. The macros keep their height, so the cut
+falls on the logic between them, where release 1.3's fullest gcells are
+already near 100% (design review R27). The floorplan script places the
+macros first and derives every place from the outline, as the base's does:
+
+- The queue RAM stays on the west edge, centred on the request pins' side
+  of the core (origin 2.16, 26.93 um).
+- The size band stays whole along the north edge, east of the queue RAM
+  and its pin channel (x 18.47 to 109.35 um). Its origin is 43.296 um, the
+  nearest M4-pitch origin below the core's edge, so that the RAMs' pins
+  lie on their tracks.
+- The FIFO RAMs stay between the ret and axi R pins, whose x positions are
+  fixed (x 77.33 to 122.77 um), below the size band (R28). They stand
+  2.16 um (eight rows) above the core's south edge, over a corridor that
+  holds no cells, because over the RAMs only M6 runs east and west and
+  the FIFO data of all four RAMs cross the row. The gap between the FIFO
+  row and the size band is 11.0 um.
+- The sparse strips at the macros' inner ends are 6 um (12 um in 1.x),
+  since those of the FIFO row and of the size band would otherwise cover
+  the whole channel between them at 30% density.
+
+The region guides seed the placer. The window's guide keeps release 1.3's
+area (4,805 um2), reaching down east of the FIFO row, so that its
+horizontal demand per gcell does not rise; the axi strip keeps 24.0 um,
+more than its cells need, and the return and intake regions take the rest
+of the cut (return 3,358 um2, axi 2,112 um2, intake 1,356 um2). The clock
+pins and the root muxes stay just east of the size band on the north edge
+(x 110.3 to 111.8 um, 16 um east of the middle), where the trunk meets the
+window, the largest region. The north pins keep their x positions and
+order and move down with the edge.
+
+14.2 Power grid and bumps
+-------------------------
+
+The grid keeps the layers and pitches of section 8: M5 and M6 strap pairs
+every 2.7 and 5.4 um, M7 under the M9 straps, and the M8 and M9 mesh every
+5 um, drawn again for the shorter core. The chip's bumps keep the 40 um
+grid and the columns of the 1.x outline; two rows of each rail fit the
+shorter die, placed about its middle on crossings of their rail's M8 and M9
+straps (VDD at y 23.66 and 63.66 um, VSS at 21.16 and 61.16 um), which
+makes 10 feed points a rail instead of 15. Leaving the M6 straps out over
+the FIFO row, which would free M6 for the crossing data, raised the static
+drop to 5.85% at the FIFO RAMs, so the straps stay.
+
+14.3 Routing and timing
+-----------------------
+
+Signals stay on M2 to M7. M6 and M7 carry no pin access, so their reserve
+in global routing is 15% in 3.0 (25% on the other layers and levels). Hold
+repair on global routes works to 30 ps in 3.0, because the scan_in paths
+into leaf-gated banks lost up to 20 ps from global routes to the extracted
+layout. The floorplan was frozen on a placed trial with clock trees whose
+route ended without overflow (run 037), and the release's route after
+repair ended without overflow (run 038).
