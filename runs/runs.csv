@@ -55,3 +55,11 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 034,2026-12-25,93a45ee,signoff_full,0.0561,0,0.0077,0,0,9771,"signoff run --record of ananke_rbs_1_3: SIGNOFF PASS (29); power against 1.2 in one run: workload -27.4%, leakage -70.5%, idle 0.249 mW, ratio 2.66%; clock means +7.2/+5.9 ps clk_core and -1.3/-1.2 ps clk_mc at SS/FF; views 12/12; spare mix 32/32; SLVT 0.2%"
 035,2026-12-25,93a45ee,signoff_full,0.0561,0,0.0077,0,0,9771,"make signoff from a clean clone of 93a45ee (97.5 min): SIGNOFF PASS 28/29/29/29/29 on ananke_rbs, _1_1, _1_2, _2_0, _1_3 with every own check and clock report, the 1.3 power targets and spare mix; final DEFs f4d6f2c8, d1467653, 7beb0c35, 36666e9c, 69d8988e"
 035,2026-12-25,7396454,signoff_release,0.0561,0,0.0077,0,0,9771,"signoff run --release on each configuration: ananke_rbs PASS (29), ananke_rbs_1_1 PASS (30), ananke_rbs_1_2 PASS (30), ananke_rbs_2_0 PASS (30), ananke_rbs_1_3 PASS (30), lock, frozen, goals and record passing, nothing open; release 1.3"
+036,2026-12-26,7396454,groute,,,,0,,,"release 1.3 route after the trees read by class: the 8,906 edges are the router's first-pass figure; that route ended with 0 edges over (2.0: 2, 1.3 trial: 4); wide rule on the trunk only ended 1 edge over and was not taken"
+037,2026-12-26,abadc10,groute,,,,3,,,"release 3.0 floorplan 1 (1.x scripts at the new outline): route after the trees 3 edges over; window 9.67 horizontal wires per gcell against 1.3's 8.77"
+037,2026-12-26,abadc10,groute,,,,21,,,"release 3.0 floorplan 2 (window guide at 1.3's area, strips 6 um, M6 straps out over the FIFO row, M6/M7 reserve 15%): route after the trees 21 edges over"
+037,2026-12-26,abadc10,groute,0.0759,0,,0,,,"release 3.0 floorplan 3 (floorplan 2 with the FIFO row 2.16 um up over a cell-free corridor, M6 straps kept): route after the trees without overflow, frozen; window 8.92 wires per gcell (1.7% over 1.3); utilization 58.7% floorplan basis, 59.79% plan basis"
+038,2026-12-26,5049dfb,final,,,-0.0001,0,0,,"release 3.0 build 1 (FIFO row 1.10 um up, M6 straps out): final stage stopped on hold -0.07 ps at scan_in[6] in shift FF"
+038,2026-12-26,5049dfb,signoff_full,0.0556,0,0.0227,0,0,,"release 3.0 build 2 (hold repair on global routes to 30 ps): sign-off IR 5.85% VDD / 5.22% VSS at the FIFO RAMs, every other check passed"
+038,2026-12-26,5049dfb,signoff_full,0.0551,0,0.0232,0,0,,"release 3.0 build 3 (FIFO row 2.16 um up, M6 straps kept): sign-off electrical failed, 5 pins at 340 ps slew after routed leakage recovery"
+038,2026-12-26,a383cd5,signoff_full,0.0554,0,0.0233,0,0,16628,"signoff run --record of ananke_rbs_3_0: SIGNOFF PASS (29); final DEF 522cb165; IR 2.03%; power against 1.2 with 1.3 beside: workload -29.2%, leakage -65.2%, idle 0.262 mW, ratio 2.87%; clk_core mean 285.0/167.0 ps, clk_mc 226.6/134.0 ps at SS/FF; own checks and clock report passed"
