@@ -1,6 +1,6 @@
-=============================================================
+===============================================================
 036 The first global route after the clock trees of release 1.3
-=============================================================
+===============================================================
 
 Run 034 recorded that the first global route after the clock trees of
 release 1.3 overflowed on 8,906 gcell edges, against 4 in its placed trial
@@ -27,20 +27,17 @@ The figure of 8,906 edges is not the overflow of a route that was kept.
 The router prints it for its first pattern routes, before any rip-up and
 reroute, against the capacity less the 25% layer adjustment. Every level
 prints a figure of that size, and the route then ends within the router's
-own iterations, as the following lines of the stage logs show.
+own rounds, as the following table from the stage logs shows (the router's
+lines are in ``tools/logs/run036_first_route.txt``).
 
-::
-
-  base  GRT-9038 Overflow of the first routes: 17572 tracks on 9381 gcell edges
-        ... final congestion report: Total 0 / 0 / 0
-  2.0   GRT-9038 Overflow of the first routes: 16616 tracks on 8386 gcell edges
-        GRT-9010 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
-  1.3   GRT-9038 Overflow of the first routes: 16897 tracks on 8906 gcell edges
-        GRT-9038 Overflow: 3 tracks on 3 gcell edges, 0 edges short of tracks.
-        ... final congestion report: Total 0 / 0 / 0
-  1.3 trial (before the trees)
-        GRT-9038 Overflow of the first routes: 16423 tracks on 8423 gcell edges
-        GRT-9010 4 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks.
+====================================  ==============  =========================
+Route                                 First pass      End of the route
+====================================  ==============  =========================
+Base, after the trees                 9,381 edges     no overflow
+Release 2.0, after the trees          8,386 edges     2 edges, one track each
+Release 1.3, after the trees          8,906 edges     no overflow
+Release 1.3, placed trial             8,423 edges     4 edges, one track each
+====================================  ==============  =========================
 
 So run 034 set the first-pass figure of one route against the final
 figures of two others. Compared alike, the first global route after the
@@ -91,8 +88,8 @@ level, and the axi region east of the FIFO RAMs (x 132 to 137 um, y 24 to
 
 No setting of release 1.3 caused an overflow, so none is changed for
 release 3.0 on this account, and the wide rule stays where it is. Run
-records from here on give a route's final figure (GRT-0096 or GRT-9010)
-and name the first-pass figure as such where they give it. The usage
+records from here on give a route's final figure and name the first-pass
+figure as such where they give it. The usage
 comparison of the trial of release 3.0 (run 037) compares its route after
 the trees with the route after repair of release 1.3.
 

@@ -28,8 +28,8 @@ settings of the table below given on make's command line
 ============
 
 The floorplans and their routes after the trees are compared in the
-following table. Overflow is the router's final figure (GRT-9010), in
-gcell edges over the adjusted capacity.
+following table. Overflow is the router's figure at the end of the route,
+in gcell edges over the adjusted capacity.
 
 ====  =====================================================  ==========  ================
 FP    Settings                                               Overflow    Window wires
@@ -59,7 +59,7 @@ die margin below the FIFO RAMs (x 115 to 116 um), where the FIFO data take
 the only corridor under the row with every layer, and onto M6 at the RAMs'
 pin edges. An earlier build of FP2 also had its size RAMs half an M4 pitch
 off their tracks (origin y 43.32 um), which detailed routing refused
-(DRT-0073, 556 pins without access); the floorplan check now fails such a
+(556 pins without an access point, ``tools/logs/run036_first_route.txt``); the floorplan check now fails such a
 macro (item "macro on the M4 pitch"), as it did on that placed DEF.
 
 FP3 lifts the FIFO row by eight rows over a corridor that holds no cells,
