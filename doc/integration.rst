@@ -37,9 +37,10 @@ cell and new wires on four nets, and changes no cell, fill included.
 Ports, pins, pin order, outline, clock tree and the placement of every
 cell of release 1.0 are unchanged, as sign-off's frozen checks of releases
 1.1 and 1.2 confirm. Release 2.0, the 1 GHz grade of release 1.2 with a new
-layout on the same die and pins, is described in section 13, and release
-1.3, release 1.2 at the same clocks with leaf clock gates and leakage
-recovery on a new layout, in section 14.
+layout on the same die and pins, is described in section 13, release 1.3,
+release 1.2 at the same clocks with leaf clock gates and leakage recovery
+on a new layout, in section 14, and release 3.0, release 1.3 in a shorter
+outline of its own for a derivative chip, in section 15.
 
 Unless another run is named, every sign-off figure in these notes comes
 from run 020, the sign-off record run of the layout of release 1.1, which
@@ -1158,3 +1159,316 @@ thresholds of the mix. The scan chains keep their count, domains and
 lengths (1,012 or 1,013 flops on chains 0 to 6, 400 on chain 7), but their
 order and polarities follow the new placement, so the pattern generator
 must take them from the netlist of the 1.3 views.
+
+15 Release 3.0
+==============
+
+Release 3.0 is release 1.3 laid out again in a shorter outline of its own,
+190.08 x 87.48 um, for a derivative chip whose row of blocks is shorter
+(Ananke-RBS design plan, section 14). Its sources, netlist, function,
+ports, clocks (clk_core 1.111 ns, clk_mc 1.000 ns), leaf clock gates and
+spare mix are those of release 1.3, and its south edge abuts the same
+router and memory controller with every pin in place. It does not take the
+place of release 1.3 in the chip of the 1.x releases. The derivative chip
+has bumps of its own and balances its clock trees to the insertion delays
+of section 15.3. Section 14 describes release 1.3, and this section gives
+what differs for release 3.0 and what stays. Unless another run is named,
+its figures come from run 038, the sign-off run of ``ananke_rbs_3_0`` with
+``--record``, which gave SIGNOFF PASS with 29 checks, and from the clock
+report, own checks and views made on the same layout, whose final DEF has
+the digest 522cb165...faf1.
+
+15.1 Outline and pins
+---------------------
+
+The die is 190.08 x 87.48 um (16,628.2 um2), 9.72 um (36 rows) shorter
+than that of release 1.3. The core is 185.76 x 83.16 um inside the 2.16 um
+margin and holds 308 rows. The macros keep their sizes and sides: the
+queue RAM on the west edge, the four size RAMs along the north edge and
+the four FIFO RAMs between the ret and axi R pins. The size RAMs stand
+0.024 um below the core's north edge, the nearest origin on the M4 pitch,
+and the FIFO row stands 2.16 um (eight rows) above the core's south edge
+over a corridor that holds no cells (Ananke-RBS design plan, section 14.1).
+
+The 669 south pins are those of release 1.3, with the same layer (M5),
+shape, x position and order, so section 3.1 holds for release 3.0
+unchanged. The project's pin check holds every south pin to the final DEF
+of release 1.3 and passes 669 of 669. The 24 north pins keep their order
+and x positions and move down with the edge by 9.72 um. Each is the M5
+rectangle of 0.024 x 0.084 um of section 3.1, centred on the die's north
+edge. Their positions in the final DEF are given, west to east, in the
+following table.
+
+=======  ==========  =====  ===============  ======
+Group    Pins        Bits   x (um)           y (um)
+=======  ==========  =====  ===============  ======
+west     scan_in     0-7    3.084-9.036      87.480
+west     scan_out    0-7    9.900-15.852     87.480
+west     rst_core_n  1      16.716           87.480
+west     rst_mc_n    1      17.532           87.480
+clocks   clk_core    1      110.604          87.480
+clocks   scan_clk    1      111.084          87.480
+clocks   clk_mc      1      111.612          87.480
+control  scan_mode   1      114.012          87.480
+control  scan_en     1      115.356          87.480
+control  irq_error   1      116.700          87.480
+=======  ==========  =====  ===============  ======
+
+The x positions and the steps of the scan buses are those of section 3.2,
+and only y has changed, from 97.200 um. Sign-off's frozen check of the
+level holds the ports and the pin order against the final DEF of release
+1.3 (2 of 2 items). The abstract of the 3.0 views is 190.08 x 87.48 um,
+with 669 pins on the south edge and 24 on the north edge, all on M5.
+
+15.2 Upper grid and feed points
+-------------------------------
+
+The grid keeps the layers, widths and pitches of section 6.1, drawn again
+for the shorter core. The M9 straps run north to south at the x positions
+of release 1.3, VDD from x = 8.66 um and VSS from x = 6.16 um, one of each
+in every 5 um. The M8 straps run east to west on the same pitch, VDD from
+y = 8.66 um up to 83.66 um and VSS from y = 6.16 um up to 81.16 um, 16 of
+each against 18 in release 1.3. The M6 straps stay over the FIFO row.
+Leaving them out there freed M6 for the FIFO data that cross the row, but
+the RAMs' M5 straps then reached M6 only beyond it, and the static drop
+rose to 5.85% at the FIFO RAMs.
+
+The derivative chip's bumps keep the 40 um grid and the columns of
+section 6.1. Two rows of each rail fit the shorter die, placed about its
+middle, which makes 10 bumps a rail instead of 15. Each bump lands on a
+crossing of its own rail's M8 and M9 straps, which is the block's feed
+point. The bump sites are given in block coordinates in the following
+table, and every pairing of an x with a y of the same rail is one bump.
+They are the supply points of the sign-off configuration of release 3.0.
+
+=====  ========================================  ==============
+Rail   x (um)                                    y (um)
+=====  ========================================  ==============
+VDD    8.66, 48.66, 88.66, 128.66, 168.66        23.66, 63.66
+VSS    26.16, 66.16, 106.16, 146.16, 186.16      21.16, 61.16
+=====  ========================================  ==============
+
+The static drop at SS, with every feed point held at the ideal supply as
+in section 6.2, is given in the following table with the remainder of the
+2.5% limit (15.75 mV) for the chip.
+
+=====  ==========  ==========  ==============================  ================
+Rail   Block drop  Of 0.63 V   Worst point                     Left for chip
+=====  ==========  ==========  ==============================  ================
+VDD    12.6 mV     2.00%       FIFO RAM 2, (110.2, 18.2) um    3.2 mV (0.50%)
+VSS    12.8 mV     2.03%       FIFO RAM 1, (89.9, 18.2) um     2.9 mV (0.47%)
+=====  ==========  ==========  ==============================  ================
+
+Held to one figure for both rails, the chip's share from its supply to the
+bumps is 2.9 mV, against 3.4 mV in section 6.2. With 10 bumps a rail,
+each bump also carries more current. At 0.63 V the block's 64.46 mW
+(section 15.4) is about 102 mA, or 10.2 mA per bump on average, against
+7.2 mA in section 6.3. Each macro's power enters the drop twice, as in
+release 1.2.
+
+15.3 Clocks and insertion delay
+-------------------------------
+
+The clock pins, sources, frequencies and constraints are those of section
+5.1. Release 3.0 does not take the place of release 1.3, so its insertion
+delays are not held to those of release 1.3 or 1.2, and the derivative
+chip balances its own sinks against the figures of release 3.0. The
+insertion delays from each clock pin to the block's register and macro
+clock pins are given in the following table, in ps, as measured by the
+clock report (late arrivals of the rising edge with the 5% late derate),
+beside the means of release 1.3 (section 14.2).
+
+========  =====  ======  ======  ========  =====  ======  ====  ========
+Clock     Mode   Domain  Corner  Earliest  Mean   Latest  Skew  1.3 mean
+========  =====  ======  ======  ========  =====  ======  ====  ========
+clk_core  func   core    SS      267.4     285.0  297.6   30.2  288.4
+clk_core  func   core    FF      151.4     167.0  175.6   24.2  169.9
+clk_mc    func   mc      SS      217.9     226.6  229.1   11.2  230.1
+clk_mc    func   mc      FF      124.1     134.0  136.8   12.8  136.7
+scan_clk  shift  core    SS      272.3     289.9  302.5   30.2  292.8
+scan_clk  shift  core    FF      154.1     169.7  178.3   24.2  172.4
+scan_clk  shift  mc      SS      222.5     231.2  233.7   11.2  236.0
+scan_clk  shift  mc      FF      126.7     136.6  139.4   12.8  139.9
+========  =====  ======  ======  ========  =====  ======  ====  ========
+
+Every mean is earlier than that of release 1.3, the clk_core mean by
+3.4 ps at SS and 2.9 ps at FF, the clk_mc mean by 3.5 and 2.7 ps, and the
+means of scan_clk in shift mode by 2.7 to 4.8 ps. The skew of clk_core
+at SS is 30.2 ps against 35.6 ps in release 1.3. Both domains meet the
+limits of 350 ps of insertion and 80 ps of skew at SS in both modes
+(Ananke-RBS design plan, section 6.2). The core domain has 7,096 sinks and
+the mc domain 404, as in release 1.3, and the 312 leaf gates sit below the
+regional gates as in section 14.3. In each region the ungated sinks
+arrive 0.9 to 13.8 ps later on average than the gated ones at SS.
+
+The 984 clk_core and 308 clk_mc registers on port paths lie within
+11.4 ps of their domain's mean at SS and 10.8 ps at FF, against the limit
+of 30 ps, so the port budgets of section 7 hold when they are counted from
+the means of the table above. The worst clock-pin slew is 49.8 ps at SS,
+44.4 ps at TT and 43.9 ps at FF, against 60 ps at TT.
+
+15.4 Power
+----------
+
+The standard cells of the three releases, measured in one run of the power
+script on their routed layouts at SS with the macros left out, are given in
+the following table, in mW.
+
+===========================  ===========  ===========  ===========
+Figure                       Release 1.2  Release 1.3  Release 3.0
+===========================  ===========  ===========  ===========
+Workload                     12.90        9.37         9.13
+Registers, workload          7.43         4.30         4.28
+Clock tree, workload         3.11         2.94         2.68
+Logic, workload              2.36         2.14         2.17
+Leakage                      0.331        0.098        0.115
+Idle                         0.553        0.249        0.262
+Idle ratio                   4.29%        2.66%        2.87%
+===========================  ===========  ===========  ===========
+
+Against release 1.2 the workload power of release 3.0 is 29.2% lower and
+its leakage 65.2% lower, so release 3.0 meets the power targets of
+release 1.3 (Ananke-RBS design plan, section 13). Against release 1.3 in
+the same run, its workload power is 2.6% lower and its clock tree 8.8%
+lower, with 604 clock cells against 657. Its leakage is 18% higher,
+because leakage recovery in the shorter core kept more LVT and SLVT cells
+(SLVT leakage 0.022 against 0.007 mW). After both passes of recovery the
+cells are 277 SLVT, 2,301 LVT and 40,334 RVT, with 7,391 of the 7,486
+registers on RVT, and the SLVT share is 0.7% (0.2% in release 1.3).
+
+Sign-off's power of the whole block on the workload at SS is 64.46 mW
+against 64.7 mW for release 1.3, with 55.77 mW in the macros and block
+leakage of 1.28 mW against 1.26 mW.
+
+15.5 Timing models and views
+----------------------------
+
+``make RELEASE=3_0 views`` writes the views of the 3.0 layout into
+``build/ananke_rbs/release_3_0/views``, with the files of section 2, and
+``make RELEASE=3_0 views_check`` reads them back (12 of 12 items). Each
+model is written in a session of its own corner and holds the clock trees
+of release 3.0, so the derivative chip reads the 3.0 models and never
+those of release 1.3. The netlist timed with the views' SPEF and SDC,
+against sign-off's figures, is given in the following table, in ps.
+
+=====  ======  =======  ========  =====  ========
+Mode   Corner  Setup    Sign-off  Hold   Sign-off
+=====  ======  =======  ========  =====  ========
+func   SS      55.1     55.4      64.4   64.4
+func   TT      221.5    221.4     40.2   40.5
+func   FF      305.3    304.6     23.1   23.3
+shift  SS      4,593.7  4,594.2   57.7   58.3
+shift  TT      5,054.4  5,054.0   36.6   37.7
+shift  FF      5,307.4  5,307.7   22.6   24.3
+=====  ======  =======  ========  =====  ========
+
+In every mode and corner the views lie within 1.7 ps of sign-off, and the
+largest gap is hold in shift mode at FF. The clock-to-output times of the
+models are given in the following table, in ps. In every model the
+earliest output is axi_araddr[15] and the latest scan_out[6].
+
+=====  ======  ========  ======
+Mode   Corner  Earliest  Latest
+=====  ======  ========  ======
+func   SS      313.7     715.6
+func   FF      175.5     380.8
+shift  SS      322.0     724.1
+shift  FF      179.9     385.1
+=====  ======  ========  ======
+
+In func mode they lie 3.1 to 8.4 ps below those of release 1.3 (317.9 to
+724.0 ps at SS and 178.6 to 384.0 ps at FF). Setup at SS keeps the floor
+of +50 ps after leakage recovery, at +55.4 ps against +56.1 ps for release
+1.3.
+
+15.6 Spare cells and scan chains
+--------------------------------
+
+Release 3.0 takes its spare clusters at placement with the mix of release
+2.0 (section 13.5), and the spare mix check finds that mix in 32 of 32
+clusters. The clusters of the final DEF are given by region in the
+following table.
+
+==========  ========  =====
+Region      Clusters  Cells
+==========  ========  =====
+intake      3         42
+size_table  3         42
+window      17        238
+return      6         84
+axi         3         42
+total       32        448
+==========  ========  =====
+
+These are the counts of release 1.3, and leakage recovery leaves the
+spares alone as it does there. The 32 spare flops stand outside the scan
+chains.
+
+The scan chains keep the count, domains and lengths of section 10.2. The
+floorplan check traces them on the placed layout, and the netlist of the
+3.0 views traces to the same lengths and scan_out polarities. They are
+given in the following table.
+
+=====  ========  =====  ==================
+Chain  Domain    Flops  scan_out polarity
+=====  ========  =====  ==================
+0      clk_core  1,012  true
+1      clk_core  1,012  true
+2      clk_core  1,012  true
+3      clk_core  1,013  inverted
+4      clk_core  1,012  true
+5      clk_core  1,012  true
+6      clk_core  1,013  inverted
+7      clk_mc    400    true
+=====  ========  =====  ==================
+
+The order of the flops in each chain, and with it the polarity of each
+flop, follows the new placement. The pattern generator must therefore take
+both from the netlist of the 3.0 views and not from that of release 1.3.
+The longest chain still takes 1,013 shift cycles.
+
+15.7 What differs from release 1.3
+----------------------------------
+
+The items of release 3.0 that differ from release 1.3 are given in the
+following table.
+
+=====================================  ======================  ======================
+Item                                   Release 1.3             Release 3.0
+=====================================  ======================  ======================
+Die                                    190.08 x 97.20 um       190.08 x 87.48 um
+Die area                               18,475.8 um2            16,628.2 um2
+Core, rows                             185.76 x 92.88 um, 344  185.76 x 83.16 um, 308
+North pins, y                          97.200 um               87.480 um
+Bumps per rail                         15, in three rows       10, in two rows
+M8 straps per rail                     18                      16
+Static IR drop, worst rail             1.95%                   2.03%
+Mean insertion, func, clk_core SS/FF   288.4 / 169.9 ps        285.0 / 167.0 ps
+Mean insertion, func, clk_mc SS/FF     230.1 / 136.7 ps        226.6 / 134.0 ps
+Skew of clk_core, SS                   35.6 ps                 30.2 ps
+Standard cells, workload               9.37 mW                 9.13 mW
+Standard-cell leakage                  0.098 mW                0.115 mW (+18%)
+Block power at SS, sign-off            64.7 mW                 64.46 mW
+Setup slack, SS func                   +56.1 ps                +55.4 ps
+Hold slack, all modes and corners      +7.7 ps                 +23.3 ps
+Hold repair on global routes           20 ps                   30 ps
+Utilization, floorplan / plan basis    52.6% / 53.57%          58.7% / 59.79%
+FIFO row                               on the core's edge      2.16 um above it
+Size RAMs                              on the core's edge      0.024 um below it
+Sparse strips at macros' inner ends    12 um                   6 um
+Global-route reserve on M6 and M7      25%                     15%
+=====================================  ======================  ======================
+
+The insertion means are 2.7 to 4.8 ps earlier in every mode, domain and
+corner (section 15.3). The higher hold slack comes from hold repair on
+global routes to 30 ps, because the scan_in paths into leaf-gated banks
+lost up to 20 ps between global routes and the extracted layout. The
+window's guide keeps the area of release 1.3 (4,805 um2), and its
+horizontal demand per gcell after the clock trees is 1.7% above that of
+release 1.3 (8.92 against 8.77 wires, run 037).
+
+The sources and netlist, function, ports, pin order, south pins, clocks
+and their constraints, port budgets, leaf clock gates, leakage recovery,
+spare mix and window depth (48) are those of release 1.3. So are the
+packets, ordering rules, reset rules, scan pins and test procedure of
+sections 4 to 10, and the latencies of the interface.
