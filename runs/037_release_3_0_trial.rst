@@ -150,3 +150,10 @@ them. The pin check holds all 669 south pins to 1.3's layer, shape and x
 and the 24 north pins to their order; the north edge moved down 9.72 um.
 Utilization on the plan's basis (placed, spares left out) is 59.79%, SLVT
 0.5% of cells at placement.
+
+``make RELEASE=3_0 early`` (``signoff run --early`` on the placed DEF)
+gave SIGNOFF PARTIAL, the best verdict of an early run, with lock,
+placement (taps on their rows), sdc (22 of 22), constrained (40,382 timed
+endpoints) and exceptions (29) passing. ``make RELEASE=3_0 trial_frozen``
+ran the frozen check of the level on the placed DEF: ports and pin order
+against release 1.3's final DEF, 0 changes each.
