@@ -63,3 +63,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 038,2026-12-26,5049dfb,signoff_full,0.0556,0,0.0227,0,0,,"release 3.0 build 2 (hold repair on global routes to 30 ps): sign-off IR 5.85% VDD / 5.22% VSS at the FIFO RAMs, every other check passed"
 038,2026-12-26,5049dfb,signoff_full,0.0551,0,0.0232,0,0,,"release 3.0 build 3 (FIFO row 2.16 um up, M6 straps kept): sign-off electrical failed, 5 pins at 340 ps slew after routed leakage recovery"
 038,2026-12-26,a383cd5,signoff_full,0.0554,0,0.0233,0,0,16628,"signoff run --record of ananke_rbs_3_0: SIGNOFF PASS (29); final DEF 522cb165; IR 2.03%; power against 1.2 with 1.3 beside: workload -29.2%, leakage -65.2%, idle 0.262 mW, ratio 2.87%; clk_core mean 285.0/167.0 ps, clk_mc 226.6/134.0 ps at SS/FF; own checks and clock report passed"
+039,2026-12-26,a383cd5,signoff_full,0.0554,0,0.0233,0,0,16628,"make signoff from a clean clone of a383cd5 (131.3 min): SIGNOFF PASS 28/29/29/29/29/29 on ananke_rbs, _1_1, _1_2, _2_0, _1_3, _3_0 with every own check and clock report; final DEFs f4d6f2c8, d1467653, 7beb0c35, 36666e9c, 69d8988e and 522cb165 (3.0 equal to run 038)"
+039,2026-12-26,09f39a7,signoff_release,0.0554,0,0.0233,0,0,16628,"signoff run --release on each configuration in the project folder: ananke_rbs PASS (29), _1_1 PASS (30), _1_2 PASS (30), _2_0 PASS (30), _1_3 PASS (30), _3_0 PASS (30), lock, frozen, goals and record passing, nothing open; release 3.0 is 09f39a7; views of 3.0 12/12"
