@@ -37,12 +37,18 @@ Release  Commit     Built by                            Configuration       Sign
 1.3      7396454    the whole flow from synthesis       ``ananke_rbs_1_3``  034, 035
                     with leaf clock gates and
                     leakage recovery
-3.0      ``..``     the whole flow from synthesis on    ``ananke_rbs_3_0``  038, ``..``
+3.0      09f39a7    the whole flow from synthesis on    ``ananke_rbs_3_0``  038, 039
                     a shorter floorplan of its own
 =======  =========  ==================================  ==================  ===================
 
-At commit 93a45ee, ``make signoff`` from a clean clone with an empty build
-folder rebuilt every level and gave SIGNOFF PASS on all five
+At commit a383cd5, ``make signoff`` from a clean clone with an empty build
+folder rebuilt every level and gave SIGNOFF PASS on all six
+configurations, with the final DEFs of releases 1.0 to 1.3 and 2.0 at their
+digests and that of 3.0 equal to run 038's, and ``signoff run --release``
+then passed with nothing open on each configuration at commit 09f39a7 in
+the project folder (run 039). Before release 3.0, at commit 93a45ee, ``make
+signoff`` from a clean clone with an empty build folder rebuilt every level
+and gave SIGNOFF PASS on all five
 configurations, with the final DEFs of releases 1.0 to 1.2 and 2.0 at their
 digests and that of 1.3 equal to run 034's, and ``signoff run --release``
 then passed with nothing open on each configuration at commit 7396454 in
@@ -914,7 +920,7 @@ trial is ``doc/images/release_1_3_trial_congestion.png`` (run 033).
 7.1 Changes
 -----------
 
-Release 3.0 of the block is commit ``..``. It is release 1.3 laid out
+Release 3.0 of the block is commit 09f39a7. It is release 1.3 laid out
 again in a die of 190.08 x 87.48 um, 9.72 um shorter, for a derivative
 chip whose row of blocks is shorter (Ananke-RBS design plan, section 14).
 The south edge keeps its length and every pin on it, and the north pins
@@ -1093,17 +1099,15 @@ earlier levels that apply to it:
 7.4 Sign-off runs
 -----------------
 
-The sign-off runs of release 3.0 are given in the following table. Run
-039, the clean clone and the release run, is still to be recorded, and
-its cells are marked ``..``.
+The sign-off runs of release 3.0 are given in the following table.
 
 ===  =======  =============================================  =========================
 Run  Commit   Run                                            Result
 ===  =======  =============================================  =========================
 038  a383cd5  ``signoff run --record`` in the project        SIGNOFF PASS, 29 checks
               folder
-039  ``..``   ``make signoff`` from a clean clone            ``..``
-039  ``..``   ``signoff run --release``                      ``..``
+039  a383cd5  ``make signoff`` from a clean clone            SIGNOFF PASS, 29 checks
+039  09f39a7  ``signoff run --release``                      SIGNOFF PASS, 30 checks
 ===  =======  =============================================  =========================
 
 Run 036 read the first route of release 1.3 after the trees by class, and
