@@ -15,7 +15,9 @@ BUILD         = build/$(DESIGN)
 
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
-MACROS        = fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+# Release 4.0's read-data FIFO takes the queue RAM's macro.
+MACROS_4_0    = fakeram_256x64 fakeregfile_128x64
+MACROS        = $(or $(MACROS_$(RELEASE)),fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64)
 
 BASE_RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BASE_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -37,13 +39,15 @@ GPL_DEF       = $(LAYOUT_DIR)/5_gpl.def
 # of 1.2, laid out again from synthesis by the layout stages in a folder of
 # its own, and release 1.3 is 1.2 laid out so again with leaf clock gates and
 # leakage recovery, at the 1.x clocks. Release 3.0 is 1.3 laid out in a
-# shorter outline of its own, for a derivative chip. RELEASE selects the
+# shorter outline of its own, for a derivative chip, and release 4.0 is 1.3
+# with a read-data FIFO and credit loop of twice the depth, laid out in the
+# 1.x outline on a floorplan of its own. RELEASE selects the
 # level that synthesis, checks and sign-off work on, empty for the base.
-RELEASES           = 1_1 1_2 2_0 1_3 3_0
+RELEASES           = 1_1 1_2 2_0 1_3 3_0 4_0
 ECO_RELEASES       = 1_1 1_2
-LAID_RELEASES      = 2_0 1_3 3_0
-LOW_POWER_RELEASES = 1_3 3_0
-SIGNED_RELEASES    = 1_1 1_2 2_0 1_3 3_0
+LAID_RELEASES      = 2_0 1_3 3_0 4_0
+LOW_POWER_RELEASES = 1_3 3_0 4_0
+SIGNED_RELEASES    = 1_1 1_2 2_0 1_3 3_0 4_0
 NEWEST_RELEASE  = 1_2
 RELEASE        ?=
 
@@ -89,6 +93,7 @@ SYNTH_NETLIST = $(SYNTH_DIR)/1_synth.v
 # on port paths, whose arrival the port-register check holds to the mean.
 LEAF_GATE_CELL_1_3 = ICGx1_ASAP7_75t_L
 LEAF_GATE_CELL_3_0 = $(LEAF_GATE_CELL_1_3)
+LEAF_GATE_CELL_4_0 = $(LEAF_GATE_CELL_1_3)
 LEAF_GATE_CELL     = $(LEAF_GATE_CELL_$(RELEASE))
 LEAF_GATE_MIN_BITS = 8
 LEAF_GATE_MAX_BITS = 16
@@ -121,7 +126,7 @@ ifneq ($(filter $(LAID_RELEASES),$(RELEASE)),)
 .DEFAULT_GOAL := gds
 endif
 
-.PHONY: synth synth_1_3 place_3_0 equiv model bench bench_newest bench_2_0 latency_probe_2_0 early check
+.PHONY: synth synth_1_3 place_3_0 place_4_0 equiv model bench bench_newest bench_2_0 bench_4_0 latency_probe_2_0 early check
 
 # ============================================================================
 # Build
@@ -158,6 +163,11 @@ bench_2_0:
 latency_probe_2_0:
 	$(MAKE) --no-print-directory RELEASE=2_0 latency_probe
 
+# The bench of release 4.0, whose RTL and bench differ from 1.2's; its
+# coverage and mutants run in its sign-off
+bench_4_0:
+	$(MAKE) --no-print-directory RELEASE=4_0 bench BENCH_CHECKS=lock,design,bench
+
 # Synthesis of release 1.3, which must infer its leaf clock gates
 synth_1_3:
 	$(MAKE) --no-print-directory RELEASE=1_3 synth
@@ -168,6 +178,10 @@ synth_1_3:
 # floorplan check and early sign-off.
 place_3_0:
 	$(MAKE) --no-print-directory RELEASE=3_0 place layout_check early
+
+# So has release 4.0, in the 1.x outline.
+place_4_0:
+	$(MAKE) --no-print-directory RELEASE=4_0 place layout_check early
 
 # The base is judged after global placement, as in CI; levels laid out from
 # synthesis on their placed layouts.

@@ -17,23 +17,31 @@ PATCHES_1_2 = $(PATCHES_1_1) $(sort $(wildcard eco/release_1_2/*.patch))
 PATCHES_2_0 = $(PATCHES_1_2) $(sort $(wildcard eco/release_2_0/*.patch))
 PATCHES_1_3 = $(PATCHES_1_2) $(sort $(wildcard eco/release_1_3/*.patch))
 PATCHES_3_0 = $(PATCHES_1_3) $(sort $(wildcard eco/release_3_0/*.patch))
+PATCHES_4_0 = $(PATCHES_1_3) eco/release_2_0/01_clock_periods_bench.patch \
+              $(sort $(wildcard eco/release_4_0/*.patch))
 
 # Release 2.0 is a speed grade: its copy holds the constraints too, and its
 # design description gives every bench run the grade's clock periods in ns.
 # Release 1.3, laid out from synthesis too, copies the constraints of 1.x.
+# Release 4.0 takes the bench of release 2.0, whose benches read the clock
+# periods of the run and hold the latency probe, at the 1.x periods, and its
+# copy holds the model, which depends on the loop's depth.
 COPIED_1_1        = rtl tb
 COPIED_1_2        = rtl tb
 COPIED_2_0        = rtl tb constraints
 COPIED_1_3        = rtl tb constraints
 COPIED_3_0        = rtl tb constraints
+COPIED_4_0        = rtl tb constraints model
 CLOCK_PERIODS_2_0 = clk_core=1.0 clk_mc=0.9 scan_clk=10.0
 
-# The copy's design description names the copied files. A clock given a
+# The design description is copied with the sources, so that a release's
+# patch may change it (release 4.0: its macros and bench runs), and then
+# names the copied files. A clock given a
 # period takes it as its target, and as its period where a run toggles it,
 # and every run gets the plusarg +PORT_period_ns.
 define release_design_json
 import json, sys
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[1] + "/design.json"))
 prefix = sys.argv[1] + "/"
 design["files"] = [prefix + name for name in design["files"]]
 design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]
@@ -59,7 +67,7 @@ define release_sources
 $(2)/sources.ok: design.json $(BASE_RTL_FILES) $(wildcard tb/*.sv tb/cells/*.v) $(if $(filter constraints,$(COPIED_$(1))),$(wildcard constraints/*.sdc)) $(PATCHES_$(1))
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
-	cp -r $(COPIED_$(1)) $$(@D)
+	cp -r $(COPIED_$(1)) design.json $$(@D)
 	for patch in $(PATCHES_$(1)); do \
 	  patch -p1 --fuzz=0 --forward --no-backup-if-mismatch --quiet -d $$(@D) < $$$$patch \
 	    || { echo "$$$$patch does not apply to the sources of release $(1)"; exit 1; }; \
@@ -67,6 +75,7 @@ $(2)/sources.ok: design.json $(BASE_RTL_FILES) $(wildcard tb/*.sv tb/cells/*.v) 
 	python3 -c "$$$$release_design_json" $$(@D) $(3)
 	@echo "release $(1): $$(words $(PATCHES_$(1))) patches applied in $$(@D)"
 	touch $$@
+	$(if $(filter constraints,$(COPIED_$(1))),touch -r $$@ $$(@D)/constraints/*.sdc)
 endef
 $(foreach release,$(RELEASES),$(eval $(call release_sources,$(release),$(BUILD)/release_$(release)/src,$(CLOCK_PERIODS_$(release)))))
 
