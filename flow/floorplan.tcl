@@ -204,14 +204,33 @@ set channel [lindex $::env(MACRO_PLACE_HALO) 0]
 set density [expr {$cell_area / ($core_area - $macro_area)}]
 puts [format "Region sizing at a local density of %.1f%%" [expr {100 * $density}]]
 
+# Macros are found by their instance names, since the queue RAM and the
+# FIFO RAMs may share a master (release 4.0).
+proc macros_of {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
 proc macro_size {name} {
-  set master [[ord::get_db] findMaster $name]
+  set master [[[ord::get_db_block] findInst $name] getMaster]
   set dbu [[ord::get_db_block] getDefUnits]
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
-lassign [macro_size fakeregfile_128x64] queue_w queue_h
-lassign [macro_size fakeram_256x64]     size_w  size_h
-lassign [macro_size fakeregfile_64x64]  fifo_w  fifo_h
+
+set queue_rams [macros_of *u_queue_ram*]
+set size_rams  [macros_of *u_size_ram*]
+set fifo_rams  [macros_of *u_fifo_ram*]
+if {[llength $queue_rams] != 1 || [llength $size_rams] != 4 || [llength $fifo_rams] != 4} {
+  error "expected 1 queue RAM, 4 size RAMs and 4 FIFO RAMs"
+}
+lassign [macro_size [lindex $queue_rams 0]] queue_w queue_h
+lassign [macro_size [lindex $size_rams 0]]  size_w  size_h
+lassign [macro_size [lindex $fifo_rams 0]]  fifo_w  fifo_h
 
 # Down to a multiple of step
 proc snap {value step} {
@@ -270,22 +289,6 @@ set guides [dict create \
 # ============================================================================
 
 # Pins of every macro lie on its west edge: R0 faces them west, MY east.
-proc macros_of {master_name} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name} {
-      lappend found [$inst getName]
-    }
-  }
-  return [lsort -dictionary $found]
-}
-
-set queue_rams [macros_of fakeregfile_128x64]
-set size_rams  [macros_of fakeram_256x64]
-set fifo_rams  [macros_of fakeregfile_64x64]
-if {[llength $queue_rams] != 1 || [llength $size_rams] != 4 || [llength $fifo_rams] != 4} {
-  error "expected 1 queue RAM, 4 size RAMs and 4 FIFO RAMs"
-}
 
 # Macro origins lie on the M4 track pitch, so that their pins sit on tracks.
 set pitch_y 0.048

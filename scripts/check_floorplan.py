@@ -34,11 +34,12 @@ ASYNC_INPUTS = {"rst_core_n", "rst_mc_n"}
 
 M4_PITCH = 0.048                # um, the macros' origin grid
 
-# Kit macro, count, core edge it abuts
+# Macro role, instance name pattern, count, core edge it abuts. Roles go by
+# instance, since the queue RAM and the FIFO RAMs may share a master.
 MACROS = {
-    "fakeregfile_128x64": (1, "west"),
-    "fakeram_256x64": (4, "north"),
-    "fakeregfile_64x64": (4, "south"),
+    "queue RAM": ("*u_queue_ram*", 1, "west"),
+    "size RAMs": ("*u_size_ram*", 4, "north"),
+    "FIFO RAMs": ("*u_fifo_ram*", 4, "south"),
 }
 ALLOWED_ORIENTS = {"N": "R0", "FN": "MY"}
 
@@ -399,14 +400,12 @@ def check_macros(report, design, scan_design, masters, settings, south_lift=0.0)
     boxes = macro_boxes(design, masters)
     halo = float(settings.get("MACRO_PLACE_HALO", "nan").split()[0]) * dbu
 
-    by_master = defaultdict(list)
-    for name in boxes:
-        by_master[design["components"][name]["master"]].append(name)
-    for master, (count, edge) in MACROS.items():
-        names = by_master.get(master, [])
-        report.check(len(names) == count, f"macros {master}", f"{len(names)} placed, {count} planned")
+    for role, (pattern, count, edge) in MACROS.items():
+        names = [name for name in boxes if fnmatch.fnmatchcase(name, pattern)]
+        report.check(len(names) == count, f"macros {role}", f"{len(names)} placed, {count} planned")
         for name in names:
             component = design["components"][name]
+            master = component["master"]
             box = boxes[name]
             report.check(component["orient"] in ALLOWED_ORIENTS, "macro orientation",
                          f"{name} {component['orient']}")
@@ -519,8 +518,7 @@ def check_pins(report, design, boxes):
         report.check(False, "clock pins together", "clock pins not on the north edge")
 
     # FIFO RAMs between the ret and axi R pins
-    fifos = [box for name, box in boxes.items()
-             if design["components"][name]["master"] == "fakeregfile_64x64"]
+    fifos = [box for name, box in boxes.items() if fnmatch.fnmatchcase(name, MACROS["FIFO RAMs"][0])]
     if fifos and groups["ret"] and groups["axi R"]:
         ret_east = max(pins[n]["origin"][0] for n in groups["ret"])
         axi_west = min(pins[n]["origin"][0] for n in groups["axi R"])
