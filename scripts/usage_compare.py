@@ -13,7 +13,9 @@ that direction's layers over the sum of their capacity.
 Exit status 0 when every map and DEF was read, 2 otherwise. The script
 judges nothing; with --window-limit it also fails (exit 1) when the window's
 mean horizontal wires per gcell in the last layout are above those of the
-first. Wires count the global routes alone, so layouts whose layer reserves
+first, and with --horizontal-limit NAME the same for a region or a box.
+A box (--box) is a named rectangle of one layout, such as the channel
+between two macro rows, whose gcells are counted apart from the regions. Wires count the global routes alone, so layouts whose layer reserves
 differ compare on them, not on usage.
 """
 
@@ -88,7 +90,7 @@ def percentile(values, share):
     return ordered[min(len(ordered) - 1, int(share * len(ordered)))]
 
 
-def summarize(label, usage_path, def_path, top):
+def summarize(label, usage_path, def_path, top, named_boxes=()):
     regions = read_regions(def_path)
     cells, boxes = read_usage(usage_path)
     ratio = {direction: {} for direction in DIRECTIONS}
@@ -112,6 +114,13 @@ def summarize(label, usage_path, def_path, top):
         for key, value in values.items():
             by_region[where[key]].append(value)
             wires_by_region[where[key]].append(wires[direction][key])
+        for name, (bx0, by0, bx1, by1) in named_boxes:
+            inside = [key for key in values
+                      if bx0 <= (boxes[key][0] + boxes[key][2]) / 2 < bx1 and by0 <= (boxes[key][1] + boxes[key][3]) / 2 < by1]
+            if not inside:
+                raise Unreadable(f"{label}: no gcell in box {name}")
+            by_region[name] = [values[key] for key in inside]
+            wires_by_region[name] = [wires[direction][key] for key in inside]
         for name, region_values in by_region.items():
             region_wires = wires_by_region[name]
             summary["regions"].setdefault(name, {})[direction] = (
@@ -129,9 +138,26 @@ def main():
     parser.add_argument("--top", type=int, default=10)
     parser.add_argument("--window-limit", action="store_true",
                         help="fail if the last layout's window has more horizontal wires per gcell than the first's")
+    parser.add_argument("--box", nargs=6, action="append", default=[],
+                        metavar=("LABEL", "NAME", "X0", "Y0", "X1", "Y1"), help="a named box of one layout, in um")
+    parser.add_argument("--horizontal-limit", action="append", default=[], metavar="NAME",
+                        help="fail if the last layout has more horizontal wires per gcell in this region or box than the first")
     args = parser.parse_args()
+    named = defaultdict(list)
     try:
-        summaries = [summarize(label, usage, def_path, args.top) for label, usage, def_path in args.layout]
+        for label, name, *corners in args.box:
+            named[label].append((name, tuple(float(value) for value in corners)))
+    except ValueError as error:
+        print(f"unreadable: --box {error}")
+        print("FIGURE usage_compare unreadable")
+        return 2
+    unknown = set(named) - {label for label, _, _ in args.layout}
+    if unknown:
+        print(f"unreadable: --box for no layout {' '.join(sorted(unknown))}")
+        print("FIGURE usage_compare unreadable")
+        return 2
+    try:
+        summaries = [summarize(label, usage, def_path, args.top, named[label]) for label, usage, def_path in args.layout]
     except Unreadable as error:
         print(f"unreadable: {error}")
         print("FIGURE usage_compare unreadable")
@@ -186,7 +212,21 @@ def main():
             print(f"FAIL window horizontal wires per gcell {last[3]:.2f} over {first[3]:.2f}")
             return 1
         print(f"PASS window horizontal wires per gcell {last[3]:.2f}, at most {first[3]:.2f}")
-    return 0
+    failed = False
+    for name in args.horizontal_limit:
+        first = summaries[0]["regions"].get(name, {}).get("horizontal")
+        last = summaries[-1]["regions"].get(name, {}).get("horizontal")
+        if first is None or last is None:
+            print(f"no region or box {name} in a layout")
+            return 2
+        tag = name.replace(" ", "_")
+        print(f"FIGURE usage_{tag}_horizontal_wires {last[3]:.2f}")
+        if last[3] > first[3]:
+            print(f"FAIL {name} horizontal wires per gcell {last[3]:.2f} over {first[3]:.2f}")
+            failed = True
+        else:
+            print(f"PASS {name} horizontal wires per gcell {last[3]:.2f}, at most {first[3]:.2f}")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
