@@ -43,6 +43,12 @@ Grade  Releases     clk_core            clk_mc               scan_clk
 2.0    2.0          1.0 GHz (1.000 ns)  1.11 GHz (0.900 ns)  100 MHz (10.0 ns)
 =====  ===========  ==================  ===================  =================
 
+Release 4.0 is a derivative for a chip whose memory controller answers a
+read in up to about 100 ns. It is release 1.3, which has the function of
+release 1.2 at the clocks of grade 1.x, with the credit loop doubled, and
+its figures that depend on the depth of the loop are given beside those of
+each grade in sections 8, 10 and 11.
+
 In this document an edge is a rising edge of the named clock. A packet is
 accepted at the edge where ``req_valid`` and ``req_ready`` are both high,
 and that edge is called t0. Cycle counts are clk_core cycles unless stated
@@ -429,13 +435,16 @@ Each AR transfer is one burst of two 32-byte beats (``axi_arlen`` = 1,
 ``axi_arsize`` = 5, INCR) at a 64-byte aligned address, so no burst crosses
 a 4 KB boundary. One AR is held in the output register, and
 ``axi_arvalid`` stays high with ``axi_araddr`` stable until
-``axi_arready``. At most 32 bursts (64 beats) are outstanding, counted from
-issue in the window until the return unit takes the second beat from the
-read-data FIFO.
+``axi_arready``. At most 32 bursts (64 beats) are outstanding, or 64 bursts
+(128 beats) in release 4.0, counted from issue in the window until the
+return unit takes the second beat from the read-data FIFO. In release 4.0
+up to 64 reads can therefore be outstanding on AXI, and the controller must
+accept 64 outstanding reads.
 
 ``axi_rready`` is high in every cycle in which clk_mc is out of reset,
-because the credits guarantee room in the 64-beat read-data FIFO. The
-controller must not return more beats than the ARs it accepted ask for.
+because the credits guarantee room in the read-data FIFO of 64 beats (128
+in release 4.0). The controller must not return more beats than the ARs it
+accepted ask for.
 
 9 Ordering and collisions
 =========================
@@ -584,18 +593,33 @@ The block sustains one 64-byte burst every two clk_core cycles and one
 - ``ret_ready`` is high
 - the controller accepts an AR every two clk_core cycles on average and
   returns the first beat of a burst within the latency that section 10.3
-  gives for the grade, measured from the AR transfer
+  gives for the grade or release, measured from the AR transfer
 
 The credit loop allows 64 beats in flight, which covers 64 clk_core cycles
-per round trip. The block's own part of the loop (crossings, registers and
-synchronizers in both directions) takes at most 10 clk_core cycles plus 7
-clk_mc cycles, and the rest of the round trip is left for the controller.
-With a longer controller latency L, the return rate falls to about 64 Tc /
-(L + 10 Tc + 7 Tm) beats per cycle, where Tc and Tm are the periods of
-clk_core and clk_mc. The full rate needs clk_mc to be faster than clk_core,
-because the controller returns at most one beat per clk_mc cycle. At the
-ratio of both grades the AXI side carries 0.9 beats per clk_mc cycle, which
-leaves 10% headroom.
+per round trip. Release 4.0 doubles the loop, which then allows 128 beats
+and covers 128 cycles. The depth of the loop is given in the following
+table.
+
+=========================  ======================  =======================
+Item                       Grades 1.x and 2.0      Release 4.0
+=========================  ======================  =======================
+Read-data FIFO             64 beats                128 beats
+Credits                    64 beats, 32 bursts     128 beats, 64 bursts
+In-flight records          32                      64
+Bursts outstanding on AXI  up to 32                up to 64
+Round trip covered         64 clk_core cycles      128 clk_core cycles
+=========================  ======================  =======================
+
+The block's own part of the loop (crossings, registers and synchronizers in
+both directions) takes at most 10 clk_core cycles plus 7 clk_mc cycles in
+every release, and the rest of the round trip is left for the controller.
+With a longer controller latency L, the return rate falls to about N Tc /
+(L + 10 Tc + 7 Tm) beats per cycle, where N is the credit in beats (64, or
+128 in release 4.0) and Tc and Tm are the periods of clk_core and clk_mc.
+The full rate needs clk_mc to be faster than clk_core, because the
+controller returns at most one beat per clk_mc cycle. At the ratio of both
+grades the AXI side carries 0.9 beats per clk_mc cycle, which leaves 10%
+headroom.
 
 When ``ret_ready`` is low, the return stops, the read-data FIFO fills and
 issue stops when the credits are used. The rate then equals the fraction
@@ -605,26 +629,33 @@ of cycles with ``ret_ready`` high, once the loop has refilled.
 ---------------------
 
 The figures that depend on a clock period are given for each grade in the
-following table. Each is fixed in cycles by the section named, and the
-times follow from the periods of section 1.
+following table, and beside them those of release 4.0, which runs at the
+clocks of grade 1.x with the loop of section 10.2. Each is fixed in cycles
+by the section named, and the times follow from the periods of section 1.
 
-===============================  ======================  =======  ========  =======
-Figure                           Cycles                  Grade    Grade     Section
-                                                         1.x      2.0
-===============================  ======================  =======  ========  =======
-First tile in the window         10 clk_core             11.1 ns  10.0 ns   10.1
-Last tile of a 16-tile FETCH     25 clk_core             27.8 ns  25.0 ns   10.1
-First AR, axi_arvalid high       13 clk_core + 5 clk_mc  19.4 ns  17.5 ns   10.1
-Return rate at full load         1 beat per clk_core     28.8     32.0      10.2
-                                                         GB/s     GB/s
-Credit loop round trip           64 clk_core             71.1 ns  64.0 ns   10.2
-Block's part of the loop, worst  10 clk_core + 7 clk_mc  18.1 ns  16.3 ns   10.2
-Controller latency, full rate    54 clk_core - 7 clk_mc  53.0 ns  47.7 ns   10.2
-Return rate at L = 100 ns        formula of 10.2         0.60,    0.55,     10.2
-                                                         17.3     17.6
-                                                         GB/s     GB/s
-Minimum reset pulse              8 clk_core              8.9 ns   8.0 ns    11.1
-===============================  ======================  =======  ========  =======
+===============================  =======================  =======  ========  ========  =======
+Figure                           Cycles                   Grade    Grade     Release   Section
+                                                          1.x      2.0       4.0
+===============================  =======================  =======  ========  ========  =======
+First tile in the window         10 clk_core              11.1 ns  10.0 ns   11.1 ns   10.1
+Last tile of a 16-tile FETCH     25 clk_core              27.8 ns  25.0 ns   27.8 ns   10.1
+First AR, axi_arvalid high       13 clk_core + 5 clk_mc   19.4 ns  17.5 ns   19.4 ns   10.1
+Return rate at full load         1 beat per clk_core      28.8     32.0      28.8      10.2
+                                                          GB/s     GB/s      GB/s
+Credit loop round trip           64 clk_core,             71.1 ns  64.0 ns   142.2 ns  10.2
+                                 128 in 4.0
+Block's part of the loop, worst  10 clk_core + 7 clk_mc   18.1 ns  16.3 ns   18.1 ns   10.2
+Controller latency, full rate    54 clk_core - 7 clk_mc,  53.0 ns  47.7 ns   124.1 ns  10.2
+                                 118 clk_core - 7 clk_mc
+                                 in 4.0
+Return rate at L = 100 ns        formula of 10.2          0.60,    0.55,     1.00,     10.2
+                                                          17.3     17.6      28.8
+                                                          GB/s     GB/s      GB/s
+Return rate at L = 180 ns        formula of 10.2          0.36,    0.33,     0.72,     10.2
+                                                          10.3     10.4      20.7
+                                                          GB/s     GB/s      GB/s
+Minimum reset pulse              8 clk_core               8.9 ns   8.0 ns    8.9 ns    11.1
+===============================  =======================  =======  ========  ========  =======
 
 11 Resets
 =========
@@ -665,7 +696,13 @@ A reset pulse must last at least 8 clk_core cycles, with both clocks
 running, whether one reset or both are asserted. Section 10.3 gives the
 length in ns for each grade. The Ananke-RBS design plan derives this length
 at the clocks of grade 1.x. At those of grade 2.0 the longest case, a
-clk_core reset alone, needs 6.8 ns, so 8 clk_core cycles leave 1.2 ns. At
+clk_core reset alone, needs 6.8 ns, so 8 clk_core cycles leave 1.2 ns.
+Release 4.0 keeps the length of 8 clk_core cycles. No step of the
+derivation depends on the depth of the loop, because the wider pointers are
+still cleared at one edge and read through two flops, and the release waits
+for neither the discard nor the cut, which grow with the loop. In release
+4.0 the longest case, a clk_core reset alone, therefore needs 7.56 ns, as at
+the clocks of grade 1.x, so 8 clk_core cycles (8.89 ns) leave 1.3 ns. At
 power-up, both resets must be asserted together for at least that long.
 
 11.2 Ports during reset
@@ -705,10 +742,13 @@ read-data write pointer at 0 while mc_core_rst is active.
 
 The clk_mc side flushes the reads that are still with the controller. In
 the first clk_mc cycle of mc_core_rst it loads a discard count D with the
-number of bursts that the controller has accepted and whose second beat
-has not yet arrived, plus one if ``axi_arvalid`` is high in that cycle. An
-AR that is presented then stays valid until ``axi_arready``, as AXI
-requires, and is not counted again. While mc_core_rst is active, nothing is
+number of bursts that the controller has accepted and whose second beat has
+not yet arrived, plus one if ``axi_arvalid`` is high in that cycle. An AR
+that is presented then stays valid until ``axi_arready``, as AXI requires,
+and is not counted again. Every burst that D counts held a credit when the
+reset came, so D is at most 32 bursts, or 64 in release 4.0. A reset that
+falls in the flush of an earlier one also counts the bursts of that flush
+that are still with the controller. While mc_core_rst is active, nothing is
 read from the AR FIFO and every R beat is dropped. D counts down on the
 second beat of each burst from its first cycle on, and after mc_core_rst
 ends, R beats are dropped while D is above 0. ``axi_rready`` stays high
@@ -741,10 +781,11 @@ including bursts whose AR was still in the AR FIFO or the output register,
 leaves in issue order with ``ret_error`` = 1 and ``ret_data`` = 0, and with
 its normal ``ret_streams``, ``ret_slot``, ``ret_tile``, ``ret_beat`` and
 ``ret_last``. Beats that were already in the read-data FIFO are replaced
-by such error beats as well. The credits return as these beats leave, and
-each of them sets ``irq_error`` at its transfer (section 6.3). Every error
-beat of the cut leaves before the first beat of any burst issued after the
-release.
+by such error beats as well. The cut therefore covers up to 32 in-flight
+records and 64 error beats, or 64 records and 128 beats in release 4.0.
+The credits return as these beats leave, and each of them sets
+``irq_error`` at its transfer (section 6.3). Every error beat of the cut
+leaves before the first beat of any burst issued after the release.
 
 The window issues nothing while core_mc_rst is active. Entries that have
 not issued a burst stay and issue after the release, and so do the
@@ -857,6 +898,14 @@ and new fetches returning complete and good after it. A window entry freed
 by the issue of its last burst takes no insert in that cycle (section
 9.1), and the error beats of a clk_mc reset cut leave before any later
 beat (section 11.4).
+
+The models do not fix the depth of the credit loop. The message-flow model
+has 2 bursts of credit, 2 in-flight records, a read-data FIFO of 4 beats
+and a controller that holds up to 2 reads, so the FIFO holds two beats per
+credit and the controller no more reads than the credits, and no rule
+depends on the numbers themselves. Release 4.0 keeps these ratios with 64
+bursts of credit, 64 records, 128 beats and up to 64 reads at the
+controller, so the rules above hold for it unchanged.
 
 The models leave out the ordering of SIZE and CONFIG against FETCH, the
 row and bank policy and the 16-pass rule, AXI response and rlast errors,

@@ -24,14 +24,13 @@ PATCHES_4_0 = $(PATCHES_1_3) eco/release_2_0/01_clock_periods_bench.patch \
 # design description gives every bench run the grade's clock periods in ns.
 # Release 1.3, laid out from synthesis too, copies the constraints of 1.x.
 # Release 4.0 takes the bench of release 2.0, whose benches read the clock
-# periods of the run and hold the latency probe, at the 1.x periods, and its
-# copy holds the model, which depends on the loop's depth.
+# periods of the run and hold the latency probe, at the 1.x periods.
 COPIED_1_1        = rtl tb
 COPIED_1_2        = rtl tb
 COPIED_2_0        = rtl tb constraints
 COPIED_1_3        = rtl tb constraints
 COPIED_3_0        = rtl tb constraints
-COPIED_4_0        = rtl tb constraints model
+COPIED_4_0        = rtl tb constraints
 CLOCK_PERIODS_2_0 = clk_core=1.0 clk_mc=0.9 scan_clk=10.0
 
 # The design description is copied with the sources, so that a release's

@@ -136,7 +136,10 @@ Repair after the trees works to a 40 ps margin, and leakage recovery
 then spends the slack down to its floor, so the figures after the trees
 sit near +80 ps. The port paths inside the block after the trees take
 497.7 ps for the return ports' input and 420.9 ps for the AXI input, with
-89.2 and 92.7 ps of slack (R20's bounds are about 490 and 400 ps).
+89.2 and 92.7 ps of slack. Both lie within the budgets inside the block at
+the 900 MHz clocks of 3.0, about 580 and 490 ps (Ananke-RBS design plan,
+section 9.2). R20's bounds of about 490 and 400 ps belong to release 2.0,
+the 1 GHz grade.
 
 4 Floorplan check and early sign-off
 ====================================
