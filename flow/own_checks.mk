@@ -40,16 +40,21 @@ UTILIZATION_TARGET = $(or $(UTILIZATION_TARGET_$(RELEASE)),$(CORE_UTILIZATION))
 # of release 1.3's netlist in the shorter core (design plan, section 14).
 UTILIZATION_TARGET_3_0 = 59.8
 
+# Release 4.0 keeps the 1.x outline with a larger netlist, so its
+# utilization on the plan basis is its own figure (design review R30).
+UTILIZATION_TARGET_4_0 = 58.2
+
 # Power targets of release 1.3 against release 1.2, its base: standard-cell
 # power on the workload and leakage, both at SS, cut by these percentages.
-# Both layouts run the base's bench with its plusargs in the same windows,
-# and are timed with the same Liberty, each on its own extracted parasitics.
-# Release 1.2, an ECO, reads the base constraints.
-POWER_BASE_RELEASE  = 1_2
+# Both layouts run the locked bench of release 1.2 with the base's plusargs
+# in the same windows, and are timed with the same Liberty, each on its own
+# extracted parasitics. Release 1.2, an ECO, reads the base constraints.
+POWER_BASE_RELEASE  = $(or $(POWER_BASE_RELEASE_$(RELEASE)),1_2)
 POWER_BASE_DIR      = $(BUILD)/release_$(POWER_BASE_RELEASE)
-POWER_BASE_BENCH    = $(addprefix $(POWER_BASE_DIR)/src/,$(BASE_BENCH_FILES))
-POWER_BASE_HARNESS  = $(POWER_BASE_DIR)/src/tb/power_trace_tb.sv
-POWER_BASE_SDC      = constraints/func.sdc
+POWER_BENCH_DIR     = $(BUILD)/release_1_2/src
+POWER_BASE_BENCH    = $(addprefix $(POWER_BENCH_DIR)/,$(BASE_BENCH_FILES))
+POWER_BASE_HARNESS  = $(POWER_BENCH_DIR)/tb/power_trace_tb.sv
+POWER_BASE_SDC      = $(or $(POWER_BASE_SDC_$(RELEASE)),constraints/func.sdc)
 POWER_BASE_CLOCKS   = $(foreach clock,$(CLOCK_PERIODS_$(POWER_BASE_RELEASE)),+$(subst =,_period_ns=,$(clock)))
 POWER_BASE_PLUSARGS = $(if $(POWER_BASE_CLOCKS),--plusargs $(POWER_BASE_CLOCKS))
 POWER_BASE_LAYOUT   = --base-netlist $(POWER_BASE_DIR)/final.v --base-def $(POWER_BASE_DIR)/final.def \
@@ -69,12 +74,28 @@ POWER_BESIDE_LAYOUT      = $(if $(POWER_BESIDE_RELEASE),--beside-netlist $(POWER
 POWER_CUT           = 20
 LEAKAGE_CUT         = 25
 
+# Release 4.0 publishes its power beside release 1.3's with no cut aimed at,
+# since its deeper FIFO and credit loop add registers, and only its idle
+# ratio is judged (power_beside). The base is timed on the same kind of
+# parasitics as the level, placement estimates while the level is placed.
+# Release 4.0 has dropped one of 1.3's macros, so the comparison reads the
+# views and models of every macro.
+POWER_BASE_RELEASE_4_0 = 1_3
+POWER_BASE_SDC_4_0     = $(POWER_BASE_DIR)/src/constraints/func.sdc
+POWER_BASE_MATCHED     = --base-netlist $(POWER_BASE_DIR)/final.v --base-def $(POWER_BASE_DIR)/final.def \
+                         $(if $(SPEF),--base-spef $(POWER_BASE_DIR)/final.spef) --base-sdc $(POWER_BASE_SDC) \
+                         --base-label $(subst _,.,$(POWER_BASE_RELEASE))
+POWER_MACROS           = $(basename $(notdir $(wildcard rtl/sram_models/*.v)))
+POWER_MACRO_MODELS     = $(foreach macro,$(POWER_MACROS),rtl/sram_models/$(macro).v)
+POWER_MACRO_VIEWS      = ADDITIONAL_LEFS='$(foreach macro,$(POWER_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)' \
+                         LIB_FILES='$(SS_LIBS) $(foreach macro,$(POWER_MACROS),$(LIB_DIR)/$(macro).lib)'
+
 # ============================================================================
 # Checks
 # ============================================================================
 
 .PHONY: own_checks own_checks_cases scan_shift four_state slvt_share utilization idle_ratio power_report \
-        power_targets spare_mix
+        power_targets power_beside spare_mix leaf_gate_banks
 
 # Spare flops wait outside the chains, with open outputs, until a metal fix
 # takes one.
@@ -120,6 +141,23 @@ power_targets:
 	  $(POWER_BASE_PLUSARGS) --sim '$(SIM)' --pnr '$(PNR)' --spare-cells '$(SPARE_CELLS)' \
 	  --work $(OWN_BUILD)/power_targets --limit $(IDLE_LIMIT) --power-cut $(POWER_CUT) --leakage-cut $(LEAKAGE_CUT)
 
+# The level's layout beside its base's in the same run, with the changes
+# published and the idle ratio judged alone.
+power_beside:
+	$(POWER_MACRO_VIEWS) $(PYTHON) scripts/power_report.py --netlist $(NETLIST) --def $(DEF) \
+	  $(if $(SPEF),--spef $(SPEF)) --sdc $(SDC_FILE) --label $(POWER_LABEL) $(POWER_BASE_MATCHED) \
+	  --liberty $(CELL_LIBERTY) --macro-models $(POWER_MACRO_MODELS) --bench $(POWER_BASE_BENCH) \
+	  --harness $(POWER_BASE_HARNESS) $(POWER_BASE_PLUSARGS) --sim '$(SIM)' --pnr '$(PNR)' \
+	  --spare-cells '$(SPARE_CELLS)' --work $(OWN_BUILD)/power_beside --limit $(IDLE_LIMIT) --idle-ratio-only
+
+# Leaf clock gates of synthesis by bank: each bank of at least
+# LEAF_GATE_MIN_BITS registers sharing a load enable, gated or not, with the
+# records of the return unit counted, for a run record. It judges nothing
+# beyond reading both netlists.
+leaf_gate_banks: $(SYNTH_NETLIST)
+	$(PYTHON) scripts/leaf_gate_banks.py --netlist $(SYNTH_NETLIST) --stage $(SYNTH_HINTS)/cells.v \
+	  --except $(LEAF_GATE_EXCEPT) --min-bits $(LEAF_GATE_MIN_BITS) --count u_return.records
+
 # Spare clusters of a level laid out from synthesis hold the mix of
 # release 2.0 in every region, untouched by leakage recovery.
 SPARE_MIX_REFERENCE = $(BUILD)/release_2_0/final.def
@@ -134,6 +172,7 @@ spare_mix:
 OWN_CHECKS_2_0 = latency_probe
 OWN_CHECKS_1_3 = power_targets spare_mix
 OWN_CHECKS_3_0 = power_targets spare_mix pin_check
+OWN_CHECKS_4_0 = power_beside spare_mix latency_probe
 OWN_CHECKS     = scan_shift four_state slvt_share utilization idle_ratio gate_idle gate_se_check $(OWN_CHECKS_$(RELEASE))
 
 own_checks:
@@ -182,12 +221,21 @@ own_checks_cases:
 	  --liberty $(CELL_LIBERTY) --macro-models $(MACRO_MODELS) --bench $(BENCH_FILES) \
 	  --harness $(POWER_HARNESS) $(BENCH_PLUSARGS) --sim '$(SIM)' --pnr '$(PNR)' \
 	  --work $(CASES)/idle_ratio --limit $(IDLE_LIMIT); \
+	if [ -z "$(POWER_BASE_RELEASE_$(RELEASE))" ]; then \
 	expect_fail power_targets $(PYTHON) scripts/power_report.py --netlist $(CASES)/open_gates.v --def $(DEF) \
 	  $(if $(SPEF),--spef $(SPEF)) --sdc $(SDC_FILE) --label open_gates $(POWER_BASE_LAYOUT) \
 	  --liberty $(CELL_LIBERTY) --macro-models $(MACRO_MODELS) --bench $(POWER_BASE_BENCH) \
 	  --harness $(POWER_BASE_HARNESS) $(POWER_BASE_PLUSARGS) --sim '$(SIM)' --pnr '$(PNR)' \
 	  --spare-cells '$(SPARE_CELLS)' --work $(CASES)/power_targets --limit $(IDLE_LIMIT) \
 	  --power-cut $(POWER_CUT) --leakage-cut $(LEAKAGE_CUT); \
+	else \
+	expect_fail power_beside env $(POWER_MACRO_VIEWS) $(PYTHON) scripts/power_report.py \
+	  --netlist $(CASES)/open_gates.v --def $(DEF) $(if $(SPEF),--spef $(SPEF)) --sdc $(SDC_FILE) \
+	  --label open_gates $(POWER_BASE_MATCHED) --liberty $(CELL_LIBERTY) --macro-models $(POWER_MACRO_MODELS) \
+	  --bench $(POWER_BASE_BENCH) --harness $(POWER_BASE_HARNESS) $(POWER_BASE_PLUSARGS) --sim '$(SIM)' \
+	  --pnr '$(PNR)' --spare-cells '$(SPARE_CELLS)' --work $(CASES)/power_beside --limit $(IDLE_LIMIT) \
+	  --idle-ratio-only; \
+	fi; \
 	$(PYTHON) tests/cases/gate_se_faulty.py $(NETLIST) $(CASES)/gate_se_tied.v --fault tie || failed="$$failed gate_se_check"; \
 	expect_fail gate_se_check $(PYTHON) scripts/gate_se_check.py --netlist $(CASES)/gate_se_tied.v \
 	  --liberty $(LIB_FILES) --spare '$(SPARE_CELLS)'; \

@@ -20,8 +20,10 @@ With --base-netlist and --base-def, the base layout runs the same bench runs
 script prints both with the change and judges the targets. With
 --beside-netlist and --beside-def as well, a third layout is measured in the
 same way and shown beside the new one, which is judged against the base
-alone. Exit status 0 only if every file is read, every run passes and is
-annotated, the windows agree and, in a comparison, every target is met.
+alone. With --idle-ratio-only the comparison publishes the same figures and
+changes but judges no cut, only the new layout's idle ratio. Exit status 0
+only if every file is read, every run passes and is annotated, the windows
+agree and, in a comparison, every target judged is met.
 """
 
 import argparse
@@ -753,7 +755,6 @@ def targets(args, base, new):
     leakage_cut = -must_change("leakage", base_load["standard"]["leakage"], new_load["standard"]["leakage"])
     idle_leakage_cut = -must_change("idle leakage", base_idle["standard"]["leakage"], new_idle["standard"]["leakage"])
     idle_change = must_change("idle power", base_idle["standard"]["total"], new_idle["standard"]["total"])
-    ratio = new["idle_ratio_pct"]
     return [
         (f"Workload standard-cell power at least {args.power_cut:g}% below {base['label']}'s",
          "power_workload_cut_pct", power_cut, f"{mw(base_load['standard']['total'])} to "
@@ -766,13 +767,32 @@ def targets(args, base, new):
          "power_idle_change_pct", idle_change, f"{mw(base_idle['standard']['total'])} to "
          f"{mw(new_idle['standard']['total'])} mW, {'+' if round(idle_change, 2) > 0 else ''}"
          f"{fixed(idle_change)}%", idle_change <= 0),
-        (f"Idle ratio at most {args.limit:g}%", "power_idle_ratio_pct", ratio, f"{ratio:.2f}%",
-         ratio <= args.limit),
-    ]
+    ] + idle_ratio_target(args, new)
+
+
+def idle_ratio_target(args, new):
+    ratio = new["idle_ratio_pct"]
+    return [(f"Idle ratio at most {args.limit:g}%", "power_idle_ratio_pct", ratio, f"{ratio:.2f}%",
+             ratio <= args.limit)]
+
+
+def power_changes(base, new):
+    """Change of the new layout's standard-cell power against the base's,
+    in percent, for a comparison that judges no cut."""
+    base_load, new_load = base["runs"]["workload"], new["runs"]["workload"]
+    base_idle, new_idle = base["runs"]["idle"], new["runs"]["idle"]
+    return {
+        "power_workload_change_pct": must_change("workload power", base_load["standard"]["total"],
+                                                 new_load["standard"]["total"]),
+        "power_leakage_change_pct": must_change("leakage", base_load["standard"]["leakage"],
+                                                new_load["standard"]["leakage"]),
+        "power_idle_change_pct": must_change("idle power", base_idle["standard"]["total"],
+                                             new_idle["standard"]["total"]),
+    }
 
 
 def compare_record(args, base, new, verdicts, notes, beside=None):
-    title = f"Power of {new['label']} against {base['label']}"
+    title = f"Power of {new['label']} {'beside' if args.idle_ratio_only else 'against'} {base['label']}"
     shown = [base, new]
     layouts = "Both layouts"
     changes = "Change is new against base."
@@ -813,6 +833,9 @@ def compare_record(args, base, new, verdicts, notes, beside=None):
     if beside:
         header.append(f"Change against {beside['label']}")
     out += rst_table(header, rows) + [""]
+    if args.idle_ratio_only:
+        out += wrap(f"No cut against {base['label']} is aimed at, so the changes are published without a "
+                    f"verdict, and the only target is the idle ratio of {new['label']}.") + [""]
     out += rst_table(["Target", "Figure", "Verdict"],
                      [[name, text, "PASS" if met else "FAIL"] for name, _, _, text, met in verdicts]) + [""]
     if notes:
@@ -900,6 +923,8 @@ def main():
     parser.add_argument("--limit", type=float, default=15.0, help="idle ratio limit, percent")
     parser.add_argument("--power-cut", type=float, default=20.0, help="workload power cut aimed at, percent")
     parser.add_argument("--leakage-cut", type=float, default=25.0, help="leakage cut aimed at, percent")
+    parser.add_argument("--idle-ratio-only", action="store_true",
+                        help="in a comparison, publish the changes and judge only the idle ratio")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a step")
     args = parser.parse_args()
     compare = any((args.base_netlist, args.base_def, args.base_spef))
@@ -913,6 +938,8 @@ def main():
     verdicts = None
     result = None
     beside_result = None
+    base = new = None
+    moved = {}
     try:
         os.makedirs(args.work, exist_ok=True)
         if not args.sdc:
@@ -948,10 +975,15 @@ def main():
             new = measure(args, layout_namespace(args, args.netlist, args.def_path, args.spef, args.sdc,
                                                  os.path.join(args.work, "new")), args.label)
             notes = compare_runs(base, new, *([beside_result] if beside else []))
-            verdicts = targets(args, base, new)
+            if args.idle_ratio_only:
+                moved = power_changes(base, new)
+                verdicts = idle_ratio_target(args, new)
+            else:
+                verdicts = targets(args, base, new)
             texts = [record(args, base)] + ([record(args, beside_result)] if beside else [])
             texts += [record(args, new), compare_record(args, base, new, verdicts, notes, beside_result)]
-            with open(os.path.join(args.work, "power_targets.rst"), "w") as handle:
+            record_name = "power_beside.rst" if args.idle_ratio_only else "power_targets.rst"
+            with open(os.path.join(args.work, record_name), "w") as handle:
                 handle.write("\n\n".join(texts) + "\n")
             print()
             print("\n\n".join(texts))
@@ -962,6 +994,8 @@ def main():
         else:
             if beside:
                 raise Unreadable("a layout beside needs a comparison with a base layout")
+            if args.idle_ratio_only:
+                raise Unreadable("--idle-ratio-only needs a comparison with a base layout")
             result = measure(args, layout_namespace(args, args.netlist, args.def_path, args.spef, args.sdc,
                                                     args.work), args.label)
             text = record(args, result)
@@ -974,7 +1008,12 @@ def main():
         print(f"power_report: {error}")
         status = 1
         verdicts = verdicts if compare else None
-    if compare:
+    if compare and args.idle_ratio_only:
+        print_layout_figures(layout_figures(new))
+        print_layout_figures(layout_figures(base), "base_")
+        for name in ("power_workload_change_pct", "power_leakage_change_pct", "power_idle_change_pct"):
+            print(f"FIGURE {name} {fixed(moved[name]) if name in moved else 'unreadable'}")
+    elif compare:
         names = ("power_workload_cut_pct", "power_leakage_cut_pct", "power_idle_change_pct", "power_idle_ratio_pct")
         values = {name: value for _, name, value, _, _ in verdicts or []}
         for name in names:
