@@ -192,7 +192,8 @@ early: $(EARLY_DEF)
 
 # Every step runs, whatever failed before it, and the summary is the last
 # line of the output.
-CHECKS = bench bench_newest bench_2_0 latency_probe_2_0 synth synth_1_3 place equiv early layout_check place_3_0
+CHECKS = bench bench_newest bench_2_0 latency_probe_2_0 bench_4_0 synth synth_1_3 place equiv early layout_check place_3_0 \
+         place_4_0
 
 check:
 	@passed=0; failed=0; begin=$$(date +%s); \

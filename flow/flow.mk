@@ -75,6 +75,7 @@ export MAX_ROUTING_LAYER     = M7
 CORE_AREA_2_0 = 2.16 2.16 187.92 95.04
 CORE_AREA_1_3 = 2.16 2.16 187.92 95.04
 CORE_AREA_3_0 = 2.16 2.16 187.92 85.32
+CORE_AREA_4_0 = 2.16 2.16 187.92 95.04
 export CORE_AREA = $(CORE_AREA_$(RELEASE))
 
 # The shorter core of release 3.0 comes out of the logic between the macros.
@@ -88,6 +89,17 @@ export CORE_AREA = $(CORE_AREA_$(RELEASE))
 WINDOW_GUIDE_AREA_3_0    = 4805
 FIFO_LIFT_3_0            = 2.16
 MACRO_END_STRIP_3_0      = 6
+
+# Release 4.0's FIFO RAMs are 5.60 um taller, which narrows the channel
+# below the size band to 15.12 um once lifted, and its records take the
+# channel, where release 1.3's window spread (design review R29). It keeps
+# release 3.0's lift and window guide, with strips of 3 um over a channel
+# that is wider than 3.0's. The window's picker then packs into a dense
+# hill, so the placer spreads congested cells until its estimate stays
+# below 0.85 of the routing capacity.
+WINDOW_GUIDE_AREA_4_0    = 4805
+FIFO_LIFT_4_0            = 2.16
+MACRO_END_STRIP_4_0      = 3
 export WINDOW_GUIDE_AREA = $(WINDOW_GUIDE_AREA_$(RELEASE))
 export FIFO_LIFT         = $(FIFO_LIFT_$(RELEASE))
 
@@ -123,6 +135,8 @@ export SPARES_AT_PLACEMENT    = $(if $(filter $(LAID_RELEASES),$(RELEASE)),1,0)
 export SPARE_KIT_EXTRA        = $(if $(filter $(LAID_RELEASES),$(RELEASE)),icg0 ICGx1_ASAP7_75t_L drive0 BUFx12f_ASAP7_75t_L delay0 HB2xp67_ASAP7_75t_R)
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+GPL_ROUTABILITY_ARGS_4_0      = -routability_target_rc_metric 0.85
+export GPL_ROUTABILITY_ARGS   = $(GPL_ROUTABILITY_ARGS_$(RELEASE))
 
 # ============================================================================
 # Clock trees and repair
@@ -150,6 +164,7 @@ export HOLD_SLACK_MARGIN    = 20
 # at FF in shift mode from global routes to the extracted layout, so its
 # repair on global routes keeps 30.
 ROUTE_HOLD_SLACK_MARGIN_3_0    = 30
+ROUTE_HOLD_SLACK_MARGIN_4_0    = 30
 export ROUTE_HOLD_SLACK_MARGIN = $(or $(ROUTE_HOLD_SLACK_MARGIN_$(RELEASE)),$(HOLD_SLACK_MARGIN))
 
 # Leaf clock gates (releases 1.3 and 3.0) drive their banks directly, in LVT sizes up
@@ -184,6 +199,7 @@ export ROUTE_LAYER_ADJUSTMENT      = 0.25
 # cross the FIFO RAMs' row on M6 and turn on M7 beside it, their reserve is
 # cut to 15%.
 ROUTE_LAYER_ADJUSTMENTS_3_0    = M6:0.15 M7:0.15
+ROUTE_LAYER_ADJUSTMENTS_4_0    = M6:0.15 M7:0.15
 export ROUTE_LAYER_ADJUSTMENTS = $(ROUTE_LAYER_ADJUSTMENTS_$(RELEASE))
 export ROUTE_CONGESTION_ITERATIONS = 100
 export ANTENNA_RATIO_MARGIN        = 10
@@ -216,7 +232,8 @@ LAYOUT_SETTINGS = DESIGN_NAME NUM_CORES SYNTH_NETLIST_FILES SDC_FILE PLATFORM_DI
                   MIN_ROUTING_LAYER MAX_ROUTING_LAYER PDN_FEED_PITCH PDN_MESH_PITCH PDN_STRAP_PITCH PDN_M6_PITCH \
                   WINDOW_GUIDE_AREA FIFO_LIFT \
                   TIELO_CELL_AND_PORT \
-                  SCAN_CHAINS_CORE SCAN_CHAINS_MC PLACE_DENSITY SPARES_AT_PLACEMENT SPARE_KIT_EXTRA GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CLOCK_ROOT_MUX
+                  SCAN_CHAINS_CORE SCAN_CHAINS_MC PLACE_DENSITY SPARES_AT_PLACEMENT SPARE_KIT_EXTRA GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CLOCK_ROOT_MUX \
+                  $(if $(GPL_ROUTABILITY_ARGS),GPL_ROUTABILITY_ARGS)
 
 define stamp
 	@mkdir -p $(@D)
@@ -358,6 +375,7 @@ congestion_image: $(IMAGE_DIR)/$(IMAGE_PREFIX)congestion.png
 # utilization on the floorplan's basis (scan netlist, taps and macros), and
 # spare flops stay out of the chains on every level.
 LAYOUT_UTILIZATION_TARGET_3_0 = 58.7
+LAYOUT_UTILIZATION_TARGET_4_0 = 57.1
 LAYOUT_UTILIZATION_TARGET     = $(or $(LAYOUT_UTILIZATION_TARGET_$(RELEASE)),$(CORE_UTILIZATION))
 LAYOUT_CHECK_ARGS = --settings flow/flow.mk --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
                     --spare-cells '$(SPARE_CELLS)' \

@@ -150,6 +150,9 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 if {$::env(GPL_ROUTABILITY_DRIVEN)} {
   lappend gpl_args -routability_driven
 }
+if {[info exists ::env(GPL_ROUTABILITY_ARGS)]} {
+  lappend gpl_args {*}$::env(GPL_ROUTABILITY_ARGS)
+}
 global_placement {*}$gpl_args
 
 # ============================================================================

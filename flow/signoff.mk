@@ -43,6 +43,11 @@ CLOCK_PORT_MODES       = func
 CLOCK_MEAN_TOLERANCE_PS = 10
 CLOCK_MEAN_REF_SS_1_3   = clk_core=281.2 clk_mc=231.4
 CLOCK_MEAN_REF_FF_1_3   = clk_core=164.0 clk_mc=137.9
+
+# Release 4.0 takes the place of release 1.3, whose published insertion the
+# chip's trees are balanced to (design review R32).
+CLOCK_MEAN_REF_SS_4_0   = clk_core=288.4 clk_mc=230.1
+CLOCK_MEAN_REF_FF_4_0   = clk_core=169.9 clk_mc=136.7
 CLOCK_MEAN_REF_SS       = $(CLOCK_MEAN_REF_SS_$(RELEASE))
 CLOCK_MEAN_REF_FF       = $(CLOCK_MEAN_REF_FF_$(RELEASE))
 CLOCK_MEAN_MODES        = func

@@ -6,9 +6,10 @@ TRIAL_DIR   = $(LAYOUT_DIR)/trial
 TRIAL_LIBS  = $(LIB_FILES)
 TRIAL_IMAGE = $(IMAGE_DIR)/release_$(RELEASE)_trial_congestion.png
 
-# A trial routes the placed layout, and that of release 3.0, whose floorplan
-# is new, the layout after the clock trees and their repair.
+# A trial routes the placed layout, and those of releases 3.0 and 4.0, whose
+# floorplans are new, the layout after the clock trees and their repair.
 TRIAL_ROUTE_STAGE_3_0 = 7_cts
+TRIAL_ROUTE_STAGE_4_0 = 7_cts
 TRIAL_ROUTE_STAGE     = $(or $(TRIAL_ROUTE_STAGE_$(RELEASE)),6_place)
 TRIAL_ROUTE_ODB       = $(LAYOUT_DIR)/$(TRIAL_ROUTE_STAGE).odb
 
@@ -140,11 +141,14 @@ trial_frozen: $(LAYOUT_DIR)/6_place.def $(SIGNOFF_CONFIG)
 # Trial
 # ============================================================================
 
-# Every part runs, whatever failed before it. Release 3.0 has a floorplan of
-# its own, so the floorplan check and the pin check stand in for the
-# comparison with the base's, and its paths are read after the trees too.
+# Every part runs, whatever failed before it. Releases 3.0 and 4.0 have
+# floorplans of their own, so the floorplan check (and in 3.0 the pin check)
+# stands in for the comparison with the base's, and their paths are read
+# after the trees too.
 TRIAL_PARTS_3_0 = layout_check pin_check trial_paths trial_paths_cts trial_route trial_image slvt_share \
                   utilization early trial_frozen
+TRIAL_PARTS_4_0 = layout_check trial_paths trial_paths_cts trial_route trial_image slvt_share utilization \
+                  early trial_frozen
 TRIAL_PARTS     = $(or $(TRIAL_PARTS_$(RELEASE)),floorplan_compare trial_paths trial_route trial_image \
                     slvt_share utilization early trial_frozen)
 
