@@ -20,7 +20,15 @@ TRIAL_ROUTE_ODB       = $(LAYOUT_DIR)/$(TRIAL_ROUTE_STAGE).odb
 # ============================================================================
 
 # Setup at SS in func mode with placement parasitics and ideal clocks; the
-# derates and uncertainty are those of the constraints.
+# derates and uncertainty are those of the constraints. Release 4.0 also
+# reports the paths of its deeper loop: the records' read on the return
+# beat path, the credit test and the counts that gained a bit.
+PATH_GROUPS_4_0 = records_read u_return.record_read*/CLK u_return.pending_info*/D \
+                  credit_test {u_issue.issue_count*/CLK u_return.pop_count*/CLK} u_window.*/D \
+                  widened_counts */CLK {u_issue.issue_count*/D u_return.pop_count*/D u_axi.outstanding*/D \
+                    u_axi.discard_count*/D u_return.cut_count*/D u_return.record_write*/D u_return.record_read*/D \
+                    u_axi.fifo_pointer*/D u_axi.r_wptr_gray*/D u_return.read_pointer*/D}
+export PATHS_GROUPS = $(PATH_GROUPS_$(RELEASE))
 $(TRIAL_DIR)/paths.log: $(LAYOUT_DIR)/6_place.odb $(SDC_FILE) scripts/path_classes.tcl
 	@mkdir -p $(@D)
 	PATHS_LIBS='$(TRIAL_LIBS)' PATHS_ODB=$(LAYOUT_DIR)/6_place.odb PATHS_SDC=$(SDC_FILE) \
@@ -29,6 +37,7 @@ $(TRIAL_DIR)/paths.log: $(LAYOUT_DIR)/6_place.odb $(SDC_FILE) scripts/path_class
 
 trial_paths: $(TRIAL_DIR)/paths.log
 	@sed -n '/^Path classes/,/^Worst path/p' $< | sed '$$d'
+	@sed -n '/^Path groups/,$$p' $<
 
 # The same classes after the clock trees and their repair, with the trees'
 # arrivals and estimated wires, and the credit path
@@ -55,6 +64,7 @@ $(LAYOUT_DIR)/final_paths.log: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef 
 
 final_paths: $(LAYOUT_DIR)/final_paths.log
 	@sed -n '/^Path classes/,/^Worst path/p' $< | sed '$$d'
+	@sed -n '/^Path groups/,$$p' $<
 
 # ============================================================================
 # Global route and usage map

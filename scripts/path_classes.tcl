@@ -272,3 +272,30 @@ if {[info exists ::env(PATHS_FROM)] && $::env(PATHS_FROM) ne ""} {
   puts "Worst path from $::env(PATHS_FROM) ([llength $from] pins)"
   report_checks -path_delay max -from $from -format full_clock_expanded -fields {fanout cap slew} -digits 1
 }
+
+# ============================================================================
+# Worst slack of named groups
+# ============================================================================
+
+# PATHS_GROUPS holds triples of a label, the clock pins of the start
+# registers and the data pins of the end registers, such as the records'
+# read on the return beat path. A pattern that matches nothing fails.
+if {[info exists ::env(PATHS_GROUPS)] && $::env(PATHS_GROUPS) ne ""} {
+  puts ""
+  puts "Path groups (setup, worst path of each)"
+  puts [format "  %-28s %9s  %s" group "worst ps" "worst path"]
+  foreach {label from_pattern to_pattern} $::env(PATHS_GROUPS) {
+    set from [get_pins $from_pattern]
+    set to   [get_pins $to_pattern]
+    if {[llength $from] == 0 || [llength $to] == 0} {
+      error "path group $label: no pin matches $from_pattern or $to_pattern"
+    }
+    set path [find_timing_paths -path_delay max -from $from -to $to -group_path_count 1]
+    if {[llength $path] == 0} {
+      error "path group $label: no timed path"
+    }
+    set path [lindex $path 0]
+    puts [format "  %-28s %9.1f  %s -> %s" $label [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
