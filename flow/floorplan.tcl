@@ -308,43 +308,42 @@ if {[info exists ::env(FIFO_LIFT)] && $::env(FIFO_LIFT) ne ""} {
   set fifo_y0 [expr {$core_y0 + $pitch_y * round($::env(FIFO_LIFT) / $pitch_y)}]
 }
 # A FIFO RAM whose supply stripes end 48 nm from its pin edge (release
-# 4.0's register file) moves east by the least step that leaves no M5 track
-# over its edge pins. A via dropped on such a pin breaks the stripes' end of
-# line rule, and detailed routing cannot clear it.
-proc pin_edge_clear {x orient width} {
-  if {$orient eq "R0"} {
-    set low  [expr {$x - 0.002}]
-    set high [expr {$x + 0.026}]
-  } else {
-    set low  [expr {$x + $width - 0.026}]
-    set high [expr {$x + $width + 0.002}]
-  }
+# 4.0's register file) moves east by the least step that puts an M5 track
+# FIFO_PIN_TRACK_OFFSET outside that edge. Vias dropped nearer the edge,
+# inside the macro, break the stripes' end-of-line rule, which detailed
+# routing cannot clear.
+proc pin_track_beside {x orient width offset} {
+  set edge [expr {$orient eq "R0" ? $x - $offset : $x + $width + $offset}]
   set dbu [[ord::get_db_block] getDefUnits]
   set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
   foreach track [$grid getGridX] {
-    set track [expr {double($track) / $dbu}]
-    if {$track >= $low && $track <= $high} {
-      return 0
+    if {abs(double($track) / $dbu - $edge) < 0.0005} {
+      return 1
     }
   }
-  return 1
+  return 0
 }
 
-set x $fifo_x0
+# Each RAM keeps its slot unless the one before it stepped into it.
+set slot $fifo_x0
+set x    $fifo_x0
 foreach name $fifo_rams orient {R0 MY R0 MY} gap_after [list 0 [expr {2 * $channel}] 0 0] {
   set place_x $x
-  if {[info exists ::env(FIFO_PIN_EDGE_CLEAR)] && $::env(FIFO_PIN_EDGE_CLEAR)} {
-    for {set step 0} {$step < 12 && ![pin_edge_clear $place_x $orient $fifo_w]} {incr step} {
+  if {[info exists ::env(FIFO_PIN_TRACK_OFFSET)] && $::env(FIFO_PIN_TRACK_OFFSET) ne ""} {
+    set offset $::env(FIFO_PIN_TRACK_OFFSET)
+    for {set step 0} {$step < 12 && ![pin_track_beside $place_x $orient $fifo_w $offset]} {incr step} {
       set place_x [expr {$x + 0.004 * ($step + 1)}]
     }
-    if {![pin_edge_clear $place_x $orient $fifo_w]} {
-      error "no place near $x um leaves the pins of $name clear of M5 tracks"
+    if {![pin_track_beside $place_x $orient $fifo_w $offset]} {
+      error "no place near $x um puts an M5 track $offset um beside the pins of $name"
     }
-    puts [format "FIFO RAM %s at x %.3f um, %.3f um east of its slot" $name $place_x [expr {$place_x - $x}]]
+    puts [format "FIFO RAM %s at x %.3f um, %.3f um east of its slot" $name $place_x [expr {$place_x - $slot}]]
   }
   place_macro -macro_name $name -orientation $orient -exact -location [list $place_x $fifo_y0]
-  set x [expr {$x + $fifo_w + $gap_after}]
+  set slot [expr {$slot + $fifo_w + $gap_after}]
+  set x    [expr {max($slot, $place_x + $fifo_w)}]
 }
+set x $slot
 set fifo_x1 $x
 
 foreach inst [$block getInsts] {

@@ -88,6 +88,14 @@ set route_args [list \
   -bottom_routing_layer  $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer     $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter       $::env(ROUTE_END_ITERATION)]
+
+# A level may keep vias out of the pins above a layer (ROUTE_VIA_IN_PIN,
+# lowest and highest layer that takes them), so that macro pins on M4 are
+# reached on their own layer from beside the macro.
+if {[info exists ::env(ROUTE_VIA_IN_PIN)] && $::env(ROUTE_VIA_IN_PIN) ne ""} {
+  lassign $::env(ROUTE_VIA_IN_PIN) via_in_pin_bottom via_in_pin_top
+  lappend route_args -via_in_pin_bottom_layer $via_in_pin_bottom -via_in_pin_top_layer $via_in_pin_top
+}
 detailed_route {*}$route_args
 
 # The wide clock rule can leave a marker or two after the last round. A
