@@ -424,3 +424,107 @@ following table.
        (``doc/images/release_3_0_floorplan.png``) and the usage map of
        the route after the trees, with no gcell of the channel between
        the FIFO row and the size band full; closed
+
+7 Release 4.0
+=============
+
+Release 4.0 doubles the credit loop of release 1.3 for a chip whose memory
+controller answers a read in up to about 100 ns (Ananke-RBS design plan,
+section 15). Cases were worked through its plan against the rest of the
+plan, and five findings were made. They are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R29
+     - The release adds about 690 um2 of cells and 187 um2 of macro to the
+       1.x core, so standard cells over the core less macros rise from
+       about 39% to about 45%. The taller FIFO RAMs narrow the channel
+       below the size band from 22.88 to 17.28 um, so traffic crossing it
+       needs about 1.32 times the tracks per gcell, and the added records
+       go into the return region, among release 1.3's fullest. A trial on
+       1.3's floorplan with only the macros changed would overflow.
+     - high
+     - The regions and the channel are sized from a routing target, which
+       keeps the horizontal demand per gcell over the FIFO row and in the
+       return region no higher than in 3.0's route after the trees (run
+       037).
+       The measures of release 3.0 may be taken, and the floorplan is
+       frozen only after a trial with clock trees whose global route ends
+       without overflow.
+     - run 041: eleven variants, the frozen one with 3.0's lift and window
+       guide, strips of 3 um and the placer's spreading at 0.85, whose
+       route after the trees ends without overflow at 4.63 horizontal
+       wires per gcell over the FIFO row against 3.0's 9.15, and 6.29 in
+       the return region against 6.35; the routed layout of run 042
+       leaves one knot at the pin edge of FIFO RAM 3 (design plan, section
+       15.7), so the finding stays open until that layout routes clean
+   * - R30
+     - The plan held every target of the mission, and the floorplan check
+       holds each level to its utilization, but release 4.0 comes to
+       (5,200 + 693 + 4,213) / 17,253 = 58.6% on the plan's basis against
+       54%.
+     - medium
+     - 54% is the utilization of the base netlist in the outline fixed at
+       RTL freeze. Release 4.0 keeps that outline and publishes its own
+       utilization, and its floorplan check holds it to the 1.x die and
+       core and to that figure.
+     - run 041: the floorplan check passes 81 of 81 items with 57.1% on
+       the floorplan basis, utilization is 58.19% on the plan basis
+       (target 58.2 +- 1.5), and ``make RELEASE=4_0 layout_check_cases``
+       fails a copy with the core one row short (7 of 7 cases as
+       expected); closed
+   * - R31
+     - The rule that every counter counting bursts gains a bit also widens
+       the Gray pointers of the 8-entry AR FIFO from 4 to 5 bits, so its
+       full test fires at 16 entries. With ``axi_arready`` held low and 64
+       bursts of credit, the ninth AR overwrites entry 0. The controller
+       then receives AR 8 twice and AR 0 not at all, the beats of AR 8
+       leave under record 0's mask, and AR 0's credit does not return. Read
+       the same way, the rule also widens ``ret_beat``, a frozen port, and
+       a record's burst index.
+     - medium
+     - Only the counts whose range the loop's depth bounds are widened,
+       and they are listed (design plan, section 15.2). The AR FIFO, the
+       burst and beat indices of a tile, every port, the window's
+       per-entry fields and the 35-bit record keep their widths.
+     - run 040: the AR-held part of long_latency (``axi_arready`` low
+       while 55 bursts of credit stay free, every AR reaching the
+       controller once and in order), and the copy with the AR FIFO
+       pointers widened to 5 bits failing it with an AR for burst 9 where
+       burst 1 was due; closed
+   * - R32
+     - Release 1.3 was held within 10 ps of release 1.2's insertion and
+       4.0 within 10 ps of 1.3's, so a 4.0 at 297 ps lies 15.8 ps from
+       1.2's mean. Holding both, the overlap of the two windows, was
+       proposed.
+     - low
+     - Not taken. The chip that takes 4.0 is balanced to the insertion
+       that release 1.3 published, and release 1.2 is not in that chip,
+       so 4.0 is held to 1.3's means alone.
+     - run 042: the clock report of 4.0 beside 1.3's means passes in all
+       six modes and corners, clk_core 296.8 and 173.0 ps (+8.4 and
+       +3.1), clk_mc 235.9 and 139.5 ps (+5.8 and +2.8) at SS and FF in
+       func mode; closed
+   * - R33
+     - The plan's bound on the Gray pointers was one destination period,
+       1,111 ps for the read-data write pointer launched every 1,000 ps
+       on clk_mc. With the skew between its bits above the launch period,
+       a capture edge could see two successive changes at once and read a
+       value that is neither the old nor the new pointer.
+     - low
+     - The constraints as built already bound every pointer and held word
+       at 1,000 ps, the shorter period, and the design plan, section 9.3,
+       says so. The constraints name the pointer registers with wildcards,
+       so the 8-bit pointer of release 4.0 is held by the same bounds.
+     - run 042: sign-off's crossings check (12 of 12, with all eight bits
+       of the read-data write pointer among the 16 synchronizer
+       crossings) and timing, where those bits meet the 1,000 ps bound
+       with 643 to 814 ps to spare at SS. Run 042 is open for its routing,
+       drc and lvs checks only; closed

@@ -39,8 +39,10 @@ cell of release 1.0 are unchanged, as sign-off's frozen checks of releases
 1.1 and 1.2 confirm. Release 2.0, the 1 GHz grade of release 1.2 with a new
 layout on the same die and pins, is described in section 13, release 1.3,
 release 1.2 at the same clocks with leaf clock gates and leakage recovery
-on a new layout, in section 14, and release 3.0, release 1.3 in a shorter
-outline of its own for a derivative chip, in section 15.
+on a new layout, in section 14, release 3.0, release 1.3 in a shorter
+outline of its own for a derivative chip, in section 15, and release 4.0,
+release 1.3 with the credit loop doubled for a slower memory path, in
+section 16.
 
 Unless another run is named, every sign-off figure in these notes comes
 from run 020, the sign-off record run of the layout of release 1.1, which
@@ -1472,3 +1474,242 @@ and their constraints, port budgets, leaf clock gates, leakage recovery,
 spare mix and window depth (48) are those of release 1.3. So are the
 packets, ordering rules, reset rules, scan pins and test procedure of
 sections 4 to 10, and the latencies of the interface.
+
+16 Release 4.0
+==============
+
+Release 4.0 is release 1.3 with the credit loop doubled, for a chip whose
+memory controller answers a read in up to about 100 ns (Ananke-RBS design
+plan, section 15). Its ports, pins, pin order, die, clocks (clk_core
+1.111 ns, clk_mc 1.000 ns), packets and upper grid are those of release
+1.3, and its clock insertion delays are held to those of release 1.3, so
+it takes the place of 1.3 in such a chip without a change to the chip's
+clock trees or bumps. Section 14 describes release 1.3, and this section
+gives what differs for release 4.0 and what stays. Figures of the loop
+come from the Ananke-RBS interface specification and from run 040. Figures
+of the layout come from run 042, the sign-off run of ``ananke_rbs_4_0`` on
+the routed layout, and from the clock report and own checks made on the
+same layout. That run is open. Its routing, drc and lvs checks fail at
+one knot of FIFO RAM 3 (Ananke-RBS design plan, section 15.7), and the
+other 26 checks pass, so the figures of run 042 can still move with the
+layout.
+
+16.1 Memory controller
+----------------------
+
+The controller sees the AXI port of section 4.1 with a deeper loop behind
+it. Up to 64 reads can be outstanding on AXI, and the controller must
+accept 64 outstanding reads. ``axi_rready`` stays high whenever clk_mc is
+out of reset, because the credits guarantee room in the read-data FIFO of
+128 beats. The figures that depend on the loop are given in the following
+table beside those of release 1.3 (Ananke-RBS interface specification,
+section 10.3).
+
+==================================  ================  ================
+Figure                              Release 1.3       Release 4.0
+==================================  ================  ================
+Bursts outstanding on AXI, at most  32                64
+Read-data FIFO                      64 beats          128 beats
+Credit loop round trip              71.1 ns           142.2 ns
+Controller latency for full rate    53.0 ns           124.1 ns
+Return rate at L = 100 ns           0.60, 17.3 GB/s   1.00, 28.8 GB/s
+Return rate at L = 180 ns           0.36, 10.3 GB/s   0.72, 20.7 GB/s
+==================================  ================  ================
+
+A controller that returns the first beat within 124.1 ns of the AR
+transfer keeps the full rate of 28.8 GB/s. The bench measures 1,000 beats
+per kcycle with a controller latency of 95 to 105 clk_mc cycles, and 673
+at 180 cycles, where the formula of the interface specification gives
+718 (run 040). The first tile, the first AR and the minimum reset pulse
+of 8 clk_core cycles keep the figures of release 1.3.
+
+The reset rules of the Ananke-RBS interface specification, section 11,
+stay as they are, but with the loop full they reach twice the range of
+release 1.3. A clk_core reset alone discards up to 64 bursts (128 beats)
+that the controller returns after it, and a clk_mc reset alone cuts up to
+64 in-flight records, which leave as 128 error beats that each set
+``irq_error`` (sections 11.3 and 11.4 of the interface specification).
+The bench checks each reset with the loop full, a second clk_core reset
+inside the flush of the first among them (run 040). Run 040 lists one
+corner as open. A clk_core reset inside the flush of an earlier one, with
+a controller that holds reads for about 300 ns or more, can take the
+clk_mc side's outstanding and discard counts past 128 reads, where they
+wrap. Release 1.x has the same corner at 64 reads.
+
+16.2 Clocks and insertion delay
+-------------------------------
+
+The clock pins, sources, frequencies and constraints are those of section
+5.1. The insertion delays of release 4.0 from each clock pin to the
+block's register and macro clock pins are given in the following table
+beside the means of release 1.3 (section 14.2), in ps, as measured by the
+clock report on the layout of run 042 (late arrivals of the rising edge
+with the 5% late derate).
+
+========  =====  ======  ======  ========  =====  ======  ====  ========
+Clock     Mode   Domain  Corner  Earliest  Mean   Latest  Skew  1.3 mean
+========  =====  ======  ======  ========  =====  ======  ====  ========
+clk_core  func   core    SS      275.2     296.8  315.7   40.5  288.4
+clk_core  func   core    FF      157.9     173.0  181.6   23.7  169.9
+clk_mc    func   mc      SS      226.9     235.9  237.4   10.5  230.1
+clk_mc    func   mc      FF      132.9     139.5  141.3   8.3   136.7
+scan_clk  shift  core    SS      278.8     300.4  319.2   40.5  292.8
+scan_clk  shift  core    FF      160.0     175.1  183.7   23.7  172.4
+scan_clk  shift  mc      SS      229.6     238.7  240.2   10.5  236.0
+scan_clk  shift  mc      FF      134.7     141.3  143.1   8.3   139.9
+========  =====  ======  ======  ========  =====  ======  ====  ========
+
+The clk_core mean moves by +8.4 ps at SS and +3.1 ps at FF, and the clk_mc
+mean by +5.8 and +2.8 ps, all within the tolerance of 10 ps, so a chip
+balanced to release 1.3 can keep its trees. The means of scan_clk in shift
+mode move by +1.4 to +7.6 ps. The core domain has 8,225 sinks and the mc
+domain 472, against 7,096 and 404, and 408 leaf gates sit below the
+regional gates. Both domains meet the limits of 350 ps of insertion and
+80 ps of skew at SS in both modes, and the clock report passes in both
+modes at every corner.
+
+The 984 clk_core and 310 clk_mc registers on port paths lie within 8.3 ps
+of their domain's mean at SS and 11.1 ps at FF, against the limit of
+30 ps, so the port budgets of section 7 stand as they are. Sign-off's
+slack check passes with those budgets. The worst clock-pin slew is 49.9
+ps at SS, 41.7 ps at TT and 41.1 ps at FF, against 60 ps at TT.
+
+16.3 Power
+----------
+
+The standard cells of releases 1.3 and 4.0, measured in one run of the
+power script on their routed layouts at SS with the macros left out, are
+given in the following table, in mW (run 042).
+
+===========================  ===========  ===========  ======
+Figure                       Release 1.3  Release 4.0  Change
+===========================  ===========  ===========  ======
+Workload                     9.37         9.78         +4.4%
+Registers, workload          4.30         4.41         +2.4%
+Clock tree, workload         2.94         3.09         +5.1%
+Logic, workload              2.14         2.29         +7.3%
+Leakage                      0.098        0.116        +18.8%
+Idle                         0.249        0.265        +6.4%
+Idle ratio                   2.66%        2.71%        \-
+===========================  ===========  ===========  ======
+
+The return region gains 1,128 registers, nearly all of them records
+behind leaf gates, and its workload power rises by 20.5%, while the window
+and intake regions take slightly less than in release 1.3. Sign-off's
+power of the whole block on the workload at SS is 64.99 mW against
+64.7 mW for release 1.3, with 55.70 mW in the macros and block leakage of
+1.28 mW against 1.26 mW. At 0.63 V that is about 103 mA, or 6.9 mA per
+bump on average.
+
+The bumps and feed points are those of section 6.1. The static drop at SS,
+with every feed point held at the ideal supply, is given in the following
+table with the remainder of the 2.5% limit (15.75 mV) for the chip (run
+042).
+
+=====  ==========  ==========  ==============================  ================
+Rail   Block drop  Of 0.63 V   Worst point                     Left for chip
+=====  ==========  ==========  ==============================  ================
+VDD    9.35 mV     1.48%       FIFO RAM 2, (110.2, 21.3) um    6.40 mV (1.02%)
+VSS    9.64 mV     1.53%       FIFO RAM 1, (89.9, 20.9) um     6.11 mV (0.97%)
+=====  ==========  ==========  ==============================  ================
+
+Held to one figure for both rails, the chip's share from its supply to the
+bumps is 6.1 mV, against 3.4 mV in section 6.2. Each macro's power enters
+the drop twice, as in release 1.2.
+
+16.4 Spare cells and scan chains
+--------------------------------
+
+Release 4.0 takes its spare clusters at placement with the mix of release
+2.0 (section 13.5), and the spare mix check finds that mix in 34 of 34
+clusters. The clusters of the routed layout are given by region in the
+following table (run 042).
+
+==========  ========  =====
+Region      Clusters  Cells
+==========  ========  =====
+intake      4         56
+size_table  3         42
+window      17        238
+return      7         98
+axi         3         42
+total       34        476
+==========  ========  =====
+
+The 34 spare flops stand outside the scan chains. The chains keep their
+count and domains and are stitched as in section 10.2, but they are longer
+by the added registers. The chains traced from the netlist of run 042 are
+given in the following table.
+
+=====  ========  =====  ==================
+Chain  Domain    Flops  scan_out polarity
+=====  ========  =====  ==================
+0      clk_core  1,173  inverted
+1      clk_core  1,174  true
+2      clk_core  1,173  inverted
+3      clk_core  1,174  true
+4      clk_core  1,173  inverted
+5      clk_core  1,174  true
+6      clk_core  1,174  true
+7      clk_mc    468    true
+=====  ========  =====  ==================
+
+The 8,683 functional flops are all in chains. The scan shift check shifted
+576 bits through each of the eight chains in the simulator without a miss.
+The longest chain takes 1,174 shift cycles, 11.74 us at 100 MHz, against
+1,013 in release 1.3. The order and polarity of the flops follow the new
+placement, so the pattern generator must take them from the netlist of
+the 4.0 views. No views of release 4.0 have been written yet, since its
+layout is open.
+
+16.5 What differs from release 1.3
+----------------------------------
+
+The items of release 4.0 that differ from release 1.3 are given in the
+following table. Figures of the layout are those of run 042.
+
+=====================================  ========================  ========================
+Item                                   Release 1.3               Release 4.0
+=====================================  ========================  ========================
+FIFO RAMs                              4 x fakeregfile_64x64     4 x fakeregfile_128x64
+FIFO RAM size                          8.36 x 28.00 um           8.36 x 33.60 um
+Read-data FIFO                         64 beats                  128 beats
+Credits, in-flight records             64 beats, 32 records      128 beats, 64 records
+Bursts outstanding on AXI              up to 32                  up to 64
+Synthesized cells                      29,540                    31,705
+Registers                              7,486                     8,683
+Leaf clock gates, registers            312, 3,076                408, 4,196
+Placed cells, spares included          38,651                    44,051
+Clock sinks, core and mc               7,096 and 404             8,225 and 472
+Mean insertion, func, clk_core SS/FF   288.4 / 169.9 ps          296.8 / 173.0 ps
+Mean insertion, func, clk_mc SS/FF     230.1 / 136.7 ps          235.9 / 139.5 ps
+Skew of clk_core, SS                   35.6 ps                   40.5 ps
+Standard cells, workload               9.37 mW                   9.78 mW
+Standard-cell leakage                  0.098 mW                  0.116 mW (+18.8%)
+Block power at SS, sign-off            64.7 mW                   64.99 mW
+Static IR drop, worst rail             1.95%                     1.53%
+Setup slack, SS func                   +56.1 ps                  +52.7 ps
+Hold slack, all modes and corners      +7.7 ps                   +22.3 ps
+Hold repair on global routes           20 ps                     30 ps
+Utilization, floorplan / plan basis    52.6% / 53.57%            57.1% / 58.19%
+FIFO row                               on the core's edge        2.16 um above it
+Sparse strips at macros' inner ends    12 um                     3 um
+Global-route reserve on M6 and M7      25%                       15%
+Spare clusters                         32                        34
+Scan chains 0 to 6, chain 7            1,012 to 1,013, 400       1,173 to 1,174, 468
+=====================================  ========================  ========================
+
+The FIFO RAMs keep their slots between the ret and axi R pins, each
+stepped east by 0 to 40 nm so that an M5 track lies just outside its pin
+edge, and the row stands over a corridor that holds no cells. The queue
+RAM and the size RAMs keep the places of release 1.3.
+
+The ports, every pin with its layer, shape and position, the pin order,
+the die (190.08 x 97.20 um), the core, and the M8 and M9 straps with their
+V8 vias are those of release 1.3, so the bump sites and feed points of
+section 6 stay. Sign-off's frozen check compares the final DEF with that
+of release 1.3 for ports, pins, pin order, outline and the M8, M9 and V8
+layers, and reports no change in any of the 7 items (run 042). The clocks
+and their constraints, port budgets, packets, ordering rules, reset rules
+in cycles, scan pins and test procedure of sections 4 to 10 are those of
+release 1.3, and so are the latencies of the interface outside the loop.

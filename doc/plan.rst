@@ -981,3 +981,274 @@ into leaf-gated banks lost up to 20 ps from global routes to the extracted
 layout. The floorplan was frozen on a placed trial with clock trees whose
 route ended without overflow (run 037), and the release's route after
 repair ended without overflow (run 038).
+
+15 Release 4.0
+==============
+
+Release 4.0 is release 1.3 with the credit loop doubled, for a chip whose
+memory controller answers a read in up to about 100 ns. At that latency
+the 64 beats of release 1.3 cover only 71.1 ns of round trip and hold the
+return to 0.60 of full rate (17.3 GB/s). The clocks (1.111 / 1.000 ns),
+packets, ports, pins, pin order, die (190.08 x 97.20 um), upper power grid
+and clock insertion delay are those of release 1.3, so that 4.0 takes the
+place of 1.3 in a chip with a slower memory path. Releases 1.0 to 1.3, 2.0
+and 3.0 stay buildable with their final DEFs.
+
+The level ``ananke_rbs_4_0`` is built from synthesis in
+``build/ananke_rbs/release_4_0`` (``make RELEASE=4_0``) with the flow of
+release 1.3: leaf clock gates, leakage recovery and the spare mix of
+release 2.0. Its sources are those of release 1.3 with the three patches
+of ``eco/release_4_0`` (RTL, bench and design file). Its locked limits are
+those of grade 1.x, with the macro power of the macros that 4.0 has, 3 mW
+for each 256x64 RAM and 2 mW for each two-clock register file (22 mW in
+all, as in 1.x). ``[frozen]`` holds ports, pins, pin order, outline and
+the M8, M9 and V8 layers against the final DEF of release 1.3. The targets
+and the figures that the release reached are given in the following
+table. The figures of run 042 come from the routed layout, which is still
+open at one knot (section 15.7).
+
+=================================================  =====================  ===================  ===
+Target                                             Bound                  Release 4.0          Run
+=================================================  =====================  ===================  ===
+Workload, return beats per kcycle                  at least 1,000         1,000                040
+latency_100ns, return beats per kcycle             at least 1,000         1,000                040
+long_latency, beats per kcycle (section 10.2 of    85% of 718             673, with 64         040
+the interface specification, 128 beats)                                   bursts out
+First tile in the window (latency probe)           10 clk_core cycles     9 cycles             040
+Die area                                           18,470 to 18,480 um2   18,475.8 um2         042
+Utilization, plan basis                            58.2% +- 1.5           58.19%               041
+Mean insertion in func mode against release 1.3    within 10 ps           +2.8 to +8.4 ps      042
+Insertion and skew at SS                           350 ps and 80 ps       315.7 and 40.5 ps    042
+Port registers from their domain's mean            30 ps                  11.1 ps              042
+Setup slack at SS in func mode, after recovery     at least +50 ps        +52.7 ps             042
+Idle ratio of the standard cells                   at most 15%            2.71%                042
+=================================================  =====================  ===================  ===
+
+15.1 Credit loop
+----------------
+
+The loop's figures beside those of grades 1.x and 2.0 are given in the
+Ananke-RBS interface specification, sections 10.2 and 10.3. The read-data
+FIFO holds 128 beats in four fakeregfile_128x64 two-clock register files
+(8.36 x 33.60 um), the macro of the queue RAM, in place of the four 64x64
+files. The credits allow 128 beats (64 bursts) in flight, the return
+region holds 64 in-flight records of 35 bits, and the axi region holds 128
+per-beat error flags, both in flops. The FIFO pointers have 8 bits with
+the wrap bit. The block's own part of the loop is unchanged (section 9.5),
+so the round trip of 128 clk_core cycles (142.2 ns) keeps the full rate
+while the controller answers within 124.1 ns, and the rate is 1.00 at a
+controller latency of 100 ns and 0.72 at 180 ns.
+
+A 64x64 register file for the records was weighed and not taken. The
+return unit would then need the head record fetched ahead of each beat, a
+new hazard on the return path that the released bench has not exercised,
+to save about 3% of the core.
+
+15.2 Widths
+-----------
+
+Only the counts whose range the loop's depth bounds gain a bit (design
+review R31). They are given in the following table.
+
+=============================================  ========  ========
+Count                                          1.3 bits  4.0 bits
+=============================================  ========  ========
+Issue count, pop count, credit test            6         7
+AXI outstanding and discard counts             6         7
+Return cut count                               6         7
+Record write and read pointers                 6         7
+Error-flag index                               6         7
+Read-data FIFO pointers and synchronizers      7         8
+=============================================  ========  ========
+
+Every other width stays that of release 1.3, because its range does not
+depend on the loop: the 8-entry AR crossing FIFO with its 4-bit Gray
+pointers and held words, the burst and beat indices of a tile, every port
+(``ret_beat`` among them), the window's per-entry fields and the 35-bit
+record. Synthesis gives 31,705 cells and 8,683 registers against 29,540
+and 7,486 for release 1.3, with 408 leaf clock gates against 312. All
+2,240 record registers sit behind 192 leaf gates of 11 or 12 registers,
+three to a record (run 040).
+
+15.3 Bench
+----------
+
+The bench is that of release 1.2 with the period patch of release 2.0 and
+a patch of release 4.0, which gives the loop's depth as one constant of
+128 beats and 64 bursts. The long_latency run expects the rate of the
+interface specification, section 10.2, at 128 beats (718 beats per
+kcycle at 180 clk_mc cycles, of which it accepts 85%) and fails if the
+outstanding bursts do not reach 64. The new run latency_100ns measures as
+the workload does, with the controller's latency drawn uniformly from 95
+to 105 clk_mc cycles, and must give 1,000 beats per kcycle, a goal of the
+level's configuration. Sign-off allows twelve runs, so idle and latency
+share one run. The loop's new limits are parts of released runs: the AR
+held by ``axi_arready`` with the credits free, each reset with the loop
+full, error beats at FIFO indices 64 to 127, eight pointer wraps and the
+FIFO filled to 128 beats.
+
+The bench passes 17 of 17 items on the RTL of release 4.0, with 100% of
+lines and branches covered and 28 of 30 mutants caught (control 20 of 20).
+On the RTL of release 1.3 it gives 629 beats per kcycle in latency_100ns
+and 351 in long_latency, with 32 bursts out. Each new part was seen to
+fail on a planted fault (run 040).
+
+15.4 Floorplan
+--------------
+
+The floorplan keeps the die, core and macro places of release 1.3, except
+the FIFO row, whose RAMs are 5.60 um taller. Standard cells then take 44%
+of the core less macros against 38%, and the channel between the FIFO
+row and the size band narrows from 22.88 to 17.28 um (design review R29).
+The regions and the channel were therefore sized from a routing target,
+the horizontal demand per gcell over the FIFO row and in the return region
+no higher than in release 3.0's route after the trees (run 037). The
+floorplan was frozen on the placed trial of run 041, after eleven
+variants, with the following measures:
+
+- The FIFO row stands 2.16 um (eight rows) above the core's south edge
+  over a corridor that holds no cells, as in release 3.0, which leaves
+  15.12 um between the row and the size band.
+- The window's guide keeps the area of releases 1.3 and 3.0 (4,805 um2).
+  A larger guide stretched the window's own nets across its middle.
+- The sparse strips at the macros' inner ends are 3 um (12 um in 1.3, 6 um
+  in 3.0), which gives part of the channel back to the return region.
+- M6 and M7 keep a 15% reserve in global routing, and hold repair on global
+  routes works to 30 ps, as in release 3.0.
+- The placer spreads congested cells until its routing estimate stays
+  under 0.85 of the routing capacity, which flattens the hill that the
+  picker otherwise forms in the window.
+- Each FIFO RAM steps east by the least multiple of 4 nm that puts an M5
+  track 4 nm outside its pin edge (16, 40, 0 and 24 nm for RAMs 0 to 3),
+  and detailed routing keeps vias out of pins above M3.
+
+The last measure is needed because the 128x64 register file runs its M4
+supply stripes to 48 nm from its pin edge, where the 64x64 file stops them
+at 96 nm. In the first detailed route the router dropped vias inside the
+macro wherever an M5 track lay over the pins, and the stripes' end-of-line
+and spacing rules gave 645 violations. With both parts of the measure the
+pins are reached on M4 from outside the edge.
+
+The outline and utilization are given in the following table beside those
+of release 1.3.
+
+============================================  ======================  ======================
+Item                                          Release 1.3             Release 4.0
+============================================  ======================  ======================
+Die                                           190.08 x 97.20 um       190.08 x 97.20 um
+Core, rows                                    185.76 x 92.88 um, 344  185.76 x 92.88 um, 344
+FIFO RAMs                                     4 x 8.36 x 28.00 um     4 x 8.36 x 33.60 um
+Macros in the core                            4,026 um2, 23.3%        4,213 um2, 24.4%
+Core less macros                              13,227 um2              13,040 um2
+Standard cells over core less macros          38%                     44%
+Channel below the size band                   22.88 um                15.12 um
+Utilization, floorplan basis (scan netlist)   52.6%                   57.1%
+Utilization, plan basis (placed, no spares)   53.57%                  58.19%
+============================================  ======================  ======================
+
+The mission's 54% is the utilization of the base netlist in the outline
+fixed at RTL freeze (section 11). Release 4.0 keeps that outline, so its
+utilization is published as a figure of its own, and its floorplan check
+holds the 1.x die and core and 57.1% on the floorplan basis (design review
+R30).
+
+15.5 Routing
+------------
+
+The routes after the trees of releases 1.3, 3.0 and 4.0 are compared in
+the following table, in horizontal wires per gcell (run 041).
+
+=================================  ===========  ===========  ===========
+Figure                             Release 1.3  Release 3.0  Release 4.0
+=================================  ===========  ===========  ===========
+Overflow after the trees           none         none         none
+Channel over the FIFO row          7.84         9.15         4.63
+Return region                      5.43         6.35         6.29
+Axi region                         7.22         7.56         7.50
+Window                             8.77         8.92         9.15
+Horizontal gcells over 90%         9,150        7,760        6,900
+=================================  ===========  ===========  ===========
+
+Both targets are met. The window, for which no target was set, carries
+4.3% more horizontal wires than in release 1.3, and its route has no
+overflow. Repair after the trees leaves the widened counts at +87.7 ps and
+the records' read on the return beat path at +92.5 ps at SS, on placement
+estimates. The detailed route of the routed layout ends with four
+violations, all at one knot of FIFO RAM 3 (section 15.7).
+
+15.6 Clocks and power
+---------------------
+
+The chip that takes release 4.0 is balanced to the insertion delays that
+release 1.3 published, so each domain's mean insertion in func mode is
+held within 10 ps of release 1.3's (design review R32). The figures of
+the routed layout are given in the following table, in ps (run 042).
+
+========  ======  ========  ========  ======  ======  ====
+Clock     Corner  1.3 mean  4.0 mean  Change  Latest  Skew
+========  ======  ========  ========  ======  ======  ====
+clk_core  SS      288.4     296.8     +8.4    315.7   40.5
+clk_core  FF      169.9     173.0     +3.1    181.6   23.7
+clk_mc    SS      230.1     235.9     +5.8    237.4   10.5
+clk_mc    FF      136.7     139.5     +2.8    141.3   8.3
+========  ======  ========  ========  ======  ======  ====
+
+The clock report passes in both modes at every corner. The core domain
+has 8,225 sinks against 7,096, and the registers on port paths lie within
+11.1 ps of their domain's mean. Setup at SS in func mode is +52.7 ps after
+leakage recovery, and hold +22.3 ps in the worst mode and corner.
+
+The standard-cell power of releases 1.3 and 4.0, measured in one run of
+the power script at SS with the bench of release 1.2, the windows of
+release 1.3 and the macros left out, is given in the following table
+(run 042).
+
+===========  ===========  ===========  ======
+Figure       Release 1.3  Release 4.0  Change
+===========  ===========  ===========  ======
+Workload     9.37 mW      9.78 mW      +4.4%
+Leakage      0.098 mW     0.116 mW     +18.8%
+Idle         0.249 mW     0.265 mW     +6.4%
+Idle ratio   2.66%        2.71%        \-
+===========  ===========  ===========  ======
+
+No cut against release 1.3 is aimed at, and the only power target is the
+idle ratio. Most of the rise is in the return region (+20.5%), whose
+registers grow from 2,095 to 3,223. The leaf gates remove 47.6% of the
+register clock edges of the workload against 40.3%. The static IR drop at
+SS is 1.48% on VDD and 1.53% on VSS, against the limit of 2.5%.
+
+15.7 Risks
+----------
+
+The risks of the plan turned out as follows.
+
+- Routing met both targets, but only with the placer's spreading at 0.85.
+  The same setting left one edge over on a floorplan with a larger window
+  guide, so the margin is thin.
+- The records' 64-to-1 read on the path of every return beat keeps
+  +92.5 ps after the trees, and the worst setup path of the routed layout
+  lies in the queue's read address, outside the loop.
+- Resets with the loop full pass every part of the bench. The clk_mc
+  side's outstanding and discard counts wrap at 128 reads, which needs a
+  clk_core reset inside the flush of an earlier one with a controller that
+  holds reads for about 300 ns or more. Release 1.x has the same corner at
+  64 reads, and it stays open (run 040).
+- The 8-bit Gray pointer of the read-data FIFO is held by the 1,000 ps
+  bounds of section 9.3, which name the pointer registers with wildcards.
+  All eight bits are among the synchronizer crossings that sign-off checks,
+  and they meet the bound with at least 643 ps to spare at SS (run 042).
+- About 1,200 more clock sinks move the clk_core mean by +8.4 ps at SS,
+  inside the tolerance of 10 ps.
+- A mutant that inverts the write clock of a FIFO RAM slice survives,
+  because zero-delay simulation cannot see it. Timing sign-off holds the
+  macro's write side.
+
+One risk was not foreseen by the plan. Two write-data nets of FIFO RAM 3
+(``wdata_in[32]`` and ``wdata_in[33]``) meet at its pin edge (x 122.8 um,
+y 18.5 um), under the M6 supply strap pair at y 18.9 and 19.2 um, with an
+M5, M6 and M7 supply via stack 0.6 to 1.5 um outside the edge. The router
+leaves a short on M5, a V5 cut spacing and two end-of-line keep-outs
+there. Sign-off's routing, drc and lvs checks fail on that knot, and its
+other 26 checks pass (run 042). The knot is open, and the release is not
+signed off until it is cleared.
