@@ -65,3 +65,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 038,2026-12-26,a383cd5,signoff_full,0.0554,0,0.0233,0,0,16628,"signoff run --record of ananke_rbs_3_0: SIGNOFF PASS (29); final DEF 522cb165; IR 2.03%; power against 1.2 with 1.3 beside: workload -29.2%, leakage -65.2%, idle 0.262 mW, ratio 2.87%; clk_core mean 285.0/167.0 ps, clk_mc 226.6/134.0 ps at SS/FF; own checks and clock report passed"
 039,2026-12-26,a383cd5,signoff_full,0.0554,0,0.0233,0,0,16628,"make signoff from a clean clone of a383cd5 (131.3 min): SIGNOFF PASS 28/29/29/29/29/29 on ananke_rbs, _1_1, _1_2, _2_0, _1_3, _3_0 with every own check and clock report; final DEFs f4d6f2c8, d1467653, 7beb0c35, 36666e9c, 69d8988e and 522cb165 (3.0 equal to run 038)"
 039,2026-12-26,09f39a7,signoff_release,0.0554,0,0.0233,0,0,16628,"signoff run --release on each configuration in the project folder: ananke_rbs PASS (29), _1_1 PASS (30), _1_2 PASS (30), _2_0 PASS (30), _1_3 PASS (30), _3_0 PASS (30), lock, frozen, goals and record passing, nothing open; release 3.0 is 09f39a7; views of 3.0 12/12"
+040,2026-12-26,731e192,bench,,,,,,,"release 4.0 function checks on its sources: bench 17 of 17 with workload and latency_100ns at 1000 beats per kcycle and long_latency 673 with 64 bursts out, coverage 100% of lines and branches, mutants 28 of 30 and control 20 of 20, gate_idle every run, latency probe 9 cycles; 629 beats per kcycle in latency_100ns on 1.3's RTL"
+041,2026-12-26,4a14df6,place,0.0247,0,,0,,10099,"release 4.0 placed trial, frozen floorplan (3.0's lift and window guide, strips 3 um, placer spreading to 0.85, FIFO RAMs stepped for an M5 track 4 nm outside their pin edges): route after the trees without overflow, 4.63 and 6.29 horizontal wires per gcell over the FIFO row and in the return region; FP1 10, FP2 17, FP3 205 edges over"
+042,2026-12-26,754da2b,signoff_full,0.0527,0,0.0223,0,4,18476,"release 4.0 routed: 26 sign-off checks pass (IR 1.48/1.53%, clk_core mean 296.8/173.0 ps and clk_mc 235.9/139.5 ps at SS/FF, power +4.4% workload and +18.8% leakage beside 1.3, idle ratio 2.71%); routing, drc and lvs fail at one knot of two write-data nets on FIFO RAM 3's pin edge and stand pending with the record"
