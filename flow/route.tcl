@@ -83,6 +83,30 @@ write_db $::env(RESULTS_DIR)/8_groute.odb
 # Detailed routing
 # ============================================================================
 
+# A level may keep the first M5 tracks beside each FIFO RAM's pin edge free
+# of wires (FIFO_PIN_M5_KEEPOUT, um). Release 4.0's register files have a
+# pin every third M4 track, and access vias stacked on the one track by the
+# edge left knots that detailed routing could not open.
+if {[info exists ::env(FIFO_PIN_M5_KEEPOUT)] && $::env(FIFO_PIN_M5_KEEPOUT) ne ""} {
+  set dbu  [$block getDefUnits]
+  set m5   [[ord::get_db_tech] findLayer M5]
+  set keep [expr {round($::env(FIFO_PIN_M5_KEEPOUT) * $dbu)}]
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match *u_fifo_ram* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+      odb::dbObstruction_create $block $m5 [expr {[$box xMin] - $keep}] [$box yMin] [$box xMin] [$box yMax]
+    } else {
+      odb::dbObstruction_create $block $m5 [$box xMax] [$box yMin] [expr {[$box xMax] + $keep}] [$box yMax]
+    }
+    incr kept
+  }
+  puts "M5 kept free beside the pin edges of $kept FIFO RAMs"
+}
+
 set route_args [list \
   -output_drc            $::env(RESULTS_DIR)/9_route_drc.rpt \
   -bottom_routing_layer  $::env(MIN_ROUTING_LAYER) \
