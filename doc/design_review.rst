@@ -462,9 +462,10 @@ plan, and five findings were made. They are listed in the following table.
        guide, strips of 3 um and the placer's spreading at 0.85, whose
        route after the trees ends without overflow at 4.63 horizontal
        wires per gcell over the FIFO row against 3.0's 9.15, and 6.29 in
-       the return region against 6.35; the routed layout of run 042
-       leaves one knot at the pin edge of FIFO RAM 3 (design plan, section
-       15.7), so the finding stays open until that layout routes clean
+       the return region against 6.35; run 042: the routed layout ends
+       without violation, with the first two M5 tracks beside each FIFO
+       RAM's pin edge kept free of wires (design plan, section 15.4), and
+       sign-off's routing, drc and lvs checks pass; closed
    * - R30
      - The plan held every target of the mission, and the floorplan check
        holds each level to its utilization, but release 4.0 comes to
@@ -509,8 +510,8 @@ plan, and five findings were made. They are listed in the following table.
        that release 1.3 published, and release 1.2 is not in that chip,
        so 4.0 is held to 1.3's means alone.
      - run 042: the clock report of 4.0 beside 1.3's means passes in all
-       six modes and corners, clk_core 296.8 and 173.0 ps (+8.4 and
-       +3.1), clk_mc 235.9 and 139.5 ps (+5.8 and +2.8) at SS and FF in
+       six modes and corners, clk_core 296.9 and 173.0 ps (+8.5 and
+       +3.1), clk_mc 236.0 and 139.5 ps (+5.9 and +2.8) at SS and FF in
        func mode; closed
    * - R33
      - The plan's bound on the Gray pointers was one destination period,
@@ -526,5 +527,4 @@ plan, and five findings were made. They are listed in the following table.
      - run 042: sign-off's crossings check (12 of 12, with all eight bits
        of the read-data write pointer among the 16 synchronizer
        crossings) and timing, where those bits meet the 1,000 ps bound
-       with 643 to 814 ps to spare at SS. Run 042 is open for its routing,
-       drc and lvs checks only; closed
+       with at least 643 ps to spare at SS; closed

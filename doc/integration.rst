@@ -1488,11 +1488,9 @@ clock trees or bumps. Section 14 describes release 1.3, and this section
 gives what differs for release 4.0 and what stays. Figures of the loop
 come from the Ananke-RBS interface specification and from run 040. Figures
 of the layout come from run 042, the sign-off run of ``ananke_rbs_4_0`` on
-the routed layout, and from the clock report and own checks made on the
-same layout. That run is open. Its routing, drc and lvs checks fail at
-one knot of FIFO RAM 3 (Ananke-RBS design plan, section 15.7), and the
-other 26 checks pass, so the figures of run 042 can still move with the
-layout.
+the routed layout with ``--record``, which passes every check, and from
+the clock report and own checks made on the same layout. The read-back
+of its views and its release runs are still to be made.
 
 16.1 Memory controller
 ----------------------
@@ -1549,29 +1547,29 @@ with the 5% late derate).
 ========  =====  ======  ======  ========  =====  ======  ====  ========
 Clock     Mode   Domain  Corner  Earliest  Mean   Latest  Skew  1.3 mean
 ========  =====  ======  ======  ========  =====  ======  ====  ========
-clk_core  func   core    SS      275.2     296.8  315.7   40.5  288.4
-clk_core  func   core    FF      157.9     173.0  181.6   23.7  169.9
-clk_mc    func   mc      SS      226.9     235.9  237.4   10.5  230.1
+clk_core  func   core    SS      275.2     296.9  315.8   40.6  288.4
+clk_core  func   core    FF      157.8     173.0  181.6   23.8  169.9
+clk_mc    func   mc      SS      227.0     236.0  237.5   10.5  230.1
 clk_mc    func   mc      FF      132.9     139.5  141.3   8.3   136.7
-scan_clk  shift  core    SS      278.8     300.4  319.2   40.5  292.8
-scan_clk  shift  core    FF      160.0     175.1  183.7   23.7  172.4
-scan_clk  shift  mc      SS      229.6     238.7  240.2   10.5  236.0
-scan_clk  shift  mc      FF      134.7     141.3  143.1   8.3   139.9
+scan_clk  shift  core    SS      278.8     300.5  319.4   40.6  292.8
+scan_clk  shift  core    FF      160.0     175.2  183.8   23.8  172.4
+scan_clk  shift  mc      SS      229.8     238.8  240.3   10.5  236.0
+scan_clk  shift  mc      FF      134.8     141.4  143.1   8.3   139.9
 ========  =====  ======  ======  ========  =====  ======  ====  ========
 
-The clk_core mean moves by +8.4 ps at SS and +3.1 ps at FF, and the clk_mc
-mean by +5.8 and +2.8 ps, all within the tolerance of 10 ps, so a chip
+The clk_core mean moves by +8.5 ps at SS and +3.1 ps at FF, and the clk_mc
+mean by +5.9 and +2.8 ps, all within the tolerance of 10 ps, so a chip
 balanced to release 1.3 can keep its trees. The means of scan_clk in shift
-mode move by +1.4 to +7.6 ps. The core domain has 8,225 sinks and the mc
+mode move by +1.5 to +7.7 ps. The core domain has 8,225 sinks and the mc
 domain 472, against 7,096 and 404, and 408 leaf gates sit below the
 regional gates. Both domains meet the limits of 350 ps of insertion and
 80 ps of skew at SS in both modes, and the clock report passes in both
 modes at every corner.
 
 The 984 clk_core and 310 clk_mc registers on port paths lie within 8.3 ps
-of their domain's mean at SS and 11.1 ps at FF, against the limit of
+of their domain's mean at SS and 11.2 ps at FF, against the limit of
 30 ps, so the port budgets of section 7 stand as they are. Sign-off's
-slack check passes with those budgets. The worst clock-pin slew is 49.9
+slack check passes with those budgets. The worst clock-pin slew is 49.8
 ps at SS, 41.7 ps at TT and 41.1 ps at FF, against 60 ps at TT.
 
 16.3 Power
@@ -1584,19 +1582,19 @@ given in the following table, in mW (run 042).
 ===========================  ===========  ===========  ======
 Figure                       Release 1.3  Release 4.0  Change
 ===========================  ===========  ===========  ======
-Workload                     9.37         9.78         +4.4%
-Registers, workload          4.30         4.41         +2.4%
-Clock tree, workload         2.94         3.09         +5.1%
-Logic, workload              2.14         2.29         +7.3%
-Leakage                      0.098        0.116        +18.8%
-Idle                         0.249        0.265        +6.4%
+Workload                     9.37         9.78         +4.3%
+Registers, workload          4.30         4.41         +2.5%
+Clock tree, workload         2.94         3.08         +5.1%
+Logic, workload              2.14         2.28         +7.0%
+Leakage                      0.098        0.116        +18.7%
+Idle                         0.249        0.265        +6.3%
 Idle ratio                   2.66%        2.71%        \-
 ===========================  ===========  ===========  ======
 
 The return region gains 1,128 registers, nearly all of them records
-behind leaf gates, and its workload power rises by 20.5%, while the window
+behind leaf gates, and its workload power rises by 20.4%, while the window
 and intake regions take slightly less than in release 1.3. Sign-off's
-power of the whole block on the workload at SS is 64.99 mW against
+power of the whole block on the workload at SS is 64.98 mW against
 64.7 mW for release 1.3, with 55.70 mW in the macros and block leakage of
 1.28 mW against 1.26 mW. At 0.63 V that is about 103 mA, or 6.9 mA per
 bump on average.
@@ -1659,8 +1657,9 @@ The 8,683 functional flops are all in chains. The scan shift check shifted
 The longest chain takes 1,174 shift cycles, 11.74 us at 100 MHz, against
 1,013 in release 1.3. The order and polarity of the flops follow the new
 placement, so the pattern generator must take them from the netlist of
-the 4.0 views. No views of release 4.0 have been written yet, since its
-layout is open.
+the 4.0 views. The views of release 4.0 are built from the layout of run
+042 and read back 12 of 12, within 2.9 ps of sign-off's setup and 1.5 ps
+of its hold (run 043).
 
 16.5 What differs from release 1.3
 ----------------------------------
@@ -1681,15 +1680,15 @@ Registers                              7,486                     8,683
 Leaf clock gates, registers            312, 3,076                408, 4,196
 Placed cells, spares included          38,651                    44,051
 Clock sinks, core and mc               7,096 and 404             8,225 and 472
-Mean insertion, func, clk_core SS/FF   288.4 / 169.9 ps          296.8 / 173.0 ps
-Mean insertion, func, clk_mc SS/FF     230.1 / 136.7 ps          235.9 / 139.5 ps
-Skew of clk_core, SS                   35.6 ps                   40.5 ps
+Mean insertion, func, clk_core SS/FF   288.4 / 169.9 ps          296.9 / 173.0 ps
+Mean insertion, func, clk_mc SS/FF     230.1 / 136.7 ps          236.0 / 139.5 ps
+Skew of clk_core, SS                   35.6 ps                   40.6 ps
 Standard cells, workload               9.37 mW                   9.78 mW
-Standard-cell leakage                  0.098 mW                  0.116 mW (+18.8%)
-Block power at SS, sign-off            64.7 mW                   64.99 mW
+Standard-cell leakage                  0.098 mW                  0.116 mW (+18.7%)
+Block power at SS, sign-off            64.7 mW                   64.98 mW
 Static IR drop, worst rail             1.95%                     1.53%
-Setup slack, SS func                   +56.1 ps                  +52.7 ps
-Hold slack, all modes and corners      +7.7 ps                   +22.3 ps
+Setup slack, SS func                   +56.1 ps                  +51.3 ps
+Hold slack, all modes and corners      +7.7 ps                   +21.7 ps
 Hold repair on global routes           20 ps                     30 ps
 Utilization, floorplan / plan basis    52.6% / 53.57%            57.1% / 58.19%
 FIFO row                               on the core's edge        2.16 um above it
@@ -1701,7 +1700,9 @@ Scan chains 0 to 6, chain 7            1,012 to 1,013, 400       1,173 to 1,174,
 
 The FIFO RAMs keep their slots between the ret and axi R pins, each
 stepped east by 0 to 40 nm so that an M5 track lies just outside its pin
-edge, and the row stands over a corridor that holds no cells. The queue
+edge, and the row stands over a corridor that holds no cells. The first
+two M5 tracks beside each FIFO RAM's pin edge hold no signal wire
+(Ananke-RBS design plan, section 15.4). The queue
 RAM and the size RAMs keep the places of release 1.3.
 
 The ports, every pin with its layer, shape and position, the pin order,

@@ -68,3 +68,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 040,2026-12-26,731e192,bench,,,,,,,"release 4.0 function checks on its sources: bench 17 of 17 with workload and latency_100ns at 1000 beats per kcycle and long_latency 673 with 64 bursts out, coverage 100% of lines and branches, mutants 28 of 30 and control 20 of 20, gate_idle every run, latency probe 9 cycles; 629 beats per kcycle in latency_100ns on 1.3's RTL"
 041,2026-12-26,4a14df6,place,0.0247,0,,0,,10099,"release 4.0 placed trial, frozen floorplan (3.0's lift and window guide, strips 3 um, placer spreading to 0.85, FIFO RAMs stepped for an M5 track 4 nm outside their pin edges): route after the trees without overflow, 4.63 and 6.29 horizontal wires per gcell over the FIFO row and in the return region; FP1 10, FP2 17, FP3 205 edges over"
 042,2026-12-26,754da2b,signoff_full,0.0527,0,0.0223,0,4,18476,"release 4.0 routed: 26 sign-off checks pass (IR 1.48/1.53%, clk_core mean 296.8/173.0 ps and clk_mc 235.9/139.5 ps at SS/FF, power +4.4% workload and +18.8% leakage beside 1.3, idle ratio 2.71%); routing, drc and lvs fail at one knot of two write-data nets on FIFO RAM 3's pin edge and stand pending with the record"
+042,2026-12-26,35bbdbc,signoff_full,0.0513,0,0.0217,0,0,18476,"release 4.0 routed with the first two M5 tracks beside the FIFO RAMs' pin edges kept free: router and DRC clean; signoff run --record SIGNOFF PASS (29) at 26f08c5; clk_core mean 296.9/173.0 ps and clk_mc 236.0/139.5 ps at SS/FF; power beside 1.3 +4.3% workload, +18.7% leakage, idle ratio 2.71%; own checks passed"
+043,2026-12-26,26f08c5,signoff_release,0.0513,0,0.0217,0,0,18476,"signoff run --release of ananke_rbs_4_0 in the project folder: SIGNOFF PASS (30), nothing open; views of 4.0 read back 12 of 12"
