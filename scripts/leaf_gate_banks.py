@@ -17,9 +17,13 @@ the netlist holds at least one leaf gate.
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
 from collections import defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from idle_ratio import rst_table  # noqa: E402
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_\\][^\s(]*)\s+(#\(.*?\)\s+)?(\\\S+\s|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;",
                       re.M | re.S)
@@ -141,14 +145,6 @@ def banks(stage, netlist, gates, patterns, min_bits):
         rows.append({"enable": ("~" if polarity == "0" else "") + enable, "names": names, "gated": len(gated),
                      "gates": len({gates[netlist[name]] for name in gated}), "reason": reason})
     return rows
-
-
-def rst_table(header, rows):
-    widths = [max(len(str(row[i])) for row in [header] + rows) for i in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(f"{cell:<{width}}" for cell, width in zip(header, widths)).rstrip(), rule]
-    lines += ["  ".join(f"{str(cell):<{width}}" for cell, width in zip(row, widths)).rstrip() for row in rows]
-    return lines + [rule]
 
 
 # ============================================================================
