@@ -38,9 +38,10 @@ bands::
 3 Open
 ======
 
-- The release runs of the other six configurations were not run again at
-  this commit; their last pass is that of run 039 at 09f39a7. Releases
-  2.0, 1.3 and 3.0 were rebuilt one by one from the current flow to their
-  final DEF digests (runs 041 and 042), but no clean ``make signoff`` of
-  all seven levels has run since the flow changed, so release 4.0 is not
-  declared released.
+- The release runs of the other six configurations, on their layouts as
+  built by run 039, passed again at commit eb2d289 in the project folder
+  (SIGNOFF PASS with 29/30/30/30/30/30 checks for 1.0, 1.1, 1.2, 2.0, 1.3 and
+  3.0, nothing open). Releases 2.0, 1.3 and 3.0 were rebuilt one by one
+  from the current flow to their final DEF digests (runs 041 and 042), but
+  no clean ``make signoff`` of all seven levels has run since the flow
+  changed, so release 4.0 is not declared released.

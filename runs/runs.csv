@@ -70,3 +70,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 042,2026-12-26,754da2b,signoff_full,0.0527,0,0.0223,0,4,18476,"release 4.0 routed: 26 sign-off checks pass (IR 1.48/1.53%, clk_core mean 296.8/173.0 ps and clk_mc 235.9/139.5 ps at SS/FF, power +4.4% workload and +18.8% leakage beside 1.3, idle ratio 2.71%); routing, drc and lvs fail at one knot of two write-data nets on FIFO RAM 3's pin edge and stand pending with the record"
 042,2026-12-26,35bbdbc,signoff_full,0.0513,0,0.0217,0,0,18476,"release 4.0 routed with the first two M5 tracks beside the FIFO RAMs' pin edges kept free: router and DRC clean; signoff run --record SIGNOFF PASS (29) at 26f08c5; clk_core mean 296.9/173.0 ps and clk_mc 236.0/139.5 ps at SS/FF; power beside 1.3 +4.3% workload, +18.7% leakage, idle ratio 2.71%; own checks passed"
 043,2026-12-26,26f08c5,signoff_release,0.0513,0,0.0217,0,0,18476,"signoff run --release of ananke_rbs_4_0 in the project folder: SIGNOFF PASS (30), nothing open; views of 4.0 read back 12 of 12"
+043,2026-12-26,eb2d289,signoff_release,,,,0,0,,"signoff run --release on the six older configurations in the project folder, on their layouts of run 039: ananke_rbs PASS (29), _1_1, _1_2, _2_0, _1_3, _3_0 PASS (30), nothing open"
