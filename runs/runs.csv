@@ -71,3 +71,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 042,2026-12-26,35bbdbc,signoff_full,0.0513,0,0.0217,0,0,18476,"release 4.0 routed with the first two M5 tracks beside the FIFO RAMs' pin edges kept free: router and DRC clean; signoff run --record SIGNOFF PASS (29) at 26f08c5; clk_core mean 296.9/173.0 ps and clk_mc 236.0/139.5 ps at SS/FF; power beside 1.3 +4.3% workload, +18.7% leakage, idle ratio 2.71%; own checks passed"
 043,2026-12-26,26f08c5,signoff_release,0.0513,0,0.0217,0,0,18476,"signoff run --release of ananke_rbs_4_0 in the project folder: SIGNOFF PASS (30), nothing open; views of 4.0 read back 12 of 12"
 043,2026-12-26,eb2d289,signoff_release,,,,0,0,,"signoff run --release on the six older configurations in the project folder, on their layouts of run 039: ananke_rbs PASS (29), _1_1, _1_2, _2_0, _1_3, _3_0 PASS (30), nothing open"
+044,2026-12-26,8e7bbc4,signoff_full,0.0513,0,0.0217,0,0,18476,"make signoff from a clean clone of 8e7bbc4 (177.2 min): SIGNOFF PASS 28/29/29/29/29/29/29 on ananke_rbs, _1_1, _1_2, _2_0, _1_3, _3_0, _4_0 with every own check and clock report; final DEFs f4d6f2c8, d1467653, 7beb0c35, 36666e9c, 69d8988e, 522cb165 and adbd8b93 (4.0 equal to run 042); a second make of each level ran no step"
+044,2026-12-26,8e7bbc4,signoff_release,0.0513,0,0.0217,0,0,18476,"signoff run --release on each configuration in the project folder at 8e7bbc4 (73.0 min): ananke_rbs PASS (29), _1_1, _1_2, _2_0, _1_3, _3_0 and _4_0 PASS (30), lock, frozen, goals and record passing, nothing open; release 4.0 is 8e7bbc4"
