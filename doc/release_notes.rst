@@ -4,13 +4,16 @@ Ananke-RBS release notes
 
 The block ``ananke_rbs`` is the read scheduler of one DRAM channel, in
 ASAP7, with nine SRAM macros, two asynchronous clocks (clk_core, clk_mc)
-and a scan clock. It has been signed off in six releases. Releases 1.0 to
-1.3 and 3.0 run at 900 MHz (clk_core 1.111 ns, clk_mc 1.000 ns) and
+and a scan clock. It has been signed off in seven releases. Releases 1.0 to
+1.3, 3.0 and 4.0 run at 900 MHz (clk_core 1.111 ns, clk_mc 1.000 ns) and
 release 2.0 is the 1 GHz grade (1.000 / 0.900 ns). Releases 1.0 to 1.3 and
 2.0 keep the die of 190.08 x 97.20 um and the ports, pins and pin order of
 release 1.0. Release 1.3 is the low-power layout of the 900 MHz grade, and
 release 3.0 is release 1.3 in a die of 190.08 x 87.48 um for a derivative
-chip, with the same south edge and pins.
+chip, with the same south edge and pins. Release 4.0 is release 1.3 with a
+read-data FIFO and credit loop of twice the depth, for a chip whose memory
+controller answers within about 100 ns, in the die and with the ports,
+pins and pin order of release 1.3.
 
 1 Releases
 ==========
@@ -20,29 +23,40 @@ chip, with the same south edge and pins.
 
 The releases are listed in the following table. Each has a sign-off
 configuration of its own in ``signoff/``; release 2.0 has the locked limits
-of its grade, release 1.3 those of the 1.x grade, and release 3.0 those of
-the 1.x grade with its own die area.
+of its grade, release 1.3 those of the 1.x grade, release 3.0 those of
+the 1.x grade with its own die area, and release 4.0 those of the 1.x
+grade with the macro power of its macros.
 
 =======  =========  ==================================  ==================  ===================
 Release  Commit     Built by                            Configuration       Sign-off runs
 =======  =========  ==================================  ==================  ===================
 1.0      7785f27    the whole flow from synthesis       ``ananke_rbs``      016, 017, 025, 026,
-                                                                            029, 031, 035
+                                                                            029, 031, 035, 039,
+                                                                            044
 1.1      1a39798    functional ECO on the layout of     ``ananke_rbs_1_1``  021, 022, 025, 026,
-                    1.0                                                     029, 031, 035
+                    1.0                                                     029, 031, 035, 039,
+                                                                            044
 1.2      6fe24a0    metal-only ECO on the layout of     ``ananke_rbs_1_2``  024, 025, 026, 029,
-                    1.1                                                     031, 035
-2.0      ba95b80    the whole flow from synthesis at    ``ananke_rbs_2_0``  030, 031, 035
-                    the 1 GHz clocks
-1.3      7396454    the whole flow from synthesis       ``ananke_rbs_1_3``  034, 035
+                    1.1                                                     031, 035, 039, 044
+2.0      ba95b80    the whole flow from synthesis at    ``ananke_rbs_2_0``  030, 031, 035, 039,
+                    the 1 GHz clocks                                        044
+1.3      7396454    the whole flow from synthesis       ``ananke_rbs_1_3``  034, 035, 039, 044
                     with leaf clock gates and
                     leakage recovery
-3.0      09f39a7    the whole flow from synthesis on    ``ananke_rbs_3_0``  038, 039
+3.0      09f39a7    the whole flow from synthesis on    ``ananke_rbs_3_0``  038, 039, 044
                     a shorter floorplan of its own
+4.0      8e7bbc4    the whole flow from synthesis of    ``ananke_rbs_4_0``  042, 043, 044
+                    1.3 with the deeper loop, on a
+                    floorplan of its own
 =======  =========  ==================================  ==================  ===================
 
-At commit a383cd5, ``make signoff`` from a clean clone with an empty build
-folder rebuilt every level and gave SIGNOFF PASS on all six
+At commit 8e7bbc4, ``make signoff`` from a clean clone with an empty build
+folder rebuilt every level and gave SIGNOFF PASS on all seven
+configurations, with every final DEF at its digest, that of 4.0 equal to
+run 042's, and ``signoff run --release`` then passed with nothing open on
+each configuration at commit 8e7bbc4 in the project folder (run 044).
+Before release 4.0, at commit a383cd5, ``make signoff`` from a clean clone
+with an empty build folder rebuilt every level and gave SIGNOFF PASS on all six
 configurations, with the final DEFs of releases 1.0 to 1.3 and 2.0 at their
 digests and that of 3.0 equal to run 038's, and ``signoff run --release``
 then passed with nothing open on each configuration at commit 09f39a7 in
@@ -62,7 +76,8 @@ Every release is rebuilt from this checkout. rtl/ and tb/ hold the frozen
 design of release 1.0, and each later release is a set of patches under
 ``eco/`` that make applies in order to a copy of them in
 ``build/ananke_rbs/release_1_1/src``, ``release_1_2/src``,
-``release_2_0/src``, ``release_1_3/src`` or ``release_3_0/src``. The copy of release 2.0 holds
+``release_2_0/src``, ``release_1_3/src``, ``release_3_0/src`` or
+``release_4_0/src``. The copy of release 2.0 holds
 the constraints too, patched to the grade's clocks. The commands and the
 SHA-256 of each final DEF are given in the following table.
 
@@ -75,11 +90,13 @@ Release  Command                                 SHA-256 of the final DEF
 2.0      ``make RELEASE=2_0``                    36666e9c...40df (run 030)
 1.3      ``make RELEASE=1_3``                    69d8988e...6b0e (run 034)
 3.0      ``make RELEASE=3_0``                    522cb165...faf1 (run 038)
+4.0      ``make RELEASE=4_0``                    adbd8b93...a2cc (run 042)
 =======  ======================================  ==================================
 
 The full digests are given in the following table, those of releases 1.0
 to 2.0 as the clean build of run 031 gave them, and those of 1.3 (the
-layout of run 034) and 3.0 (run 038) as their final DEFs give them. Those
+layout of run 034), 3.0 (run 038) and 4.0 (run 042) as their final DEFs
+give them. Those
 of 1.0 and 1.1 are also written in ``flow/eco.mk``, which checks them.
 
 =======  ==================================================================
@@ -91,6 +108,7 @@ Release  SHA-256 of the final DEF
 2.0      36666e9c894d0100ecefa0a06c4eb349cef3a3e447ba53019cc2cfc1a99740df
 1.3      69d8988ecf436f5622855e6a2fe4ae7b7ce2a2cf5578438ee41e00f9c64e6b0e
 3.0      522cb165b21a6665c13e5af1c620dfa81ba053fc21061d1ffddbaa24cb92faf1
+4.0      adbd8b93a2886a909ed113b6f8547456341400bf70cfd77872c0199b2709a2cc
 =======  ==================================================================
 
 The ECO of release 1.1 starts only from the final DEF of release 1.0 and
@@ -106,6 +124,10 @@ DEFs after the changes for it (run 035). Release 3.0 is built in
 ``build/ananke_rbs/release_3_0`` from the sources of release 1.3, with no
 patch of its own, on a floorplan of its own, and the five earlier levels
 rebuilt the same five DEFs after the changes for it (runs 038 and 039).
+Release 4.0 is built in ``build/ananke_rbs/release_4_0`` from the sources
+of release 1.3 with the RTL, bench and design file patches of
+``eco/release_4_0``, on a floorplan of its own, and the six earlier levels
+rebuilt the same six DEFs after the changes for it (run 044).
 
 1.3 Commands
 ------------
@@ -114,8 +136,9 @@ rebuilt the same five DEFs after the changes for it (runs 038 and 039).
 signs each off by its own configuration: the base layout of release 1.0,
 the ECO of release 1.1, the metal-only ECO of release 1.2, release 2.0
 laid out again from synthesis at the grade's clocks, release 1.3 laid
-out again with leaf clock gates and leakage recovery, and release 3.0 laid
-out with the flow of 1.3 on its shorter floorplan. After each sign-off
+out again with leaf clock gates and leakage recovery, release 3.0 laid
+out with the flow of 1.3 on its shorter floorplan, and release 4.0 laid
+out with the flow of 1.3 and its deeper loop on a floorplan of its own. After each sign-off
 run it runs the project's own checks on that layout: the clock report
 (insertion, skew and slew per region, domain, mode and corner), the scan
 shift through every chain, the four-state check after reset, the SLVT
@@ -124,10 +147,12 @@ clock gates' scan enables, for release 1.2 the GDS comparison with release
 1.1 (``make masks``), for release 2.0 the latency probe, for release 1.3
 its power targets against release 1.2 and its spare mix, and for release
 3.0 the same with 1.3's power beside its own and the pin check against
-1.3.
+1.3, and for release 4.0 its power beside 1.3's with its idle ratio, its
+spare mix and the latency probe.
 
-``RELEASE=1_1``, ``RELEASE=1_2``, ``RELEASE=2_0``, ``RELEASE=1_3`` or
-``RELEASE=3_0`` on make's command line selects a level for any of these targets (``make
+``RELEASE=1_1``, ``RELEASE=1_2``, ``RELEASE=2_0``, ``RELEASE=1_3``,
+``RELEASE=3_0`` or ``RELEASE=4_0`` on make's command line selects a level
+for any of these targets (``make
 RELEASE=1_2 signoff_level``, for example), and ``make RELEASE=1_2
 equiv_eco`` proves that level's ECO netlist equal to its patched sources.
 Two make runs must not share one build folder at once, since the layout
@@ -157,9 +182,9 @@ rtl/              RTL of release 1.0, one module per file, and
                   macros
 tb/               Testbench, reference model, stimulus and the wrappers of
                   the own checks, of release 1.0
-eco/              Patches of releases 1.1, 1.2 and 2.0 to rtl/, tb/ and
-                  constraints/, each with its reason (release 1.3 has
-                  none)
+eco/              Patches of releases 1.1, 1.2, 2.0 and 4.0 to rtl/, tb/,
+                  constraints/ and the design file, each with its reason
+                  (releases 1.3 and 3.0 have none)
 model/            Murphi models of the message flow and window pipeline
 constraints/      Timing constraints of the func and shift modes
 flow/             Layout stages, views and pictures, and their make rules
@@ -1177,3 +1202,289 @@ The picture shows the route after the trees of the frozen floorplan (run
 FIFO row and the size band is full, and the fullest gcells are those that
 release 1.3 has too, beside the queue RAM's pins, east of the FIFO row and
 in the window's south part. ``make RELEASE=3_0 trial_image`` draws it.
+
+8 Release 4.0
+=============
+
+8.1 Changes
+-----------
+
+Release 4.0 of the block is commit 8e7bbc4. It is release 1.3 with the
+credit loop doubled, for a chip whose memory controller answers within
+about 100 ns (Ananke-RBS design plan, section 15): a read-data FIFO of
+128 beats in four ``fakeregfile_128x64`` two-clock register files in
+place of the four ``fakeregfile_64x64``, 128 beats (64 bursts) of credit
+and 64 in-flight records. It returns at full rate while the controller
+answers within 124.1 ns, and at 1,000 beats per kcycle with a controller
+latency of 95 to 105 clk_mc cycles, where release 1.3 gives 629. Clocks,
+packets, ports, pins, pin order, die, upper power grid and clock
+insertion stay those of release 1.3, so that 4.0 takes 1.3's place in a
+chip with a slower memory path. Up to 64 reads may be outstanding on AXI,
+which the controller must accept (Ananke-RBS interface specification,
+sections 8, 10 and 11; Ananke-RBS integration notes, section 16).
+
+Its sources are those of release 1.3 with the three patches of
+``eco/release_4_0``: the RTL patch, in which only the counts that the
+loop's depth bounds gain a bit (issue and pop counts and the credit test,
+the AXI side's outstanding and discard counts, the cut count, the record
+pointers, the error-flag index and the FIFO pointers with their
+synchronizers), the bench patch and the design file patch (run 040). Its
+layout is built again from synthesis on a floorplan of its own, frozen on
+a placed trial whose route after the clock trees ended without overflow
+(run 041). ``signoff run signoff/ananke_rbs_4_0.toml --record`` gave
+SIGNOFF PASS with 29 checks, with the frozen check against release 1.3,
+and the clock report and every own check passed (run 042).
+
+Since release 3.0 the following has changed, all for release 4.0:
+
+- the locked limits of release 4.0, those of the 1.x grade with the macro
+  power of its macros
+- the level ``ananke_rbs_4_0``: its configuration with ``[frozen]``
+  against release 1.3 (ports, pins, pin order, outline, M8, M9 and V8) and
+  a goal of 1,000 beats per kcycle on ``latency_100ns``, and its design
+  file patch with the 128x64 register file
+- the bench patch of 4.0 on the released bench: the loop's depth as one
+  constant, the long-latency run's rate at 128 beats with 64 bursts out,
+  the run ``latency_100ns``, ``idle`` and ``latency`` in one run, and the
+  cases at the new limits as parts of released runs, each seen to fail on
+  a planted fault (``tests/cases/release_4_0_*``)
+- the floorplan script and check find the macros by instance name, since
+  the FIFO RAMs of 4.0 share the queue RAM's master
+- the floorplan of 4.0: release 3.0's lift of the FIFO row (2.16 um over a
+  corridor free of cells, the M6 straps kept over it) and window guide
+  (4,805 um2), strips of 3 um at the macros' inner ends, and the FIFO RAMs
+  stepped east by 0 to 40 nm so that an M5 track lies 4 nm outside each
+  pin edge
+- placement spreading to 0.85 of the routing capacity, M6 and M7 reserve
+  15% and hold repair on global routes to 30 ps for 4.0
+- detailed routing of 4.0 keeps vias out of pins above M3 and the first
+  two M5 tracks beside each FIFO RAM's pin edge free of wires; releases
+  2.0, 1.3 and 3.0 rebuild through the changed route script to their
+  digests
+- the usage comparison takes named boxes and fails when a layout's
+  horizontal wires per gcell in a region or box exceed a reference's, and
+  the path classes report named groups (the records' read, the credit
+  test and the widened counts)
+- the power script publishes 4.0's power beside 1.3's in one run and
+  judges the idle ratio, and ``make RELEASE=4_0 leaf_gate_banks`` lists
+  the leaf-gated banks and those without a gate
+- the copied constraints of a level take the date of their sources, so a
+  second make of a laid-out level runs nothing
+- ``make signoff`` signs off release 4.0 after 3.0 with its own checks
+  (power beside 1.3, spare mix, latency probe), and CI runs its lock,
+  design and bench checks and places it with its floorplan check and
+  early sign-off run
+
+``make RELEASE=4_0`` builds release 4.0 through its GDS. ``make
+RELEASE=4_0 trial`` runs the floorplan check, the path classes before
+and after the trees, the route after the trees with its usage map, the
+SLVT share, the utilization, the early sign-off run and the frozen check
+on the placed layout. ``make RELEASE=4_0 power_beside`` publishes its
+power beside 1.3's and judges its idle ratio. With ``RELEASE=4_0``, ``make views`` and ``make
+views_check`` write and read the views of release 4.0, in
+``build/ananke_rbs/release_4_0/views``.
+
+8.2 Targets
+-----------
+
+The targets of release 4.0 against its measured figures are given in the
+following table, beside those of release 1.3. The figures of 4.0 come
+from runs 040 to 043 on the layout whose final DEF is adbd8b93...a2cc,
+the power figures of both from one run of the power script, and the other
+figures of 1.3 from run 034.
+
+====================================  ======================  ====================  ====================
+Target                                Limit                   4.0 (runs 040-043)    1.3 (run 034)
+====================================  ======================  ====================  ====================
+Sign-off command, func and shift      SIGNOFF PASS            PASS, 29 checks       PASS, 29 checks
+Frozen against release 1.3            pass                    7 of 7 items          -
+Throughput, workload                  1,000 beats per kcycle  1,000                 1,000
+Throughput at 95 to 105 clk_mc        1,000 beats per kcycle  1,000                 629 (RTL, run 040)
+cycles of controller latency
+First-tile latency (latency probe)    10 clk_core cycles      9                     -
+Die area                              18,470 to 18,480 um2    18,475.8 um2          18,475.8 um2
+Mean insertion, func, clk_core SS/FF  1.3's +- 10 ps          296.9 / 173.0 ps      288.4 / 169.9 ps
+Mean insertion, func, clk_mc SS/FF    1.3's +- 10 ps          236.0 / 139.5 ps      230.1 / 136.7 ps
+Insertion delay, clk_core, SS         350 ps                  315.8 ps (func),      301.1 ps (func),
+                                                              319.4 ps (shift)      305.5 ps (shift)
+Insertion delay, clk_mc, SS           350 ps                  237.5 ps              231.6 ps
+Skew, clk_core / clk_mc, SS           80 ps                   40.6 / 10.5 ps        35.6 / 9.5 ps
+Port registers from the mean          30 ps                   11.2 ps               15.4 ps
+Clock-pin slew, TT / SS               60 ps                   41.7 / 49.8 ps        - / 50.8 ps
+Setup slack, SS func                  +50 ps                  +51.3 ps              +56.1 ps
+Hold slack, all modes and corners     0 or more               +21.7 ps              +7.7 ps
+Workload standard-cell power, SS      published beside 1.3    9.78 mW (+4.3%)       9.37 mW
+Standard-cell leakage, SS             published beside 1.3    0.116 mW (+18.7%)     0.098 mW
+Idle standard-cell power, SS          published beside 1.3    0.265 mW (+6.3%)      0.249 mW
+Idle ratio (power script)             15%                     2.71%                 2.66%
+Leaf clock gates                      on the record bank      408; 2,240 record     312
+                                                              registers behind 192
+SLVT share of cells                   32%                     0.2%                  0.2%
+Static IR drop, VDD / VSS, SS         2.5%                    1.48% / 1.53%         1.95%
+Global route overflow                 none                    none (after the       none (after repair)
+                                                              trees and after
+                                                              repair)
+DRC and router violations             0                       0 and 0               0 and 0
+Utilization, floorplan basis          57.1%                   57.1%                 52.6%
+Utilization, placed, plan basis       58.2% +- 1.5            58.19%                53.57%
+Scan chains shifted                   8                       8                     8 (run 035)
+Control outputs unknown after reset   0                       0                     0 (run 035)
+Clock gates closed at idle (RTL)      every run               12 of 12 runs         12 of 12 (run 035)
+Clock gates' SE on scan_en            every gate              413 gates             -
+Spare clusters with 2.0's mix         every region            34 of 34              32 of 32
+Coverage, lines and branches          90%                     100% and 100%         -
+Mutants caught, all / control         85% / 70%               28 of 30 / 20 of 20   -
+Views against sign-off, worst slack   20 ps                   2.9 ps setup,         1.2 ps setup,
+                                                              1.4 ps hold           2.3 ps hold
+====================================  ======================  ====================  ====================
+
+The power figures come from one run of the power script on the routed
+layouts of 1.3 and 4.0, with the bench and windows of 1.2 for both and
+the macros left out (``make RELEASE=4_0 power_beside``). No power cut is
+aimed at in 4.0, whose figures are published beside 1.3's. Utilization on
+the floorplan's basis counts the scan netlist, taps and macros, and on
+the plan's basis the placed cells without the spares; 4.0 has its own
+target of 58.2% on the plan's basis, since its larger FIFO RAMs and
+records leave less core to the standard cells (design review R30). The
+own check of run 042 reads an idle ratio of 2.78%, because it counts the
+spare cells. The views were written and read back on the layout of run
+042 after its sign-off (run 043). Synthesis gave 31,696 cells in the
+sign-off run, and sign-off counted 44,051 placed cells, 353,623 um of
+wire on M2 to M7 and none on M8 or M9, 0 DRC and 0 router violations.
+
+8.3 Closed and open
+-------------------
+
+The following items were closed in release 4.0:
+
+- the derivative's layout routed, filled and streamed to GDS in the 1.x
+  die, with SIGNOFF PASS at 1.111 / 1.000 ns, both throughput goals at
+  1,000 beats per kcycle and the frozen check against release 1.3 (run
+  042)
+- the routing demand of the larger FIFO RAMs and the records, R29: three
+  floorplans and eight placement settings judged by the route after the
+  trees, the last without overflow, with 4.63 horizontal wires per gcell
+  over the FIFO row and 6.29 in the return region against 3.0's 9.15 and
+  6.35 (run 041)
+- the utilization of the derivative, R30, on the plan's basis as its own
+  figure, with the floorplan check rejecting a core one row short (run
+  041)
+- the widths that stay, R31: the AR crossing FIFO, ports, tile indices,
+  window fields and record keep their widths, and a widened AR FIFO fails
+  its bench part (run 040)
+- the mean insertion held to 1.3's, R32: within 8.5 ps at SS and 3.1 ps
+  at FF (run 042)
+- the Gray pointer bounds of the constraints over every bit of the 8-bit
+  FIFO pointers, R33 (run 042)
+- the knot of write-data nets at the pin edge of FIFO RAM 3, cleared by
+  the M5 keep-out beside each FIFO pin edge (run 042)
+- the rule of the copied constraints, which made a second make of a
+  laid-out level run synthesis again (run 044)
+
+The following items stayed open at the release, besides those of the
+earlier levels that apply to it:
+
+- The overflow-free route after the trees rests on the placer spreading
+  to 0.85 of the routing capacity; on the floorplan with the larger window
+  guide the same setting left one edge over (run 041). The clean route
+  rests on the M5 keep-out, the FIFO RAMs' step and vias kept out of pins
+  above M3 (run 042).
+- The window carries 9.15 horizontal wires per gcell after the trees,
+  above 1.3's 8.77 and 3.0's 8.92; the plan set no target for it in 4.0
+  (run 041).
+- Setup slack is +51.3 ps against the +50 ps target, and the mean
+  insertion of clk_core at SS is 8.5 ps above 1.3's against a tolerance
+  of 10 ps, so a later metal fix has little room (run 042).
+- The clk_mc side's outstanding and discard counts wrap at 128 reads,
+  which needs a clk_core reset inside the flush of an earlier one and a
+  controller holding reads for about 300 ns; release 1.x has the same
+  corner at 64 reads (run 040).
+- Mutant 15, FIFO slice 0's write clock inverted, survives: the word is
+  written half a clk_mc cycle early and read only after the write pointer
+  has crossed, so no bench of zero-delay simulation sees it (run 040).
+- The standard-cell leakage is 18.7% above that of release 1.3 in the
+  same run (0.116 against 0.098 mW), and the workload power 4.3% above.
+- The project's equivalence job is not run on 4.0, as on 1.3 and 3.0,
+  while sign-off's ``rtl`` and ``equiv`` checks of the level pass (run
+  042).
+- The reset sweeps fail a bad input only at their loop-full precondition,
+  and the fault cases of the bench patch have no make target (run 040).
+
+8.4 Sign-off runs
+-----------------
+
+The sign-off runs of release 4.0 are given in the following table.
+
+===  =======  =============================================  =========================
+Run  Commit   Run                                            Result
+===  =======  =============================================  =========================
+042  26f08c5  ``signoff run --record`` in the project        SIGNOFF PASS, 29 checks
+              folder
+043  26f08c5  ``signoff run --release`` in the project       SIGNOFF PASS, 30 checks
+              folder
+044  8e7bbc4  ``make signoff`` from a clean clone            SIGNOFF PASS, 29 checks
+044  8e7bbc4  ``signoff run --release``                      SIGNOFF PASS, 30 checks
+===  =======  =============================================  =========================
+
+Run 040 ran the function checks of 4.0's sources, run 041 judged its
+floorplans on their placed trials, and run 042 also records the detailed
+routes before that of the release.
+
+8.5 Pictures
+------------
+
+The floorplan of release 4.0 is shown in the following picture.
+
+.. image:: images/release_4_0_floorplan.png
+   :width: 100%
+   :alt: Floorplan of release 4.0 with its region guides, macros, placement blockages and M6 straps
+
+The picture shows the frozen floorplan of run 041 on the 1.x die, drawn
+from the layout with its power grid. The FIFO row of four 128x64 register
+files stands 2.16 um above the core's south edge, with the M6 straps over
+it, and the size band runs whole along the north edge. ``make
+RELEASE=4_0 floorplan_image`` draws it.
+
+The routed layout of release 4.0 is shown in the following picture.
+
+.. image:: images/release_4_0_layout.png
+   :width: 100%
+   :alt: Routed layout of release 4.0 with its clock regions, macros, leaf clock gates and spare cells
+
+The picture shows the routed layout of release 4.0 (run 042), with its 34
+spare clusters and a white dot on each of its 408 leaf clock gates.
+``make RELEASE=4_0 layout_image`` draws it.
+
+The clock regions of the routed layout are shown in the following
+picture.
+
+.. image:: images/release_4_0_regions.png
+   :width: 100%
+   :alt: Registers of release 4.0 by clock region, with the macros, spare clusters and clock roots
+
+The picture shows the registers of the layout of run 042 coloured by
+clock region and named, with the macros, the spare clusters and the clock
+roots and gates below the clock pins. ``make RELEASE=4_0 regions_image``
+draws it.
+
+The usage of the route after repair, which detailed routing follows, is
+shown in the following picture.
+
+.. image:: images/release_4_0_congestion.png
+   :width: 100%
+   :alt: Usage per gcell of the route after repair of release 4.0, horizontal and vertical layers
+
+The picture shows the usage against capacity per gcell and direction of
+the route after repair of run 042, which ended without overflow. ``make
+RELEASE=4_0 congestion_image`` draws it.
+
+The usage of the route after the clock trees on the placed trial is shown
+in the following picture.
+
+.. image:: images/release_4_0_trial_congestion.png
+   :width: 100%
+   :alt: Usage per gcell of the route after the clock trees of release 4.0, horizontal and vertical layers
+
+The picture shows the route after the trees of the frozen floorplan (run
+041), which ended without overflow. ``make RELEASE=4_0 trial_image``
+draws it.
