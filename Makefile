@@ -17,6 +17,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
 # Release 4.0's read-data FIFO takes the queue RAM's macro.
 MACROS_4_0    = fakeram_256x64 fakeregfile_128x64
+MACROS_4_1    = $(MACROS_4_0)
 MACROS        = $(or $(MACROS_$(RELEASE)),fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64)
 
 BASE_RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -41,13 +42,15 @@ GPL_DEF       = $(LAYOUT_DIR)/5_gpl.def
 # leakage recovery, at the 1.x clocks. Release 3.0 is 1.3 laid out in a
 # shorter outline of its own, for a derivative chip, and release 4.0 is 1.3
 # with a read-data FIFO and credit loop of twice the depth, laid out in the
-# 1.x outline on a floorplan of its own. RELEASE selects the
+# 1.x outline on a floorplan of its own. Release 4.1 is an ECO on the routed
+# layout of 4.0 that bounds the reads outstanding on AXI. RELEASE selects the
 # level that synthesis, checks and sign-off work on, empty for the base.
-RELEASES           = 1_1 1_2 2_0 1_3 3_0 4_0
+RELEASES           = 1_1 1_2 2_0 1_3 3_0 4_0 4_1
 ECO_RELEASES       = 1_1 1_2
+LAID_ECO_RELEASES  = 4_1
 LAID_RELEASES      = 2_0 1_3 3_0 4_0
 LOW_POWER_RELEASES = 1_3 3_0 4_0
-SIGNED_RELEASES    = 1_1 1_2 2_0 1_3 3_0 4_0
+SIGNED_RELEASES    = 1_1 1_2 2_0 1_3 3_0 4_0 4_1
 NEWEST_RELEASE  = 1_2
 RELEASE        ?=
 
@@ -94,6 +97,7 @@ SYNTH_NETLIST = $(SYNTH_DIR)/1_synth.v
 LEAF_GATE_CELL_1_3 = ICGx1_ASAP7_75t_L
 LEAF_GATE_CELL_3_0 = $(LEAF_GATE_CELL_1_3)
 LEAF_GATE_CELL_4_0 = $(LEAF_GATE_CELL_1_3)
+LEAF_GATE_CELL_4_1 = $(LEAF_GATE_CELL_1_3)
 LEAF_GATE_CELL     = $(LEAF_GATE_CELL_$(RELEASE))
 LEAF_GATE_MIN_BITS = 8
 LEAF_GATE_MAX_BITS = 16
@@ -117,6 +121,7 @@ include flow/own_checks.mk
 include flow/gate_check.mk
 include flow/irq_cases.mk
 include flow/period_cases.mk
+include flow/bench_cases.mk
 include flow/eco.mk
 include flow/trial.mk
 include flow/pin_check.mk
@@ -126,7 +131,7 @@ ifneq ($(filter $(LAID_RELEASES),$(RELEASE)),)
 .DEFAULT_GOAL := gds
 endif
 
-.PHONY: synth synth_1_3 place_3_0 place_4_0 equiv model bench bench_newest bench_2_0 bench_4_0 latency_probe_2_0 early check
+.PHONY: synth synth_1_3 place_3_0 place_4_0 equiv model bench bench_newest bench_2_0 bench_4_0 bench_4_1 latency_probe_2_0 early check
 
 # ============================================================================
 # Build
@@ -168,6 +173,11 @@ latency_probe_2_0:
 bench_4_0:
 	$(MAKE) --no-print-directory RELEASE=4_0 bench BENCH_CHECKS=lock,design,bench
 
+# The bench of release 4.1, whose AXI bound check and slow_flush part fail
+# on the sources of 4.0
+bench_4_1:
+	$(MAKE) --no-print-directory RELEASE=4_1 bench BENCH_CHECKS=lock,design,bench
+
 # Synthesis of release 1.3, which must infer its leaf clock gates
 synth_1_3:
 	$(MAKE) --no-print-directory RELEASE=1_3 synth
@@ -192,8 +202,8 @@ early: $(EARLY_DEF)
 
 # Every step runs, whatever failed before it, and the summary is the last
 # line of the output.
-CHECKS = bench bench_newest bench_2_0 latency_probe_2_0 bench_4_0 synth synth_1_3 place equiv early layout_check place_3_0 \
-         place_4_0
+CHECKS = bench bench_newest bench_2_0 latency_probe_2_0 bench_4_0 bench_4_1 synth synth_1_3 place equiv early layout_check \
+         place_3_0 place_4_0
 
 check:
 	@passed=0; failed=0; begin=$$(date +%s); \

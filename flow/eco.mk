@@ -19,6 +19,7 @@ PATCHES_1_3 = $(PATCHES_1_2) $(sort $(wildcard eco/release_1_3/*.patch))
 PATCHES_3_0 = $(PATCHES_1_3) $(sort $(wildcard eco/release_3_0/*.patch))
 PATCHES_4_0 = $(PATCHES_1_3) eco/release_2_0/01_clock_periods_bench.patch \
               $(sort $(wildcard eco/release_4_0/*.patch))
+PATCHES_4_1 = $(PATCHES_4_0) $(sort $(wildcard eco/release_4_1/*.patch))
 
 # Release 2.0 is a speed grade: its copy holds the constraints too, and its
 # design description gives every bench run the grade's clock periods in ns.
@@ -31,6 +32,7 @@ COPIED_2_0        = rtl tb constraints
 COPIED_1_3        = rtl tb constraints
 COPIED_3_0        = rtl tb constraints
 COPIED_4_0        = rtl tb constraints
+COPIED_4_1        = rtl tb constraints
 CLOCK_PERIODS_2_0 = clk_core=1.0 clk_mc=0.9 scan_clk=10.0
 
 # The design description is copied with the sources, so that a release's
@@ -238,6 +240,60 @@ masks_cases: $(BUILD)/final.gds $(ECO_1_1_DIR)/final.gds scripts/gds_xor.py
 	@{ echo "Written by make masks_cases (scripts/gds_xor.py on the GDS of releases 1.0 and 1.1)"; echo; \
 	  cat $(BUILD)/masks_cases/release_1_1.txt; } > tests/cases/masks_cases.txt
 	@tail -n 2 tests/cases/masks_cases.txt
+
+# ============================================================================
+# Release 4.1: functional ECO on the routed layout of release 4.0
+# ============================================================================
+
+# The AR load bound of release 4.1 is built from spare cells of the axi
+# region and joins the load logic on its ar_wake leg (flow/eco_bound.tcl).
+# The stage fails when the bound or an axi_arready path misses the floor
+# before routing (design review R35).
+ECO_4_1_DIR            = $(BUILD)/release_4_1
+RELEASE_4_0_DIR        = $(BUILD)/release_4_0
+RELEASE_4_0_DEF_SHA256 = adbd8b93a2886a909ed113b6f8547456341400bf70cfd77872c0199b2709a2cc
+ECO_SLACK_FLOOR_PS     = 50
+
+ifeq ($(RELEASE),4_1)
+# The start is release 4.0's final layout, made by its own level and
+# checked by its DEF.
+$(RELEASE_4_0_DIR)/final.released: FORCE
+	@$(MAKE) --no-print-directory RELEASE=4_0 final
+	@echo '$(RELEASE_4_0_DEF_SHA256)  $(RELEASE_4_0_DIR)/final.def' | sha256sum --check --quiet \
+	  || { echo "$(RELEASE_4_0_DIR)/final.def is not the final DEF of release 4.0: the ECO of release 4.1 does not start"; exit 1; }
+	@echo '$(RELEASE_4_0_DEF_SHA256)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_4_1_DIR)/eco.sha256: flow/eco_bound.tcl flow/extract.tcl $(LATE_COMMON) $(SOURCES)/rtl/rbs_axi.v \
+                           $(RELEASE_4_0_DIR)/final.released FORCE
+	$(late_stamp)
+
+$(ECO_4_1_DIR)/final.odb $(ECO_4_1_DIR)/final.def $(ECO_4_1_DIR)/final.v $(ECO_4_1_DIR)/final.spef &: $(ECO_4_1_DIR)/eco.sha256
+	ECO_DIR=$(ECO_4_1_DIR) ECO_START_ODB=$(RELEASE_4_0_DIR)/final.odb ECO_START_SPEF=$(RELEASE_4_0_DIR)/final.spef \
+	  ECO_SLACK_FLOOR_PS=$(ECO_SLACK_FLOOR_PS) \
+	  $(PNR) flow/eco_bound.tcl > $(ECO_4_1_DIR)/eco.log 2>&1 || { tail -n 30 $(ECO_4_1_DIR)/eco.log; exit 1; }
+	@grep -E '^(AR wake|  load logic|  region wake|Spare |New cell|Bound cells|Slack |Nets to route)' $(ECO_4_1_DIR)/eco.log
+
+# With the floor raised above the slack of the axi_arready paths, the stage
+# must stop before routing.
+ECO_BOUND_CASES_DIR = $(BUILD)/eco_bound_cases
+
+.PHONY: eco_bound_cases
+
+eco_bound_cases: $(ECO_4_1_DIR)/eco.sha256
+	@mkdir -p $(ECO_BOUND_CASES_DIR)/floor_70
+	@if ECO_DIR=$(ECO_BOUND_CASES_DIR)/floor_70 ECO_START_ODB=$(RELEASE_4_0_DIR)/final.odb \
+	  ECO_START_SPEF=$(RELEASE_4_0_DIR)/final.spef ECO_SLACK_FLOOR_PS=70 \
+	  $(PNR) flow/eco_bound.tcl > $(ECO_BOUND_CASES_DIR)/floor_70/eco.log 2>&1; then \
+	  echo "floor_70: the stage passed, a stop before routing was expected"; exit 1; \
+	fi; \
+	grep -q 'misses its floor' $(ECO_BOUND_CASES_DIR)/floor_70/eco.log \
+	  || { echo "floor_70: failed for another reason, log in $(ECO_BOUND_CASES_DIR)/floor_70/eco.log"; exit 1; }; \
+	grep -q '^Nets to route' $(ECO_BOUND_CASES_DIR)/floor_70/eco.log \
+	  && { echo "floor_70: the stage routed before it stopped"; exit 1; }; \
+	grep -E '^Slack ' $(ECO_BOUND_CASES_DIR)/floor_70/eco.log; \
+	echo "floor_70: stopped before routing as expected"
+endif
 
 # ============================================================================
 # Layout of a release

@@ -308,11 +308,15 @@ $(LAYOUT_DIR)/9_route.sha256: flow/route.tcl flow/route_layers.tcl flow/route_us
 $(LAYOUT_DIR)/8_groute.odb $(LAYOUT_DIR)/8_route_usage.csv $(LAYOUT_DIR)/9_route.odb $(LAYOUT_DIR)/9_route.def &: $(LAYOUT_DIR)/9_route.sha256
 	$(PNR) flow/route.tcl > $(LAYOUT_DIR)/9_route.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/9_route.log; exit 1; }
 
+# A level made by an ECO on another's layout (release 4.1) takes its final
+# layout from its ECO stage (flow/eco.mk).
+ifeq ($(filter $(LAID_ECO_RELEASES),$(RELEASE)),)
 $(LAYOUT_DIR)/final.sha256: flow/final.tcl flow/extract.tcl flow/recover.tcl $(LATE_COMMON) $(LAYOUT_DIR)/9_route.odb FORCE
 	$(late_stamp)
 
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef &: $(LAYOUT_DIR)/final.sha256
 	$(PNR) flow/final.tcl > $(LAYOUT_DIR)/10_final.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/10_final.log; exit 1; }
+endif
 
 # The macros have no layout, so their cells stay empty.
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds_merge.py

@@ -7,11 +7,12 @@ PYTHON    ?= python3
 
 # The final layout once it exists, else the placed one. Utilization is
 # planned on the placed design, before the clock tree and hold repair. Every
-# ECO keeps the placement of release 1.0, so its placed stage stands for all.
+# ECO keeps the placement of the layout it starts from, whose placed stage
+# stands for it.
 NETLIST    ?= $(firstword $(wildcard $(FINAL_DIR)/final.v) $(LAYOUT_DIR)/6_place.v)
 DEF        ?= $(firstword $(wildcard $(FINAL_DIR)/final.def) $(LAYOUT_DIR)/6_place.def)
 SPEF       ?= $(wildcard $(FINAL_DIR)/final.spef)
-PLACED_DEF ?= $(LAYOUT_DIR)/6_place.def
+PLACED_DEF ?= $(if $(filter 4_1,$(RELEASE)),$(BUILD)/release_4_0,$(LAYOUT_DIR))/6_place.def
 
 # ============================================================================
 # Inputs and limits
@@ -43,6 +44,10 @@ UTILIZATION_TARGET_3_0 = 59.8
 # Release 4.0 keeps the 1.x outline with a larger netlist, so its
 # utilization on the plan basis is its own figure (design review R30).
 UTILIZATION_TARGET_4_0 = 58.2
+
+# Release 4.1 keeps every cell of 4.0 where it was placed, so 4.0's placed
+# layout and figure stand for it.
+UTILIZATION_TARGET_4_1 = $(UTILIZATION_TARGET_4_0)
 
 # Power targets of release 1.3 against release 1.2, its base: standard-cell
 # power on the workload and leakage, both at SS, cut by these percentages.
@@ -82,6 +87,10 @@ LEAKAGE_CUT         = 25
 # views and models of every macro.
 POWER_BASE_RELEASE_4_0 = 1_3
 POWER_BASE_SDC_4_0     = $(POWER_BASE_DIR)/src/constraints/func.sdc
+
+# Release 4.1 publishes its power beside release 4.0's, its start.
+POWER_BASE_RELEASE_4_1 = 4_0
+POWER_BASE_SDC_4_1     = $(POWER_BASE_SDC_4_0)
 POWER_BASE_MATCHED     = --base-netlist $(POWER_BASE_DIR)/final.v --base-def $(POWER_BASE_DIR)/final.def \
                          $(if $(SPEF),--base-spef $(POWER_BASE_DIR)/final.spef) --base-sdc $(POWER_BASE_SDC) \
                          --base-label $(subst _,.,$(POWER_BASE_RELEASE))
@@ -173,6 +182,7 @@ OWN_CHECKS_2_0 = latency_probe
 OWN_CHECKS_1_3 = power_targets spare_mix
 OWN_CHECKS_3_0 = power_targets spare_mix pin_check
 OWN_CHECKS_4_0 = power_beside spare_mix latency_probe
+OWN_CHECKS_4_1 = $(OWN_CHECKS_4_0)
 OWN_CHECKS     = scan_shift four_state slvt_share utilization idle_ratio gate_idle gate_se_check $(OWN_CHECKS_$(RELEASE))
 
 own_checks:

@@ -48,6 +48,10 @@ CLOCK_MEAN_REF_FF_1_3   = clk_core=164.0 clk_mc=137.9
 # chip's trees are balanced to (design review R32).
 CLOCK_MEAN_REF_SS_4_0   = clk_core=288.4 clk_mc=230.1
 CLOCK_MEAN_REF_FF_4_0   = clk_core=169.9 clk_mc=136.7
+
+# Release 4.1 keeps 4.0's trees as built, in the same chip.
+CLOCK_MEAN_REF_SS_4_1   = $(CLOCK_MEAN_REF_SS_4_0)
+CLOCK_MEAN_REF_FF_4_1   = $(CLOCK_MEAN_REF_FF_4_0)
 CLOCK_MEAN_REF_SS       = $(CLOCK_MEAN_REF_SS_$(RELEASE))
 CLOCK_MEAN_REF_FF       = $(CLOCK_MEAN_REF_FF_$(RELEASE))
 CLOCK_MEAN_MODES        = func
