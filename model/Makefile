@@ -11,12 +11,13 @@ TIMEOUT  ?= 300
 
 MODELS    = flow window
 VARIANTS  = flow_no_cross_wake flow_no_presented_ar flow_no_reset_lead \
-            window_no_bypass window_no_recheck
+            flow_no_ar_bound window_no_bypass window_no_recheck
 
 # Each variant clears one switch of its model and must be refuted
 flow_no_cross_wake_SWITCH    = CROSS_RESET_WAKE
 flow_no_presented_ar_SWITCH  = COUNT_PRESENTED_AR
 flow_no_reset_lead_SWITCH    = RESET_LEADS_POINTER
+flow_no_ar_bound_SWITCH      = BOUND_AR_BY_CREDITS
 window_no_recheck_SWITCH     = INSERT_RECHECK
 window_no_bypass_SWITCH      = COMPARE_BYPASS
 

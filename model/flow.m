@@ -13,15 +13,19 @@ const
   AR_DEPTH            : 2;
   R_DEPTH             : 4;
   CREDITS             : 2;
-  CONTROLLER_DEPTH    : 2;
   MAX_COPIES          : 2;
   FETCHES             : 4;
   RESETS              : 2;
 
-  -- 1 selects the decided reset rule, 0 removes it
+  -- The controller never refuses an AR, so only the AXI side bounds the
+  -- reads it holds. Each clk_core reset can leave a full set of credits there.
+  CONTROLLER_DEPTH    : (RESETS + 1) * CREDITS;
+
+  -- 1 selects the decided rule, 0 removes it
   CROSS_RESET_WAKE    : 1;
   COUNT_PRESENTED_AR  : 1;
   RESET_LEADS_POINTER : 1;
+  BOUND_AR_BY_CREDITS : 1;
 
 type
   Stream     : 0..STREAMS-1;
@@ -129,6 +133,15 @@ end;
 function RUsed(write : RPointer; read : RPointer) : 0..2*R_DEPTH-1;
 begin
   return (write + 2*R_DEPTH - read) % (2*R_DEPTH);
+end;
+
+-- bursts accepted by the controller and not completed, plus the presented AR
+function AxiOutstanding() : 0..CONTROLLER_DEPTH+1;
+begin
+  if ar_valid then
+    return controller_count + 1;
+  endif;
+  return controller_count;
 end;
 
 function CoreInReset() : boolean;
@@ -637,8 +650,12 @@ begin
   ar_wptr_sync := ar_wptr;
 end;
 
+-- A clk_core reset frees the credits of the bursts still at the controller,
+-- so the credits alone do not bound the reads on AXI. The load therefore
+-- waits until the outstanding reads leave room for one more.
 rule "AR FIFO read"
   mc_awake & !McInReset() & !ar_valid & ArUsed(ar_wptr_sync, ar_rptr) != 0
+  & (BOUND_AR_BY_CREDITS = 0 | AxiOutstanding() < CREDITS)
 ==>
 var slot : 0..AR_DEPTH-1;
 begin
@@ -653,9 +670,12 @@ begin
 end;
 
 rule "controller accepts AR"
-  mc_awake & mc_rst = Off & ar_valid & controller_count < CONTROLLER_DEPTH
+  mc_awake & mc_rst = Off & ar_valid
 ==>
 begin
+  if controller_count = CONTROLLER_DEPTH then
+    error "controller queue of the model too small";
+  endif;
   controller[controller_count] := ar_reg;
   controller_count := controller_count + 1;
   ar_valid := false;
@@ -716,6 +736,12 @@ rule "drained"
 ==>
 begin
 end;
+
+invariant "AXI reads within the credits"
+  AxiOutstanding() <= CREDITS;
+
+invariant "discard count within the credits"
+  discard <= CREDITS;
 
 invariant "idle window owes nothing"
   (!rst_core_in & !rst_mc_in & window_count = 0 & record_count = 0)
