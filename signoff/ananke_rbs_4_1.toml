@@ -29,6 +29,21 @@ gds   = "build/ananke_rbs/release_4_1/final.gds"
 figure = "bench_latency_100ns_beats_per_kcycle"
 min    = 1000
 
+# ---- Write edges of the register files ---------------------------------------
+# The bench of release 4.1 wrapped with a check bound to every
+# fakeregfile_128x64, which fails a run when a write edge falls on no rising
+# edge of clk_core or clk_mc. No port shows a register file written at the
+# wrong edge in a simulation without delays, and the main bench may not bind
+# into the design, so the check stands in a bench of its own for coverage
+# and mutants. Sign-off leaves it out at a release.
+[[extra_bench]]
+top      = "write_edge_probe_tb"
+files    = ["build/ananke_rbs/release_4_1/src/tb/rbs_ref_model.sv",
+            "build/ananke_rbs/release_4_1/src/tb/rbs_stimulus.sv",
+            "build/ananke_rbs/release_4_1/src/tb/ananke_rbs_tb.sv",
+            "build/ananke_rbs/release_4_1/src/tb/write_edge_probe_tb.sv"]
+plusargs = ["+test=workload"]
+
 # ---- Frozen layout ------------------------------------------------------------
 # Release 4.1 replaces release 4.0 in the same chip: its ports, pins, pin
 # order, outline, clock trees, the M8 and M9 straps with their vias, and the
