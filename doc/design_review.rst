@@ -528,3 +528,77 @@ plan, and five findings were made. They are listed in the following table.
        of the read-data write pointer among the 16 synchronizer
        crossings) and timing, where those bits meet the 1,000 ps bound
        with at least 643 ps to spare at SS; closed
+
+8 Release 4.1
+=============
+
+Release 4.1 bounds the reads outstanding on AXI at 64 after any sequence
+of resets, with an RTL patch of the axi unit and a functional ECO on the
+routed layout of release 4.0 (Ananke-RBS design plan, section 16). Four
+findings were made on its plan, and they are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R34
+     - A released bench part expects the defect. The reset_core run of
+       release 4.0, in its part reset_core_full with the loop full at a
+       300-cycle controller, waits for 64 + 32 = 96 reads at the
+       controller after a second clk_core reset inside the flush, and
+       aborts if they do not come within 2,000 cycles. In release 4.1 new
+       ARs leave only as old reads complete, so the controller holds at
+       most 64 and the run would fail.
+     - high
+     - The bench patch of release 4.1 expects exactly 64 reads there, with
+       the window held behind its full AR FIFO and the second reset
+       discarding a mix of old and new bursts. The 96 reads stay as the
+       record of release 4.0.
+     - run 045: reset_core on the sources of release 4.0 (96 reads) and of
+       release 4.1 (64 reads); closed
+   * - R35
+     - The bound placed on the obvious net breaks the +50 ps floor. The AR
+       load net drives 35 loads and is fed by
+       ``~axi_arvalid | axi_arready``. A spare NAND2 and inverter on it, with the detour to
+       one of the three axi clusters, add about 30 to 60 ps on the
+       ``axi_arready`` input path, which release 4.0 closed near its floor
+       after leakage recovery, and move that input's setup in the timing
+       model.
+     - medium
+     - The bound is taken from registers only and enters on the leg with
+       register inputs (``ar_wake``, ``mc_core_rst``), so no cell fed by
+       ``axi_arready`` changes. The ECO stage reports the slack of the
+       bound's cone and of ``axi_arready`` before routing and fails below
+       +50 ps.
+     - run 046: the ECO stage's timing report, +287.6 ps through the bound
+       and +60.6 ps from ``axi_arready`` before routing, +263.3 and
+       +61.1 ps after it, and a case with the floor at 70 ps stopping the
+       stage before routing; sign-off's slack by path class; closed
+   * - R36
+     - The bound check is blind or fails falsely. The bench of release 4.0
+       already fails when its AXI count exceeds the credits, yet 4.0 passed
+       with 96 reads at the controller, because the count is zeroed at the
+       end of a clk_core reset and older reads are skipped. Counting
+       accepted ARs less completed bursts over a whole run instead fails a
+       correct release 4.1 in reset_mc, where 64 cut reads never complete.
+     - medium
+     - The check counts the reads that the controller model holds, plus
+       one while ``axi_arvalid`` is high, keeps the count across clk_core
+       resets and clears it at a clk_mc reset.
+     - run 045: the check fails on reset_core of release 4.0 and passes on
+       release 4.1; closed
+   * - R37
+     - A new run would make thirteen, and sign-off allows twelve. The
+       design file of release 4.0 lists twelve runs, and idle and latency
+       already share one to fit.
+     - medium
+     - The case of the slow controller is a loop part of reset_core
+       (slow_flush), as the cases of release 4.0 are.
+     - run 045: slow_flush alone with its plusargs and inside reset_core;
+       closed

@@ -40,9 +40,10 @@ cell of release 1.0 are unchanged, as sign-off's frozen checks of releases
 layout on the same die and pins, is described in section 13, release 1.3,
 release 1.2 at the same clocks with leaf clock gates and leakage recovery
 on a new layout, in section 14, release 3.0, release 1.3 in a shorter
-outline of its own for a derivative chip, in section 15, and release 4.0,
+outline of its own for a derivative chip, in section 15, release 4.0,
 release 1.3 with the credit loop doubled for a slower memory path, in
-section 16.
+section 16, and release 4.1, release 4.0 with the reads outstanding on AXI
+bounded after resets, in section 17.
 
 Unless another run is named, every sign-off figure in these notes comes
 from run 020, the sign-off record run of the layout of release 1.1, which
@@ -1489,8 +1490,9 @@ gives what differs for release 4.0 and what stays. Figures of the loop
 come from the Ananke-RBS interface specification and from run 040. Figures
 of the layout come from run 042, the sign-off run of ``ananke_rbs_4_0`` on
 the routed layout with ``--record``, which passes every check, and from
-the clock report and own checks made on the same layout. The read-back
-of its views and its release runs are still to be made.
+the clock report and own checks made on the same layout. Its views were
+read back in run 043, and run 044 rebuilt it from a clean clone and
+passed its release runs.
 
 16.1 Memory controller
 ----------------------
@@ -1532,7 +1534,8 @@ inside the flush of the first among them (run 040). Run 040 lists one
 corner as open. A clk_core reset inside the flush of an earlier one, with
 a controller that holds reads for about 300 ns or more, can take the
 clk_mc side's outstanding and discard counts past 128 reads, where they
-wrap. Release 1.x has the same corner at 64 reads.
+wrap. Release 1.x has the same corner at 64 reads. Release 4.1 removes it
+(section 17).
 
 16.2 Clocks and insertion delay
 -------------------------------
@@ -1714,3 +1717,86 @@ layers, and reports no change in any of the 7 items (run 042). The clocks
 and their constraints, port budgets, packets, ordering rules, reset rules
 in cycles, scan pins and test procedure of sections 4 to 10 are those of
 release 1.3, and so are the latencies of the interface outside the loop.
+
+17 Release 4.1
+==============
+
+Release 4.1 is release 4.0 with the reads outstanding on AXI bounded at 64
+after any sequence of resets (Ananke-RBS design plan, section 16). It
+takes the place of release 4.0 in the same chip. Its pins, timing model,
+clocks, die and bumps are those of release 4.0, and its hand-off views are
+its own, made from its layout, a functional ECO on the routed layout of
+release 4.0. Section 16 describes release 4.0, and this section gives what
+differs. Figures of the layout come from run 046.
+
+17.1 Memory controller
+----------------------
+
+The controller sees the AXI port of section 16.1, with at most 64 reads
+outstanding after any resets, so a controller that accepts 64 outstanding
+reads never sees more. In normal operation the credits bind first, and the
+throughput and latencies of section 16.1 stand. After a clk_core reset
+inside a flush, while the controller still holds reads of the flush, the
+block holds new ARs back until old bursts complete, so new ARs reach the
+controller only as old reads return. Nothing else at the ports changes.
+
+17.2 What differs from release 4.0
+----------------------------------
+
+The items of release 4.1 that differ from release 4.0 are given in the
+following table.
+
+=======================================  ======================  ==============================
+Item                                     Release 4.0             Release 4.1
+=======================================  ======================  ==============================
+Reads outstanding on AXI, any resets     up to 128               at most 64
+Discard count after a second clk_core    wraps at 128 reads      at most 64
+reset inside a flush
+New ARs after a clk_core reset, while    presented as the        held until old bursts
+the controller holds old reads           window issues           complete
+Layout                                   routed from synthesis   ECO on the routed layout of
+                                                                 release 4.0
+Spare cells in use, axi clusters 1, 2    none                    10 (4 NOR2, 4 NAND2, 2 INV)
+Nets rerouted against release 4.0        \-                      21
+=======================================  ======================  ==============================
+
+No cell of release 4.0 is added, removed, moved or resized. Sign-off's
+frozen check against the final DEF of release 4.0 finds no change in the
+ports, pins, pin order, outline, clock tree, placement or the M8, M9 and
+V8 layers, so the clock trees, bump sites and feed points of section 16
+stay. No cell fed by ``axi_arready`` changes, and setup from that input is
++61.1 ps after the route, against the floor of +50 ps.
+
+17.3 Earlier releases
+---------------------
+
+The chips of every other release keep the corner until each takes the
+change. The bound and the counts of each release are given in the
+following table.
+
+=============================  =================  ===========  ===============
+Releases                       Reads on AXI,      Counts       Corner
+                               normal operation
+=============================  =================  ===========  ===============
+1.0 to 1.3, 2.0 and 3.0        32                 six bits     64 reads
+4.0                            64                 seven bits   128 reads
+4.1                            64                 seven bits   none
+=============================  =================  ===========  ===============
+
+The corner needs a clk_core reset while reads are outstanding and the
+controller holds them, the window issuing a full set of credits again after
+the release, and a second clk_core reset before the first flush has
+returned. A controller that holds reads long after a reset, for refresh,
+throttling or an ECC retry, can reach it. The flush then drops too few
+beats, and a beat of a flushed burst can reach the router as a new tile's
+data, or a beat of a new tile is lost.
+
+Until its release takes the change, a chip's reset controller avoids the
+corner in one of these ways:
+
+- assert ``rst_mc_n`` together with ``rst_core_n``, which resets the
+  controller's port and clears the discard count (Ananke-RBS interface
+  specification, section 11.5)
+- after a clk_core reset, wait until the controller has returned every
+  read that it accepted before releasing ``rst_core_n`` or asserting it
+  again.

@@ -49,6 +49,11 @@ release 1.2 at the clocks of grade 1.x, with the credit loop doubled, and
 its figures that depend on the depth of the loop are given beside those of
 each grade in sections 8, 10 and 11.
 
+Release 4.1 is release 4.0 with the reads outstanding on AXI bounded at 64
+after any sequence of resets (sections 8 and 11.3). Its ports, clocks and
+loop are those of release 4.0, and the figures given below for release 4.0
+hold for it, except where sections 8 and 11.3 give its own.
+
 In this document an edge is a rising edge of the named clock. A packet is
 accepted at the edge where ``req_valid`` and ``req_ready`` are both high,
 and that edge is called t0. Cycle counts are clk_core cycles unless stated
@@ -436,15 +441,37 @@ Each AR transfer is one burst of two 32-byte beats (``axi_arlen`` = 1,
 a 4 KB boundary. One AR is held in the output register, and
 ``axi_arvalid`` stays high with ``axi_araddr`` stable until
 ``axi_arready``. At most 32 bursts (64 beats) are outstanding, or 64 bursts
-(128 beats) in release 4.0, counted from issue in the window until the
-return unit takes the second beat from the read-data FIFO. In release 4.0
-up to 64 reads can therefore be outstanding on AXI, and the controller must
-accept 64 outstanding reads.
+(128 beats) in releases 4.0 and 4.1, counted from issue in the window until
+the return unit takes the second beat from the read-data FIFO. In releases
+4.0 and 4.1 up to 64 reads can therefore be outstanding on AXI in normal
+operation, and the controller must accept 64 outstanding reads.
+
+These credits restart at a clk_core reset while the bursts of its flush are
+still with the controller (section 11.3), so in releases 1.0 to 1.3, 2.0,
+3.0 and 4.0 they do not bound the reads on AXI after such a reset. From
+release 4.1 the AXI side bounds them as well. It presents a new AR only
+while the bursts that the controller has accepted and whose second beat has
+not arrived, counted with the AR being presented, number at most 64. The
+bounds of the two releases are given in the following table.
+
+=================================  ==========================  ==========================
+Reads outstanding on AXI           Release 4.0                 Release 4.1
+=================================  ==========================  ==========================
+Normal operation                   at most 64, by the credits  at most 64, by the credits
+After clk_core resets in a flush   up to 128                   at most 64
+=================================  ==========================  ==========================
+
+In normal operation the credits bind first, because a burst leaves the AXI
+side's count when its second beat arrives, before its record pops and its
+credit returns. The bound of release 4.1 therefore changes neither the
+throughput nor the latency. After a clk_core reset it holds new ARs back
+until old bursts return (section 11.3), and the controller never holds more
+than 64 reads.
 
 ``axi_rready`` is high in every cycle in which clk_mc is out of reset,
 because the credits guarantee room in the read-data FIFO of 64 beats (128
-in release 4.0). The controller must not return more beats than the ARs it
-accepted ask for.
+in releases 4.0 and 4.1). The controller must not return more beats than
+the ARs it accepted ask for.
 
 9 Ordering and collisions
 =========================
@@ -745,15 +772,39 @@ the first clk_mc cycle of mc_core_rst it loads a discard count D with the
 number of bursts that the controller has accepted and whose second beat has
 not yet arrived, plus one if ``axi_arvalid`` is high in that cycle. An AR
 that is presented then stays valid until ``axi_arready``, as AXI requires,
-and is not counted again. Every burst that D counts held a credit when the
-reset came, so D is at most 32 bursts, or 64 in release 4.0. A reset that
-falls in the flush of an earlier one also counts the bursts of that flush
-that are still with the controller. While mc_core_rst is active, nothing is
-read from the AR FIFO and every R beat is dropped. D counts down on the
-second beat of each burst from its first cycle on, and after mc_core_rst
-ends, R beats are dropped while D is above 0. ``axi_rready`` stays high
-throughout. The flush length is fixed by D when it starts and does not
-depend on ``axi_arready``.
+and is not counted again. When no earlier flush is still running, every
+burst that D counts held a credit when the reset came, so D is at most 32
+bursts, or 64 in releases 4.0 and 4.1. A reset that falls in the flush of
+an earlier one also counts the bursts of that flush that are still with the
+controller. While mc_core_rst is active, nothing is read from the AR FIFO
+and every R beat is dropped. D counts down on the second beat of each burst
+from its first cycle on, and after mc_core_rst ends, R beats are dropped
+while D is above 0. ``axi_rready`` stays high throughout. The flush length
+is fixed by D when it starts and does not depend on ``axi_arready``.
+
+After the release the clk_core side starts again with its full credits,
+while the bursts of the flush may still be with the controller. In release
+4.1 D is at most 64 in every case, because it counts only bursts at the
+controller and a presented AR, which the bound of section 8 holds to 64. A
+controller that still holds old reads after a clk_core reset sees new ARs
+only as those reads complete. The new ARs wait in the 8-entry AR crossing
+FIFO until old bursts return, and the window issues no burst while that
+FIFO is full.
+
+Releases 1.0 to 1.3, 2.0 and 3.0, and release 4.0, can exceed the bound of
+section 8 after a clk_core reset. If the controller still holds the reads
+of the flush when the window issues a full set of credits again, up to
+twice the credits are outstanding on AXI, 64 reads against 32, or 128
+against 64 in release 4.0. A second clk_core reset inside the flush then
+loads D with all of them. The outstanding and discard counts have six bits
+before release 4.0 and wrap at 64, and seven bits in release 4.0 and wrap
+at 128. D then drops too few beats, so a beat of a flushed burst can leave
+on the return channel as a new tile's data, or a beat of a new tile is
+dropped. The case needs a controller that holds reads long after the reset.
+Release 4.0 failed it at 128 reads with every read held 400 clk_mc cycles.
+Refresh, throttling or an ECC retry can hold reads that long. The
+Ananke-RBS integration notes give the reset sequences that avoid the case
+in these releases.
 
 A SIZE packet accepted before a clk_core reset is applied wholly or not at
 all, and the other four codes of its RAM word keep their values. Software
@@ -889,6 +940,16 @@ the testbench.
      - FETCH of a one-burst tile T by stream 0, then T by stream 1, with
        the second acceptance swept over about 12 cycles. Stream 1
        receives every beat of T exactly once at every phase.
+   * - M6
+     - An AR is loaded only while the bursts at the controller and a
+       presented AR number less than the credits, so neither they nor D
+       exceed the credits (sections 8 and 11.3). From release 4.1.
+     - Fill the loop with a controller that holds every read 400 clk_mc
+       cycles, pulse ``rst_core_n``, let the window issue again, and pulse
+       ``rst_core_n`` again inside the flush. The reads at the controller,
+       plus one while ``axi_arvalid`` is high, never exceed 64, no beat of
+       a flushed burst leaves, and every tile requested after the last
+       reset returns its own data.
 
 Two points were decided while the models were written. The discard count
 counts down on the second beat of each dropped burst while mc_core_rst is
@@ -900,12 +961,18 @@ by the issue of its last burst takes no insert in that cycle (section
 beat (section 11.4).
 
 The models do not fix the depth of the credit loop. The message-flow model
-has 2 bursts of credit, 2 in-flight records, a read-data FIFO of 4 beats
-and a controller that holds up to 2 reads, so the FIFO holds two beats per
-credit and the controller no more reads than the credits, and no rule
-depends on the numbers themselves. Release 4.0 keeps these ratios with 64
-bursts of credit, 64 records, 128 beats and up to 64 reads at the
-controller, so the rules above hold for it unchanged.
+has 2 bursts of credit, 2 in-flight records and a read-data FIFO of 4
+beats, so the FIFO holds two beats per credit, and no rule depends on the
+numbers themselves. Its controller accepts every AR that is presented and
+holds up to (resets + 1) x credits bursts, 6 with its two resets, so it
+never refuses an AR within the model's resets. Only the AXI side therefore
+bounds the reads on AXI, and the bound of M6 and D at most the credits are
+checked in every state. The model with the rule of release 4.1 passes, and
+the variant with the load rule of the releases before it is refuted with
+three reads on AXI against two credits, after one reset and two fetches.
+Releases 4.0 and 4.1 keep the ratios with 64 bursts of credit, 64 records
+and 128 beats, so rules M1 to M5 hold for every release and M6 for release
+4.1.
 
 The models leave out the ordering of SIZE and CONFIG against FETCH, the
 row and bank policy and the 16-pass rule, AXI response and rlast errors,

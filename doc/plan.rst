@@ -1244,7 +1244,8 @@ The risks of the plan turned out as follows.
   side's outstanding and discard counts wrap at 128 reads, which needs a
   clk_core reset inside the flush of an earlier one with a controller that
   holds reads for about 300 ns or more. Release 1.x has the same corner at
-  64 reads, and it stays open (run 040).
+  64 reads, and it stays open (run 040). Release 4.1 bounds the reads on
+  AXI and closes it for the chip of release 4.0 (section 16).
 - The 8-bit Gray pointer of the read-data FIFO is held by the 1,000 ps
   bounds of section 9.3, which name the pointer registers with wildcards.
   All eight bits are among the synchronizer crossings that sign-off checks,
@@ -1263,3 +1264,185 @@ FIFO RAM 3 (``wdata_in[32]`` and ``wdata_in[33]``) met at its pin edge
 end-of-line keep-outs there, and moving the RAM, other densities and the
 M6 straps did not clear them. The M5 keep-out of section 15.4 cleared the
 knot, and sign-off passes every check on the routed layout (run 042).
+
+16 Release 4.1
+==============
+
+Release 4.1 is release 4.0 with the reads outstanding on AXI bounded at 64
+after any sequence of resets, for the chip of release 4.0. Its ports, pins,
+widths, macros, clocks, crossings, die and loop are those of release 4.0,
+and only the AR load of the axi unit changes. The level ``ananke_rbs_4_1``
+is laid out by a scripted functional ECO on the routed and filled database
+of release 4.0 (``make RELEASE=4_1 eco``). Its sources are those of
+release 4.0 with the patches of ``eco/release_4_1``, one for the RTL of
+the axi unit and one for the bench. Its locked limits are those of release
+4.0, with the same macros and die, and its goals are 1,000 return beats per
+kcycle on the workload and on latency_100ns. ``[frozen]`` holds the ports,
+pins, pin order, outline, clock trees, the M8, M9 and V8 layers and the
+place of every cell against the final DEF of release 4.0. Releases 1.0 to
+1.3, 2.0, 3.0 and 4.0 keep their final DEFs and sign-off.
+
+The targets and what checks each are given in the following table.
+
+============================================  ====================  ==========================================
+Target                                        Bound                 Checked by
+============================================  ====================  ==========================================
+Workload, return beats per kcycle             at least 1,000        bench, goal of the level
+latency_100ns, return beats per kcycle        at least 1,000        bench, goal of the level
+Reads at the controller, with a presented AR  at most 64            bench in every run, flow model
+Discard count D                               at most 64            flow model
+Setup through the bound and from axi_arready  at least +50 ps       ECO stage, sign-off's slack by path class
+Hold through the bound and from axi_arready   at least 0 ps         ECO stage, sign-off's slack by path class
+Cells added, removed, moved or resized        0                     sign-off's frozen check and goals
+Frozen items against 4.0's final DEF          no change             sign-off's frozen check
+ECO netlist                                   equivalent to 4.1's   sign-off's equiv and rtl checks
+                                              netlist and RTL
+============================================  ====================  ==========================================
+
+16.1 Defect
+-----------
+
+A clk_core reset restarts the credits of the clk_core side while the
+bursts of its flush are still with the controller. The window can then
+issue a full set of credits more, so up to twice the credits are
+outstanding on AXI, 128 reads in release 4.0 against the 64 that the
+Ananke-RBS interface specification promises in section 8, and 64 against
+32 in releases 1.0 to 1.3, 2.0 and 3.0. A second clk_core reset inside the
+flush loads the discard count D with all of them. The outstanding and
+discard counts have seven bits in release 4.0 and wrap at 128, and six bits
+in the earlier releases and wrap at 64. D then drops too few beats, and a
+beat of a flushed burst can leave on the return channel as a new tile's
+data, or a beat of a new tile is dropped.
+
+The case needs a controller that holds reads long after the reset, as
+refresh, throttling or an ECC retry can. The bench of release 4.0 failed
+at 128 reads with a controller that held every read 400 clk_mc cycles
+(run 040, section 15.7).
+
+16.2 AR load bound
+------------------
+
+The AXI side presents a new AR only while the bursts that the controller
+has accepted and not completed, counted with the AR being presented, stay
+at or below 64, the burst credits of the loop. The bound is taken from
+registers only, the outstanding count and ``axi_arvalid``, and enters the
+load condition beside ``ar_wake`` and ``mc_core_rst``, as follows::
+
+   ar_room = (outstanding + axi_arvalid <= 63)
+   ar_load = (ar_wake & ar_room & ~mc_core_rst) & (~axi_arvalid | axi_arready)
+
+Once asserted, ``axi_arvalid`` still stays high with its address stable
+until ``axi_arready``. In normal operation the credits of the clk_core
+side bind first, because a burst leaves the AXI side's count when its
+second beat arrives, before its record pops and its credit returns. The
+throughput and the first-tile latency therefore do not change. After a
+clk_core reset, new ARs wait in the 8-entry AR crossing FIFO, and the
+window behind the FIFO's full test, until old bursts return. Ports, widths,
+macros, clocks and crossings do not change, and the change lies in the
+clk_mc domain, in the axi region.
+
+The count never passes 64. Let N = outstanding + ``axi_arvalid``, both
+registers, which a clk_mc reset sets to 0. The count follows
+outstanding_next = outstanding + accept - done, where accept =
+``axi_arvalid & axi_arready`` and done is the arrival of a burst's second
+beat. N at each clk_mc edge is given in the following table.
+
+==========================  ==============================================
+Edge                        N after the edge
+==========================  ==============================================
+clk_mc reset                0
+ar_load                     at most 64, because N is at most 63 before the
+                            edge, outstanding' is at most outstanding +
+                            axi_arvalid, and axi_arvalid' is 1
+AR accepted, no ar_load     N - done, since the accepted AR moves from
+                            axi_arvalid to outstanding
+no AR accepted, no ar_load  N - done
+clk_core reset              unchanged, since it touches neither register
+==========================  ==============================================
+
+Nothing else raises N, so N is at most 64 in every cycle after any
+sequence of resets. The controller holds at most 64 reads, because it sees
+a completion no later than the outstanding count does. D is loaded with
+outstanding_next + (``axi_arvalid & ~axi_arready``), which is at most 64
+and fits its seven bits.
+
+16.3 ECO stage
+--------------
+
+The ECO script (``flow/eco_bound.tcl``) builds the bound from ten spare
+cells of the axi region's clusters 1 and 2: four NOR2, four NAND2 and two
+inverters. They take the inverted outputs (QN) of the count and
+``axi_arvalid`` registers and form ar_room = ~o6 & ~(v & o5 & ... & o0),
+where o is the outstanding count and v is ``axi_arvalid``. The bound joins
+the load logic on its ``ar_wake`` leg. The two load-logic pins of
+``ar_wake``, the AO32 of ``axi_arvalid``'s next state and the inverter into
+the load term of the other 34 registers, move to ``ar_wake & ar_room``,
+while the region's wake keeps ``ar_wake``. No cell fed by ``axi_arready``
+changes (design review R35).
+
+Before routing, the stage reports slack with the extracted parasitics of
+the start for every unchanged net, and it fails below +50 ps of setup or
+0 ps of hold. A case with the floor at 70 ps stops it before routing. The
+slacks at SS are given in the following table, in ps (run 046).
+
+==========================================  ==============  =============
+Path                                        Before routing  After routing
+==========================================  ==============  =============
+Setup through the bound                     +287.6          +263.3
+Setup from axi_arready, 107 endpoints       +60.6           +61.1
+Hold through the bound                      +91.8           +94.5
+==========================================  ==============  =============
+
+Hold from ``axi_arready`` is +31.1 ps before routing and +31.0 ps after.
+The route changes 21 nets and holds every other net. No cell is added,
+removed, moved or resized, and the clock trees stay as built. Sign-off's frozen check
+against the final DEF of release 4.0 finds no change in ports, pins, pin
+order, outline, clock tree, placement or the M8, M9 and V8 layers, with 0
+cells added, removed, resized or moved and 21 nets rerouted. Its equiv
+check (the ECO netlist against 4.1's synthesized netlist), rtl check
+(against 4.1's RTL) and crossings check pass (run 046).
+
+16.4 Model and bench
+--------------------
+
+The controller of the flow model now holds reads without bound across
+resets, in a queue of (resets + 1) x credits bursts, and the AXI bound and
+D at most the credits are invariants. The model with the rule of release
+4.1 passes (27.5 M states in 79 s), and the variant flow_no_ar_bound, with
+the rule of releases 1.x and 4.0, is refuted with three reads on AXI
+against two credits after one reset and two fetches (Ananke-RBS scheduling
+protocol models, finding F6, run 045).
+
+The bench of release 4.1 checks in every run that the reads which its
+controller model holds, plus one while ``axi_arvalid`` is high, never
+exceed 64. The count is kept across clk_core resets and cleared at a
+clk_mc reset, whose cut reads never complete (design review R36). The part
+reset_core_full of reset_core, with a second reset inside the flush,
+expects 64 reads at the controller, not the 96 of release 4.0, with the
+window held behind its full AR FIFO (R34). A new loop part, slow_flush,
+runs inside the released reset_core run, because sign-off allows twelve
+runs and the bench has twelve (R37). It fills the loop with a controller
+that holds every read 400 clk_mc cycles, resets clk_core, lets the window
+issue again and resets clk_core again inside the flush. Every tile
+requested after the last reset must return its own data, nothing of a
+flushed burst may leave, and the bound must hold. The check and the part
+fail on the sources of release 4.0 and pass on the RTL, the synthesized
+netlist and the ECO netlist of release 4.1 (run 045).
+
+A further check holds the read-data FIFO RAMs to writes at rising edges of
+clk_mc. Release 4.0's surviving mutant, slice 0's write clock inverted, is
+a half-cycle path in the layout (section 15.7).
+
+16.5 Risks
+----------
+
+The risks of the release are the following.
+
+- The margins are thin. Setup from ``axi_arready`` was estimated at
+  +60.6 ps before routing against the floor of +50 ps, and is +61.1 ps
+  after it.
+- The worst setup path of the design stays release 4.0's +51.3 ps, on a
+  path that the ECO does not change.
+- Releases 1.0 to 1.3, 2.0, 3.0 and 4.0 keep the defect until each takes
+  the change. The Ananke-RBS integration notes, section 17, give the reset
+  sequences that avoid it.
