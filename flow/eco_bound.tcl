@@ -542,5 +542,7 @@ worst_of "routed setup from axi_arready" \
   [find_timing_paths -from [get_ports axi_arready] -path_delay max -group_path_count 1000 -endpoint_path_count 1] $floor
 worst_of "routed hold through the bound" \
   [find_timing_paths -through $bound_pins -path_delay min -group_path_count 1000 -endpoint_path_count 1] 0
+worst_of "routed hold from axi_arready" \
+  [find_timing_paths -from [get_ports axi_arready] -path_delay min -group_path_count 1000 -endpoint_path_count 1] 0
 report_checks -through $bound_pins -path_delay max -format full_clock_expanded -digits 1
 report_checks -through $bound_pins -path_delay min -format full_clock_expanded -digits 1

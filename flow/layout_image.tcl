@@ -99,6 +99,22 @@ foreach region [dict keys $regions] {
   }
 }
 
+# Cells that an ECO took or added, as name:label pairs, ringed in the
+# picture, and named in a close-up of them with IMAGE_ZOOM_MARGIN (um)
+set eco_cells {}
+if {[info exists ::env(IMAGE_ECO_CELLS)]} {
+  foreach pair $::env(IMAGE_ECO_CELLS) {
+    lassign [split $pair :] name label
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no ECO cell $name in the layout"
+    }
+    lappend eco_cells $inst $label
+  }
+  puts "ECO cells: [expr {[llength $eco_cells] / 2}]"
+}
+set zoom [expr {[info exists ::env(IMAGE_ZOOM_MARGIN)] && $eco_cells ne {}}]
+
 puts "macros: [llength $macros]"
 puts "leaf clock gates: [llength $leaf_gates]"
 puts "spare cells: [llength [concat {*}[dict values $spares]]] in [dict size $spares] clusters"
@@ -162,7 +178,7 @@ proc macro_labels {name} {
 # The viewer's controls work only inside it, so the view runs as its script.
 proc draw_layout {} {
   global block units die resolution regions colours text_size
-  global region_cells macros gates leaf_gates spares markers
+  global region_cells macros gates leaf_gates spares markers eco_cells zoom
 
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
@@ -225,6 +241,42 @@ proc draw_layout {} {
       "center" "white" $text_size
   }
 
+  # ECO cells in a lime ring. The close-up numbers them and lists their
+  # functions under the cells.
+  if {$zoom} {
+    set ring_size [expr {round(0.7 / (1.39 * $resolution))}]
+    set number_size [expr {round(0.3 / (1.39 * $resolution))}]
+  } else {
+    set ring_size [expr {3 * $text_size}]
+  }
+  set number 1
+  set legend {}
+  foreach {inst label} $eco_cells {
+    lassign [enclosure $inst] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2.0 / $units}]
+    set y [expr {($y0 + $y1) / 2.0 / $units}]
+    gui::add_label $x $y "\u25cb" "center" "lime" $ring_size
+    if {$zoom} {
+      gui::add_label $x $y $number "center" "white" $number_size
+      lappend legend "$number $label ([$inst getName] [[$inst getMaster] getName])"
+    }
+    incr number
+  }
+  if {$zoom} {
+    lassign [enclosure [dict keys $eco_cells]] x0 y0 x1 y1
+    set margin $::env(IMAGE_ZOOM_MARGIN)
+    set left [expr {$x0 / double($units) - $margin}]
+    set y [expr {$y0 / double($units) - $margin - 0.5}]
+    foreach line $legend {
+      gui::add_label $left $y $line "left center" "lime" $number_size
+      set y [expr {$y - 0.55}]
+    }
+    save_image -area [list [expr {$left - 0.5}] [expr {$y - 0.5}] \
+                           [expr {$x1 / double($units) + $margin}] [expr {$y1 / double($units) + $margin}]] \
+      -resolution $resolution $::env(IMAGE_FILE)
+    return
+  }
+
   # Legend of two lines under the die
   set x [expr {[$die xMin] / double($units)}]
   set y [expr {[$die yMin] / double($units) - 4}]
@@ -241,8 +293,14 @@ proc draw_layout {} {
     append text ", white dots: [llength $leaf_gates] leaf clock gates"
   }
   gui::add_label [expr {[$die xMin] / double($units)}] [expr {$y - 5}] $text "left center" "white" $text_size
+  set bottom 12
+  if {$eco_cells ne {}} {
+    gui::add_label [expr {[$die xMin] / double($units)}] [expr {$y - 10}] \
+      "Lime rings: the [expr {[llength $eco_cells] / 2}] cells that the ECO took" "left center" "lime" $text_size
+    set bottom 17
+  }
 
-  set area [list [expr {[$die xMin] / double($units) - 2}] [expr {[$die yMin] / double($units) - 12}] \
+  set area [list [expr {[$die xMin] / double($units) - 2}] [expr {[$die yMin] / double($units) - $bottom}] \
                  [expr {[$die xMax] / double($units) + 2}] [expr {[$die yMax] / double($units) + 2}]]
   save_image -area $area -resolution $resolution $::env(IMAGE_FILE)
 }

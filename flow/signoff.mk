@@ -93,7 +93,7 @@ $(CLOCK_REPORT_DIR)/%.log: $(CLOCK_INPUTS) scripts/clock_report.tcl
 	sed -n '/^Clock arrivals/,$$p' $@.tmp | grep -v '^  clk_[a-z]* *[a-z]* *[a-z_]* *clockgate'; \
 	if [ $$status -eq 0 ]; then mv $@.tmp $@; else echo "clock report failed: $@.tmp"; exit 1; fi
 
-.PHONY: clock_report clock_record clock_report_cases gate_se_check gate_se_check_cases scan_controls signoff signoff_level signoff_record signoff_timing layout_image regions_image floorplan_image
+.PHONY: eco_image clock_report clock_record clock_report_cases gate_se_check gate_se_check_cases scan_controls signoff signoff_level signoff_record signoff_timing layout_image regions_image floorplan_image
 
 clock_report: $(CLOCK_REPORTS)
 
@@ -171,6 +171,27 @@ $(IMAGE_DIR)/$(IMAGE_PREFIX)layout.png: $(IMAGE_LAYOUT)/final.def flow/layout_im
 	@test -s $@ || { echo "no image written: $@"; exit 1; }
 
 layout_image: $(IMAGE_DIR)/$(IMAGE_PREFIX)layout.png
+
+# The cells that a level's ECO stage took or added (release 4.1), ringed in
+# its layout picture, and a close-up of them with the function of each
+ECO_IMAGE_CELLS = $(if $(filter $(LAID_ECO_RELEASES),$(RELEASE)),$(shell sed -n \
+                    -e 's/^Spare \([^ ]*\) *[^ ]* *\([^ ]*\) .*/\1:\2/p' \
+                    -e 's/^New cell \([^ ]*\) [^ ]* \([^ ]*\):.*/\1:\2/p' $(FINAL_DIR)/eco.log 2>/dev/null))
+export IMAGE_ECO_CELLS = $(ECO_IMAGE_CELLS)
+ECO_IMAGE_RESOLUTION   = 0.01
+ECO_IMAGE_MARGIN       = 3
+
+$(IMAGE_DIR)/$(IMAGE_PREFIX)eco_cells.png: $(IMAGE_LAYOUT)/final.def flow/layout_image.tcl
+	@test -n "$(ECO_IMAGE_CELLS)" || { echo "no ECO cell in $(FINAL_DIR)/eco.log"; exit 1; }
+	@rm -f $@
+	@mkdir -p $(@D) $(BUILD)
+	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(ECO_IMAGE_RESOLUTION) IMAGE_ZOOM_MARGIN=$(ECO_IMAGE_MARGIN) \
+	  $(IMAGE_TOOL) flow/layout_image.tcl > $(BUILD)/$(IMAGE_PREFIX)eco_cells_image.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(IMAGE_PREFIX)eco_cells_image.log; exit 1; }
+	@grep -E '^ECO cells' $(BUILD)/$(IMAGE_PREFIX)eco_cells_image.log
+	@test -s $@ || { echo "no image written: $@"; exit 1; }
+
+eco_image: $(IMAGE_DIR)/$(IMAGE_PREFIX)layout.png $(IMAGE_DIR)/$(IMAGE_PREFIX)eco_cells.png
 
 # Regions, macros, clock gates and spare cells of the final layout, for the
 # README
