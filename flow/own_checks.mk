@@ -182,7 +182,7 @@ OWN_CHECKS_2_0 = latency_probe
 OWN_CHECKS_1_3 = power_targets spare_mix
 OWN_CHECKS_3_0 = power_targets spare_mix pin_check
 OWN_CHECKS_4_0 = power_beside spare_mix latency_probe
-OWN_CHECKS_4_1 = $(OWN_CHECKS_4_0)
+OWN_CHECKS_4_1 = $(OWN_CHECKS_4_0) write_edge_probe
 OWN_CHECKS     = scan_shift four_state slvt_share utilization idle_ratio gate_idle gate_se_check $(OWN_CHECKS_$(RELEASE))
 
 own_checks:

@@ -51,7 +51,7 @@ json.dump(design, open(sys.argv[2], "w"), indent=2)
 endef
 export period_slow_mc_json
 
-.PHONY: latency_probe period_cases
+.PHONY: latency_probe write_edge_probe period_cases
 
 # ============================================================================
 # Latency probe
@@ -72,6 +72,34 @@ latency_probe: $(SYNTH_SOURCES)
 	  echo "latency_probe: fails (exit $$status), log in $$log"; exit 1; \
 	fi; \
 	echo "latency_probe: passes, $$(sed -n 's/^PROBE latency: \(worst first tile [0-9]* cycles\).*/\1/p' $$log) after acceptance"
+
+# ============================================================================
+# Write edge probe
+# ============================================================================
+
+# Runs of the bench of release 4.1 under the wrapper that binds a write-edge
+# check to every fakeregfile_128x64. Sign-off refuses a bind in its main
+# bench, so the wrapper runs here and as sign-off's extra bench.
+WRITE_EDGE_PROBE = $(SOURCES)/tb/write_edge_probe_tb.sv
+WRITE_EDGE_WORK ?= $(LEVEL_BUILD)/write_edge_probe
+WRITE_EDGE_RUNS  = workload reset_core reset_mc
+
+write_edge_probe: $(SYNTH_SOURCES)
+	@test -f $(WRITE_EDGE_PROBE) || { echo "write_edge_probe: RELEASE=$(RELEASE) has no $(WRITE_EDGE_PROBE)"; exit 1; }
+	@rm -rf $(WRITE_EDGE_WORK); mkdir -p $(WRITE_EDGE_WORK)
+	$(call sim_file_list,$(RTL_FILES),$(BENCH_FILES) $(WRITE_EDGE_PROBE),$(WRITE_EDGE_WORK)/files.f)
+	@failed=""; \
+	for run in $(WRITE_EDGE_RUNS); do \
+	  log=$(WRITE_EDGE_WORK)/$$run.log; \
+	  timeout 600 $(SIM) -f $(WRITE_EDGE_WORK)/files.f --top write_edge_probe_tb +test=$$run $(CLOCK_PLUSARGS) \
+	    > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $$log || grep -q '^BENCH FAIL' $$log \
+	     || ! grep -q '^PROBE write edges: [1-9][0-9]* write edges of 5 register files' $$log; then \
+	    echo "$$run: fails (exit $$status), log in $$log"; grep -m 2 'BENCH FAIL\|write edge' $$log; failed="$$failed $$run"; \
+	  else echo "$$run: $$(grep -m 1 '^PROBE write edges' $$log)"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "write_edge_probe: fails in$$failed"; exit 1; fi; \
+	echo "write_edge_probe: passes"
 
 # ============================================================================
 # Bad cases
