@@ -28,6 +28,11 @@ PATH_GROUPS_4_0 = records_read u_return.record_read*/CLK u_return.pending_info*/
                   widened_counts */CLK {u_issue.issue_count*/D u_return.pop_count*/D u_axi.outstanding*/D \
                     u_axi.discard_count*/D u_return.cut_count*/D u_return.record_write*/D u_return.record_read*/D \
                     u_axi.fifo_pointer*/D u_axi.r_wptr_gray*/D u_return.read_pointer*/D}
+# Release 4.1 adds the AR load bound: from the outstanding count and
+# axi_arvalid to the registers that the AR load enables.
+PATH_GROUPS_4_1 = $(PATH_GROUPS_4_0) \
+                  ar_bound {u_axi.outstanding*/CLK u_axi.axi_arvalid*/CLK} \
+                    {u_axi.read_pointer*/D u_axi.ar_rptr_gray*/D u_axi.axi_arvalid*/D u_axi.ar_word*/D}
 export PATHS_GROUPS = $(PATH_GROUPS_$(RELEASE))
 $(TRIAL_DIR)/paths.log: $(LAYOUT_DIR)/6_place.odb $(SDC_FILE) scripts/path_classes.tcl
 	@mkdir -p $(@D)

@@ -42,6 +42,32 @@ def read_clusters(path):
     return clusters
 
 
+def spares_in_use(path):
+    """Spare cells with a pin on a net other than their cluster's tie, as an
+    ECO leaves the spares it takes."""
+    in_use = set()
+    in_nets = False
+    net = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS"):
+                in_nets = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not in_nets:
+                continue
+            start = re.match(r"^\s*-\s+(\S+)", line)
+            if start:
+                net = start.group(1)
+            if net is None or re.match(r"^spare_.*_low$", net):
+                continue
+            for inst, _pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", line):
+                if SPARE.match(inst):
+                    in_use.add(inst)
+    return in_use
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True)
@@ -72,9 +98,15 @@ def main():
     print(f"Clusters of {args.layout} by region")
     for region in REGIONS:
         print(f"  {region:<12s} {by_region[region]:3d}")
+    in_use = sorted(spares_in_use(args.layout))
+    print(f"Spare cells in use, taken by an ECO: {len(in_use)}")
+    for name in in_use:
+        print(f"  {name}")
     matching = sum(1 for cells in clusters.values() if cells == mix)
     print(f"FIGURE spare_clusters {len(clusters)}")
     print(f"FIGURE spare_clusters_off_mix {len(clusters) - matching}")
+    print(f"FIGURE spare_cells_in_use {len(in_use)}")
+    print(f"FIGURE spare_cells_free {sum(len(cells) for cells in clusters.values()) - len(in_use)}")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
