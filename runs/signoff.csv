@@ -147,3 +147,25 @@ ananke_rbs_4_0,setup_slack_ns,0.0513
 ananke_rbs_4_0,synth_cells,31696
 ananke_rbs_4_0,timed_endpoints,46675
 ananke_rbs_4_0,wire_length_um,353623
+ananke_rbs_4_1,bench_cycles,12270
+ananke_rbs_4_1,bench_idle_end_ns,2368
+ananke_rbs_4_1,bench_idle_start_ns,146
+ananke_rbs_4_1,bench_latency_100ns_beats_per_kcycle,1000
+ananke_rbs_4_1,bench_long_latency_beats_per_kcycle,673
+ananke_rbs_4_1,bench_return_beats_per_kcycle,1000
+ananke_rbs_4_1,bench_row_hit_pct,78
+ananke_rbs_4_1,bench_workload_end_ns,10675
+ananke_rbs_4_1,bench_workload_start_ns,1575
+ananke_rbs_4_1,cell_area_um2,6464.93
+ananke_rbs_4_1,core_area_um2,17253.4
+ananke_rbs_4_1,die_area_um2,18475.8
+ananke_rbs_4_1,excepted_endpoints,3386
+ananke_rbs_4_1,exceptions,29
+ananke_rbs_4_1,hold_slack_ns,0.021734
+ananke_rbs_4_1,max_delays_ns,12.111
+ananke_rbs_4_1,period_ns,1.111
+ananke_rbs_4_1,power_mw,64.986
+ananke_rbs_4_1,setup_slack_ns,0.0513
+ananke_rbs_4_1,synth_cells,31614
+ananke_rbs_4_1,timed_endpoints,46675
+ananke_rbs_4_1,wire_length_um,353903
