@@ -24,8 +24,8 @@ pins and pin order of release 1.3.
 The releases are listed in the following table. Each has a sign-off
 configuration of its own in ``signoff/``; release 2.0 has the locked limits
 of its grade, release 1.3 those of the 1.x grade, release 3.0 those of
-the 1.x grade with its own die area, and release 4.0 those of the 1.x
-grade with the macro power of its macros.
+the 1.x grade with its own die area, and releases 4.0 and 4.1 those of the
+1.x grade with the macro power of their macros.
 
 =======  =========  ==================================  ==================  ===================
 Release  Commit     Built by                            Configuration       Sign-off runs
@@ -48,6 +48,8 @@ Release  Commit     Built by                            Configuration       Sign
 4.0      8e7bbc4    the whole flow from synthesis of    ``ananke_rbs_4_0``  042, 043, 044
                     1.3 with the deeper loop, on a
                     floorplan of its own
+4.1      \-         functional ECO on the layout of     ``ananke_rbs_4_1``  046
+                    4.0
 =======  =========  ==================================  ==================  ===================
 
 At commit 8e7bbc4, ``make signoff`` from a clean clone with an empty build
@@ -91,13 +93,14 @@ Release  Command                                 SHA-256 of the final DEF
 1.3      ``make RELEASE=1_3``                    69d8988e...6b0e (run 034)
 3.0      ``make RELEASE=3_0``                    522cb165...faf1 (run 038)
 4.0      ``make RELEASE=4_0``                    adbd8b93...a2cc (run 042)
+4.1      ``make RELEASE=4_1 eco eco_gds``        1e165106...5e8e (run 046)
 =======  ======================================  ==================================
 
 The full digests are given in the following table, those of releases 1.0
 to 2.0 as the clean build of run 031 gave them, and those of 1.3 (the
-layout of run 034), 3.0 (run 038) and 4.0 (run 042) as their final DEFs
-give them. Those
-of 1.0 and 1.1 are also written in ``flow/eco.mk``, which checks them.
+layout of run 034), 3.0 (run 038), 4.0 (run 042) and 4.1 (run 046) as
+their final DEFs give them. Those of 1.0, 1.1 and 4.0 are also written in
+``flow/eco.mk``, which checks them before the ECO that starts from each.
 
 =======  ==================================================================
 Release  SHA-256 of the final DEF
@@ -109,6 +112,7 @@ Release  SHA-256 of the final DEF
 1.3      69d8988ecf436f5622855e6a2fe4ae7b7ce2a2cf5578438ee41e00f9c64e6b0e
 3.0      522cb165b21a6665c13e5af1c620dfa81ba053fc21061d1ffddbaa24cb92faf1
 4.0      adbd8b93a2886a909ed113b6f8547456341400bf70cfd77872c0199b2709a2cc
+4.1      1e165106fb9bfd694f02348c757784633cef16a9618af46dacc717c036d85e8e
 =======  ==================================================================
 
 The ECO of release 1.1 starts only from the final DEF of release 1.0 and
@@ -127,7 +131,11 @@ rebuilt the same five DEFs after the changes for it (runs 038 and 039).
 Release 4.0 is built in ``build/ananke_rbs/release_4_0`` from the sources
 of release 1.3 with the RTL, bench and design file patches of
 ``eco/release_4_0``, on a floorplan of its own, and the six earlier levels
-rebuilt the same six DEFs after the changes for it (run 044).
+rebuilt the same six DEFs after the changes for it (run 044). Release 4.1
+is the ECO stage's in ``build/ananke_rbs/release_4_1`` on the routed
+database of release 4.0, which it takes only at its final DEF's digest,
+from the sources of release 4.0 with the RTL and bench patches of
+``eco/release_4_1``.
 
 1.3 Commands
 ------------
@@ -138,7 +146,8 @@ the ECO of release 1.1, the metal-only ECO of release 1.2, release 2.0
 laid out again from synthesis at the grade's clocks, release 1.3 laid
 out again with leaf clock gates and leakage recovery, release 3.0 laid
 out with the flow of 1.3 on its shorter floorplan, and release 4.0 laid
-out with the flow of 1.3 and its deeper loop on a floorplan of its own. After each sign-off
+out with the flow of 1.3 and its deeper loop on a floorplan of its own,
+and release 4.1 by its ECO on the layout of 4.0. After each sign-off
 run it runs the project's own checks on that layout: the clock report
 (insertion, skew and slew per region, domain, mode and corner), the scan
 shift through every chain, the four-state check after reset, the SLVT
@@ -147,14 +156,15 @@ clock gates' scan enables, for release 1.2 the GDS comparison with release
 1.1 (``make masks``), for release 2.0 the latency probe, for release 1.3
 its power targets against release 1.2 and its spare mix, and for release
 3.0 the same with 1.3's power beside its own and the pin check against
-1.3, and for release 4.0 its power beside 1.3's with its idle ratio, its
-spare mix and the latency probe.
+1.3, for release 4.0 its power beside 1.3's with its idle ratio, its
+spare mix and the latency probe, and for release 4.1 the same beside 4.0
+with the write-edge probe.
 
 ``RELEASE=1_1``, ``RELEASE=1_2``, ``RELEASE=2_0``, ``RELEASE=1_3``,
-``RELEASE=3_0`` or ``RELEASE=4_0`` on make's command line selects a level
-for any of these targets (``make
-RELEASE=1_2 signoff_level``, for example), and ``make RELEASE=1_2
-equiv_eco`` proves that level's ECO netlist equal to its patched sources.
+``RELEASE=3_0``, ``RELEASE=4_0`` or ``RELEASE=4_1`` on make's command line
+selects a level for any of these targets (``make RELEASE=1_2
+signoff_level``, for example), and ``make RELEASE=1_2 equiv_eco`` proves
+that level's ECO netlist equal to its patched sources.
 Two make runs must not share one build folder at once, since the layout
 stages' stamps are rewritten. The commands of each level are given in its
 own section.
@@ -165,9 +175,10 @@ layout_image``, ``make regions_image``, ``make placement_image`` and
 CI (Debian's rumur). ``make own_checks_cases``, ``make
 clock_report_cases``, ``make gate_idle_cases``, ``make
 views_check_cases``, ``make layout_check_cases``, ``make
-eco_metal_cases``, ``make masks_cases``, ``make gate_se_check_cases`` and
-``make floorplan_compare_cases`` show each own check failing on a bad
-input.
+eco_metal_cases``, ``make masks_cases``, ``make gate_se_check_cases``,
+``make floorplan_compare_cases`` and ``make RELEASE=4_1 eco_bound_cases``
+show each own check failing on a bad input, and ``make bench_cases`` runs
+the planted faults of the benches of releases 4.0 and 4.1.
 
 1.4 Checkout
 ------------
@@ -182,7 +193,7 @@ rtl/              RTL of release 1.0, one module per file, and
                   macros
 tb/               Testbench, reference model, stimulus and the wrappers of
                   the own checks, of release 1.0
-eco/              Patches of releases 1.1, 1.2, 2.0 and 4.0 to rtl/, tb/,
+eco/              Patches of releases 1.1, 1.2, 2.0, 4.0 and 4.1 to rtl/, tb/,
                   constraints/ and the design file, each with its reason
                   (releases 1.3 and 3.0 have none)
 model/            Murphi models of the message flow and window pipeline
@@ -1488,3 +1499,188 @@ in the following picture.
 The picture shows the route after the trees of the frozen floorplan (run
 041), which ended without overflow. ``make RELEASE=4_0 trial_image``
 draws it.
+
+9 Release 4.1
+=============
+
+9.1 Changes
+-----------
+
+Release 4.1 is release 4.0 with the reads outstanding on AXI bounded at
+64 after any sequence of resets, for the chip of release 4.0 (Ananke-RBS
+design plan, section 16). The AXI side presents a new AR only while the
+bursts that the controller has accepted and not completed, counted with
+the AR being presented, stay at or below 64, the loop's burst credits, so
+the discard count is at most 64 in every case and the seven-bit counts
+never wrap. In normal operation the core's credits bind first, so
+throughput and first-tile latency are those of 4.0. After a clk_core reset
+inside a flush, new ARs wait in the AR crossing FIFO until old bursts
+return (Ananke-RBS interface specification, sections 8 and 11.3;
+Ananke-RBS integration notes, section 17). Ports, pins, widths, macros,
+clocks, crossings, die and clock trees are those of 4.0.
+
+Its sources are those of release 4.0 with the two patches of
+``eco/release_4_1``: the RTL patch, which changes only the AR load
+condition of the axi unit with a term taken from registers, and the bench
+patch with the AXI bound check of every run, the expectation of 64 reads
+in ``reset_core_full``, the loop part ``slow_flush`` and the write-edge
+probe (run 045). Its layout is a scripted functional ECO on the routed
+database of release 4.0 (``flow/eco_bound.tcl``), which builds the bound
+from ten spare cells of the axi region on the ``ar_wake`` leg of the load
+logic, reroutes 21 nets with every other net held and changes no cell of
+4.0 (run 046).
+
+Since release 4.0 the following has changed, all for release 4.1:
+
+- the level ``ananke_rbs_4_1``, with the locked limits of release 4.0,
+  both throughput goals, the frozen check against 4.0's final DEF and the
+  write-edge probe as an extra bench for coverage and mutants
+- the ECO stage, its floor of +50 ps on the bound's and ``axi_arready``'s
+  paths before routing, and its case with the floor raised
+  (``make RELEASE=4_1 eco_bound_cases``)
+- the flow model, whose controller holds reads without bound and whose
+  invariants are the AXI bound and the discard count, with the variant of
+  the 1.x and 4.0 rule refuted
+- the make targets of the bench fault cases of 4.0 and 4.1
+  (``make bench_cases_4_0 bench_cases_4_1``), the write-edge probe as an
+  own check of 4.1, the spares in use in the spare mix, the AR bound
+  group of the path classes, and the ECO cells in the layout picture
+
+9.2 Targets
+-----------
+
+The targets of release 4.1 against its measured figures are given in the
+following table, beside those of release 4.0. The figures of 4.1 come
+from runs 045 and 046 on the layout whose final DEF is 1e165106...5e8e,
+the power figures of both from one run of the power script, and the other
+figures of 4.0 from run 042.
+
+====================================  ======================  ====================  ====================
+Target                                Limit                   4.1 (runs 045-046)    4.0 (run 042)
+====================================  ======================  ====================  ====================
+Sign-off command, func and shift      SIGNOFF PASS            PASS, 29 checks       PASS, 29 checks
+Frozen against release 4.0            pass                    9 of 9 items          -
+Cells added, removed, resized, moved  0                       0, 0, 0, 0            -
+Nets rerouted                         published               21                    -
+Reads at the controller, bench        64                      64                    96 (run 040)
+Throughput, workload                  1,000 beats per kcycle  1,000                 1,000
+Throughput at 95 to 105 clk_mc        1,000 beats per kcycle  1,000                 1,000
+cycles of controller latency
+First-tile latency (latency probe)    10 clk_core cycles      9                     9
+Setup slack, SS func                  +50 ps                  +51.3 ps              +51.3 ps
+Setup, bound and axi_arready, SS      +50 ps                  +263.3 / +62.2 ps     - / +69.1 ps
+Hold slack, all modes and corners     0 or more               +21.7 ps              +21.7 ps
+Mean insertion, func, clk_core SS/FF  1.3's +- 10 ps          296.9 / 173.0 ps      296.9 / 173.0 ps
+Mean insertion, func, clk_mc SS/FF    1.3's +- 10 ps          236.1 / 139.6 ps      236.0 / 139.5 ps
+Insertion delay, clk_core, SS         350 ps                  315.8 ps (func),      315.8 ps (func),
+                                                              319.4 ps (shift)      319.4 ps (shift)
+Skew, clk_core / clk_mc, SS           80 ps                   40.6 / 10.6 ps        40.6 / 10.5 ps
+Port registers from the mean          30 ps                   11.2 ps               11.2 ps
+Clock-pin slew, TT / SS               60 ps                   41.7 / 49.8 ps        41.7 / 49.8 ps
+Workload standard-cell power, SS      published beside 4.0    9.780 mW (+0.03%)     9.777 mW
+Standard-cell leakage, SS             published beside 4.0    0.116 mW              0.116 mW
+Idle standard-cell power, SS          published beside 4.0    0.265 mW              0.265 mW
+Idle ratio (own check)                15%                     2.78%                 2.78%
+SLVT share of cells                   32%                     0.2%                  0.2%
+Static IR drop, VDD / VSS, SS         2.5%                    1.48% / 1.53%         1.48% / 1.53%
+DRC and router violations             0                       0 and 0               0 and 0
+Die area                              18,470 to 18,480 um2    18,475.8 um2          18,475.8 um2
+Scan chains shifted                   8                       8                     8
+Control outputs unknown after reset   0                       0                     0
+Clock gates closed at idle (RTL)      every run               12 of 12 runs         12 of 12 runs
+Clock gates' SE on scan_en            every gate              413 gates             413 gates
+Spare clusters with 2.0's mix         every region            34 of 34, 10 cells    34 of 34
+                                                              in use
+Coverage, lines and branches          90%                     100% and 100%         100% and 100%
+Mutants caught, all / control         85% / 70%               29 of 30 / 20 of 20   28 of 30 / 20 of 20
+Views against sign-off, worst slack   20 ps                   2.9 ps setup,         2.9 ps setup,
+                                                              1.4 ps hold           1.4 ps hold
+====================================  ======================  ====================  ====================
+
+The power figures come from one run of the power script on the routed
+layouts of 4.0 and 4.1, with the bench and windows of 1.2 for both and the
+macros left out (``make RELEASE=4_1 power_beside``). The ten spares of the
+bound keep their names and are counted with the spares, so 0.0020 mW of
+switching is left out of 4.1's standard-cell figure. The mutant figure of
+4.1 counts the write-edge probe, an extra bench that sign-off leaves out
+at a release, where the main bench alone catches 28 of 30. The setup of
+``axi_arready`` is the AXI port class of the path classes, which lost
+6.9 ps to the bound's loads on the outstanding count's nets (run 046).
+
+9.3 Closed and open
+-------------------
+
+The following items were closed in release 4.1:
+
+- the AXI bound after any sequence of resets: at most 64 reads at the
+  controller and a discard count of at most 64, shown by the bench in
+  every run, the parts ``reset_core_full`` and ``slow_flush``, which fail
+  on 4.0's sources, and the flow model (runs 045 and 046)
+- the released bench part that expected the defect, R34: 64 reads at the
+  controller in 4.1 (run 045)
+- the bound placed off the ``axi_arready`` leg, R35: no cell fed by it
+  changes, and the stage holds +60.6 ps before routing against its floor
+  (run 046)
+- the bound check that counts across clk_core resets, R36, and the
+  slow-controller case as a loop part, R37 (run 045)
+- the surviving mutant of 4.0, FIFO slice 0's write clock inverted,
+  caught on the sources of 4.0 and 4.1 by the write-edge probe (run 045)
+- the fault cases of the 4.0 bench patch, which now have a make target,
+  with those of 4.1 (run 045)
+
+The following items stay open, besides those of release 4.0 that apply to
+it:
+
+- The chips of releases 1.0 to 1.3, 2.0 and 3.0 keep the corner at 64
+  reads and that of 4.0 at 128 reads; the integration notes, section
+  17.3, give the reset sequence that reaches it and how a system avoids
+  it until each gets the change.
+- The write-edge probe binds into the design, which sign-off refuses in
+  its main bench, so it runs as an own check and as an extra bench, which
+  sign-off leaves out at a release.
+- The AXI port class keeps +62.2 ps at SS after the ECO, and the design's
+  worst path stays 4.0's +51.3 ps (run 046).
+- The project's equivalence job is not run on 4.1, as on 1.3, 3.0 and
+  4.0, while sign-off's ``rtl`` and ``equiv`` checks pass (run 046).
+
+9.4 Sign-off runs
+-----------------
+
+The sign-off runs of release 4.1 are given in the following table.
+
+===  =======  =============================================  =========================
+Run  Commit   Run                                            Result
+===  =======  =============================================  =========================
+046  7d6d586  ``signoff run`` in the project folder          29 passed, record failed
+                                                             before the first
+                                                             ``--record``
+046  ce45ad5  ``signoff run --record`` in the project        SIGNOFF PASS, 29 checks
+              folder
+===  =======  =============================================  =========================
+
+Run 045 ran the function checks of 4.1's sources, the model and the fault
+cases.
+
+9.5 Pictures
+------------
+
+The routed layout of release 4.1 is shown in the following picture.
+
+.. image:: images/release_4_1_layout.png
+   :width: 100%
+   :alt: Routed layout of release 4.1 with the ten cells of its ECO ringed
+
+The picture shows the routed layout of release 4.1 (run 046), that of 4.0
+with the ten spare cells that the ECO took ringed in lime in the axi
+region along the south edge. ``make RELEASE=4_1 layout_image`` draws it.
+
+The cells of the ECO are shown closer in the following picture.
+
+.. image:: images/release_4_1_eco_cells.png
+   :width: 100%
+   :alt: Close-up of the axi region of release 4.1 with the ECO's cells numbered and their gates listed
+
+The picture shows spare clusters 2 (right) and 1 (left) of the axi
+region, each cell of the bound numbered and listed under the cells with
+its gate, spare and master. ``make RELEASE=4_1 eco_image`` draws it with
+the picture above.

@@ -73,3 +73,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 043,2026-12-26,eb2d289,signoff_release,,,,0,0,,"signoff run --release on the six older configurations in the project folder, on their layouts of run 039: ananke_rbs PASS (29), _1_1, _1_2, _2_0, _1_3, _3_0 PASS (30), nothing open"
 044,2026-12-26,8e7bbc4,signoff_full,0.0513,0,0.0217,0,0,18476,"make signoff from a clean clone of 8e7bbc4 (177.2 min): SIGNOFF PASS 28/29/29/29/29/29/29 on ananke_rbs, _1_1, _1_2, _2_0, _1_3, _3_0, _4_0 with every own check and clock report; final DEFs f4d6f2c8, d1467653, 7beb0c35, 36666e9c, 69d8988e, 522cb165 and adbd8b93 (4.0 equal to run 042); a second make of each level ran no step"
 044,2026-12-26,8e7bbc4,signoff_release,0.0513,0,0.0217,0,0,18476,"signoff run --release on each configuration in the project folder at 8e7bbc4 (73.0 min): ananke_rbs PASS (29), _1_1, _1_2, _2_0, _1_3, _3_0 and _4_0 PASS (30), lock, frozen, goals and record passing, nothing open; release 4.0 is 8e7bbc4"
+045,2026-12-26,60ecda8,function,,,,,,,"release 4.1 sources (ten patches): design 14/14, bench 17/17 with the AXI bound at most 64 reads in every run, reset_core_full 64 reads in the flush (4.0: 96), slow_flush passing; coverage 100/100%; mutants 29/30 with the write-edge probe (28/30 main bench alone), control 20/20; on 4.0's RTL the bound fails reset_core with 65 reads; the write-edge probe fails every run on FIFO slice 0's inverted write clock on 4.0 and 4.1; flow model passes and its 1.x/4.0 variant is refuted; bench_cases_4_0 9/9 and bench_cases_4_1 3/3 as expected"
+046,2026-12-26,ce45ad5,signoff_full,0.0513,0,0.0217,0,0,18476,"release 4.1 ECO on 4.0's routed database: 10 axi spares, 21 nets rerouted, 0 cells added, removed, moved or resized; bound +287.6 and axi_arready +60.6 ps setup before routing (floor +50), +263.3 and +61.1 after; signoff run --record SIGNOFF PASS (29), frozen 9/9, equiv and rtl pass; clock report equal to 4.0's; power beside 4.0 +0.03% workload; own checks passed; views 12/12; final DEF 1e165106...5e8e"
