@@ -800,11 +800,11 @@ loads D with all of them. The outstanding and discard counts have six bits
 before release 4.0 and wrap at 64, and seven bits in release 4.0 and wrap
 at 128. D then drops too few beats, so a beat of a flushed burst can leave
 on the return channel as a new tile's data, or a beat of a new tile is
-dropped. The case needs a controller that holds reads long after the reset.
-Release 4.0 failed it at 128 reads with every read held 400 clk_mc cycles.
-Refresh, throttling or an ECC retry can hold reads that long. The
-Ananke-RBS integration notes give the reset sequences that avoid the case
-in these releases.
+dropped. The case needs a controller that holds reads long after the
+reset. In simulation the RTL of release 4.0 reaches it at 128 reads with
+every read held 400 clk_mc cycles. Refresh, throttling or an ECC retry can
+hold reads that long. The Ananke-RBS integration notes give the reset
+sequences that avoid the case in these releases.
 
 A SIZE packet accepted before a clk_core reset is applied wholly or not at
 all, and the other four codes of its RAM word keep their values. Software
