@@ -1378,7 +1378,12 @@ the load logic on its ``ar_wake`` leg. The two load-logic pins of
 ``ar_wake``, the AO32 of ``axi_arvalid``'s next state and the inverter into
 the load term of the other 34 registers, move to ``ar_wake & ar_room``,
 while the region's wake keeps ``ar_wake``. No cell fed by ``axi_arready``
-changes (design review R35).
+changes (design review R35). The term is mapped from the RTL patch, not
+copied as the changed registers' cones from the synthesized netlist as in
+release 1.1, because synthesis folds the load condition into the
+next-state logic of the 35 registers that it enables, with
+``axi_arready`` and the resets; the synthesized netlist is the reference
+of sign-off's equiv check.
 
 Before routing, the stage reports slack with the extracted parasitics of
 the start for every unchanged net, and it fails below +50 ps of setup or

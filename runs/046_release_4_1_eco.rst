@@ -35,7 +35,14 @@ mapped otherwise. The log gives::
 
 The bound ar_room = ~o6 & ~(v & o5 & ... & o0) is built from the flops'
 QN, o being the outstanding count and v ``axi_arvalid``, and the two
-load-logic pins move to ``ar_wake & ar_room``. Each gate takes the free
+load-logic pins move to ``ar_wake & ar_room``. The stage maps this term
+from the RTL patch rather than copying the changed registers' cones from
+the synthesized netlist of 4.1, as the ECO of release 1.1 did: synthesis
+folds the load condition into the next-state logic of the 35 registers
+that it enables, together with ``axi_arready`` and the resets, so a copied
+cone would replace cells fed by ``axi_arready`` (design review R35). The
+synthesized netlist is the reference that sign-off's equiv check proves
+the ECO netlist against. Each gate takes the free
 spare of its kind nearest the cone's centre, as the following table gives.
 No new cell was needed.
 
