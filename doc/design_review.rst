@@ -560,16 +560,17 @@ table.
        the window held behind its full AR FIFO and the second reset
        discarding a mix of old and new bursts. The 96 reads stay as the
        record of release 4.0.
-     - run 045: reset_core on the sources of release 4.0 (96 reads) and of
-       release 4.1 (64 reads); closed
+     - run 040: reset_core on the sources of release 4.0 (96 reads); run
+       045: reset_core on those of release 4.1 (64 reads), and the bench of
+       4.1 failing the RTL of 4.0 with 65 reads; closed
    * - R35
      - The bound placed on the obvious net breaks the +50 ps floor. The AR
        load net drives 35 loads and is fed by
-       ``~axi_arvalid | axi_arready``. A spare NAND2 and inverter on it, with the detour to
-       one of the three axi clusters, add about 30 to 60 ps on the
-       ``axi_arready`` input path, which release 4.0 closed near its floor
-       after leakage recovery, and move that input's setup in the timing
-       model.
+       ``~axi_arvalid | axi_arready``. A spare NAND2 and inverter on it,
+       with the detour to one of the three axi clusters, add about 30 to
+       60 ps on the ``axi_arready`` input path, which release 4.0 closed
+       near its floor after leakage recovery, and move that input's setup
+       in the timing model.
      - medium
      - The bound is taken from registers only and enters on the leg with
        register inputs (``ar_wake``, ``mc_core_rst``), so no cell fed by
@@ -579,7 +580,8 @@ table.
      - run 046: the ECO stage's timing report, +287.6 ps through the bound
        and +60.6 ps from ``axi_arready`` before routing, +263.3 and
        +61.1 ps after it, and a case with the floor at 70 ps stopping the
-       stage before routing; sign-off's slack by path class; closed
+       stage before routing; the path classes of the routed layout, AXI
+       ports +62.2 ps and the bound's group +263.3 ps; closed
    * - R36
      - The bound check is blind or fails falsely. The bench of release 4.0
        already fails when its AXI count exceeds the credits, yet 4.0 passed
