@@ -316,7 +316,7 @@ $(BUILD)/release_%/final.gds: $(BUILD)/release_%/final.def flow/gds_merge.py
 
 .PHONY: eco eco_gds equiv_eco
 
-eco:     $(FINAL_DIR)/final.def
+eco:     $(FINAL_DIR)/final.def $(if $(filter $(LAID_ECO_RELEASES),$(RELEASE)),$(SYNTH_NETLIST))
 eco_gds: $(FINAL_DIR)/final.gds
 
 # The ECO netlist of this level against its sources, by the equivalence

@@ -225,7 +225,9 @@ floorplan_image: $(IMAGE_DIR)/$(IMAGE_PREFIX)floorplan.png
 
 # A whole run takes 10 to 25 minutes and much memory: one at a time. The
 # project's own checks follow it, and every step runs whatever failed before.
-signoff_level: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds
+# Sign-off reads the synthesized netlist too, which a level made by an ECO
+# on another level's layout (release 4.1) synthesizes only for it.
+signoff_level: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds $(SYNTH_NETLIST)
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 \
@@ -250,7 +252,7 @@ signoff:
 
 # Renews the figures of runs/signoff.csv, which the record check holds later
 # runs to. Run it after a change that moves them, and commit the file.
-signoff_record: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds
+signoff_record: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds $(SYNTH_NETLIST)
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/record > $(SIGNOFF_OUT)/record.log 2>&1; \
 	  status=$$?; tail -n 1 $(SIGNOFF_OUT)/record.log; exit $$status
