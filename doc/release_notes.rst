@@ -48,7 +48,7 @@ Release  Commit     Built by                            Configuration       Sign
 4.0      8e7bbc4    the whole flow from synthesis of    ``ananke_rbs_4_0``  042, 043, 044
                     1.3 with the deeper loop, on a
                     floorplan of its own
-4.1      \-         functional ECO on the layout of     ``ananke_rbs_4_1``  046
+4.1      \-         functional ECO on the layout of     ``ananke_rbs_4_1``  046, 047
                     4.0
 =======  =========  ==================================  ==================  ===================
 
@@ -1631,6 +1631,11 @@ The following items were closed in release 4.1:
 The following items stay open, besides those of release 4.0 that apply to
 it:
 
+- Release 4.1 is not declared released: the clean build of 8e9f2f4 signed
+  it off without its synthesized netlist, which no make step built, and it
+  passed only after the fix of 2f8d939 in the same clone. A clean ``make
+  signoff`` of all eight levels at one commit, with the release runs of
+  the seven older levels at it, is still to be run (run 047).
 - The chips of releases 1.0 to 1.3, 2.0 and 3.0 keep the corner at 64
   reads and that of 4.0 at 128 reads; the integration notes, section
   17.3, give the reset sequence that reaches it and how a system avoids
@@ -1656,10 +1661,21 @@ Run  Commit   Run                                            Result
                                                              ``--record``
 046  ce45ad5  ``signoff run --record`` in the project        SIGNOFF PASS, 29 checks
               folder
+047  8e9f2f4  ``make signoff`` from a clean clone            25 passed, size, equiv,
+                                                             gatesim and record failed
+                                                             for want of files.synth
+047  2f8d939  ``make RELEASE=4_1 signoff_level`` in the      SIGNOFF PASS, 29 checks
+              same clone after the fix
+047  2f8d939  ``signoff run --release`` in the project       SIGNOFF PASS, 30 checks
+              folder
 ===  =======  =============================================  =========================
 
 Run 045 ran the function checks of 4.1's sources, the model and the fault
-cases.
+cases. The clean build of run 047 made all eight final DEFs at their
+digests, that of 4.1 equal to run 046's, and signed off the seven older
+levels. Release 4.1 is not declared released until a clean ``make
+signoff`` of all eight levels at one commit passes with the release runs
+at it.
 
 9.5 Pictures
 ------------

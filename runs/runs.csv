@@ -75,3 +75,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 044,2026-12-26,8e7bbc4,signoff_release,0.0513,0,0.0217,0,0,18476,"signoff run --release on each configuration in the project folder at 8e7bbc4 (73.0 min): ananke_rbs PASS (29), _1_1, _1_2, _2_0, _1_3, _3_0 and _4_0 PASS (30), lock, frozen, goals and record passing, nothing open; release 4.0 is 8e7bbc4"
 045,2026-12-26,60ecda8,function,,,,,,,"release 4.1 sources (ten patches): design 14/14, bench 17/17 with the AXI bound at most 64 reads in every run, reset_core_full 64 reads in the flush (4.0: 96), slow_flush passing; coverage 100/100%; mutants 29/30 with the write-edge probe (28/30 main bench alone), control 20/20; on 4.0's RTL the bound fails reset_core with 65 reads; the write-edge probe fails every run on FIFO slice 0's inverted write clock on 4.0 and 4.1; flow model passes and its 1.x/4.0 variant is refuted; bench_cases_4_0 9/9 and bench_cases_4_1 3/3 as expected"
 046,2026-12-26,ce45ad5,signoff_full,0.0513,0,0.0217,0,0,18476,"release 4.1 ECO on 4.0's routed database: 10 axi spares, 21 nets rerouted, 0 cells added, removed, moved or resized; bound +287.6 and axi_arready +60.6 ps setup before routing (floor +50), +263.3 and +61.1 after; signoff run --record SIGNOFF PASS (29), frozen 9/9, equiv and rtl pass; clock report equal to 4.0's; power beside 4.0 +0.03% workload; own checks passed; views 12/12; final DEF 1e165106...5e8e"
+047,2026-12-26,8e9f2f4,signoff_full,0.0513,0,0.0217,0,0,18476,"make signoff from a clean clone of 8e9f2f4 (162.5 min, sign-off at 12 jobs): SIGNOFF PASS 28/29/29/29/29/29/29 on ananke_rbs, _1_1, _1_2, _2_0, _1_3, _3_0, _4_0 with every own check and clock report; all eight final DEFs at their digests, 4.1 equal to run 046; ananke_rbs_4_1 FAIL (size, equiv, gatesim, record) for want of its synthesized netlist, which no make step built; after the fix of 2f8d939 make RELEASE=4_1 signoff_level in the same clone: SIGNOFF PASS (29), own checks passed"
+047,2026-12-26,2f8d939,signoff_release,0.0513,0,0.0217,0,0,18476,"signoff run --release of ananke_rbs_4_1 in the project folder: SIGNOFF PASS (30), lock, frozen, goals and record passing, nothing open; mutants 28/30 by the main bench at the release; .ci/run on a clean clone of 2f8d939: 14 passed"
