@@ -42,12 +42,13 @@ GPL_DEF       = $(LAYOUT_DIR)/5_gpl.def
 # leakage recovery, at the 1.x clocks. Release 3.0 is 1.3 laid out in a
 # shorter outline of its own, for a derivative chip, and release 4.0 is 1.3
 # with a read-data FIFO and credit loop of twice the depth, laid out in the
-# 1.x outline on a floorplan of its own. Release 4.1 is an ECO on the routed
-# layout of 4.0 that bounds the reads outstanding on AXI. RELEASE selects the
-# level that synthesis, checks and sign-off work on, empty for the base.
-RELEASES           = 1_1 1_2 2_0 1_3 3_0 4_0 4_1
+# 1.x outline on a floorplan of its own. Releases 4.1, 1.2.1, 2.1, 1.3.1 and
+# 3.1 are ECOs on the routed layouts of 4.0, 1.2, 2.0, 1.3 and 3.0 that bound
+# the reads outstanding on AXI. RELEASE selects the level that synthesis,
+# checks and sign-off work on, empty for the base.
+RELEASES           = 1_1 1_2 2_0 1_3 3_0 4_0 4_1 1_2_1 2_1 1_3_1 3_1
 ECO_RELEASES       = 1_1 1_2
-LAID_ECO_RELEASES  = 4_1
+LAID_ECO_RELEASES  = 4_1 1_2_1 2_1 1_3_1 3_1
 LAID_RELEASES      = 2_0 1_3 3_0 4_0
 LOW_POWER_RELEASES = 1_3 3_0 4_0
 SIGNED_RELEASES    = 1_1 1_2 2_0 1_3 3_0 4_0 4_1
@@ -98,6 +99,8 @@ LEAF_GATE_CELL_1_3 = ICGx1_ASAP7_75t_L
 LEAF_GATE_CELL_3_0 = $(LEAF_GATE_CELL_1_3)
 LEAF_GATE_CELL_4_0 = $(LEAF_GATE_CELL_1_3)
 LEAF_GATE_CELL_4_1 = $(LEAF_GATE_CELL_1_3)
+LEAF_GATE_CELL_1_3_1 = $(LEAF_GATE_CELL_1_3)
+LEAF_GATE_CELL_3_1 = $(LEAF_GATE_CELL_1_3)
 LEAF_GATE_CELL     = $(LEAF_GATE_CELL_$(RELEASE))
 LEAF_GATE_MIN_BITS = 8
 LEAF_GATE_MAX_BITS = 16

@@ -21,6 +21,14 @@ PATCHES_4_0 = $(PATCHES_1_3) eco/release_2_0/01_clock_periods_bench.patch \
               $(sort $(wildcard eco/release_4_0/*.patch))
 PATCHES_4_1 = $(PATCHES_4_0) $(sort $(wildcard eco/release_4_1/*.patch))
 
+# The AR load bound of the 1.x line is one patch set, applied to the sources
+# of each release that takes it.
+AR_BOUND_PATCHES = $(sort $(wildcard eco/release_1_2_1/*.patch))
+PATCHES_1_2_1    = $(PATCHES_1_2) $(AR_BOUND_PATCHES)
+PATCHES_2_1      = $(PATCHES_2_0) $(AR_BOUND_PATCHES)
+PATCHES_1_3_1    = $(PATCHES_1_3) $(AR_BOUND_PATCHES)
+PATCHES_3_1      = $(PATCHES_3_0) $(AR_BOUND_PATCHES)
+
 # Release 2.0 is a speed grade: its copy holds the constraints too, and its
 # design description gives every bench run the grade's clock periods in ns.
 # Release 1.3, laid out from synthesis too, copies the constraints of 1.x.
@@ -33,7 +41,12 @@ COPIED_1_3        = rtl tb constraints
 COPIED_3_0        = rtl tb constraints
 COPIED_4_0        = rtl tb constraints
 COPIED_4_1        = rtl tb constraints
+COPIED_1_2_1      = rtl tb constraints
+COPIED_2_1        = rtl tb constraints
+COPIED_1_3_1      = rtl tb constraints
+COPIED_3_1        = rtl tb constraints
 CLOCK_PERIODS_2_0 = clk_core=1.0 clk_mc=0.9 scan_clk=10.0
+CLOCK_PERIODS_2_1 = $(CLOCK_PERIODS_2_0)
 
 # The design description is copied with the sources, so that a release's
 # patch may change it (release 4.0: its macros and bench runs), and then
@@ -242,57 +255,77 @@ masks_cases: $(BUILD)/final.gds $(ECO_1_1_DIR)/final.gds scripts/gds_xor.py
 	@tail -n 2 tests/cases/masks_cases.txt
 
 # ============================================================================
-# Release 4.1: functional ECO on the routed layout of release 4.0
+# AR load bound: functional ECO on the routed layout of the start
 # ============================================================================
 
-# The AR load bound of release 4.1 is built from spare cells of the axi
-# region and joins the load logic on its ar_wake leg (flow/eco_bound.tcl).
+# Releases 4.1, 1.2.1, 2.1, 1.3.1 and 3.1 each take the AR load bound on the
+# routed layout of their start, built from spare cells of the axi region on
+# the ar_wake leg of the load logic (flow/eco_bound.tcl). The bound is 64
+# reads on the 7-bit count of 4.0 and 32 on the 6-bit count of the others.
 # The stage fails when the bound or an axi_arready path misses the floor
 # before routing (design review R35).
-ECO_4_1_DIR            = $(BUILD)/release_4_1
-RELEASE_4_0_DIR        = $(BUILD)/release_4_0
-RELEASE_4_0_DEF_SHA256 = adbd8b93a2886a909ed113b6f8547456341400bf70cfd77872c0199b2709a2cc
-ECO_SLACK_FLOOR_PS     = 50
+ECO_START_4_1   = 4_0
+ECO_START_1_2_1 = 1_2
+ECO_START_2_1   = 2_0
+ECO_START_1_3_1 = 1_3
+ECO_START_3_1   = 3_0
+ECO_START       = $(ECO_START_$(RELEASE))
+ECO_START_DIR   = $(BUILD)/release_$(ECO_START)
 
-ifeq ($(RELEASE),4_1)
-# The start is release 4.0's final layout, made by its own level and
-# checked by its DEF.
-$(RELEASE_4_0_DIR)/final.released: FORCE
-	@$(MAKE) --no-print-directory RELEASE=4_0 final
-	@echo '$(RELEASE_4_0_DEF_SHA256)  $(RELEASE_4_0_DIR)/final.def' | sha256sum --check --quiet \
-	  || { echo "$(RELEASE_4_0_DIR)/final.def is not the final DEF of release 4.0: the ECO of release 4.1 does not start"; exit 1; }
-	@echo '$(RELEASE_4_0_DEF_SHA256)' > $@.new
+ECO_COUNT_BITS_4_1 = 7
+ECO_COUNT_BITS     = $(or $(ECO_COUNT_BITS_$(RELEASE)),6)
+ECO_SLACK_FLOOR_PS = 50
+
+# Final DEF of each start, and the make steps that build it
+START_DEF_SHA256_4_0 = adbd8b93a2886a909ed113b6f8547456341400bf70cfd77872c0199b2709a2cc
+START_DEF_SHA256_1_2 = 7beb0c35f37623a406e2f1a81547d4a705ce7b6d8a682957ea8cdba2ed2bd835
+START_DEF_SHA256_2_0 = 36666e9c894d0100ecefa0a06c4eb349cef3a3e447ba53019cc2cfc1a99740df
+START_DEF_SHA256_1_3 = 69d8988ecf436f5622855e6a2fe4ae7b7ce2a2cf5578438ee41e00f9c64e6b0e
+START_DEF_SHA256_3_0 = 522cb165b21a6665c13e5af1c620dfa81ba053fc21061d1ffddbaa24cb92faf1
+START_BUILD_1_2      = $(MAKE) --no-print-directory final && $(MAKE) --no-print-directory RELEASE=1_1 eco \
+                       && $(MAKE) --no-print-directory RELEASE=1_2 eco
+START_BUILD          = $(or $(START_BUILD_$(ECO_START)),$(MAKE) --no-print-directory RELEASE=$(ECO_START) final)
+
+ifneq ($(filter $(LAID_ECO_RELEASES),$(RELEASE)),)
+# The start is the final layout of its own level, checked by its DEF.
+$(ECO_START_DIR)/final.released: FORCE
+	@$(START_BUILD)
+	@echo '$(START_DEF_SHA256_$(ECO_START))  $(ECO_START_DIR)/final.def' | sha256sum --check --quiet \
+	  || { echo "$(ECO_START_DIR)/final.def is not the final DEF of release $(subst _,.,$(ECO_START)): the ECO of release $(subst _,.,$(RELEASE)) does not start"; exit 1; }
+	@echo '$(START_DEF_SHA256_$(ECO_START))' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_4_1_DIR)/eco.sha256: flow/eco_bound.tcl flow/extract.tcl $(LATE_COMMON) $(SOURCES)/rtl/rbs_axi.v \
-                           $(RELEASE_4_0_DIR)/final.released FORCE
+$(FINAL_DIR)/eco.sha256: flow/eco_bound.tcl flow/extract.tcl $(LATE_COMMON) $(SOURCES)/rtl/rbs_axi.v \
+                         $(ECO_START_DIR)/final.released FORCE
 	$(late_stamp)
 
-$(ECO_4_1_DIR)/final.odb $(ECO_4_1_DIR)/final.def $(ECO_4_1_DIR)/final.v $(ECO_4_1_DIR)/final.spef &: $(ECO_4_1_DIR)/eco.sha256
-	ECO_DIR=$(ECO_4_1_DIR) ECO_START_ODB=$(RELEASE_4_0_DIR)/final.odb ECO_START_SPEF=$(RELEASE_4_0_DIR)/final.spef \
-	  ECO_SLACK_FLOOR_PS=$(ECO_SLACK_FLOOR_PS) \
-	  $(PNR) flow/eco_bound.tcl > $(ECO_4_1_DIR)/eco.log 2>&1 || { tail -n 30 $(ECO_4_1_DIR)/eco.log; exit 1; }
-	@grep -E '^(AR wake|  load logic|  region wake|Spare |New cell|Bound cells|Slack |Nets to route)' $(ECO_4_1_DIR)/eco.log
+$(FINAL_DIR)/final.odb $(FINAL_DIR)/final.def $(FINAL_DIR)/final.v $(FINAL_DIR)/final.spef &: $(FINAL_DIR)/eco.sha256
+	ECO_DIR=$(FINAL_DIR) ECO_START_ODB=$(ECO_START_DIR)/final.odb ECO_START_SPEF=$(ECO_START_DIR)/final.spef \
+	  ECO_SLACK_FLOOR_PS=$(ECO_SLACK_FLOOR_PS) ECO_COUNT_BITS=$(ECO_COUNT_BITS) \
+	  $(PNR) flow/eco_bound.tcl > $(FINAL_DIR)/eco.log 2>&1 || { tail -n 30 $(FINAL_DIR)/eco.log; exit 1; }
+	@grep -E '^(AR wake|  load logic|  region wake|Spare |New cell|Bound cells|Slack |Nets to route)' $(FINAL_DIR)/eco.log
 
 # With the floor raised above the slack of the axi_arready paths, the stage
 # must stop before routing.
-ECO_BOUND_CASES_DIR = $(BUILD)/eco_bound_cases
+ECO_BOUND_CASES_DIR = $(BUILD)/eco_bound_cases/release_$(RELEASE)
+ECO_BOUND_CASE_FLOOR_PS = 70
 
 .PHONY: eco_bound_cases
 
-eco_bound_cases: $(ECO_4_1_DIR)/eco.sha256
-	@mkdir -p $(ECO_BOUND_CASES_DIR)/floor_70
-	@if ECO_DIR=$(ECO_BOUND_CASES_DIR)/floor_70 ECO_START_ODB=$(RELEASE_4_0_DIR)/final.odb \
-	  ECO_START_SPEF=$(RELEASE_4_0_DIR)/final.spef ECO_SLACK_FLOOR_PS=70 \
-	  $(PNR) flow/eco_bound.tcl > $(ECO_BOUND_CASES_DIR)/floor_70/eco.log 2>&1; then \
-	  echo "floor_70: the stage passed, a stop before routing was expected"; exit 1; \
+eco_bound_cases: $(FINAL_DIR)/eco.sha256
+	@mkdir -p $(ECO_BOUND_CASES_DIR)/floor_$(ECO_BOUND_CASE_FLOOR_PS)
+	@case=$(ECO_BOUND_CASES_DIR)/floor_$(ECO_BOUND_CASE_FLOOR_PS); \
+	if ECO_DIR=$$case ECO_START_ODB=$(ECO_START_DIR)/final.odb ECO_START_SPEF=$(ECO_START_DIR)/final.spef \
+	  ECO_SLACK_FLOOR_PS=$(ECO_BOUND_CASE_FLOOR_PS) ECO_COUNT_BITS=$(ECO_COUNT_BITS) \
+	  $(PNR) flow/eco_bound.tcl > $$case/eco.log 2>&1; then \
+	  echo "floor_$(ECO_BOUND_CASE_FLOOR_PS): the stage passed, a stop before routing was expected"; exit 1; \
 	fi; \
-	grep -q 'misses its floor' $(ECO_BOUND_CASES_DIR)/floor_70/eco.log \
-	  || { echo "floor_70: failed for another reason, log in $(ECO_BOUND_CASES_DIR)/floor_70/eco.log"; exit 1; }; \
-	grep -q '^Nets to route' $(ECO_BOUND_CASES_DIR)/floor_70/eco.log \
-	  && { echo "floor_70: the stage routed before it stopped"; exit 1; }; \
-	grep -E '^Slack ' $(ECO_BOUND_CASES_DIR)/floor_70/eco.log; \
-	echo "floor_70: stopped before routing as expected"
+	grep -q 'misses its floor' $$case/eco.log \
+	  || { echo "floor_$(ECO_BOUND_CASE_FLOOR_PS): failed for another reason, log in $$case/eco.log"; exit 1; }; \
+	grep -q '^Nets to route' $$case/eco.log \
+	  && { echo "floor_$(ECO_BOUND_CASE_FLOOR_PS): the stage routed before it stopped"; exit 1; }; \
+	grep -E '^Slack ' $$case/eco.log; \
+	echo "floor_$(ECO_BOUND_CASE_FLOOR_PS): stopped before routing as expected"
 endif
 
 # ============================================================================

@@ -61,14 +61,23 @@ proc touch {net} {
   }
 }
 
-# The register of this name, which must keep it in every layout of the level
+# The register of this RTL name, whatever suffix synthesis gave its cell
 proc register {name} {
   global block
   set inst [$block findInst $name]
-  if {$inst eq "NULL" || ![is_register $inst]} {
-    error "no register $name in the start database"
+  if {$inst ne "NULL" && [is_register $inst]} {
+    return $inst
   }
-  return $inst
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string first "${name}\$" [$inst getName]] == 0 && [is_register $inst]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] registers named $name in the start database, one expected"
+  }
+  return [lindex $found 0]
 }
 
 # The register that drives a net through buffers alone, or ""
@@ -106,10 +115,8 @@ global_route -start_incremental
 # otherwise needs the patch mapped again.
 set compare_nets {}
 for {set bit 0} {$bit < 4} {incr bit} {
-  set read_name  "u_axi.ar_rptr_gray\\\[$bit\\\]\$_DFFE_PP_"
-  set write_name "u_axi.u_write_pointer_sync.data_out\\\[$bit\\\]\$_DFF_P_"
-  register $read_name
-  register $write_name
+  set read_name  [[register "u_axi.ar_rptr_gray\\\[$bit\\\]"] getName]
+  set write_name [[register "u_axi.u_write_pointer_sync.data_out\\\[$bit\\\]"] getName]
   set found ""
   foreach iterm [[[[register $read_name] findITerm QN] getNet] getITerms] {
     set inst [$iterm getInst]
@@ -215,26 +222,52 @@ if {[llength $load_pins] == 0 || [llength $wake_pins] == 0} {
 # Bound cells
 # ============================================================================
 
-# ar_room = outstanding + axi_arvalid <= 63 = ~o6 & ~(v & o5 & ... & o0),
-# built from the flops' QN (q). The load logic then takes ar_wake & ar_room
-# in place of ar_wake.
+# ar_room = outstanding + axi_arvalid <= 2^(n-1) - 1 for an n-bit count:
+# the top bit clear, and not every lower bit set with axi_arvalid high. It
+# is built from the flops' QN (q). The load logic then takes ar_wake &
+# ar_room in place of ar_wake.
+set count_bits $::env(ECO_COUNT_BITS)
 set q [dict create]
-for {set bit 0} {$bit < 7} {incr bit} {
-  dict set q o$bit [[[register "u_axi.outstanding\\\[$bit\\\]\$_DFF_P_"] findITerm QN] getNet]
+for {set bit 0} {$bit < $count_bits} {incr bit} {
+  dict set q o$bit [[[register "u_axi.outstanding\\\[$bit\\\]"] findITerm QN] getNet]
 }
-dict set q v [[[register "u_axi.axi_arvalid\$_DFFE_PP_"] findITerm QN] getNet]
+if {![catch {register "u_axi.outstanding\\\[$count_bits\\\]"}]} {
+  error "the outstanding count has more than $count_bits bits"
+}
+dict set q v [[[register "u_axi.axi_arvalid"] findITerm QN] getNet]
 
-set gates {
-  both01   nor   {o0 o1}
-  both23   nor   {o2 o3}
-  both45   nor   {o4 o5}
-  low_n    nand  {both01 both23}
-  low_v    nor   {v low_n}
-  full_n   nand  {low_v both45}
-  room_n   nand  {o6 full_n}
-  room     inv   {room_n}
-  wake_n   nand  {wake room}
-  wake     inv   {wake_n}
+switch $count_bits {
+  6 {
+    set gates {
+      both01   nor   {o0 o1}
+      both23   nor   {o2 o3}
+      both4v   nor   {o4 v}
+      low_n    nand  {both01 both23}
+      low      inv   {low_n}
+      full_n   nand  {low both4v}
+      room_n   nand  {o5 full_n}
+      room     inv   {room_n}
+      wake_n   nand  {wake room}
+      wake     inv   {wake_n}
+    }
+  }
+  7 {
+    set gates {
+      both01   nor   {o0 o1}
+      both23   nor   {o2 o3}
+      both45   nor   {o4 o5}
+      low_n    nand  {both01 both23}
+      low_v    nor   {v low_n}
+      full_n   nand  {low_v both45}
+      room_n   nand  {o6 full_n}
+      room     inv   {room_n}
+      wake_n   nand  {wake room}
+      wake     inv   {wake_n}
+    }
+  }
+  default {
+    error "no bound mapped for a $count_bits-bit outstanding count"
+  }
 }
 
 set centre_x 0

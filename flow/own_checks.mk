@@ -12,7 +12,11 @@ PYTHON    ?= python3
 NETLIST    ?= $(firstword $(wildcard $(FINAL_DIR)/final.v) $(LAYOUT_DIR)/6_place.v)
 DEF        ?= $(firstword $(wildcard $(FINAL_DIR)/final.def) $(LAYOUT_DIR)/6_place.def)
 SPEF       ?= $(wildcard $(FINAL_DIR)/final.spef)
-PLACED_DEF ?= $(if $(filter 4_1,$(RELEASE)),$(BUILD)/release_4_0,$(LAYOUT_DIR))/6_place.def
+PLACED_DEF ?= $(if $(ECO_START),$(ECO_START_PLACED),$(LAYOUT_DIR))/6_place.def
+
+# The placed layout of an ECO's start: its own, or the base's for a start
+# that is itself an ECO of the 1.x chain (release 1.2)
+ECO_START_PLACED = $(if $(filter $(ECO_RELEASES),$(ECO_START)),$(BUILD),$(BUILD)/release_$(ECO_START))
 
 # ============================================================================
 # Inputs and limits
@@ -45,9 +49,10 @@ UTILIZATION_TARGET_3_0 = 59.8
 # utilization on the plan basis is its own figure (design review R30).
 UTILIZATION_TARGET_4_0 = 58.2
 
-# Release 4.1 keeps every cell of 4.0 where it was placed, so 4.0's placed
-# layout and figure stand for it.
+# An ECO keeps every cell of its start where it was placed, so the start's
+# placed layout and figure stand for it.
 UTILIZATION_TARGET_4_1 = $(UTILIZATION_TARGET_4_0)
+UTILIZATION_TARGET_3_1 = $(UTILIZATION_TARGET_3_0)
 
 # Power targets of release 1.3 against release 1.2, its base: standard-cell
 # power on the workload and leakage, both at SS, cut by these percentages.
@@ -88,9 +93,16 @@ LEAKAGE_CUT         = 25
 POWER_BASE_RELEASE_4_0 = 1_3
 POWER_BASE_SDC_4_0     = $(POWER_BASE_DIR)/src/constraints/func.sdc
 
-# Release 4.1 publishes its power beside release 4.0's, its start.
-POWER_BASE_RELEASE_4_1 = 4_0
-POWER_BASE_SDC_4_1     = $(POWER_BASE_SDC_4_0)
+# Release 4.1 publishes its power beside release 4.0's, its start, and so
+# do releases 1.2.1 and 2.1 beside 1.2 and 2.0. Releases 1.3.1 and 3.1 keep
+# the targets of 1.3 against 1.2, with their starts beside.
+POWER_BASE_RELEASE_4_1   = 4_0
+POWER_BASE_SDC_4_1       = $(POWER_BASE_SDC_4_0)
+POWER_BASE_RELEASE_1_2_1 = 1_2
+POWER_BASE_RELEASE_2_1   = 2_0
+POWER_BASE_SDC_2_1       = $(POWER_BASE_DIR)/src/constraints/func.sdc
+POWER_BESIDE_RELEASE_1_3_1 = 1_3
+POWER_BESIDE_RELEASE_3_1   = 3_0
 POWER_BASE_MATCHED     = --base-netlist $(POWER_BASE_DIR)/final.v --base-def $(POWER_BASE_DIR)/final.def \
                          $(if $(SPEF),--base-spef $(POWER_BASE_DIR)/final.spef) --base-sdc $(POWER_BASE_SDC) \
                          --base-label $(subst _,.,$(POWER_BASE_RELEASE))
@@ -183,6 +195,10 @@ OWN_CHECKS_1_3 = power_targets spare_mix
 OWN_CHECKS_3_0 = power_targets spare_mix pin_check
 OWN_CHECKS_4_0 = power_beside spare_mix latency_probe
 OWN_CHECKS_4_1 = $(OWN_CHECKS_4_0) write_edge_probe
+OWN_CHECKS_1_2_1 = power_beside
+OWN_CHECKS_2_1 = power_beside latency_probe
+OWN_CHECKS_1_3_1 = $(OWN_CHECKS_1_3)
+OWN_CHECKS_3_1 = $(OWN_CHECKS_3_0)
 OWN_CHECKS     = scan_shift four_state slvt_share utilization idle_ratio gate_idle gate_se_check $(OWN_CHECKS_$(RELEASE))
 
 own_checks:

@@ -52,6 +52,10 @@ CLOCK_MEAN_REF_FF_4_0   = clk_core=169.9 clk_mc=136.7
 # Release 4.1 keeps 4.0's trees as built, in the same chip.
 CLOCK_MEAN_REF_SS_4_1   = $(CLOCK_MEAN_REF_SS_4_0)
 CLOCK_MEAN_REF_FF_4_1   = $(CLOCK_MEAN_REF_FF_4_0)
+
+# Releases 1.3.1 and 3.1 keep the trees of 1.3 and 3.0 as built.
+CLOCK_MEAN_REF_SS_1_3_1 = $(CLOCK_MEAN_REF_SS_1_3)
+CLOCK_MEAN_REF_FF_1_3_1 = $(CLOCK_MEAN_REF_FF_1_3)
 CLOCK_MEAN_REF_SS       = $(CLOCK_MEAN_REF_SS_$(RELEASE))
 CLOCK_MEAN_REF_FF       = $(CLOCK_MEAN_REF_FF_$(RELEASE))
 CLOCK_MEAN_MODES        = func
