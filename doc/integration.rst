@@ -624,12 +624,15 @@ and the size of every tile it will fetch (SIZE) before the first FETCH.
 The router sees ``req_ready`` and ``ret_valid`` low during the reset. Every
 fetch accepted before it is lost, with no beat returned, and the slot
 registers and ``irq_error`` are cleared (section 8.1). Software must write
-the slot registers again, and must write again any size group whose SIZE
-packet was accepted shortly before the reset, because it may or may not
-have been applied. The controller sees an AR that was already presented
-stay valid until it is accepted. ``axi_rready`` stays high, and the beats
-of every read accepted before the reset are taken and discarded. No new AR
-is presented until the reset ends.
+the slot registers again. A SIZE packet accepted at clk_core edge t0 is
+applied if ``rst_core_n`` falls after edge t0 + 1 and no stall of the
+request input holds it, while a SIZE held by a stall can wait many cycles
+and may be lost (Ananke-RBS interface specification, sections 3 and 11.3).
+Software must write again every size group whose SIZE may be lost. The
+controller sees an AR that was already presented stay valid until it is
+accepted. ``axi_rready`` stays high, and the beats of every read accepted
+before the reset are taken and discarded. No new AR is presented until the
+reset ends.
 
 9.3 clk_mc reset alone
 ----------------------

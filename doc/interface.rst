@@ -23,7 +23,8 @@ Core clock               clk_core, 900 MHz or 1.0 GHz by grade
 Memory clock             clk_mc, 10/9 of the clk_core frequency,
                          asynchronous to clk_core
 Test clock               scan_clk, 100 MHz
-Request channel          one 64-bit packet per clk_core cycle
+Request channel          one 64-bit packet per clk_core cycle, SIZE
+                         packets at most one every two cycles
 Return channel           one 256-bit beat per clk_core cycle
 Scheduling rate          one 64-byte burst every two clk_core cycles
 Window                   WINDOW_DEPTH tile entries, 48 as built
@@ -189,11 +190,23 @@ the third edge at which ``req_valid`` is high, and a single-cycle gap in
 stall, one packet is accepted per cycle.
 
 Packets are decoded strictly in arrival order, for all streams together.
-When the queue of the stream named by the FETCH at the head of the input
-is full, the input stalls and ``req_ready`` falls for every stream until
-that queue has room. This head-of-line blocking also holds SIZE and CONFIG
-packets behind the stalled FETCH. A queue holds 16 FETCH packets, and the
-queues drain when the window has free entries.
+The input stalls, and ``req_ready`` falls for every stream, in these cases:
+
+- the FETCH at the head of the input names a stream whose queue is full,
+  until that queue has room
+- SIZE packets arrive faster than they are applied, which is at most one
+  every two cycles, because each is a read-modify-write of a single-port
+  size RAM
+- a SIZE is at the head of the input while a tile looked up before it
+  waits for a free window entry, until the window takes that tile.
+
+A stall holds every packet behind the stalled one, of every stream and
+kind. From an empty input, four SIZE packets are accepted in consecutive
+cycles and further ones one every two cycles. For example, 12 SIZE packets
+sent back to back and a reserved packet after them are accepted in 22
+cycles, and the reserved packet sets ``irq_error`` at its t0 + 2. A queue
+holds 16 FETCH packets, and the queues drain as the window takes tiles, by
+a merge or into a free entry (section 9.1).
 
 4 Packet formats
 ================
@@ -369,15 +382,16 @@ clk_core reset                         clear   every edge while core_rst is 1
 A beat sets the flag at every edge where ``ret_valid``, ``ret_ready`` and
 ``ret_error`` are all high, whatever the cause of the error (section 7).
 Packets are decoded in packet order, at edge t0 + 1 when the input is not
-stalled. When a set and a clear by CONFIG fall on the same edge, the flag
-is set, so that no error is lost. A CONFIG with keep = 1 writes its slot
-register and does not act on the flag, so an error beat at its decode edge
-sets the flag as at any other edge, and a flag that is already set stays
-set until a CONFIG with keep = 0 or a clk_core reset. A clk_core reset
-takes precedence over every set, so an error beat taken at the edge that
-ends C1 leaves the flag at 0 (section 11.2). A clk_mc reset sets the flag
-through the error beats of its cut (section 11.4), and leaves it unchanged
-when the cut has no beat to send.
+stalled, and later behind a full stream queue, a run of SIZE packets or a
+SIZE that waits for a window entry (section 3). When a set and a clear by
+CONFIG fall on the same edge, the flag is set, so that no error is lost. A
+CONFIG with keep = 1 writes its slot register and does not act on the flag,
+so an error beat at its decode edge sets the flag as at any other edge, and
+a flag that is already set stays set until a CONFIG with keep = 0 or a
+clk_core reset. A clk_core reset takes precedence over every set, so an
+error beat taken at the edge that ends C1 leaves the flag at 0 (section
+11.2). A clk_mc reset sets the flag through the error beats of its cut
+(section 11.4), and leaves it unchanged when the cut has no beat to send.
 
 Error beats set the flag from release 1.1 on, and the keep bit of CONFIG
 acts from release 1.2 on. Before release 1.2 every CONFIG cleared the flag.
@@ -490,14 +504,15 @@ same {slot, tile} that meets all of these conditions:
 
 The conditions are checked again at the insert stage, one cycle after the
 compare, against the entry's valid bit and the select register of that
-cycle. A merge sets the stream's bit in the mask and raises the entry's
-end to the larger of the two, which is the larger size code. A tile that
-does not merge takes a free entry, and with no free entry the pipeline
-stalls. An entry freed by the issue of its last burst can take a new tile
-from the next cycle on, not in the cycle of that issue. As a
-result, every accepted tile fetch of a stream returns one copy of the
-tile to that stream, with the stream's bit set on each of its
-2 * (s + 1) beats.
+cycle. A merge sets the stream's bit in the mask and raises the entry's end
+to the larger of the two, which is the larger size code. A tile that merges
+needs no free entry and merges while the window is full, unless it waits
+behind a tile that needs one. A tile that does not merge takes a free
+entry, and with no free entry the pipeline stalls. An entry freed by the
+issue of its last burst can take a new tile from the next cycle on, not in
+the cycle of that issue. As a result, every accepted tile fetch of a stream
+returns one copy of the tile to that stream, with the stream's bit set on
+each of its 2 * (s + 1) beats.
 
 9.2 Collision outcomes
 ----------------------
@@ -541,6 +556,7 @@ outcome is correct, and a testbench must accept all of them.
        accepted before the SIZE may see the old or the new code, depending
        on whether its tile was looked up before the write. Lookups are held
        while any SIZE is pending, so SIZE packets cost FETCH bandwidth.
+       SIZE packets also stall the request input as section 3 gives.
    * - Two SIZE packets to one RAM word
      - Applied one after the other in packet order. The second
        read-modify-write reads the word after the first has written it, so
@@ -573,22 +589,27 @@ against the AR that caused it.
 9.3 Picker
 ----------
 
-The picker selects among the entries with bursts left, except the one it
-holds, in this order of priority:
+The picker selects among the entries with bursts left, in this order of
+priority:
 
 1. the oldest entry that has been passed over 16 times
 2. the oldest entry whose next burst hits the open row of its bank
 3. the oldest entry.
 
-It selects only when there is credit for one burst and room in the AR
-crossing FIFO. The selected entry issues its next burst in the following
-cycle, so one burst is issued every two cycles. An entry is passed over
-when it could have been selected and a younger entry was. Which entries
-are in the window when the picker selects depends on the timing of the
-pipeline, so a checker of general traffic must accept any order between
-entries. The order above can be checked exactly once the window holds a
-known set of entries, for example while ``axi_arready`` holds the AR
-channel full. The row-hit rate is reported by the workload run.
+It selects only while its select register is empty and there is credit for
+one burst and room in the AR crossing FIFO. The selected entry issues its
+next burst in the following cycle, so one burst is issued every two cycles.
+The entry whose burst has just issued can be selected again at the next
+selection, so a single large tile also issues a burst every two cycles
+(section 10.1). An entry is passed over when it could have been selected
+and a younger entry was. The pass count stops at 16 and is kept until the
+entry is freed, so an entry passed over 16 times keeps rule 1 for its
+remaining bursts. Which entries are in the window when the picker selects
+depends on the timing of the pipeline, so a checker of general traffic must
+accept any order between entries. The order above can be checked exactly
+once the window holds a known set of entries, for example while
+``axi_arready`` holds the AR channel full. The row-hit rate is reported by
+the workload run.
 
 10 Performance
 ==============
@@ -649,7 +670,11 @@ grades the AXI side carries 0.9 beats per clk_mc cycle, which leaves 10%
 headroom.
 
 When ``ret_ready`` is low, the return stops, the read-data FIFO fills and
-issue stops when the credits are used. The rate then equals the fraction
+issue stops when the credits are used. A credit returns when the return
+unit takes the second beat of its burst from the read-data FIFO, and the
+unit holds up to three beats (the output register and two more). With
+``ret_ready`` held low from idle, 33 bursts therefore issue before issue
+stops, or 65 in releases 4.0 and 4.1. The rate then equals the fraction
 of cycles with ``ret_ready`` high, once the loop has refilled.
 
 10.3 Figures by grade
@@ -807,8 +832,11 @@ hold reads that long. The Ananke-RBS integration notes give the reset
 sequences that avoid the case in these releases.
 
 A SIZE packet accepted before a clk_core reset is applied wholly or not at
-all, and the other four codes of its RAM word keep their values. Software
-must treat such a group as unknown and write it again.
+all, and the other four codes of its RAM word keep their values. A SIZE
+that no stall of section 3 holds is applied if ``rst_core_n`` falls after
+edge t0 + 1, and can be lost if it falls earlier. A SIZE held by such a
+stall can wait many cycles and may be lost. Software must treat the group
+of a SIZE that may be lost as unknown and write it again.
 
 For example, if ``axi_arready`` is held low on a presented AR while
 ``rst_core_n`` is asserted, and the controller accepts that AR and returns
@@ -866,6 +894,7 @@ slot table               cleared              kept                    cleared
 irq_error                cleared              set by the cut's beats  cleared
 size RAMs                kept                 kept                    kept
 in-flight records        cleared, no beats    leave as error beats    cleared
+picker's open rows       cleared              kept                    cleared
 crossing FIFOs           emptied              emptied                 emptied
 AR output register       kept until accepted  cleared                 cleared
 discard count D          loaded, counts down  cleared                 cleared
@@ -888,10 +917,11 @@ release return complete and good.
 clk_core and clk_mc are asynchronous, and every signal between them passes
 through a crossing FIFO with Gray pointers or a two-flop synchronizer. In
 functional operation ``scan_mode`` and ``scan_en`` are 0. With
-``scan_mode`` at 1, ``scan_clk`` drives both clock roots, every clock gate
-is forced open, and the synchronized resets are held inactive. The
-functional ports have no defined behaviour in scan mode. Scan use is
-described in the Ananke-RBS integration notes.
+``scan_mode`` at 1, ``scan_clk`` drives both clock roots and the
+synchronized resets are held inactive. ``scan_en`` at 1 forces every clock
+gate open for shift, and at a capture edge, with ``scan_en`` at 0, each
+gate follows its enable. The functional ports have no defined behaviour in
+scan mode. Scan use is described in the Ananke-RBS integration notes.
 
 13 Model-checked rules
 ======================

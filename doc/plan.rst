@@ -574,27 +574,23 @@ synthesis.
 ---------
 
 The request and return ports have 420 ps outside the block and the AXI
-ports 400 ps, both at clk_core or clk_mc from the pin. With an ideal clock,
-that leaves about 580 ps inside for the request and return ports (1,111 -
-420 - 30 - 80) and about 490 ps for the AXI ports (1,000 - 400 - 30 - 80).
-With the built tree, the port registers are clocked at the mean insertion
-(about 320 ps), which moves that time between inputs and outputs, as shown
-in the following table.
+ports 400 ps. Each budget counts from the clock edge at a register at the
+mean clock arrival of its domain, as the functional constraints set it
+(Ananke-RBS integration notes, section 7). The insertion delay therefore
+falls out of every port path, and inputs and outputs keep the same time
+inside the block. It is derived in the following table with 30 ps of
+uncertainty and 80 ps of clock-to-output, the larger of clock-to-output and
+setup.
 
 ===================  ==================================  ===========
-Path                 Derivation                          Inside
+Ports                Derivation                          Inside
 ===================  ==================================  ===========
-req, ret output      1,111 - 420 - 30 - 320 - 80         260 ps
-axi output           1,000 - 400 - 30 - 320 - 80         170 ps
-req, ret input       1,111 + 320 - 420 - 30 - 30         950 ps
-axi input            1,000 + 320 - 400 - 30 - 30         860 ps
+req, ret             1,111 - 420 - 30 - 80               580 ps
+axi                  1,000 - 400 - 30 - 80               490 ps
 ===================  ==================================  ===========
 
-Output registers must therefore be placed at their pins with at most a
-buffer between. Inputs have ample setup margin, but with a minimum input
-delay of 0 each input needs a hold delay close to the insertion delay at
-the fast corner, which is the reason for about five hold buffers per input
-pin.
+Registers on port paths must lie within 30 ps of the mean arrival of their
+domain (section 6.2), because the budgets are counted at that arrival.
 
 9.3 Crossings
 -------------
