@@ -276,14 +276,18 @@ ECO_COUNT_BITS_4_1 = 7
 ECO_COUNT_BITS     = $(or $(ECO_COUNT_BITS_$(RELEASE)),6)
 ECO_SLACK_FLOOR_PS = 50
 
-# Final DEF of each start, and the make steps that build it
+# Final DEF of each start, and the make steps that build it. The base and
+# the ECO levels of the 1.x chain take the layout files that this level
+# exports from their defaults, so those go.
 START_DEF_SHA256_4_0 = adbd8b93a2886a909ed113b6f8547456341400bf70cfd77872c0199b2709a2cc
 START_DEF_SHA256_1_2 = 7beb0c35f37623a406e2f1a81547d4a705ce7b6d8a682957ea8cdba2ed2bd835
 START_DEF_SHA256_2_0 = 36666e9c894d0100ecefa0a06c4eb349cef3a3e447ba53019cc2cfc1a99740df
 START_DEF_SHA256_1_3 = 69d8988ecf436f5622855e6a2fe4ae7b7ce2a2cf5578438ee41e00f9c64e6b0e
 START_DEF_SHA256_3_0 = 522cb165b21a6665c13e5af1c620dfa81ba053fc21061d1ffddbaa24cb92faf1
-START_BUILD_1_2      = $(MAKE) --no-print-directory final && $(MAKE) --no-print-directory RELEASE=1_1 eco \
-                       && $(MAKE) --no-print-directory RELEASE=1_2 eco
+START_ENV            = env -u SYNTH_NETLIST_FILES -u SDC_FILE -u SHIFT_SDC_FILE
+START_BUILD_1_2      = $(START_ENV) $(MAKE) --no-print-directory RELEASE= final \
+                       && $(START_ENV) $(MAKE) --no-print-directory RELEASE=1_1 eco \
+                       && $(START_ENV) $(MAKE) --no-print-directory RELEASE=1_2 eco
 START_BUILD          = $(or $(START_BUILD_$(ECO_START)),$(MAKE) --no-print-directory RELEASE=$(ECO_START) final)
 
 ifneq ($(filter $(LAID_ECO_RELEASES),$(RELEASE)),)
@@ -295,13 +299,17 @@ $(ECO_START_DIR)/final.released: FORCE
 	@echo '$(START_DEF_SHA256_$(ECO_START))' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(FINAL_DIR)/eco.sha256: flow/eco_bound.tcl flow/extract.tcl $(LATE_COMMON) $(SOURCES)/rtl/rbs_axi.v \
-                         $(ECO_START_DIR)/final.released FORCE
+$(FINAL_DIR)/eco.sha256: flow/eco_bound.tcl flow/ar_wake_net.py flow/extract.tcl $(LATE_COMMON) \
+                         $(SOURCES)/rtl/rbs_axi.v $(ECO_START_DIR)/final.released FORCE
 	$(late_stamp)
 
+# The nets of ar_wake and its complement in the start's netlist
+ECO_WAKE_NETS = $(PYTHON) flow/ar_wake_net.py --netlist $(ECO_START_DIR)/final.v --liberty $(SS_LIBS)
+
 $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.def $(FINAL_DIR)/final.v $(FINAL_DIR)/final.spef &: $(FINAL_DIR)/eco.sha256
+	$(ECO_WAKE_NETS) > $(FINAL_DIR)/ar_wake.txt
 	ECO_DIR=$(FINAL_DIR) ECO_START_ODB=$(ECO_START_DIR)/final.odb ECO_START_SPEF=$(ECO_START_DIR)/final.spef \
-	  ECO_SLACK_FLOOR_PS=$(ECO_SLACK_FLOOR_PS) ECO_COUNT_BITS=$(ECO_COUNT_BITS) \
+	  ECO_SLACK_FLOOR_PS=$(ECO_SLACK_FLOOR_PS) ECO_COUNT_BITS=$(ECO_COUNT_BITS) ECO_WAKE_FILE=$(FINAL_DIR)/ar_wake.txt \
 	  $(PNR) flow/eco_bound.tcl > $(FINAL_DIR)/eco.log 2>&1 || { tail -n 30 $(FINAL_DIR)/eco.log; exit 1; }
 	@grep -E '^(AR wake|  load logic|  region wake|Spare |New cell|Bound cells|Slack |Nets to route)' $(FINAL_DIR)/eco.log
 
@@ -315,8 +323,9 @@ ECO_BOUND_CASE_FLOOR_PS = 70
 eco_bound_cases: $(FINAL_DIR)/eco.sha256
 	@mkdir -p $(ECO_BOUND_CASES_DIR)/floor_$(ECO_BOUND_CASE_FLOOR_PS)
 	@case=$(ECO_BOUND_CASES_DIR)/floor_$(ECO_BOUND_CASE_FLOOR_PS); \
+	$(ECO_WAKE_NETS) > $$case/ar_wake.txt || exit 1; \
 	if ECO_DIR=$$case ECO_START_ODB=$(ECO_START_DIR)/final.odb ECO_START_SPEF=$(ECO_START_DIR)/final.spef \
-	  ECO_SLACK_FLOOR_PS=$(ECO_BOUND_CASE_FLOOR_PS) ECO_COUNT_BITS=$(ECO_COUNT_BITS) \
+	  ECO_SLACK_FLOOR_PS=$(ECO_BOUND_CASE_FLOOR_PS) ECO_COUNT_BITS=$(ECO_COUNT_BITS) ECO_WAKE_FILE=$$case/ar_wake.txt \
 	  $(PNR) flow/eco_bound.tcl > $$case/eco.log 2>&1; then \
 	  echo "floor_$(ECO_BOUND_CASE_FLOOR_PS): the stage passed, a stop before routing was expected"; exit 1; \
 	fi; \

@@ -109,52 +109,26 @@ global_route -start_incremental
 # AR wake net
 # ============================================================================
 
-# ar_wake is the OR of one XOR per bit of the AR FIFO's read pointer and its
-# synchronized write pointer, both taken at the flops' QN, whose inversions
-# cancel in the XOR. The stage accepts that form only, and a layout mapped
-# otherwise needs the patch mapped again.
-set compare_nets {}
-for {set bit 0} {$bit < 4} {incr bit} {
-  set read_name  [[register "u_axi.ar_rptr_gray\\\[$bit\\\]"] getName]
-  set write_name [[register "u_axi.u_write_pointer_sync.data_out\\\[$bit\\\]"] getName]
-  set found ""
-  foreach iterm [[[[register $read_name] findITerm QN] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {^XOR2} [master_of $inst]]} {
-      continue
+# The nets whose function is ar_wake, the pointers differing, or its
+# complement, as found in the start's netlist by flow/ar_wake_net.py. The
+# polarity decides the bound's last gates.
+set candidates [dict create]
+set wake_file [open $::env(ECO_WAKE_FILE) r]
+while {[gets $wake_file line] >= 0} {
+  if {[regexp {^(wake|empty) (\S+)$} $line - polarity name]} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name in the start database"
     }
-    set sources {}
-    foreach pin {A B} {
-      lappend sources [source_register [[$inst findITerm $pin] getNet]]
-    }
-    if {[lsort $sources] eq [lsort [list $read_name $write_name]]} {
-      set found $inst
-    }
-  }
-  if {$found eq ""} {
-    error "no XOR of the AR pointers' bit $bit at their flops' QN"
-  }
-  lappend compare_nets [output_net $found]
-}
-
-set wake_net ""
-foreach iterm [[lindex $compare_nets 0] getITerms] {
-  set inst [$iterm getInst]
-  if {![$iterm isInputSignal] || ![regexp {^OR4} [master_of $inst]]} {
-    continue
-  }
-  set inputs {}
-  foreach pin {A B C D} {
-    lappend inputs [[$inst findITerm $pin] getNet]
-  }
-  if {[lsort $inputs] eq [lsort $compare_nets]} {
-    set wake_net [output_net $inst]
+    dict set candidates $name [list $polarity $net]
+  } elseif {$line ne ""} {
+    error "unexpected line in $::env(ECO_WAKE_FILE): $line"
   }
 }
-if {$wake_net eq ""} {
-  error "no OR4 of the four pointer compares: ar_wake is mapped otherwise"
+close $wake_file
+if {[dict size $candidates] == 0} {
+  error "no net carries ar_wake or its complement in the start's netlist"
 }
-puts "AR wake net: [$wake_net getName], driven by [[[driver_of $wake_net] getInst] getName]"
 
 # Each load of ar_wake feeds either the AR load logic, whose cone ends at
 # registers of u_axi, or the axi region's wake, which ends in u_clocking.
@@ -195,28 +169,51 @@ proc registers_reached {inst} {
 
 set load_pins {}
 set wake_pins {}
-foreach iterm [$wake_net getITerms] {
-  if {![$iterm isInputSignal]} {
+set polarities {}
+set wake_net ""
+dict for {name entry} $candidates {
+  lassign $entry polarity net
+  # A copy of another candidate, through a buffer or an inverter, is reached
+  # through its loads from that one.
+  set copy 0
+  foreach iterm [[[driver_of $net] getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [dict exists $candidates [[$iterm getNet] getName]]} {
+      set copy 1
+    }
+  }
+  if {$copy} {
     continue
   }
-  set inst [$iterm getInst]
-  set ends [registers_reached $inst]
-  set axi   [llength [lsearch -all -regexp $ends {^u_axi\.}]]
-  set clock [llength [lsearch -all -regexp $ends {^u_clocking\.}]]
-  set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-  if {$axi > 0 && $clock == 0 && $axi == [llength $ends]} {
-    lappend load_pins $iterm
-    puts "  load logic: $pin ([master_of $inst]), $axi registers of u_axi"
-  } elseif {$clock > 0 && $axi == 0} {
-    lappend wake_pins $iterm
-    puts "  region wake: $pin ([master_of $inst]), $clock registers of u_clocking"
-  } else {
-    error "load $pin of ar_wake reaches [join $ends {, }]"
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set ends [registers_reached $inst]
+    set axi   [llength [lsearch -all -regexp $ends {^u_axi\.}]]
+    set clock [llength [lsearch -all -regexp $ends {^u_clocking\.}]]
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {$axi > 0 && $clock == 0 && $axi == [llength $ends]} {
+      lappend load_pins $iterm
+      lappend polarities $polarity
+      set wake_net $net
+      puts "  load logic: $pin ([master_of $inst]) on $polarity net $name, $axi registers of u_axi"
+    } elseif {$clock > 0 && $axi == 0} {
+      lappend wake_pins $iterm
+      puts "  region wake: $pin ([master_of $inst]) on $polarity net $name, $clock registers of u_clocking"
+    } else {
+      error "load $pin of $name reaches [join $ends {, }]"
+    }
   }
 }
 if {[llength $load_pins] == 0 || [llength $wake_pins] == 0} {
   error "ar_wake has [llength $load_pins] load-logic pins and [llength $wake_pins] wake pins, one of each at least expected"
 }
+set polarity [lindex $polarities 0]
+if {[llength [lsort -unique $polarities]] != 1 || [llength [lsort -unique [lmap iterm $load_pins {[$iterm getNet] getName}]]] != 1} {
+  error "the load logic takes ar_wake from more than one net"
+}
+puts "AR wake net: [$wake_net getName] ($polarity), driven by [[[driver_of $wake_net] getInst] getName]"
 
 # ============================================================================
 # Bound cells
@@ -224,8 +221,7 @@ if {[llength $load_pins] == 0 || [llength $wake_pins] == 0} {
 
 # ar_room = outstanding + axi_arvalid <= 2^(n-1) - 1 for an n-bit count:
 # the top bit clear, and not every lower bit set with axi_arvalid high. It
-# is built from the flops' QN (q). The load logic then takes ar_wake &
-# ar_room in place of ar_wake.
+# is built from the flops' QN (q).
 set count_bits $::env(ECO_COUNT_BITS)
 set q [dict create]
 for {set bit 0} {$bit < $count_bits} {incr bit} {
@@ -246,9 +242,6 @@ switch $count_bits {
       low      inv   {low_n}
       full_n   nand  {low both4v}
       room_n   nand  {o5 full_n}
-      room     inv   {room_n}
-      wake_n   nand  {wake room}
-      wake     inv   {wake_n}
     }
   }
   7 {
@@ -260,15 +253,21 @@ switch $count_bits {
       low_v    nor   {v low_n}
       full_n   nand  {low_v both45}
       room_n   nand  {o6 full_n}
-      room     inv   {room_n}
-      wake_n   nand  {wake room}
-      wake     inv   {wake_n}
     }
   }
   default {
     error "no bound mapped for a $count_bits-bit outstanding count"
   }
 }
+
+# The load logic then takes ar_wake & ar_room, or its complement
+# ~ar_wake | ~ar_room where synthesis feeds it the empty compare.
+if {$polarity eq "wake"} {
+  lappend gates room inv {room_n} wake_n nand {wake room} wake inv {wake_n}
+} else {
+  lappend gates empty_n nor {wake room_n} empty inv {empty_n}
+}
+set bounded_name [lindex $gates end-2]
 
 set centre_x 0
 set centre_y 0
@@ -365,8 +364,8 @@ foreach {name kind inputs} $gates {
   lappend bound_insts $inst
 }
 
-# The load logic takes ar_wake & ar_room; the wake of the region keeps ar_wake.
-set bounded_wake [dict get $nets wake]
+# The load logic takes the bounded net; the wake of the region keeps ar_wake.
+set bounded_wake [dict get $nets $bounded_name]
 foreach iterm $load_pins {
   $iterm disconnect
   $iterm connect $bounded_wake
