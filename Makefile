@@ -51,7 +51,7 @@ ECO_RELEASES       = 1_1 1_2
 LAID_ECO_RELEASES  = 4_1 1_2_1 2_1 1_3_1 3_1
 LAID_RELEASES      = 2_0 1_3 3_0 4_0
 LOW_POWER_RELEASES = 1_3 3_0 4_0
-SIGNED_RELEASES    = 1_1 1_2 2_0 1_3 3_0 4_0 4_1
+SIGNED_RELEASES    = 1_1 1_2 2_0 1_3 3_0 4_0 4_1 1_2_1 2_1 1_3_1 3_1
 NEWEST_RELEASE  = 1_2
 RELEASE        ?=
 
@@ -134,7 +134,8 @@ ifneq ($(filter $(LAID_RELEASES),$(RELEASE)),)
 .DEFAULT_GOAL := gds
 endif
 
-.PHONY: synth synth_1_3 place_3_0 place_4_0 equiv model bench bench_newest bench_2_0 bench_4_0 bench_4_1 latency_probe_2_0 early check
+.PHONY: synth synth_1_3 place_3_0 place_4_0 equiv model bench bench_newest bench_2_0 bench_4_0 bench_4_1 bench_1_2_1 bench_2_1 \
+        latency_probe_2_0 early check
 
 # ============================================================================
 # Build
@@ -181,6 +182,15 @@ bench_4_0:
 bench_4_1:
 	$(MAKE) --no-print-directory RELEASE=4_1 bench BENCH_CHECKS=lock,design,bench
 
+# The benches of releases 1.2.1 and 2.1, whose AXI bound check and slow
+# flush fail on the sources of 1.2 and 2.0. Releases 1.3.1 and 3.1 share
+# the RTL and bench of 1.2.1.
+bench_1_2_1:
+	$(MAKE) --no-print-directory RELEASE=1_2_1 bench
+
+bench_2_1:
+	$(MAKE) --no-print-directory RELEASE=2_1 bench BENCH_CHECKS=lock,design,bench
+
 # Synthesis of release 1.3, which must infer its leaf clock gates
 synth_1_3:
 	$(MAKE) --no-print-directory RELEASE=1_3 synth
@@ -205,8 +215,8 @@ early: $(EARLY_DEF)
 
 # Every step runs, whatever failed before it, and the summary is the last
 # line of the output.
-CHECKS = bench bench_newest bench_2_0 latency_probe_2_0 bench_4_0 bench_4_1 synth synth_1_3 place equiv early layout_check \
-         place_3_0 place_4_0
+CHECKS = bench bench_newest bench_2_0 latency_probe_2_0 bench_4_0 bench_4_1 bench_1_2_1 bench_2_1 synth synth_1_3 place \
+         equiv early layout_check place_3_0 place_4_0
 
 check:
 	@passed=0; failed=0; begin=$$(date +%s); \

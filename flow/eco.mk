@@ -314,9 +314,10 @@ $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.def $(FINAL_DIR)/final.v $(FINAL_DIR)/
 	@grep -E '^(AR wake|  load logic|  region wake|Spare |New cell|Bound cells|Slack |Nets to route)' $(FINAL_DIR)/eco.log
 
 # With the floor raised above the slack of the axi_arready paths, the stage
-# must stop before routing.
-ECO_BOUND_CASES_DIR = $(BUILD)/eco_bound_cases/release_$(RELEASE)
-ECO_BOUND_CASE_FLOOR_PS = 70
+# must stop before routing. Those of 1.2 keep about 130 ps.
+ECO_BOUND_CASES_DIR       = $(BUILD)/eco_bound_cases/release_$(RELEASE)
+ECO_BOUND_CASE_FLOOR_1_2_1 = 140
+ECO_BOUND_CASE_FLOOR_PS   = $(or $(ECO_BOUND_CASE_FLOOR_$(RELEASE)),70)
 
 .PHONY: eco_bound_cases
 

@@ -243,8 +243,9 @@ signoff_level: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds $(SYNTH_NETLIST)
 
 # Every signed level in order, each by its own configuration: the base
 # layout of release 1.0, the ECO of releases 1.1 and 1.2 on the one before,
-# release 2.0, laid out again from synthesis at the grade's clocks, and
-# release 1.3, whose own checks compare it with 1.2 and 2.0.
+# the levels laid out again from synthesis (2.0, 1.3, 3.0, 4.0), and the
+# ECOs of the AR load bound on the layouts of their starts (4.1, 1.2.1, 2.1,
+# 1.3.1, 3.1). A start is signed before the level made from it.
 signoff:
 	@failed=""; \
 	for release in "" $(SIGNED_RELEASES); do \
