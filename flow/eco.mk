@@ -313,6 +313,19 @@ $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.def $(FINAL_DIR)/final.v $(FINAL_DIR)/
 	  $(PNR) flow/eco_bound.tcl > $(FINAL_DIR)/eco.log 2>&1 || { tail -n 30 $(FINAL_DIR)/eco.log; exit 1; }
 	@grep -E '^(AR wake|  load logic|  region wake|Spare |New cell|Bound cells|Slack |Nets to route)' $(FINAL_DIR)/eco.log
 
+# The bound connects spare cells alone, so its layout differs from its
+# start's in metal and via layers only, which the router uses up to M7.
+ECO_BOUND_LAYERS = M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+
+.PHONY: masks_bound
+
+masks_bound: $(FINAL_DIR)/masks.txt
+
+$(FINAL_DIR)/masks.txt: $(ECO_START_DIR)/final.gds $(FINAL_DIR)/final.gds scripts/gds_xor.py
+	$(GDS_XOR) --before $(ECO_START_DIR)/final.gds --after $(FINAL_DIR)/final.gds \
+	  --allowed $(ECO_BOUND_LAYERS) --out $@.tmp && mv $@.tmp $@
+	@tail -n 3 $@
+
 # With the floor raised above the slack of the axi_arready paths, the stage
 # must stop before routing. Those of 1.2 keep about 130 ps.
 ECO_BOUND_CASES_DIR       = $(BUILD)/eco_bound_cases/release_$(RELEASE)

@@ -102,7 +102,6 @@ set added   {}
 set removed {}
 set taken   {}
 
-remove_fillers
 global_route -start_incremental
 
 # ============================================================================
@@ -378,8 +377,12 @@ puts "Bound cells: [llength $bound_insts], [llength $taken] spares and [llength 
 # Legalization
 # ============================================================================
 
+# The fill stays as placed unless new cells need room, so that a change
+# from spares alone keeps every base layer of the start, the threshold
+# implants of the fill included.
 global_connect
 if {[llength $new_insts] > 0} {
+  remove_fillers
   set held {}
   foreach inst [$block getInsts] {
     if {$inst ni $new_insts && [$inst getPlacementStatus] eq "PLACED"} {
@@ -536,7 +539,9 @@ check_antennas
 # Fill and views
 # ============================================================================
 
-filler_placement $::env(FILL_CELLS)
+if {[llength $new_insts] > 0} {
+  filler_placement $::env(FILL_CELLS)
+}
 global_connect
 check_placement -verbose
 

@@ -6,6 +6,7 @@ SIGNOFF_JOBS = 8
 
 # Checks of one release beyond those of every level
 LEVEL_CHECKS_1_2 = masks
+$(foreach release,$(LAID_ECO_RELEASES),$(eval LEVEL_CHECKS_$(release) = masks_bound))
 SIGNOFF_OUT  = $(LEVEL_BUILD)/signoff
 
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
