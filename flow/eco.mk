@@ -287,8 +287,8 @@ START_DEF_SHA256_3_0 = 522cb165b21a6665c13e5af1c620dfa81ba053fc21061d1ffddbaa24c
 START_ENV            = env -u SYNTH_NETLIST_FILES -u SDC_FILE -u SHIFT_SDC_FILE
 START_BUILD_1_2      = $(START_ENV) $(MAKE) --no-print-directory RELEASE= final \
                        && $(START_ENV) $(MAKE) --no-print-directory RELEASE=1_1 eco \
-                       && $(START_ENV) $(MAKE) --no-print-directory RELEASE=1_2 eco
-START_BUILD          = $(or $(START_BUILD_$(ECO_START)),$(MAKE) --no-print-directory RELEASE=$(ECO_START) final)
+                       && $(START_ENV) $(MAKE) --no-print-directory RELEASE=1_2 eco eco_gds
+START_BUILD          = $(or $(START_BUILD_$(ECO_START)),$(MAKE) --no-print-directory RELEASE=$(ECO_START) final gds)
 
 ifneq ($(filter $(LAID_ECO_RELEASES),$(RELEASE)),)
 # The start is the final layout of its own level, checked by its DEF.
@@ -314,14 +314,17 @@ $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.def $(FINAL_DIR)/final.v $(FINAL_DIR)/
 	@grep -E '^(AR wake|  load logic|  region wake|Spare |New cell|Bound cells|Slack |Nets to route)' $(FINAL_DIR)/eco.log
 
 # The bound connects spare cells alone, so its layout differs from its
-# start's in metal and via layers only, which the router uses up to M7.
+# start's in metal and via layers only, which the router uses up to M7. The
+# start's GDS is made with the start, by its own level, since the rules of
+# the 1.x ECO chain here would run with this level's settings.
 ECO_BOUND_LAYERS = M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
 
 .PHONY: masks_bound
 
 masks_bound: $(FINAL_DIR)/masks.txt
 
-$(FINAL_DIR)/masks.txt: $(ECO_START_DIR)/final.gds $(FINAL_DIR)/final.gds scripts/gds_xor.py
+$(FINAL_DIR)/masks.txt: $(ECO_START_DIR)/final.released $(FINAL_DIR)/final.gds scripts/gds_xor.py
+	@test -f $(ECO_START_DIR)/final.gds || { echo "no GDS of the start: $(ECO_START_DIR)/final.gds"; exit 1; }
 	$(GDS_XOR) --before $(ECO_START_DIR)/final.gds --after $(FINAL_DIR)/final.gds \
 	  --allowed $(ECO_BOUND_LAYERS) --out $@.tmp && mv $@.tmp $@
 	@tail -n 3 $@
