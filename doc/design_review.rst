@@ -604,3 +604,112 @@ table.
        (slow_flush), as the cases of release 4.0 are.
      - run 045: slow_flush alone with its plusargs and inside reset_core;
        closed
+
+9 Releases 1.2.1, 2.1, 1.3.1 and 3.1
+====================================
+
+Releases 1.2.1, 2.1, 1.3.1 and 3.1 bound the reads outstanding on AXI at
+32 after any sequence of resets, with one RTL patch of the axi unit on the
+sources of releases 1.2, 2.0, 1.3 and 3.0 and a functional ECO on the
+routed layout of each (Ananke-RBS design plan, section 17). Five findings
+were made on them, and they are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R38
+     - Release 4.1 mends only the chip of release 4.0. Releases 1.0 to
+       1.3, 2.0 and 3.0 keep the corner: after a clk_core reset inside the
+       flush of an earlier one, with a controller that holds reads for
+       about 300 ns or more, up to 64 reads are on AXI against 32, and the
+       six-bit outstanding and discard counts wrap at 64. In the slow flush
+       of the bench the RTL of releases 1.2 and 2.0 holds 33 reads at the
+       controller and then returns beats of a flushed burst.
+     - high
+     - The AR load bound of release 4.1 at 32 reads, on the six-bit count,
+       as one RTL patch on the sources of releases 1.2, 2.0, 1.3 and 3.0,
+       and an ECO from spare cells on the routed layout of each. Releases
+       1.2.1, 2.1, 1.3.1 and 3.1 replace them, and release 1.2.1 also
+       replaces releases 1.0 and 1.1, by metal masks on a chip of release
+       1.1 and with the base layers of release 1.1 on a chip of release
+       1.0. The documents state the corner only for the replaced releases
+       (interface specification, sections 8 and 11.3, integration notes,
+       section 17.3).
+     - run 048: reset_core failing on the RTL of releases 1.2 and 2.0 and
+       passing on the bound's sources, and the ECOs of 1.2.1, 2.1, 1.3.1
+       and 3.1 within their floors; the sign-off of the four layouts open
+       until run 049; open
+   * - R39
+     - The ECO stage cannot rely on one mapping of ``ar_wake``. The
+       synthesis of release 2.0 feeds its load logic the AND4 of equal
+       pointer bits, an empty net that carries the complement of
+       ``ar_wake``, while the netlist of release 4.0 carries ``ar_wake`` on
+       an OR4 wake net. A stage written for one netlist's net does not
+       serve the other starts.
+     - medium
+     - The stage finds the net by its function. From the Liberty functions
+       of the cells fed by the AR pointers' QN outputs, it lists every net
+       that carries ``ar_wake`` or its complement, classifies the loads of
+       those that are not copies of another by the registers that they
+       reach, moves the load-logic pins and leaves the region's wake. It
+       ends the bound with a NAND2 and an inverter on a wake net and with
+       a NOR2 and an inverter on an empty net (design plan, section 17.2).
+       Making release 4.1 again with it must give 4.1's final DEF at its
+       digest.
+     - run 048: release 4.1 made again from 4.0's final DEF at its digest
+       with the slacks of run 046, before the change of R42; 2.1 on 2.0's
+       empty net with nine spares, and 1.2.1, 1.3.1 and 3.1 on wake nets
+       with ten; closed
+   * - R40
+     - The start of release 1.2.1 is the final DEF of release 1.2, which
+       make builds through the 1.x ECO chain: the layout of release 1.0 and
+       the ECOs of releases 1.1 and 1.2. The level exports its layout files
+       (synthesized netlist and constraints), and the chain's sub-makes took
+       them from their environment, so the base was built from the netlist
+       of release 1.2.1 and could not give the final DEF of release 1.2,
+       whose digest the stage checks before it starts.
+     - medium
+     - The sub-makes of the chain run with those variables removed from
+       their environment, so that each level takes its own netlist and
+       constraints.
+     - run 048: the chain giving the final DEF of release 1.2 at its
+       digest, and the ECO of release 1.2.1 on it; closed
+   * - R41
+     - The bound check needs its own evidence at 32. The bench of release
+       4.1 holds the bound and the slow flush at 64, and the benches of
+       releases 1.2 and 2.0 have neither. No mutant of the mutation check
+       lands on the new ar_room logic, so a check that let 33 reads pass
+       would not be seen.
+     - medium
+     - One bench patch on the benches of releases 1.2 and 2.0 checks the
+       reads at the controller, plus one while ``axi_arvalid`` is high,
+       against 32 in every run, and reset_core holds a slow flush at 32.
+       The RTL bound planted at 33, which the six-bit count still holds,
+       must fail the bound check alone, and the bound check turned off must
+       leave the data check failing on the RTL of releases 1.2 and 2.0.
+     - run 048: ``make bench_cases_1_2_1`` and ``make bench_cases_2_1``,
+       every case as expected; the sign-off bench 17 of 17 at 1.2.1 and
+       2.1, and at 1.2.1 coverage of 100% and 29 of 30 mutants (20 of 20
+       in control), the survivor the ``ar_empty`` bit of run 012; no
+       mutant on ar_room, open
+   * - R42
+     - The ECO stage removed the fill of its start and placed it again. The
+       new fill took other threshold-voltage flavours, so the GDS of
+       release 4.1 differed from that of release 4.0 in the LVT and SLVT
+       implant layers (527 and 256 shapes), and a change from spare cells
+       alone was not a metal change of its start.
+     - medium
+     - The stage keeps the fill of the start unless new cells need room.
+       ``make masks_bound``, a level check of every ECO level, compares its
+       GDS with that of its start and fails when a layer other than M1 to
+       M7 and V1 to V6 differs. Release 4.1 is made again with the fill
+       kept and signed off again.
+     - run 048: 4.1 made again with the same ten spares, 21 nets and
+       slacks, final DEF 1245ca1c...; its GDS against 4.0's differs in 12
+       metal and via layers and no other; its sign-off open until run 049

@@ -42,8 +42,10 @@ release 1.2 at the same clocks with leaf clock gates and leakage recovery
 on a new layout, in section 14, release 3.0, release 1.3 in a shorter
 outline of its own for a derivative chip, in section 15, release 4.0,
 release 1.3 with the credit loop doubled for a slower memory path, in
-section 16, and release 4.1, release 4.0 with the reads outstanding on AXI
-bounded after resets, in section 17.
+section 16, release 4.1, release 4.0 with the reads outstanding on AXI
+bounded after resets, in section 17, and releases 1.2.1, 2.1, 1.3.1 and
+3.1, releases 1.2, 2.0, 1.3 and 3.0 with the reads on AXI bounded at 32,
+in section 18. Release 1.2.1 replaces releases 1.0 to 1.2 (section 18.3).
 
 Unless another run is named, every sign-off figure in these notes comes
 from run 020, the sign-off record run of the layout of release 1.1, which
@@ -1537,8 +1539,9 @@ inside the flush of the first among them (run 040). Run 040 lists one
 corner as open. A clk_core reset inside the flush of an earlier one, with
 a controller that holds reads for about 300 ns or more, can take the
 clk_mc side's outstanding and discard counts past 128 reads, where they
-wrap. Release 1.x has the same corner at 64 reads. Release 4.1 removes it
-(section 17).
+wrap. Releases 1.0 to 1.3, 2.0 and 3.0 have the same corner at 64 reads.
+Release 4.1 removes it for this chip (section 17), and releases 1.2.1,
+2.1, 1.3.1 and 3.1 for the others (section 18).
 
 16.2 Clocks and insertion delay
 -------------------------------
@@ -1770,21 +1773,31 @@ V8 layers, so the clock trees, bump sites and feed points of section 16
 stay. No cell fed by ``axi_arready`` changes, and setup from that input is
 +61.1 ps after the route, against the floor of +50 ps.
 
-17.3 Earlier releases
----------------------
+17.3 Bound of each release
+--------------------------
 
-The chips of every other release keep the corner until each takes the
-change. The bound and the counts of each release are given in the
-following table.
+Every release that has the corner is replaced by a release with the bound
+(section 18.3), and the corner stays only on chips that still carry a
+replaced release. The bound, the counts and the corner of every release
+are given in the following table.
 
-=============================  =================  ===========  ===============
-Releases                       Reads on AXI,      Counts       Corner
-                               normal operation
-=============================  =================  ===========  ===============
-1.0 to 1.3, 2.0 and 3.0        32                 six bits     64 reads
-4.0                            64                 seven bits   128 reads
-4.1                            64                 seven bits   none
-=============================  =================  ===========  ===============
+=======  ================  ============  ==========  =========  ===========
+Release  Reads on AXI,     Reads on AXI  Counts      Corner     Replaced by
+         normal operation  after resets
+=======  ================  ============  ==========  =========  ===========
+1.0      32                up to 64      six bits    64 reads   1.2.1
+1.1      32                up to 64      six bits    64 reads   1.2.1
+1.2      32                up to 64      six bits    64 reads   1.2.1
+2.0      32                up to 64      six bits    64 reads   2.1
+1.3      32                up to 64      six bits    64 reads   1.3.1
+3.0      32                up to 64      six bits    64 reads   3.1
+4.0      64                up to 128     seven bits  128 reads  4.1
+1.2.1    32                at most 32    six bits    none       \-
+2.1      32                at most 32    six bits    none       \-
+1.3.1    32                at most 32    six bits    none       \-
+3.1      32                at most 32    six bits    none       \-
+4.1      64                at most 64    seven bits  none       \-
+=======  ================  ============  ==========  =========  ===========
 
 The corner needs a clk_core reset while reads are outstanding and the
 controller holds them, the window issuing a full set of credits again after
@@ -1794,8 +1807,9 @@ throttling or an ECC retry, can reach it. The flush then drops too few
 beats, and a beat of a flushed burst can reach the router as a new tile's
 data, or a beat of a new tile is lost.
 
-Until its release takes the change, a chip's reset controller avoids the
-corner in one of these ways:
+A chip that still carries release 1.0 to 1.3, 2.0, 3.0 or 4.0 must avoid
+the corner in its reset controller, until it takes the release that
+replaces its own, in one of these ways:
 
 - assert ``rst_mc_n`` together with ``rst_core_n``, which resets the
   controller's port and clears the discard count (Ananke-RBS interface
@@ -1803,3 +1817,98 @@ corner in one of these ways:
 - after a clk_core reset, wait until the controller has returned every
   read that it accepted before releasing ``rst_core_n`` or asserting it
   again.
+
+18 Releases 1.2.1, 2.1, 1.3.1 and 3.1
+=====================================
+
+Releases 1.2.1, 2.1, 1.3.1 and 3.1 are releases 1.2, 2.0, 1.3 and 3.0 with
+the reads outstanding on AXI bounded at 32 after any sequence of resets,
+the bound of release 4.1 at the depth of their loop (Ananke-RBS design
+plan, section 17). Each takes the place of its start in the same chip. Its
+pins, timing model, clocks, die and bumps are those of its start, and its
+layout is a functional ECO on the routed layout of the start. Sections 1
+to 15 describe the starts, and this section gives what differs. Figures of
+the ECO come from run 048.
+
+18.1 Memory controller
+----------------------
+
+The controller sees the AXI port of section 4.1, with at most 32 reads
+outstanding after any resets, so a controller that accepts 32 outstanding
+reads never sees more. In normal operation the credits bind first, and
+the throughput and first-tile latency of each start stand. After a
+clk_core reset inside a flush, while the controller still holds reads of
+the flush, the block holds new ARs back until old bursts complete, so new
+ARs reach the controller only as old reads return. Nothing else at the
+ports changes.
+
+18.2 What differs from the start
+--------------------------------
+
+The items that differ from the start are the same in the four releases.
+They are given in the following table.
+
+=======================================  ======================  ==============================
+Item                                     Releases 1.2, 2.0,      Releases 1.2.1, 2.1, 1.3.1
+                                         1.3 and 3.0             and 3.1
+=======================================  ======================  ==============================
+Reads outstanding on AXI, any resets     up to 64                at most 32
+Discard count after a second clk_core    wraps at 64 reads       at most 32
+reset inside a flush
+New ARs after a clk_core reset, while    presented as the        held until old bursts
+the controller holds old reads           window issues           complete
+Layout                                   as released             ECO on the routed layout of
+                                                                 the start, spare cells only
+=======================================  ======================  ==============================
+
+The ECO builds the bound from spare cells of the axi region's clusters 1
+and 2 and joins it to the start's net of ``ar_wake``, or of its
+complement, at the AR load logic. The net, the spare cells and the route
+of each release are given in the following table (run 048).
+
+=======  ===========================  ===========================  ========  ===============
+Release  Start's net into the load    Spare cells taken            Nets      Setup from
+         logic                                                     rerouted  axi_arready
+=======  ===========================  ===========================  ========  ===============
+1.2.1    ar_wake                      10 (3 NOR2, 4 NAND2, 3 INV)  20        +131.4 ps
+2.1      complement of ar_wake, AND4  9 (4 NOR2, 3 NAND2, 2 INV)   19        +50.5 ps
+1.3.1    ar_wake                      10 (3 NOR2, 4 NAND2, 3 INV)  20        +59.6 ps
+3.1      ar_wake                      10 (3 NOR2, 4 NAND2, 3 INV)  20        +58.3 ps
+=======  ===========================  ===========================  ========  ===============
+
+Setup is given at SS after the route, against the floor of +50 ps. No cell
+of the start is added, removed, moved or resized, and only spare cells
+gain connections, so each release is a metal change of its start and keeps
+its base layers. The clock trees, ports, pins, pin order, outline and the
+M8, M9 and V8 layers are those of the start, so its bump sites and feed
+points stay. Sign-off's frozen check of each release compares its
+final DEF with that of the start for the ports, pins, pin order, outline,
+clock tree, placement and the M8, M9 and V8 layers. The sign-off of the
+four layouts is open until run 049.
+
+18.3 Replaced releases
+----------------------
+
+Each release with the bound replaces its start, and release 1.2.1 also
+replaces releases 1.0 and 1.1. Release 1.2 is a metal-only change of
+release 1.1 and release 1.2.1 a metal change of release 1.2, so a chip of
+release 1.1 takes release 1.2.1 by its metal masks. A chip of release 1.0
+takes the base layers of release 1.1 as well, because the ECO of release
+1.1 added and removed cells. The release that replaces each one is given
+in the following table.
+
+========  ===========  ================================================
+Release   Replaced by  Masks that a chip of the release takes
+========  ===========  ================================================
+1.0       1.2.1        base layers of 1.1, metal layers of 1.2.1
+1.1       1.2.1        metal layers of 1.2.1
+1.2       1.2.1        metal layers of 1.2.1
+2.0       2.1          metal layers of 2.1
+1.3       1.3.1        metal layers of 1.3.1
+3.0       3.1          metal layers of 3.1
+4.0       4.1          metal layers of 4.1
+========  ===========  ================================================
+
+A chip that takes a release with the bound keeps its pins, clocks and
+bumps, and times the block with the timing model of that release's start.
+The reset sequences of section 17.3 are then no longer needed.

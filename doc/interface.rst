@@ -32,17 +32,26 @@ Streams                  8, each with a request queue of 16 FETCH packets
 =======================  ===================================================
 
 The block is made in two speed grades with the same function and ports.
-Releases 1.0 to 1.2 form grade 1.x, and release 2.0 is the faster grade of
-release 1.2. The clocks of each grade are given in the following table.
+Releases 1.0 to 1.3 and 3.0 form grade 1.x, and release 2.0 is the faster
+grade of release 1.2. Releases 1.2.1, 1.3.1, 2.1 and 3.1 are releases 1.2,
+1.3, 2.0 and 3.0 with the reads outstanding on AXI bounded at 32 after any
+sequence of resets (sections 8 and 11.3). The clocks of each grade are
+given in the following table.
 Every rule of this document is stated in cycles of the clock that it
 counts, and section 10.3 gives the figures in ns for each grade.
 
-=====  ===========  ==================  ===================  =================
-Grade  Releases     clk_core            clk_mc               scan_clk
-=====  ===========  ==================  ===================  =================
-1.x    1.0 to 1.2   900 MHz (1.111 ns)  1.0 GHz (1.000 ns)   100 MHz (10.0 ns)
-2.0    2.0          1.0 GHz (1.000 ns)  1.11 GHz (0.900 ns)  100 MHz (10.0 ns)
-=====  ===========  ==================  ===================  =================
+=====  ===================  ==================  ===================  =================
+Grade  Releases             clk_core            clk_mc               scan_clk
+=====  ===================  ==================  ===================  =================
+1.x    1.0 to 1.3, 3.0,     900 MHz (1.111 ns)  1.0 GHz (1.000 ns)   100 MHz (10.0 ns)
+       1.2.1, 1.3.1, 3.1
+2.0    2.0, 2.1             1.0 GHz (1.000 ns)  1.11 GHz (0.900 ns)  100 MHz (10.0 ns)
+=====  ===================  ==================  ===================  =================
+
+Release 1.2.1 replaces releases 1.0 to 1.2, and releases 1.3.1, 2.1 and
+3.1 replace releases 1.3, 2.0 and 3.0. Each keeps the ports, clocks and
+loop of the release it replaces, and the figures given below for that
+release hold for it, except where sections 8 and 11.3 give its own.
 
 Release 4.0 is a derivative for a chip whose memory controller answers a
 read in up to about 100 ns. It is release 1.3, which has the function of
@@ -462,25 +471,40 @@ operation, and the controller must accept 64 outstanding reads.
 
 These credits restart at a clk_core reset while the bursts of its flush are
 still with the controller (section 11.3), so in releases 1.0 to 1.3, 2.0,
-3.0 and 4.0 they do not bound the reads on AXI after such a reset. From
-release 4.1 the AXI side bounds them as well. It presents a new AR only
-while the bursts that the controller has accepted and whose second beat has
-not arrived, counted with the AR being presented, number at most 64. The
-bounds of the two releases are given in the following table.
+3.0 and 4.0 they do not bound the reads on AXI after such a reset. In
+releases 1.2.1, 1.3.1, 2.1, 3.1 and 4.1 the AXI side bounds them as well.
+It presents a new AR only while the bursts that the controller has
+accepted and whose second beat has not arrived, counted with the AR being
+presented, number at most the burst credits (32, or 64 in release 4.1).
+The reads outstanding on AXI in each release are given in the following
+table.
 
-=================================  ==========================  ==========================
-Reads outstanding on AXI           Release 4.0                 Release 4.1
-=================================  ==========================  ==========================
-Normal operation                   at most 64, by the credits  at most 64, by the credits
-After clk_core resets in a flush   up to 128                   at most 64
-=================================  ==========================  ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Reads outstanding on AXI
+     - Releases 1.0 to 1.3, 2.0, 3.0
+     - Releases 1.2.1, 1.3.1, 2.1, 3.1
+     - Release 4.0
+     - Release 4.1
+   * - Normal operation
+     - at most 32, by the credits
+     - at most 32, by the credits
+     - at most 64, by the credits
+     - at most 64, by the credits
+   * - After clk_core resets in a flush
+     - up to 64
+     - at most 32
+     - up to 128
+     - at most 64
 
 In normal operation the credits bind first, because a burst leaves the AXI
 side's count when its second beat arrives, before its record pops and its
-credit returns. The bound of release 4.1 therefore changes neither the
-throughput nor the latency. After a clk_core reset it holds new ARs back
-until old bursts return (section 11.3), and the controller never holds more
-than 64 reads.
+credit returns. The bound therefore changes neither the throughput nor the
+latency. After a clk_core reset it holds new ARs back until old bursts
+return (section 11.3), and the controller never holds more reads than the
+burst credits.
 
 ``axi_rready`` is high in every cycle in which clk_mc is out of reset,
 because the credits guarantee room in the read-data FIFO of 64 beats (128
@@ -808,28 +832,31 @@ while D is above 0. ``axi_rready`` stays high throughout. The flush length
 is fixed by D when it starts and does not depend on ``axi_arready``.
 
 After the release the clk_core side starts again with its full credits,
-while the bursts of the flush may still be with the controller. In release
-4.1 D is at most 64 in every case, because it counts only bursts at the
-controller and a presented AR, which the bound of section 8 holds to 64. A
+while the bursts of the flush may still be with the controller. In releases
+1.2.1, 1.3.1, 2.1 and 3.1 D is at most 32 in every case, and in release 4.1
+at most 64, because it counts only bursts at the controller and a presented
+AR, which the bound of section 8 holds to the burst credits. A
 controller that still holds old reads after a clk_core reset sees new ARs
 only as those reads complete. The new ARs wait in the 8-entry AR crossing
 FIFO until old bursts return, and the window issues no burst while that
 FIFO is full.
 
-Releases 1.0 to 1.3, 2.0 and 3.0, and release 4.0, can exceed the bound of
-section 8 after a clk_core reset. If the controller still holds the reads
-of the flush when the window issues a full set of credits again, up to
-twice the credits are outstanding on AXI, 64 reads against 32, or 128
-against 64 in release 4.0. A second clk_core reset inside the flush then
-loads D with all of them. The outstanding and discard counts have six bits
-before release 4.0 and wrap at 64, and seven bits in release 4.0 and wrap
-at 128. D then drops too few beats, so a beat of a flushed burst can leave
-on the return channel as a new tile's data, or a beat of a new tile is
-dropped. The case needs a controller that holds reads long after the
-reset. In simulation the RTL of release 4.0 reaches it at 128 reads with
-every read held 400 clk_mc cycles. Refresh, throttling or an ECC retry can
-hold reads that long. The Ananke-RBS integration notes give the reset
-sequences that avoid the case in these releases.
+Releases 1.0 to 1.3, 2.0, 3.0 and 4.0, which the releases with the bound
+replace, can exceed the bound of section 8 after a clk_core reset. If the
+controller still holds the reads of the flush when the window issues a
+full set of credits again, up to twice the credits are outstanding on AXI,
+64 reads against 32, or 128 against 64 in release 4.0. A second clk_core
+reset inside the flush then loads D with all of them. The outstanding and
+discard counts have six bits in releases 1.0 to 1.3, 2.0 and 3.0 and wrap
+at 64, and seven bits in release 4.0 and wrap at 128. D then drops too few
+beats, so a beat of a flushed burst can leave on the return channel as a
+new tile's data, or a beat of a new tile is dropped. The case needs a
+controller that holds reads long after the reset. In simulation, with
+every read held 400 clk_mc cycles, the RTL of release 4.0 reaches it at
+128 reads, and that of releases 1.2 and 2.0 exceeds 32 reads at the
+controller and then returns beats of a flushed burst. Refresh, throttling
+or an ECC retry can hold reads that long. The Ananke-RBS integration notes
+give the reset sequences that avoid the case in these releases.
 
 A SIZE packet accepted before a clk_core reset is applied wholly or not at
 all, and the other four codes of its RAM word keep their values. A SIZE
@@ -973,13 +1000,14 @@ the testbench.
    * - M6
      - An AR is loaded only while the bursts at the controller and a
        presented AR number less than the credits, so neither they nor D
-       exceed the credits (sections 8 and 11.3). From release 4.1.
+       exceed the credits (sections 8 and 11.3). From releases 4.1,
+       1.2.1, 1.3.1, 2.1 and 3.1.
      - Fill the loop with a controller that holds every read 400 clk_mc
        cycles, pulse ``rst_core_n``, let the window issue again, and pulse
        ``rst_core_n`` again inside the flush. The reads at the controller,
-       plus one while ``axi_arvalid`` is high, never exceed 64, no beat of
-       a flushed burst leaves, and every tile requested after the last
-       reset returns its own data.
+       plus one while ``axi_arvalid`` is high, never exceed the credits
+       (32, or 64 in release 4.1), no beat of a flushed burst leaves, and
+       every tile requested after the last reset returns its own data.
 
 Two points were decided while the models were written. The discard count
 counts down on the second beat of each dropped burst while mc_core_rst is
@@ -997,12 +1025,13 @@ numbers themselves. Its controller accepts every AR that is presented and
 holds up to (resets + 1) x credits bursts, 6 with its two resets, so it
 never refuses an AR within the model's resets. Only the AXI side therefore
 bounds the reads on AXI, and the bound of M6 and D at most the credits are
-checked in every state. The model with the rule of release 4.1 passes, and
-the variant with the load rule of the releases before it is refuted with
-three reads on AXI against two credits, after one reset and two fetches.
-Releases 4.0 and 4.1 keep the ratios with 64 bursts of credit, 64 records
-and 128 beats, so rules M1 to M5 hold for every release and M6 for release
-4.1.
+checked in every state. The model with the load rule of releases 4.1,
+1.2.1, 1.3.1, 2.1 and 3.1 passes, and the variant with the load rule of
+the releases that they replace is refuted with three reads on AXI against
+two credits, after one reset and two fetches. Every release keeps the
+ratios, with 32 bursts of credit, 32 records and 64 beats, or 64 bursts, 64
+records and 128 beats in releases 4.0 and 4.1, so rules M1 to M5 hold for
+every release and M6 for releases 4.1, 1.2.1, 1.3.1, 2.1 and 3.1.
 
 The models leave out the ordering of SIZE and CONFIG against FETCH, the
 row and bank policy and the 16-pass rule, AXI response and rlast errors,

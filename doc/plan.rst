@@ -1239,9 +1239,10 @@ The risks of the plan turned out as follows.
 - Resets with the loop full pass every part of the bench. The clk_mc
   side's outstanding and discard counts wrap at 128 reads, which needs a
   clk_core reset inside the flush of an earlier one with a controller that
-  holds reads for about 300 ns or more. Release 1.x has the same corner at
-  64 reads, and it stays open (run 040). Release 4.1 bounds the reads on
-  AXI and closes it for the chip of release 4.0 (section 16).
+  holds reads for about 300 ns or more. Releases 1.0 to 1.3, 2.0 and 3.0
+  have the same corner at 64 reads (run 040). Release 4.1 bounds the reads
+  on AXI and closes it for the chip of release 4.0 (section 16), and
+  releases 1.2.1, 2.1, 1.3.1 and 3.1 for the other chips (section 17).
 - The 8-bit Gray pointer of the read-data FIFO is held by the 1,000 ps
   bounds of section 9.3, which name the pointer registers with wildcards.
   All eight bits are among the synchronizer crossings that sign-off checks,
@@ -1313,7 +1314,9 @@ data, or a beat of a new tile is dropped.
 The case needs a controller that holds reads long after the reset, as
 refresh, throttling or an ECC retry can. The bench of release 4.0 failed
 at 128 reads with a controller that held every read 400 clk_mc cycles
-(run 040, section 15.7).
+(run 040, section 15.7). Release 4.1 mends the chip of release 4.0, and
+releases 1.2.1, 2.1, 1.3.1 and 3.1 mend the earlier releases with the
+same bound at 32 (section 17).
 
 16.2 AR load bound
 ------------------
@@ -1410,9 +1413,9 @@ The controller of the flow model now holds reads without bound across
 resets, in a queue of (resets + 1) x credits bursts, and the AXI bound and
 D at most the credits are invariants. The model with the rule of release
 4.1 passes (27.5 M states in 79 s), and the variant flow_no_ar_bound, with
-the rule of releases 1.x and 4.0, is refuted with three reads on AXI
-against two credits after one reset and two fetches (Ananke-RBS scheduling
-protocol models, finding F6, run 045).
+the rule of releases 1.0 to 1.3, 2.0, 3.0 and 4.0, is refuted with three
+reads on AXI against two credits after one reset and two fetches
+(Ananke-RBS scheduling protocol models, finding F6, run 045).
 
 The bench of release 4.1 checks in every run that the reads which its
 controller model holds, plus one while ``axi_arvalid`` is high, never
@@ -1444,6 +1447,205 @@ The risks of the release are the following.
   after it.
 - The worst setup path of the design stays release 4.0's +51.3 ps, on a
   path that the ECO does not change.
-- Releases 1.0 to 1.3, 2.0, 3.0 and 4.0 keep the defect until each takes
-  the change. The Ananke-RBS integration notes, section 17, give the reset
-  sequences that avoid it.
+- Releases 1.0 to 1.3, 2.0, 3.0 and 4.0 keep the defect. Releases 1.2.1,
+  2.1, 1.3.1 and 3.1 (section 17) and 4.1 replace them, and the Ananke-RBS
+  integration notes, section 17.3, give the reset sequences that avoid the
+  defect on a chip that still carries a replaced release.
+
+17 Releases 1.2.1, 2.1, 1.3.1 and 3.1
+=====================================
+
+Releases 1.2.1, 2.1, 1.3.1 and 3.1 are releases 1.2, 2.0, 1.3 and 3.0 with
+the AR load bound of release 4.1 at the depth of their loop, so that at
+most 32 reads are outstanding on AXI after any sequence of resets. Each
+takes the place of its start in the same chip, with the start's ports,
+pins, timing model, clocks, die and bumps. Release 1.2.1 also replaces
+releases 1.0 and 1.1. Release 1.2 is a metal-only change of release 1.1,
+so a chip of release 1.1 takes release 1.2.1 by its metal masks, and a
+chip of release 1.0 with the base layers of release 1.1 as well
+(Ananke-RBS integration notes, section 18.3). The levels
+``ananke_rbs_1_2_1``, ``ananke_rbs_2_1``, ``ananke_rbs_1_3_1`` and
+``ananke_rbs_3_1`` are laid out by the ECO stage of release 4.1 on the
+routed and filled database of their start (``make RELEASE=2_1 eco``, for
+example). Their sources are those of the start with the two patches of
+``eco/release_1_2_1``, one for the RTL of the axi unit and one for the
+bench, which apply unchanged to the sources of all four starts. Each
+level's locked limits are those of its start, and ``[frozen]`` holds the
+ports, pins, pin order, outline, clock trees, the M8, M9 and V8 layers and
+the place of every cell against the final DEF of the start.
+
+The targets and what checks each are given in the following table.
+
+============================================  ====================  ==========================================
+Target                                        Bound                 Checked by
+============================================  ====================  ==========================================
+Reads at the controller, with a presented AR  at most 32            bench in every run, flow model
+Discard count D                               at most 32            flow model
+Setup through the bound and from axi_arready  at least +50 ps       ECO stage before routing, its report after
+Hold through the bound and from axi_arready   at least 0 ps         ECO stage before routing, its report after
+Cells added, removed, moved or resized        0                     sign-off's frozen check and goals
+Frozen items against the start's final DEF    no change             sign-off's frozen check
+ECO netlist                                   equivalent to the     sign-off's equiv and rtl checks
+                                              level's netlist and
+                                              RTL
+============================================  ====================  ==========================================
+
+17.1 AR load bound at 32
+------------------------
+
+The load condition is that of section 16.2 with the bound at the 32 burst
+credits of the loop, as follows::
+
+   ar_room = ({1'b0, outstanding} + {6'd0, axi_arvalid}) <= 7'd31
+   ar_load = (ar_wake & ar_room & ~mc_core_rst) & (~axi_arvalid | axi_arready)
+
+The sum is formed in seven bits, so it cannot wrap. The proof of section
+16.2 holds with 32 in place of 64 and six bits in place of seven. N =
+outstanding + ``axi_arvalid`` is at most 31 before an edge at which an AR
+loads and at most 32 after it, and no other edge raises it, so N is at
+most 32 in every cycle after any sequence of resets. The controller holds
+at most 32 reads, and D, loaded with outstanding_next + (``axi_arvalid &
+~axi_arready``), is at most 32 and fits its six bits. In normal operation
+the credits bind first, as in release 4.1, so the throughput and the
+first-tile latency of each start do not change.
+
+17.2 ECO stage
+--------------
+
+The ECO stage of release 4.1 (``flow/eco_bound.tcl``, ``make RELEASE=X
+eco``) serves the five levels. The starts' netlists map ``ar_wake``
+differently (design review R39), so the stage finds its net by function
+rather than by name. ``flow/ar_wake_net.py`` evaluates the Liberty
+functions of the cells fed by the QN outputs of the AR pointers' flops and
+lists the nets whose function is ``ar_wake`` (the pointers differ) or its
+complement (the pointers are equal). The stage takes the nets that are not
+copies of another and classifies their loads by the registers that each
+reaches. A load whose cone ends at registers of ``u_axi`` is AR load
+logic, and one whose cone ends in ``u_clocking`` is the axi region's wake.
+The load-logic pins move to the bounded net, and the region's wake keeps
+``ar_wake``.
+
+The bound is built from the flops' QN outputs as ar_room = ~o5 & ~(v & o4
+& o3 & o2 & o1 & o0) for the six-bit count, where o is the outstanding
+count and v is ``axi_arvalid``. Release 4.1 takes the seven-bit form of
+section 16.3. The last gates depend on the polarity of the start's net, as
+given in the following table.
+
+===========================  ========================  ====================  ==================
+Start's net                  Load logic takes          Last gates            Spare cells, six
+                                                                             bits
+===========================  ========================  ====================  ==================
+ar_wake (wake net)           ar_wake & ar_room         NAND2 and inverter    10
+complement (empty net)       ~ar_wake | ~ar_room       NOR2 and inverter     9
+===========================  ========================  ====================  ==================
+
+The empty form takes ~ar_room as the bound's NAND2 gives it, so it needs
+one cell fewer. Before routing, the stage reports slack with the start's
+extracted parasitics for every unchanged net, through the bound and from
+``axi_arready``, and it fails below +50 ps of setup or 0 ps of hold. It
+keeps the fill of the start unless new cells need room, so that a change
+from spare cells alone keeps every base layer of the start, the threshold
+implants of the fill included (design review R42). ``make masks_bound``
+compares the level's GDS with its start's and fails when a layer other
+than M1 to M7 and V1 to V6 differs. Release 4.1, made again so from the
+final DEF of release 4.0, takes the spares, nets and slacks of run 046,
+and its GDS differs from 4.0's in 12 metal and via layers and no other
+(run 048).
+
+The start of release 1.2.1 is the final DEF of release 1.2, which make
+builds from the layout of release 1.0 through the ECOs of releases 1.1 and
+1.2. The sub-makes of that chain run with the layout files that the level
+exports taken out of their environment, so that each takes its own netlist
+and constraints (design review R40).
+
+17.3 ECO results
+----------------
+
+The start's net, the spare cells taken from the axi region's clusters 1
+and 2 and the nets rerouted of each level are given in the following
+table, with release 4.1 for reference (run 048).
+
+=======  ===================  =================  ===========================  ========
+Release  Start's net          Load-logic pins    Spare cells                  Nets
+                                                                              rerouted
+=======  ===================  =================  ===========================  ========
+1.2.1    wake                 1 (OA211)          10 (3 NOR2, 4 NAND2, 3 INV)  20
+2.1      empty, AND4          1 (OR3)            9 (4 NOR2, 3 NAND2, 2 INV)   19
+1.3.1    wake                 1 (AND3)           10 (3 NOR2, 4 NAND2, 3 INV)  20
+3.1      wake                 1 (AND3)           10 (3 NOR2, 4 NAND2, 3 INV)  20
+4.1      wake                 2                  10 (4 NOR2, 4 NAND2, 2 INV)  21
+=======  ===================  =================  ===========================  ========
+
+In releases 1.2.1 and 2.1 the region's wake, an OR2 and a NAND2, is a load
+of the same net as the load logic. In releases 1.3.1 and 3.1 it is a load
+of a separate empty net. The slacks at SS before and after routing are given in the
+following table, in ps (run 048).
+
+=======  ===============  ===============  =========  ===============  =============
+Release  Setup through    Setup from       Endpoints  Hold through     Hold from
+         the bound        axi_arready                 the bound        axi_arready
+=======  ===============  ===============  =========  ===============  =============
+1.2.1    +277.3 / +286.2  +132.6 / +131.4  102        +102.7 / +99.1   +20.8 / +20.8
+2.1      +228.8 / +215.3  +51.6 / +50.5    102        +112.2 / +115.9  +20.5 / +20.3
+1.3.1    +255.7 / +238.4  +60.9 / +59.6    100        +113.0 / +113.0  +30.5 / +30.6
+3.1      +205.1 / +177.3  +59.2 / +58.3    100        +119.3 / +117.9  +49.7 / +49.7
+4.1      +287.6 / +263.3  +60.6 / +61.1    107        +91.8 / +94.5    +31.1 / +31.0
+=======  ===============  ===============  =========  ===============  =============
+
+No cell is added, removed, moved or resized in any level, and the clock
+trees stay as built. Only spare cells gain connections, so each level is
+a metal change of its start and keeps the start's base layers. The
+sign-off runs of the four layouts, with the frozen, equiv and rtl checks,
+are open until run 049.
+
+17.4 Bench and model
+--------------------
+
+One bench patch applies to the bench of release 1.2, which releases 1.3
+and 3.0 keep, and to that of release 2.0. The bench of the four releases checks in every run that
+the reads which its controller model holds, plus one while
+``axi_arvalid`` is high, never exceed 32. The count is kept across
+clk_core resets and cleared at a clk_mc reset, as in release 4.1 (design
+review R36). The run reset_core holds a slow flush. The controller holds
+every read 400 clk_mc cycles, clk_core is reset with the loop full, the
+same FETCHes are sent again, and a second reset follows 120 cycles later
+inside the flush. Six FETCHes of another reference must then return their
+own data. On the bound's sources the second reset finds 32 reads at the
+controller, 64 R beats are dropped after it, and 192 beats of 96 ARs
+follow (run 048).
+
+On the RTL of releases 1.2 and 2.0, reset_core fails first with "33 reads
+at the controller with axi_arvalid counted, at most 32 allowed" and then
+with "good beat of data that the controller never returned". The planted
+cases (``make bench_cases_1_2_1`` and ``make bench_cases_2_1``) fail each
+check alone. With the bound check off, the data check fails, and with the
+RTL bound planted at 33, which the six-bit count still holds, only the
+bound check fails. On the bound's sources the sign-off bench passes 17 of
+17 items at releases 1.2.1 and 2.1. At release 1.2.1 coverage is 100% of
+lines and branches, and 29 of 30 mutants are caught (20 of 20 in control).
+The survivor is the ``ar_empty`` read-pointer bit of run 012. No mutant
+lands on the new ar_room logic, so the bound_33 case is the evidence that
+the check is exact at 32 (run 048).
+
+The flow model does not fix the depth of the loop and runs with 2 bursts
+of credit, so its result for rule M6 (section 16.4) covers the bound at
+32 as at 64.
+
+17.5 Risks
+----------
+
+The risks of the releases are the following.
+
+- The margins are thin. Setup from ``axi_arready`` in release 2.1 is
+  +51.6 ps before routing and +50.5 ps after it, against the floor of
+  +50 ps.
+- No mutant lands on the ar_room logic. Only the planted bound of 33
+  shows that the bound check is exact at 32.
+- The data check of the slow flush sees a beat of a flushed burst
+  because the FETCHes after the second reset read another reference in
+  other slots, whose data differ from the flushed bursts'. The bound check
+  does not depend on that.
+- The slow flush runs at fixed timings, with reads held 400 clk_mc cycles
+  and the second reset 120 cycles after the first, so the bench covers one
+  phase of the second reset against the flush. The flow model covers every
+  phase at its smallest size.
