@@ -155,7 +155,7 @@ power_report:
 
 # The level's layout against release 1.2's in the same run, judged by the
 # power targets of release 1.3.
-power_targets:
+power_targets: $(POWER_BENCH_DIR)/sources.ok
 	$(PYTHON) scripts/power_report.py --netlist $(NETLIST) --def $(DEF) $(if $(SPEF),--spef $(SPEF)) \
 	  --sdc $(SDC_FILE) --label $(POWER_LABEL) $(POWER_BASE_LAYOUT) $(POWER_BESIDE_LAYOUT) --liberty $(CELL_LIBERTY) \
 	  --macro-models $(MACRO_MODELS) --bench $(POWER_BASE_BENCH) --harness $(POWER_BASE_HARNESS) \
@@ -164,7 +164,7 @@ power_targets:
 
 # The level's layout beside its base's in the same run, with the changes
 # published and the idle ratio judged alone.
-power_beside:
+power_beside: $(POWER_BENCH_DIR)/sources.ok
 	$(POWER_MACRO_VIEWS) $(PYTHON) scripts/power_report.py --netlist $(NETLIST) --def $(DEF) \
 	  $(if $(SPEF),--spef $(SPEF)) --sdc $(SDC_FILE) --label $(POWER_LABEL) $(POWER_BASE_MATCHED) \
 	  --liberty $(CELL_LIBERTY) --macro-models $(POWER_MACRO_MODELS) --bench $(POWER_BASE_BENCH) \
