@@ -643,8 +643,10 @@ were made on them, and they are listed in the following table.
        section 17.3).
      - run 048: reset_core failing on the RTL of releases 1.2 and 2.0 and
        passing on the bound's sources, and the ECOs of 1.2.1, 2.1, 1.3.1
-       and 3.1 within their floors; the sign-off of the four layouts open
-       until run 049; open
+       and 3.1 within their floors; run 049: SIGNOFF PASS with
+       ``--record`` and ``--release`` on the four layouts, own checks and
+       views passing; closed, while the clean build of all levels at one
+       commit, which declares the releases, is open
    * - R39
      - The ECO stage cannot rely on one mapping of ``ar_wake``. The
        synthesis of release 2.0 feeds its load logic the AND4 of equal
@@ -712,4 +714,6 @@ were made on them, and they are listed in the following table.
        kept and signed off again.
      - run 048: 4.1 made again with the same ten spares, 21 nets and
        slacks, final DEF 1245ca1c...; its GDS against 4.0's differs in 12
-       metal and via layers and no other; its sign-off open until run 049
+       metal and via layers and no other; run 049: SIGNOFF PASS with
+       ``--record`` and ``--release``, own checks and views as in run 046;
+       closed

@@ -1883,8 +1883,9 @@ its base layers. The clock trees, ports, pins, pin order, outline and the
 M8, M9 and V8 layers are those of the start, so its bump sites and feed
 points stay. Sign-off's frozen check of each release compares its
 final DEF with that of the start for the ports, pins, pin order, outline,
-clock tree, placement and the M8, M9 and V8 layers. The sign-off of the
-four layouts is open until run 049.
+clock tree, placement and the M8, M9 and V8 layers and finds no change,
+and ``make masks_bound`` finds their GDS changed in metal and via layers
+alone (run 049).
 
 18.3 Replaced releases
 ----------------------
@@ -1910,5 +1911,7 @@ Release   Replaced by  Masks that a chip of the release takes
 ========  ===========  ================================================
 
 A chip that takes a release with the bound keeps its pins, clocks and
-bumps, and times the block with the timing model of that release's start.
-The reset sequences of section 17.3 are then no longer needed.
+bumps, and times the block with that release's own views, which read back
+within the band of sign-off (run 049). Their arcs differ from the start's
+only on the paths through the bound. The reset sequences of section 17.3
+are then no longer needed.

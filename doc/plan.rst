@@ -1594,9 +1594,10 @@ Release  Setup through    Setup from       Endpoints  Hold through     Hold from
 
 No cell is added, removed, moved or resized in any level, and the clock
 trees stay as built. Only spare cells gain connections, so each level is
-a metal change of its start and keeps the start's base layers. The
-sign-off runs of the four layouts, with the frozen, equiv and rtl checks,
-are open until run 049.
+a metal change of its start and keeps the start's base layers, as
+``make masks_bound`` finds. Each of the four layouts gives SIGNOFF PASS
+with ``--record`` (29 checks) and ``--release`` (30 checks), the frozen,
+equiv and rtl checks among them (run 049).
 
 17.4 Bench and model
 --------------------

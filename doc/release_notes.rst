@@ -25,32 +25,41 @@ The releases are listed in the following table. Each has a sign-off
 configuration of its own in ``signoff/``; release 2.0 has the locked limits
 of its grade, release 1.3 those of the 1.x grade, release 3.0 those of
 the 1.x grade with its own die area, and releases 4.0 and 4.1 those of the
-1.x grade with the macro power of their macros.
+1.x grade with the macro power of their macros. Releases 1.2.1, 2.1, 1.3.1
+and 3.1 take the limits of their starts 1.2, 2.0, 1.3 and 3.0.
 
-=======  =========  ==================================  ==================  ===================
-Release  Commit     Built by                            Configuration       Sign-off runs
-=======  =========  ==================================  ==================  ===================
-1.0      7785f27    the whole flow from synthesis       ``ananke_rbs``      016, 017, 025, 026,
-                                                                            029, 031, 035, 039,
-                                                                            044
-1.1      1a39798    functional ECO on the layout of     ``ananke_rbs_1_1``  021, 022, 025, 026,
-                    1.0                                                     029, 031, 035, 039,
-                                                                            044
-1.2      6fe24a0    metal-only ECO on the layout of     ``ananke_rbs_1_2``  024, 025, 026, 029,
-                    1.1                                                     031, 035, 039, 044
-2.0      ba95b80    the whole flow from synthesis at    ``ananke_rbs_2_0``  030, 031, 035, 039,
-                    the 1 GHz clocks                                        044
-1.3      7396454    the whole flow from synthesis       ``ananke_rbs_1_3``  034, 035, 039, 044
+=======  =========  ==================================  ======================  ===================
+Release  Commit     Built by                            Configuration           Sign-off runs
+=======  =========  ==================================  ======================  ===================
+1.0      7785f27    the whole flow from synthesis       ``ananke_rbs``          016, 017, 025, 026,
+                                                                                029, 031, 035, 039,
+                                                                                044
+1.1      1a39798    functional ECO on the layout of     ``ananke_rbs_1_1``      021, 022, 025, 026,
+                    1.0                                                         029, 031, 035, 039,
+                                                                                044
+1.2      6fe24a0    metal-only ECO on the layout of     ``ananke_rbs_1_2``      024, 025, 026, 029,
+                    1.1                                                         031, 035, 039, 044
+2.0      ba95b80    the whole flow from synthesis at    ``ananke_rbs_2_0``      030, 031, 035, 039,
+                    the 1 GHz clocks                                            044
+1.3      7396454    the whole flow from synthesis       ``ananke_rbs_1_3``      034, 035, 039, 044
                     with leaf clock gates and
                     leakage recovery
-3.0      09f39a7    the whole flow from synthesis on    ``ananke_rbs_3_0``  038, 039, 044
+3.0      09f39a7    the whole flow from synthesis on    ``ananke_rbs_3_0``      038, 039, 044
                     a shorter floorplan of its own
-4.0      8e7bbc4    the whole flow from synthesis of    ``ananke_rbs_4_0``  042, 043, 044
+4.0      8e7bbc4    the whole flow from synthesis of    ``ananke_rbs_4_0``      042, 043, 044
                     1.3 with the deeper loop, on a
                     floorplan of its own
-4.1      \-         functional ECO on the layout of     ``ananke_rbs_4_1``  046, 047
+4.1      \-         functional ECO on the layout of     ``ananke_rbs_4_1``      046, 047, 049
                     4.0
-=======  =========  ==================================  ==================  ===================
+1.2.1    \-         functional ECO on the layout of     ``ananke_rbs_1_2_1``    049
+                    1.2
+2.1      \-         functional ECO on the layout of     ``ananke_rbs_2_1``      049
+                    2.0
+1.3.1    \-         functional ECO on the layout of     ``ananke_rbs_1_3_1``    049
+                    1.3
+3.1      \-         functional ECO on the layout of     ``ananke_rbs_3_1``      049
+                    3.0
+=======  =========  ==================================  ======================  ===================
 
 At commit 8e7bbc4, ``make signoff`` from a clean clone with an empty build
 folder rebuilt every level and gave SIGNOFF PASS on all seven
@@ -93,14 +102,19 @@ Release  Command                                 SHA-256 of the final DEF
 1.3      ``make RELEASE=1_3``                    69d8988e...6b0e (run 034)
 3.0      ``make RELEASE=3_0``                    522cb165...faf1 (run 038)
 4.0      ``make RELEASE=4_0``                    adbd8b93...a2cc (run 042)
-4.1      ``make RELEASE=4_1 eco eco_gds``        1e165106...5e8e (run 046)
+4.1      ``make RELEASE=4_1 eco eco_gds``        1245ca1c...04b4 (run 048)
+1.2.1    ``make RELEASE=1_2_1 eco eco_gds``      5b1cdb1e...de80 (run 048)
+2.1      ``make RELEASE=2_1 eco eco_gds``        f53045c0...6fad (run 048)
+1.3.1    ``make RELEASE=1_3_1 eco eco_gds``      215792e7...e971 (run 048)
+3.1      ``make RELEASE=3_1 eco eco_gds``        1fcb4244...0dca (run 048)
 =======  ======================================  ==================================
 
 The full digests are given in the following table, those of releases 1.0
 to 2.0 as the clean build of run 031 gave them, and those of 1.3 (the
-layout of run 034), 3.0 (run 038), 4.0 (run 042) and 4.1 (run 046) as
-their final DEFs give them. Those of 1.0, 1.1 and 4.0 are also written in
-``flow/eco.mk``, which checks them before the ECO that starts from each.
+layout of run 034), 3.0 (run 038), 4.0 (run 042) and the five releases of
+the bound (run 048) as their final DEFs give them. Those of 1.0, 1.1, 1.2,
+2.0, 1.3, 3.0 and 4.0 are also written in ``flow/eco.mk``, which checks
+them before the ECO that starts from each.
 
 =======  ==================================================================
 Release  SHA-256 of the final DEF
@@ -112,7 +126,11 @@ Release  SHA-256 of the final DEF
 1.3      69d8988ecf436f5622855e6a2fe4ae7b7ce2a2cf5578438ee41e00f9c64e6b0e
 3.0      522cb165b21a6665c13e5af1c620dfa81ba053fc21061d1ffddbaa24cb92faf1
 4.0      adbd8b93a2886a909ed113b6f8547456341400bf70cfd77872c0199b2709a2cc
-4.1      1e165106fb9bfd694f02348c757784633cef16a9618af46dacc717c036d85e8e
+4.1      1245ca1c5d55421e47dfc6bb40cfef7013ee99fd457a0bee26d125f5b06604b4
+1.2.1    5b1cdb1ea567824ef0e1c20b7b45025fb76008dcbf46c59a5e0f13412e63de80
+2.1      f53045c00ffbbfeb27016d2bd9c6a897915603d2cad814f9f53a85d523ae6fad
+1.3.1    215792e73c753668308a04441d2ede2f4f4e919f90ab51e75d39191c74cee971
+3.1      1fcb424463ae0518dd9a3b95718b14690a6d467fbb474a6f4cd1c7410f2e0dca
 =======  ==================================================================
 
 The ECO of release 1.1 starts only from the final DEF of release 1.0 and
@@ -135,7 +153,14 @@ rebuilt the same six DEFs after the changes for it (run 044). Release 4.1
 is the ECO stage's in ``build/ananke_rbs/release_4_1`` on the routed
 database of release 4.0, which it takes only at its final DEF's digest,
 from the sources of release 4.0 with the RTL and bench patches of
-``eco/release_4_1``.
+``eco/release_4_1``. Releases 1.2.1, 2.1, 1.3.1 and 3.1 are the ECO
+stage's in ``build/ananke_rbs/release_1_2_1``, ``release_2_1``,
+``release_1_3_1`` and ``release_3_1`` on the routed databases of releases
+1.2, 2.0, 1.3 and 3.0, each taken only at its final DEF's digest, from the
+sources of the start with the RTL and bench patches of
+``eco/release_1_2_1``. No layout was made again from synthesis for them,
+so every ECO stage and patch of the earlier releases still builds a start
+and stays in the build.
 
 1.3 Commands
 ------------
@@ -147,7 +172,9 @@ laid out again from synthesis at the grade's clocks, release 1.3 laid
 out again with leaf clock gates and leakage recovery, release 3.0 laid
 out with the flow of 1.3 on its shorter floorplan, and release 4.0 laid
 out with the flow of 1.3 and its deeper loop on a floorplan of its own,
-and release 4.1 by its ECO on the layout of 4.0. After each sign-off
+release 4.1 by its ECO on the layout of 4.0, and releases 1.2.1, 2.1,
+1.3.1 and 3.1 by the same ECO stage on the layouts of 1.2, 2.0, 1.3 and
+3.0, each after its start. After each sign-off
 run it runs the project's own checks on that layout: the clock report
 (insertion, skew and slew per region, domain, mode and corner), the scan
 shift through every chain, the four-state check after reset, the SLVT
@@ -157,11 +184,16 @@ clock gates' scan enables, for release 1.2 the GDS comparison with release
 its power targets against release 1.2 and its spare mix, and for release
 3.0 the same with 1.3's power beside its own and the pin check against
 1.3, for release 4.0 its power beside 1.3's with its idle ratio, its
-spare mix and the latency probe, and for release 4.1 the same beside 4.0
-with the write-edge probe.
+spare mix and the latency probe, for release 4.1 the same beside 4.0
+with the write-edge probe, for releases 1.2.1 and 2.1 their power beside
+1.2 and 2.0, with 2.1's latency probe, for releases 1.3.1 and 3.1 the
+checks of 1.3 and 3.0 with their starts' power beside, and for every
+release made by the ECO of the bound the GDS comparison with its start
+(``make masks_bound``), which fails on a base layer.
 
 ``RELEASE=1_1``, ``RELEASE=1_2``, ``RELEASE=2_0``, ``RELEASE=1_3``,
-``RELEASE=3_0``, ``RELEASE=4_0`` or ``RELEASE=4_1`` on make's command line
+``RELEASE=3_0``, ``RELEASE=4_0``, ``RELEASE=4_1``, ``RELEASE=1_2_1``,
+``RELEASE=2_1``, ``RELEASE=1_3_1`` or ``RELEASE=3_1`` on make's command line
 selects a level for any of these targets (``make RELEASE=1_2
 signoff_level``, for example), and ``make RELEASE=1_2 equiv_eco`` proves
 that level's ECO netlist equal to its patched sources.
@@ -177,8 +209,9 @@ clock_report_cases``, ``make gate_idle_cases``, ``make
 views_check_cases``, ``make layout_check_cases``, ``make
 eco_metal_cases``, ``make masks_cases``, ``make gate_se_check_cases``,
 ``make floorplan_compare_cases`` and ``make RELEASE=4_1 eco_bound_cases``
-show each own check failing on a bad input, and ``make bench_cases`` runs
-the planted faults of the benches of releases 4.0 and 4.1.
+(with 1_2_1, 1_3_1 or 3_1) show each own check failing on a bad input,
+and ``make bench_cases`` runs the planted faults of the benches of
+releases 4.0, 4.1, 1.2.1 and 2.1.
 
 1.4 Checkout
 ------------
@@ -1551,9 +1584,12 @@ Since release 4.0 the following has changed, all for release 4.1:
 
 The targets of release 4.1 against its measured figures are given in the
 following table, beside those of release 4.0. The figures of 4.1 come
-from runs 045 and 046 on the layout whose final DEF is 1e165106...5e8e,
-the power figures of both from one run of the power script, and the other
-figures of 4.0 from run 042.
+from run 045 and, on its layout made again with the fill of 4.0 kept,
+whose final DEF is 1245ca1c...04b4, from runs 048 and 049. Runs 046 and
+047 gave the same figures on the first layout (1e165106...5e8e), whose
+GDS differed from 4.0's in the LVT and SLVT implant layers of the fill
+(design review R42). The power figures of both come from one run of the
+power script, and the other figures of 4.0 from run 042.
 
 ====================================  ======================  ====================  ====================
 Target                                Limit                   4.1 (runs 045-046)    4.0 (run 042)
@@ -1627,19 +1663,19 @@ The following items were closed in release 4.1:
   caught on the sources of 4.0 and 4.1 by the write-edge probe (run 045)
 - the fault cases of the 4.0 bench patch, which now have a make target,
   with those of 4.1 (run 045)
+- the layout as a metal change of 4.0: made again with the fill of 4.0
+  kept, its GDS differs from 4.0's in 12 metal and via layers and no other
+  (``make RELEASE=4_1 masks_bound``, runs 048 and 049)
 
 The following items stay open, besides those of release 4.0 that apply to
 it:
 
-- Release 4.1 is not declared released: the clean build of 8e9f2f4 signed
-  it off without its synthesized netlist, which no make step built, and it
-  passed only after the fix of 2f8d939 in the same clone. A clean ``make
-  signoff`` of all eight levels at one commit, with the release runs of
-  the seven older levels at it, is still to be run (run 047).
-- The chips of releases 1.0 to 1.3, 2.0 and 3.0 keep the corner at 64
-  reads and that of 4.0 at 128 reads; the integration notes, section
-  17.3, give the reset sequence that reaches it and how a system avoids
-  it until each gets the change.
+- Release 4.1 is not declared released: the clean ``make signoff`` of all
+  twelve levels at one commit, with the release runs at that commit, is
+  still to be run (section 10.3).
+- The chips that keep release 4.0 keep the corner at 128 reads; the
+  integration notes, section 17.3, give the reset sequence that reaches it
+  and how a system avoids it until each takes release 4.1.
 - The write-edge probe binds into the design, which sign-off refuses in
   its main bench, so it runs as an own check and as an extra bench, which
   sign-off leaves out at a release.
@@ -1673,9 +1709,10 @@ Run  Commit   Run                                            Result
 Run 045 ran the function checks of 4.1's sources, the model and the fault
 cases. The clean build of run 047 made all eight final DEFs at their
 digests, that of 4.1 equal to run 046's, and signed off the seven older
-levels. Release 4.1 is not declared released until a clean ``make
-signoff`` of all eight levels at one commit passes with the release runs
-at it.
+levels. Run 048 made 4.1 again with the fill of 4.0 kept, and run 049
+signed that layout off with ``--record`` and ``--release`` (section 10.4).
+Release 4.1 is not declared released until a clean ``make signoff`` of
+all twelve levels at one commit passes with the release runs at it.
 
 9.5 Pictures
 ------------
@@ -1686,7 +1723,7 @@ The routed layout of release 4.1 is shown in the following picture.
    :width: 100%
    :alt: Routed layout of release 4.1 with the ten cells of its ECO ringed
 
-The picture shows the routed layout of release 4.1 (run 046), that of 4.0
+The picture shows the routed layout of release 4.1 (run 049), that of 4.0
 with the ten spare cells that the ECO took ringed in lime in the axi
 region along the south edge. ``make RELEASE=4_1 layout_image`` draws it.
 
@@ -1700,3 +1737,167 @@ The picture shows spare clusters 2 (right) and 1 (left) of the axi
 region, each cell of the bound numbered and listed under the cells with
 its gate, spare and master. ``make RELEASE=4_1 eco_image`` draws it with
 the picture above.
+
+10 Releases 1.2.1, 2.1, 1.3.1 and 3.1
+======================================
+
+10.1 Changes
+------------
+
+Releases 1.2.1, 2.1, 1.3.1 and 3.1 are releases 1.2, 2.0, 1.3 and 3.0 with
+the reads outstanding on AXI bounded at 32, the burst credits of their
+loop, after any sequence of resets (Ananke-RBS design plan, section 17).
+The AXI side presents a new AR only while the bursts that the controller
+has accepted and not completed, counted with the AR being presented, stay
+at or below 32, so the discard count is at most 32 in every case and the
+six-bit counts never wrap. In normal operation the credits bind first, so
+throughput and first-tile latency are those of the start. Each replaces
+its start in the same chip, with its ports, pins, clocks, die, bumps and
+clock trees, and release 1.2.1 also replaces releases 1.0 and 1.1
+(Ananke-RBS interface specification, sections 1, 8 and 11.3; Ananke-RBS
+integration notes, section 18).
+
+Their sources are those of the start with the two patches of
+``eco/release_1_2_1``: the RTL patch of the AR load condition, which is
+that of release 4.1 at 32, and the bench patch with the bound check of
+every run and the slow flush of ``reset_core`` (run 048). Each layout is
+the ECO stage's on the routed database of its start: the bound is built
+from spare cells of the axi region on the net that feeds ``ar_wake`` or
+its complement to the load logic, 19 or 20 nets are routed again with
+every other net held, the fill stays as placed, and no cell of the start
+is added, removed, moved or resized (run 048). The GDS of each differs
+from its start's in metal and via layers only.
+
+Since release 4.1 the following has changed for these releases, and for
+release 4.1, which is made again with the fill of 4.0 kept:
+
+- the levels ``ananke_rbs_1_2_1``, ``ananke_rbs_2_1``, ``ananke_rbs_1_3_1``
+  and ``ananke_rbs_3_1``, with the locked limits of their starts and the
+  frozen check against the start's final DEF
+- the ECO stage, which finds the net of ``ar_wake`` or its complement by
+  its function in the start's netlist (``flow/ar_wake_net.py``), takes a
+  six- or seven-bit count, keeps the start's fill, and builds a start of
+  the 1.x ECO chain with the chain's own settings
+- the level check ``make masks_bound``, the GDS comparison of every ECO
+  level with its start
+- the bench cases of 1.2.1 and 2.1 (``make bench_cases_1_2_1
+  bench_cases_2_1``), and the benches of 1.2.1 and 2.1 in ``make check``
+
+10.2 Targets
+------------
+
+The targets of the four releases against their measured figures are
+given in the following table. The ECO figures come from run 048, and the
+sign-off and own-check figures from run 049, on the final DEFs of section
+1.2. Each target is that of the start, and each figure equals the start's
+except where the table gives the start's beside it.
+
+====================================  ==================  ==============  ==============  ==============  ==============
+Target                                Limit               1.2.1           2.1             1.3.1           3.1
+====================================  ==================  ==============  ==============  ==============  ==============
+Sign-off, record / release            SIGNOFF PASS        29 / 30 checks  29 / 30 checks  29 / 30 checks  29 / 30 checks
+Frozen against the start              pass                9 of 9          9 of 9          9 of 9          9 of 9
+Cells added, removed, resized, moved  0                   0, 0, 0, 0      0, 0, 0, 0      0, 0, 0, 0      0, 0, 0, 0
+Nets rerouted                         published           20              19              20              20
+GDS layers that differ from the       metal and via       M2 to M7,       M2 to M7,       M2 to M7,       M2 to M6,
+start's                               only                V1 to V6        V1 to V6        V1 to V6        V1 to V5
+Reads at the controller, bench        32                  at most 32      at most 32      at most 32      at most 32
+Throughput, workload                  1,000 beats per     1,000           1,000           1,000           1,000
+                                      kcycle
+First-tile latency (latency probe)    10 clk_core cycles  \-              9               \-              \-
+Setup slack, SS func                  start's             +130.6 ps       +32.6 ps        +56.1 ps        +55.4 ps
+Setup, bound / axi_arready, SS        +50 ps              +286.2 /        +215.3 /        +238.4 /        +177.3 /
+                                                          +131.4 ps       +50.5 ps        +59.6 ps        +58.3 ps
+Hold slack, all modes and corners     0 or more           +7.2 ps         +12.4 ps        +8.4 ps         +23.4 ps
+Insertion, clk_core func, SS          start's             289.3 ps        285.0 ps        301.1 ps        297.6 ps
+Workload standard-cell power, SS      beside the start    +0.02%          +0.03%          +0.04%          +0.06%
+Idle ratio (own check)                15%                 4.31%           3.62%           2.73%           2.94%
+Static IR drop, SS                    2.5%                1.96%           2.20%           1.95%           2.03%
+DRC and router violations             0                   0 and 0         0 and 0         0 and 0         0 and 0
+Coverage, lines and branches          90%                 100% and 100%   100% and 100%   100% and 100%   100% and 100%
+Mutants caught, all / control         85% / 70%           29 of 30 /      29 of 30 /      29 of 30 /      29 of 30 /
+                                                          20 of 20        20 of 20        20 of 20        20 of 20
+Views against sign-off, worst slack   22.2 ps (2.0: 20    12.6 / 2.6 ps   1.2 / 1.0 ps    1.2 / 2.7 ps    0.4 / 0.2 ps
+setup / hold                          ps)
+====================================  ==================  ==============  ==============  ==============  ==============
+
+The power figures come from one run of the power script on the routed
+layouts of the level and its start, with the bench and windows of 1.2 and
+the macros left out (``make RELEASE=1_2_1 power_beside``, and
+``power_targets`` for 1.3.1 and 3.1, which also judge the targets of 1.3
+against 1.2). The spares of the bound keep their names and are counted
+with the spares. Coverage and mutants are sign-off's, on each level's own
+sources, and the survivor of every level is the ``ar_empty`` mutant of run
+012.
+
+10.3 Closed and open
+--------------------
+
+The following items were closed in these releases:
+
+- the corner of releases 1.0 to 1.3, 2.0 and 3.0: at most 32 reads at the
+  controller and a discard count of at most 32 after any sequence of
+  resets, shown by the bench in every run and its slow flush, which fail
+  on the sources of 1.2 and 2.0 (run 048)
+- the evidence that the bound check is exact at 32: the RTL bound planted
+  at 33 fails the bound check alone (run 048, design review R41)
+- the ECO stage for any start: the net of ``ar_wake`` found by function,
+  both polarities, and the 1.x chain as a start (design review R39, R40)
+- the ECOs of the bound as metal changes of their starts, with the fill
+  kept and ``masks_bound`` passing for all five levels (design review R42)
+
+The following items stay open, besides those of the starts that apply to
+them:
+
+- The releases with the bound are not declared released: the clean
+  ``make signoff`` of all twelve levels at one commit, with the release
+  runs at that commit, has not been run.
+- No mutant of the mutation check lands on the ar_room logic, so the
+  planted bound of 33 is the only evidence that a check would see a
+  bound one read too high.
+- The data check of the slow flush relies on the FETCHes after the second
+  reset using other slots than the flushed reads, and its timing (400
+  cycles of controller latency, the second reset 120 cycles after the
+  first) is fixed.
+- The ``axi_arready`` paths of 2.1 keep +50.5 ps at SS against the stage's
+  floor of +50 ps.
+- The chips that keep a replaced release keep the corner, and the
+  integration notes, section 17.3, give how a system avoids it.
+
+10.4 Sign-off runs
+------------------
+
+The sign-off runs of the four releases and of release 4.1 made again are
+given in the following table.
+
+=====  =======  ================================================  ==========================
+Run    Commit   Run                                               Result
+=====  =======  ================================================  ==========================
+049    f72ba9c  ``signoff run --record`` of 1.2.1, 2.1, 1.3.1     SIGNOFF PASS, 29 checks
+                and 3.1 in the project folder                     each
+049    97b66fd  ``signoff run --record`` of 4.1 made again        SIGNOFF PASS, 29 checks
+049    4fc040d  ``signoff run --release`` of 1.2.1, 2.1, 1.3.1,   SIGNOFF PASS, 30 checks
+                3.1 and 4.1 in the project folder                 each, nothing open
+=====  =======  ================================================  ==========================
+
+The record run of 3.1 spanned commit c599b81, which changes
+only the GDS comparison's make rule. No clean ``make signoff`` of the
+twelve levels has been run, so these releases are not declared released.
+
+10.5 Pictures
+-------------
+
+The cells of each ECO are shown in the close-ups of the axi region
+``images/release_1_2_1_eco_cells.png``, ``release_2_1_eco_cells.png``,
+``release_1_3_1_eco_cells.png`` and ``release_3_1_eco_cells.png``, which
+``make RELEASE=1_2_1 eco_image`` and the same for the other levels draw
+with the layout pictures (run 049). The close-up of release 1.3.1 is shown
+in the following picture.
+
+.. image:: images/release_1_3_1_eco_cells.png
+   :width: 100%
+   :alt: Close-up of the axi region of release 1.3.1 with the ECO's cells numbered and their gates listed
+
+The picture shows spare clusters 2 and 1 of the axi region of release
+1.3.1, each cell of the bound numbered and listed under the cells with its
+gate, spare and master.

@@ -77,3 +77,15 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 046,2026-12-26,ce45ad5,signoff_full,0.0513,0,0.0217,0,0,18476,"release 4.1 ECO on 4.0's routed database: 10 axi spares, 21 nets rerouted, 0 cells added, removed, moved or resized; bound +287.6 and axi_arready +60.6 ps setup before routing (floor +50), +263.3 and +61.1 after; signoff run --record SIGNOFF PASS (29), frozen 9/9, equiv and rtl pass; clock report equal to 4.0's; power beside 4.0 +0.03% workload; own checks passed; views 12/12; final DEF 1e165106...5e8e"
 047,2026-12-26,8e9f2f4,signoff_full,0.0513,0,0.0217,0,0,18476,"make signoff from a clean clone of 8e9f2f4 (162.5 min, sign-off at 12 jobs): SIGNOFF PASS 28/29/29/29/29/29/29 on ananke_rbs, _1_1, _1_2, _2_0, _1_3, _3_0, _4_0 with every own check and clock report; all eight final DEFs at their digests, 4.1 equal to run 046; ananke_rbs_4_1 FAIL (size, equiv, gatesim, record) for want of its synthesized netlist, which no make step built; after the fix of 2f8d939 make RELEASE=4_1 signoff_level in the same clone: SIGNOFF PASS (29), own checks passed"
 047,2026-12-26,2f8d939,signoff_release,0.0513,0,0.0217,0,0,18476,"signoff run --release of ananke_rbs_4_1 in the project folder: SIGNOFF PASS (30), lock, frozen, goals and record passing, nothing open; mutants 28/30 by the main bench at the release; .ci/run on a clean clone of 2f8d939: 14 passed"
+048,2026-12-27,2d2e22f,function,,,,,,,"releases 1.2.1 and 2.1 sources (patches of 1.2 or 2.0 plus eco/release_1_2_1): design 14/14, bench 17/17 with the AXI bound at most 32 reads in every run and the slow flush of reset_core; coverage 100/100% and mutants 29/30 (control 20/20) at 1.2.1; on 1.2's and 2.0's RTL reset_core fails with 33 reads at the controller, then a good beat the controller never returned; bench_cases_1_2_1 and bench_cases_2_1 4/4 each, the RTL bound planted at 33 failing the bound check alone"
+048,2026-12-27,f72ba9c,eco,,,,,0,,"ECO of the AR bound on the final DEFs of 1.2, 2.0, 1.3, 3.0 and 4.0 at their digests: 10, 9, 10, 10 and 10 spares, 20, 19, 20, 20 and 21 nets, no new cell; routed setup from axi_arready +131.4, +50.5, +59.6, +58.3 and +61.1 ps (floor +50); ar_wake found by function, 2.0's as its complement; 4.1 made again at its digest 1e165106 before the fill was kept, then with the fill kept at 1245ca1c, its GDS differing from 4.0's in 12 metal and via layers only; final DEFs 5b1cdb1e, f53045c0, 215792e7, 1fcb4244"
+049,2026-12-27,f72ba9c,signoff_record,0.1306,0,0.0072,0,0,18476,"signoff run --record of ananke_rbs_1_2_1 in the project folder: SIGNOFF PASS (29), lock compared, frozen 9/9 against 1.2, 20 nets rerouted; own checks passed, power +0.02% beside 1.2, masks_bound 12 metal and via layers"
+049,2026-12-27,f72ba9c,signoff_record,0.0326,0,0.0124,0,0,18476,"signoff run --record of ananke_rbs_2_1: SIGNOFF PASS (29), frozen 9/9 against 2.0, 19 nets; own checks passed, latency probe 9 cycles, power +0.03% beside 2.0, masks_bound 12 layers"
+049,2026-12-27,f72ba9c,signoff_record,0.0561,0,0.0084,0,0,18476,"signoff run --record of ananke_rbs_1_3_1: SIGNOFF PASS (29), frozen 9/9 against 1.3, 20 nets; own checks passed, power targets of 1.3 against 1.2 pass (-27.32%), +0.04% beside 1.3, spare mix 32/32 with 10 in use, masks_bound 12 layers"
+049,2026-12-27,f72ba9c,signoff_record,0.0554,0,0.0234,0,0,16628,"signoff run --record of ananke_rbs_3_1: SIGNOFF PASS (29), frozen 9/9 against 3.0, 20 nets; own checks passed, power targets pass (-29.19%), +0.06% beside 3.0, pins 669/669 held to 1.3, masks_bound 10 layers"
+049,2026-12-27,97b66fd,signoff_record,0.0513,0,0.0217,0,0,18476,"signoff run --record of ananke_rbs_4_1 on the layout made again with the fill kept: SIGNOFF PASS (29), the same figures as run 046"
+049,2026-12-27,4fc040d,signoff_release,0.1306,0,0.0072,0,0,18476,"signoff run --release of ananke_rbs_1_2_1 in the project folder: SIGNOFF PASS (30), lock, frozen, goals and record passing, nothing open; views 12/12"
+049,2026-12-27,4fc040d,signoff_release,0.0326,0,0.0124,0,0,18476,"signoff run --release of ananke_rbs_2_1: SIGNOFF PASS (30), nothing open; views 12/12"
+049,2026-12-27,4fc040d,signoff_release,0.0561,0,0.0084,0,0,18476,"signoff run --release of ananke_rbs_1_3_1: SIGNOFF PASS (30), nothing open; views 12/12"
+049,2026-12-27,4fc040d,signoff_release,0.0554,0,0.0234,0,0,16628,"signoff run --release of ananke_rbs_3_1: SIGNOFF PASS (30), nothing open; views 12/12"
+049,2026-12-27,4fc040d,signoff_release,0.0513,0,0.0217,0,0,18476,"signoff run --release of ananke_rbs_4_1 made again with the fill kept: SIGNOFF PASS (30), nothing open; own checks as in run 046 (power +0.03% beside 4.0, write-edge probe, latency probe 9), masks_bound 12 metal and via layers, views 12/12; .ci/run on a clean clone of 4fc040d: 16 passed"
