@@ -4,16 +4,21 @@ Ananke-RBS release notes
 
 The block ``ananke_rbs`` is the read scheduler of one DRAM channel, in
 ASAP7, with nine SRAM macros, two asynchronous clocks (clk_core, clk_mc)
-and a scan clock. It has been signed off in seven releases. Releases 1.0 to
-1.3, 3.0 and 4.0 run at 900 MHz (clk_core 1.111 ns, clk_mc 1.000 ns) and
-release 2.0 is the 1 GHz grade (1.000 / 0.900 ns). Releases 1.0 to 1.3 and
+and a scan clock. It has been declared released in seven releases, and
+five more are signed off and not yet declared. Releases 1.0 to 1.3, 3.0,
+4.0 and their successors run at 900 MHz (clk_core 1.111 ns, clk_mc 1.000
+ns) and releases 2.0 and 2.1 are the 1 GHz grade (1.000 / 0.900 ns). Releases 1.0 to 1.3 and
 2.0 keep the die of 190.08 x 97.20 um and the ports, pins and pin order of
 release 1.0. Release 1.3 is the low-power layout of the 900 MHz grade, and
 release 3.0 is release 1.3 in a die of 190.08 x 87.48 um for a derivative
 chip, with the same south edge and pins. Release 4.0 is release 1.3 with a
 read-data FIFO and credit loop of twice the depth, for a chip whose memory
 controller answers within about 100 ns, in the die and with the ports,
-pins and pin order of release 1.3.
+pins and pin order of release 1.3. Releases 4.1, 1.2.1, 2.1, 1.3.1 and 3.1
+are releases 4.0, 1.2, 2.0, 1.3 and 3.0 with the reads outstanding on AXI
+bounded by the credits after any sequence of resets, each a metal change
+of its start made from spare cells, and release 1.2.1 also replaces
+releases 1.0 and 1.1.
 
 1 Releases
 ==========
