@@ -4,6 +4,10 @@
 
 SIGNOFF_JOBS = 8
 
+# Bars of the sign-off run of signoff_level and signoff: empty for a working
+# run, --release for the release bars, under which an open item fails.
+SIGNOFF_BARS =
+
 # Checks of one release beyond those of every level
 LEVEL_CHECKS_1_2 = masks
 $(foreach release,$(LAID_ECO_RELEASES),$(eval LEVEL_CHECKS_$(release) = masks_bound))
@@ -235,7 +239,7 @@ floorplan_image: $(IMAGE_DIR)/$(IMAGE_PREFIX)floorplan.png
 signoff_level: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds $(SYNTH_NETLIST)
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 \
 	  || failed=$$((failed + 1)); tail -n 1 $(SIGNOFF_OUT)/full.log; \
 	for step in clock_report own_checks $(LEVEL_CHECKS_$(RELEASE)); do \
 	  $(MAKE) --no-print-directory $$step || { echo "$$step failed"; failed=$$((failed + 1)); }; \
