@@ -89,3 +89,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 049,2026-12-27,4fc040d,signoff_release,0.0561,0,0.0084,0,0,18476,"signoff run --release of ananke_rbs_1_3_1: SIGNOFF PASS (30), nothing open; views 12/12"
 049,2026-12-27,4fc040d,signoff_release,0.0554,0,0.0234,0,0,16628,"signoff run --release of ananke_rbs_3_1: SIGNOFF PASS (30), nothing open; views 12/12"
 049,2026-12-27,4fc040d,signoff_release,0.0513,0,0.0217,0,0,18476,"signoff run --release of ananke_rbs_4_1 made again with the fill kept: SIGNOFF PASS (30), nothing open; own checks as in run 046 (power +0.03% beside 4.0, write-edge probe, latency probe 9), masks_bound 12 metal and via layers, views 12/12; .ci/run on a clean clone of 4fc040d: 16 passed"
+050,2026-12-27,9a0a733,signoff_release,0.0513,0,0.0217,0,0,18476,"make signoff SIGNOFF_JOBS=12 SIGNOFF_BARS=--release from a clean clone of 9a0a733 beside the project folder (305.4 min): SIGNOFF PASS under the release bars with nothing open on all twelve configurations (29 for ananke_rbs, 30 for each other), lock and record passing on each; all twelve final DEFs at their digests; 72 clock reports and every own check passed; equivalence job proves 1.2.1 and 2.1, inconclusive on 1.3.1; .ci/run on a clean clone of 9a0a733: 16 passed; figures are those of 4.1; declares 4.1, 1.2.1, 2.1, 1.3.1 and 3.1"
