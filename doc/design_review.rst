@@ -645,8 +645,9 @@ were made on them, and they are listed in the following table.
        passing on the bound's sources, and the ECOs of 1.2.1, 2.1, 1.3.1
        and 3.1 within their floors; run 049: SIGNOFF PASS with
        ``--record`` and ``--release`` on the four layouts, own checks and
-       views passing; closed, while the clean build of all levels at one
-       commit, which declares the releases, is open
+       views passing; run 050: the clean build of all twelve levels at
+       commit 9a0a733 under the release bars, each final DEF at its
+       digest, which declares the releases; closed
    * - R39
      - The ECO stage cannot rely on one mapping of ``ar_wake``. The
        synthesis of release 2.0 feeds its load logic the AND4 of equal

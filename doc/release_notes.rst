@@ -4,8 +4,8 @@ Ananke-RBS release notes
 
 The block ``ananke_rbs`` is the read scheduler of one DRAM channel, in
 ASAP7, with nine SRAM macros, two asynchronous clocks (clk_core, clk_mc)
-and a scan clock. It has been declared released in seven releases, and
-five more are signed off and not yet declared. Releases 1.0 to 1.3, 3.0,
+and a scan clock. It has been declared released in twelve releases.
+Releases 1.0 to 1.3, 3.0,
 4.0 and their successors run at 900 MHz (clk_core 1.111 ns, clk_mc 1.000
 ns) and releases 2.0 and 2.1 are the 1 GHz grade (1.000 / 0.900 ns). Releases 1.0 to 1.3 and
 2.0 keep the die of 190.08 x 97.20 um and the ports, pins and pin order of
@@ -38,35 +38,42 @@ Release  Commit     Built by                            Configuration           
 =======  =========  ==================================  ======================  ===================
 1.0      7785f27    the whole flow from synthesis       ``ananke_rbs``          016, 017, 025, 026,
                                                                                 029, 031, 035, 039,
-                                                                                044
+                                                                                044, 050
 1.1      1a39798    functional ECO on the layout of     ``ananke_rbs_1_1``      021, 022, 025, 026,
                     1.0                                                         029, 031, 035, 039,
-                                                                                044
+                                                                                044, 050
 1.2      6fe24a0    metal-only ECO on the layout of     ``ananke_rbs_1_2``      024, 025, 026, 029,
-                    1.1                                                         031, 035, 039, 044
+                    1.1                                                         031, 035, 039, 044,
+                                                                                050
 2.0      ba95b80    the whole flow from synthesis at    ``ananke_rbs_2_0``      030, 031, 035, 039,
-                    the 1 GHz clocks                                            044
-1.3      7396454    the whole flow from synthesis       ``ananke_rbs_1_3``      034, 035, 039, 044
-                    with leaf clock gates and
+                    the 1 GHz clocks                                            044, 050
+1.3      7396454    the whole flow from synthesis       ``ananke_rbs_1_3``      034, 035, 039, 044,
+                    with leaf clock gates and                                   050
                     leakage recovery
-3.0      09f39a7    the whole flow from synthesis on    ``ananke_rbs_3_0``      038, 039, 044
+3.0      09f39a7    the whole flow from synthesis on    ``ananke_rbs_3_0``      038, 039, 044, 050
                     a shorter floorplan of its own
-4.0      8e7bbc4    the whole flow from synthesis of    ``ananke_rbs_4_0``      042, 043, 044
+4.0      8e7bbc4    the whole flow from synthesis of    ``ananke_rbs_4_0``      042, 043, 044, 050
                     1.3 with the deeper loop, on a
                     floorplan of its own
-4.1      \-         functional ECO on the layout of     ``ananke_rbs_4_1``      046, 047, 049
+4.1      9a0a733    functional ECO on the layout of     ``ananke_rbs_4_1``      046, 047, 049, 050
                     4.0
-1.2.1    \-         functional ECO on the layout of     ``ananke_rbs_1_2_1``    049
+1.2.1    9a0a733    functional ECO on the layout of     ``ananke_rbs_1_2_1``    049, 050
                     1.2
-2.1      \-         functional ECO on the layout of     ``ananke_rbs_2_1``      049
+2.1      9a0a733    functional ECO on the layout of     ``ananke_rbs_2_1``      049, 050
                     2.0
-1.3.1    \-         functional ECO on the layout of     ``ananke_rbs_1_3_1``    049
+1.3.1    9a0a733    functional ECO on the layout of     ``ananke_rbs_1_3_1``    049, 050
                     1.3
-3.1      \-         functional ECO on the layout of     ``ananke_rbs_3_1``      049
+3.1      9a0a733    functional ECO on the layout of     ``ananke_rbs_3_1``      049, 050
                     3.0
 =======  =========  ==================================  ======================  ===================
 
-At commit 8e7bbc4, ``make signoff`` from a clean clone with an empty build
+At commit 9a0a733, ``make signoff SIGNOFF_JOBS=12 SIGNOFF_BARS=--release``
+from a clean clone beside the project folder, with the lock compared and
+an empty build folder, rebuilt all twelve levels with every final DEF at
+its digest, gave SIGNOFF PASS under the release bars with nothing open on
+each configuration, and passed every clock report and own check, in 305.4
+minutes (run 050). It declared releases 4.1, 1.2.1, 2.1, 1.3.1 and 3.1.
+Before them, at commit 8e7bbc4, ``make signoff`` from a clean clone with an empty build
 folder rebuilt every level and gave SIGNOFF PASS on all seven
 configurations, with every final DEF at its digest, that of 4.0 equal to
 run 042's, and ``signoff run --release`` then passed with nothing open on
@@ -1671,13 +1678,12 @@ The following items were closed in release 4.1:
 - the layout as a metal change of 4.0: made again with the fill of 4.0
   kept, its GDS differs from 4.0's in 12 metal and via layers and no other
   (``make RELEASE=4_1 masks_bound``, runs 048 and 049)
+- the declaration: the clean build of all twelve levels at commit 9a0a733
+  under the release bars, with 4.1's final DEF at its digest (run 050)
 
 The following items stay open, besides those of release 4.0 that apply to
 it:
 
-- Release 4.1 is not declared released: the clean ``make signoff`` of all
-  twelve levels at one commit, with the release runs at that commit, is
-  still to be run (section 10.3).
 - The chips that keep release 4.0 keep the corner at 128 reads; the
   integration notes, section 17.3, give the reset sequence that reaches it
   and how a system avoids it until each takes release 4.1.
@@ -1686,8 +1692,9 @@ it:
   sign-off leaves out at a release.
 - The AXI port class keeps +62.2 ps at SS after the ECO, and the design's
   worst path stays 4.0's +51.3 ps (run 046).
-- The project's equivalence job is not run on 4.1, as on 1.3, 3.0 and
-  4.0, while sign-off's ``rtl`` and ``equiv`` checks pass (run 046).
+- The project's equivalence job is not run on 4.1, as on 3.0 and 4.0,
+  and ends inconclusive on 1.3 and 1.3.1, while sign-off's ``rtl`` and
+  ``equiv`` checks pass (runs 046 and 050).
 
 9.4 Sign-off runs
 -----------------
@@ -1709,6 +1716,8 @@ Run  Commit   Run                                            Result
               same clone after the fix
 047  2f8d939  ``signoff run --release`` in the project       SIGNOFF PASS, 30 checks
               folder
+050  9a0a733  ``make signoff SIGNOFF_BARS=--release`` from   SIGNOFF PASS, 30 checks,
+              a clean clone, the lock compared               nothing open
 ===  =======  =============================================  =========================
 
 Run 045 ran the function checks of 4.1's sources, the model and the fault
@@ -1716,8 +1725,8 @@ cases. The clean build of run 047 made all eight final DEFs at their
 digests, that of 4.1 equal to run 046's, and signed off the seven older
 levels. Run 048 made 4.1 again with the fill of 4.0 kept, and run 049
 signed that layout off with ``--record`` and ``--release`` (section 10.4).
-Release 4.1 is not declared released until a clean ``make signoff`` of
-all twelve levels at one commit passes with the release runs at it.
+The clean build of run 050 made it again at its digest (1245ca1c...04b4)
+and signed it off under the release bars, which declared it.
 
 9.5 Pictures
 ------------
@@ -1850,13 +1859,12 @@ The following items were closed in these releases:
   both polarities, and the 1.x chain as a start (design review R39, R40)
 - the ECOs of the bound as metal changes of their starts, with the fill
   kept and ``masks_bound`` passing for all five levels (design review R42)
+- the declaration: the clean build of all twelve levels at commit 9a0a733
+  under the release bars, each final DEF at its digest (run 050)
 
 The following items stay open, besides those of the starts that apply to
 them:
 
-- The releases with the bound are not declared released: the clean
-  ``make signoff`` of all twelve levels at one commit, with the release
-  runs at that commit, has not been run.
 - No mutant of the mutation check lands on the ar_room logic, so the
   planted bound of 33 is the only evidence that a check would see a
   bound one read too high.
@@ -1868,6 +1876,10 @@ them:
   floor of +50 ps.
 - The chips that keep a replaced release keep the corner, and the
   integration notes, section 17.3, give how a system avoids it.
+- The project's equivalence job proves the ECO netlists of 1.2.1 and 2.1
+  against their sources and ends inconclusive on that of 1.3.1, as on
+  1.3, and it was not run on 3.1; sign-off's ``rtl`` and ``equiv`` checks
+  pass on each (run 050).
 
 10.4 Sign-off runs
 ------------------
@@ -1883,11 +1895,15 @@ Run    Commit   Run                                               Result
 049    97b66fd  ``signoff run --record`` of 4.1 made again        SIGNOFF PASS, 29 checks
 049    4fc040d  ``signoff run --release`` of 1.2.1, 2.1, 1.3.1,   SIGNOFF PASS, 30 checks
                 3.1 and 4.1 in the project folder                 each, nothing open
+050    9a0a733  ``make signoff SIGNOFF_BARS=--release`` of all    SIGNOFF PASS, 30 checks
+                twelve levels from a clean clone, the lock        each, nothing open
+                compared
 =====  =======  ================================================  ==========================
 
 The record run of 3.1 spanned commit c599b81, which changes
-only the GDS comparison's make rule. No clean ``make signoff`` of the
-twelve levels has been run, so these releases are not declared released.
+only the GDS comparison's make rule. The clean build of run 050 made every
+level again at its digest, and its sign-off runs under the release bars
+declared these releases.
 
 10.5 Pictures
 -------------
